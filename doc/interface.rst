@@ -1,0 +1,277 @@
+==================================
+Saker-IRC interface specification
+==================================
+
+Saker-IRC re-equalizes the uplink tones of one small cell with four receive
+antennas. It takes channel estimates, received tones and regenerated soft
+symbols on its west edge and returns one equalized tone and its SINR on its
+east edge, exactly L core cycles after each tone entered. This document gives
+everything that is visible at the ports and registers. Cycle numbers count
+rising edges of ``clk``. A signal is "sampled in cycle n" when it is captured
+by the rising edge that ends cycle n.
+
+1 Parameters
+============
+
+The build parameter ``CPT`` (core cycles per tone) sets the throughput and
+the latency. The released build uses ``CPT`` = 2.
+
+.. table:: Build parameters
+
+   ================  ==========  ==========  ====================================
+   Name              CPT = 2     CPT = 3     Meaning
+   ================  ==========  ==========  ====================================
+   ``L``             400         600         latency in cycles, 200 x ``CPT``
+   slot length       144         216         cycles of one RB-slot, 72 x ``CPT``
+   tone buffer       200         200         tones in flight, ``L`` / ``CPT``
+   ================  ==========  ==========  ====================================
+
+2 Ports
+=======
+
+Every input of the core clock domain is sampled by a flip-flop directly behind
+its port, and every output is driven directly by a flip-flop.
+
+.. table:: Port list
+
+   ===================  ====  =====  =======  ==========================================
+   Port                 Dir   Width  Clock    Description
+   ===================  ====  =====  =======  ==========================================
+   ``clk``              in    1      \-       core clock, 1.125 GHz
+   ``rst_n``            in    1      async    core reset, active low
+   ``chest_valid``      in    1      clk      channel estimate beat valid
+   ``chest_sos``        in    1      clk      first beat of an estimate set
+   ``chest_data``       in    48     clk      estimate beat, two antennas
+   ``tone_valid``       in    1      clk      received tone beat valid
+   ``tone_sos``         in    1      clk      first beat of an RB-slot
+   ``tone_data``        in    48     clk      received tone beat, two antennas
+   ``soft_valid``       in    1      clk      soft symbol valid
+   ``soft_data``        in    16     clk      soft symbol, 8-bit I/Q
+   ``eq_valid``         out   1      clk      equalized tone valid
+   ``eq_sos``           out   1      clk      first tone of an RB-slot
+   ``eq_data``          out   32     clk      equalized tone, 16-bit I/Q
+   ``eq_sinr``          out   8      clk      post-equalization SINR of the subcarrier
+   ``hclk``             in    1      \-       fabric clock, 250 MHz
+   ``hresetn``          in    1      hclk     fabric reset, active low
+   ``hsel``             in    1      hclk     AHB-Lite slave select
+   ``haddr``            in    12     hclk     AHB-Lite address
+   ``htrans``           in    2      hclk     AHB-Lite transfer type
+   ``hwrite``           in    1      hclk     AHB-Lite write
+   ``hsize``            in    3      hclk     AHB-Lite size
+   ``hwdata``           in    32     hclk     AHB-Lite write data
+   ``hready``           in    1      hclk     AHB-Lite bus ready
+   ``hrdata``           out   32     hclk     AHB-Lite read data
+   ``hreadyout``        out   1      hclk     AHB-Lite slave ready
+   ``hresp``            out   1      hclk     AHB-Lite response, always OKAY (0)
+   ``scan_en``          in    1      \-       scan shift enable, 0 in functional mode
+   ``scan_in``          in    16     \-       scan chain inputs
+   ``scan_out``         out   16     \-       scan chain outputs
+   ===================  ====  =====  =======  ==========================================
+
+``scan_en`` must be held at 0 in functional mode. ``scan_out`` is driven low
+in the RTL and connected to the chains when they are stitched.
+
+3 Data formats
+==============
+
+All samples are two's complement. The bit fields of the data ports are given
+in the following table.
+
+.. table:: Bit fields
+
+   ===============  ==========  ============================================
+   Port             Bits        Field
+   ===============  ==========  ============================================
+   beat (48 bits)   [11:0]      antenna 2b, in-phase
+   \                [23:12]     antenna 2b, quadrature
+   \                [35:24]     antenna 2b + 1, in-phase
+   \                [47:36]     antenna 2b + 1, quadrature
+   ``soft_data``    [7:0]       in-phase
+   \                [15:8]      quadrature
+   ``eq_data``      [15:0]      in-phase
+   \                [31:16]     quadrature
+   ``eq_sinr``      [7:0]       SINR code
+   ===============  ==========  ============================================
+
+The first beat of a tone or estimate (b = 0) carries antennas 0 and 1, and the
+second beat (b = 1) antennas 2 and 3. The number formats are given in the
+following table.
+
+.. table:: Number formats at the ports
+
+   ===================  ==============  =========================================
+   Value                Format          Meaning of one LSB
+   ===================  ==============  =========================================
+   estimate, tone       12-bit signed   2^-11 (11 fraction bits)
+   soft symbol          8-bit signed    2^-6 (6 fraction bits)
+   equalized tone       16-bit signed   2^-12, on the scale of the soft symbol
+   SINR                 8-bit signed    0.25 dB, -32 dB to +31.75 dB, saturating
+   ===================  ==============  =========================================
+
+SINR code -128 is also the code of a tone whose RB-slot was not equalized.
+
+4 Input protocol
+================
+
+4.1 Beats and tones
+-------------------
+
+A tone or an estimate is two beats on consecutive cycles. A cycle with
+``tone_valid`` high is a first beat if ``tone_sos`` is high in it, or if the
+cycle before it was not a first beat. Otherwise it is a second beat.
+``tone_sos`` and ``chest_sos`` are ignored in a cycle whose valid is low.
+Estimate beats are counted as section 4.3 gives.
+
+The soft symbol of a tone is sampled in the cycle of the tone's first beat
+and is present when ``soft_valid`` is high in that cycle. ``soft_valid`` in
+other cycles is ignored.
+
+4.2 RB-slots
+------------
+
+An RB-slot starts with a first beat that has ``tone_sos`` high, in cycle T0.
+It carries 72 tones in symbol-major order, so tone i is subcarrier i mod 12 of
+symbol i div 12. The RB-slot is well-formed when all of the following hold:
+
+* the first beat of tone i (0 to 71) is in cycle T0 + ``CPT`` x i, and its
+  second beat follows in the next cycle,
+* the soft symbol is valid with every first beat,
+* no other beat arrives between T0 and T0 + 72 x ``CPT`` - 1,
+* no first beat without ``tone_sos`` arrives in cycle T0 + 72 x ``CPT`` or
+  later before the next ``tone_sos``,
+* an estimate set was ready when the slot started (section 4.3).
+
+The RB-slot ends at the next first beat with ``tone_sos``. Gaps of any length
+are allowed only there, so a following ``tone_sos`` comes at T0 + 72 x
+``CPT`` at the earliest. An RB-slot that is not well-formed is rejected: it
+is not inverted, its tones still leave at L with zero data and SINR code
+-128, and the protocol error counter counts it once. The next RB-slot is
+unaffected. Every first beat that belongs to an RB-slot, well-formed or not,
+produces exactly one output tone. First beats outside any RB-slot (before the
+first accepted ``tone_sos``, or while processing is disabled) are ignored.
+
+4.3 Channel estimate sets
+-------------------------
+
+An estimate set is the 24 beats that start with a beat that has
+``chest_sos`` high, counted in order of arrival. Beat 2k carries antennas 0
+and 1 of subcarrier k, and beat 2k + 1 antennas 2 and 3. Gaps are allowed
+anywhere in a set. A ``chest_sos`` before the 24th beat discards the
+unfinished set and starts a new one. Beats after the 24th and before the next
+``chest_sos`` are ignored.
+
+A complete set becomes ready four cycles after the cycle of its 24th beat. A
+newly ready set replaces any set that is still ready, and the replaced set is
+discarded. At each ``tone_sos`` the ready set, if there is one, is bound to
+the new RB-slot and is no longer ready. An RB-slot that starts with no ready
+set is rejected. The set for RB-slot n must therefore end at least four
+cycles before its ``tone_sos``, and begin after the ``tone_sos`` of RB-slot
+n - 1. The block stores up to five sets. A set whose ``chest_sos`` finds all
+five in use is not stored, and the RB-slot that would have used it is
+rejected. Five are enough for every sequence that keeps the rule above.
+
+4.4 Output
+----------
+
+For every tone that belongs to an RB-slot, ``eq_valid`` is high for one cycle,
+exactly L cycles after the cycle of the tone's first beat. ``eq_sos`` is high
+with the output of a tone that entered with ``tone_sos``. ``eq_data`` and
+``eq_sinr`` are valid with ``eq_valid``, and are zero and -128 for a rejected
+RB-slot. In cycles without ``eq_valid``, ``eq_sos``, ``eq_data`` and
+``eq_sinr`` are zero. There is no backpressure.
+
+5 Registers
+===========
+
+The register file is an AHB-Lite slave on ``hclk``. Only 32-bit word
+transfers are supported: ``hsize`` and the low two address bits are ignored.
+A write completes with no wait state. A read inserts one wait state
+(``hreadyout`` low for one cycle), so that ``hrdata`` comes from a flip-flop.
+``hresp`` is always OKAY. Unmapped addresses read as zero and ignore writes.
+
+.. table:: Register map
+
+   ========  ===============  ======  ============  ================================================
+   Address   Name             Access  Reset         Fields
+   ========  ===============  ======  ============  ================================================
+   0x000     ``ID``           RO      0x49524301    identification
+   0x004     ``CTRL``         RW      0x00000002    [0] ``ENABLE``, [1] ``IRC_EN``, [2] ``CLEAR`` (W1, reads 0)
+   0x008     ``RESID_SHIFT``  RW      0x00000006    [3:0] residual requantization shift
+   0x00C     ``LOAD_FLOOR``   RW      0x00000010    [15:0] diagonal loading floor
+   0x010     ``STATUS``       RO      0x00000000    [0] configuration transfer busy, [1] counter clear busy
+   0x020     ``SLOTS``        RO      0             RB-slots accepted and inverted
+   0x024     ``TONES``        RO      0             tones that belong to an RB-slot
+   0x028     ``ERRORS``       RO      0             rejected RB-slots
+   0x02C     ``RESID_SAT``    RO      0             tones with a saturated residual sample
+   0x030     ``OUT_SAT``      RO      0             tones with a saturated output sample
+   0x034     ``CLAMPS``       RO      0             pivots clamped to the smallest positive value
+   ========  ===============  ======  ============  ================================================
+
+Every counter is 32 bits and saturates at 0xFFFFFFFF. ``ENABLE`` = 0 makes
+the core ignore every ``tone_sos``, so no RB-slot starts and nothing leaves.
+``IRC_EN`` = 0 zeroes the off-diagonal covariance entries before inversion,
+which turns the equalizer into a noise-weighted combiner.
+
+5.1 Configuration transfer
+--------------------------
+
+``CTRL`` (without ``CLEAR``), ``RESID_SHIFT`` and ``LOAD_FLOOR`` form the
+configuration. It is sent to the core after every write to one of them, once
+after ``hresetn``, and whenever the core asks for it after ``rst_n``. Writes
+that arrive during a transfer are not lost: when the transfer ends, the latest
+state is sent. The core keeps the latest configuration that it received and
+applies it at the next first beat with ``tone_sos``. Each RB-slot uses the
+configuration that was applied at its own ``tone_sos`` through all its
+stages. A configuration reaches the core within 12 ``hclk`` cycles of the
+write, when no other transfer is under way.
+
+5.2 Counter clear
+-----------------
+
+A write of 1 to ``CTRL.CLEAR`` requests a clear of all six counters. The
+request stays pending (``STATUS[1]``) until the core has cleared its counters,
+and a second request while one is pending is merged with it. The clear takes
+effect in the core when it arrives, without waiting for ``tone_sos``.
+
+5.3 Counter snapshots
+---------------------
+
+The core sends all six counters as one snapshot per handshake round trip,
+about every 16 ``hclk`` cycles. A read returns the latest snapshot, so it lags
+the core by at most two round trips, and the six values of one snapshot were
+taken in the same core cycle.
+
+6 Resets
+========
+
+.. table:: Resets
+
+   ============  =================  ===================  ====================================
+   Reset         Minimum low time   Synchronization      Clears
+   ============  =================  ===================  ====================================
+   ``rst_n``     32 ``clk`` cycles  two stages, inside   core pipeline, core counters
+   ``hresetn``   6 ``hclk`` cycles  release synchronous  AHB registers, to their reset values
+   ============  =================  ===================  ====================================
+
+The core reset ends on the third rising ``clk`` edge after ``rst_n`` rises.
+``hresetn`` may fall at any time. The ``hclk`` domain enters reset two
+``hclk`` edges after ``hresetn`` falls and leaves it as soon as ``hresetn``
+rises. ``hresetn`` must rise synchronously to ``hclk``, as AHB-Lite requires.
+The slave accepts a transfer in the first cycle after ``hresetn`` rises. The
+minimum low times cover the other domain's pending capture of a transfer, so
+neither reset can tear a word in flight.
+
+A core reset alone leaves the AHB registers as they are. After it the core
+asks for the configuration, accepts estimate sets from the first
+``chest_sos`` after the configuration has arrived, and starts RB-slots from
+the first ``tone_sos`` after an estimate set became ready. Tones that were in
+flight when the reset began are lost, and no error is counted for them.
+
+A fabric reset alone returns the AHB registers to their reset values, which
+disables processing, and sends them to the core once. The core applies them
+at its next ``tone_sos``. Counter values in the core are kept, and the
+snapshot copy on the ``hclk`` side reads zero until the next snapshot
+arrives.
+
+No AHB transfer waits on the core domain, so a core held in reset never stalls
+the bus.
