@@ -173,3 +173,62 @@ Subcarrier 11 is needed at cycle 409 and is issued by cycle 400 at the latest.
 The inverter starts the next RB-slot 144 cycles later, so it must finish each
 inverse within 144 cycles (72 x ``CPT``). An RB-slot that breaks the arrival
 rule is not inverted, so no lag can build up.
+
+5 Clocks, resets and modes
+==========================
+
+The block has two clocks, asynchronous to each other in every mode. The
+following table gives their periods.
+
+.. table:: Clocks
+
+   ========  ====================  ===============  ==========
+   Clock     Domain                ``func``         ``shift``
+   ========  ====================  ===============  ==========
+   ``clk``   core pipeline         889 ps           10 ns
+   ``hclk``  AHB register file     4.0 ns           10 ns
+   ========  ====================  ===============  ==========
+
+``rst_n`` passes a two-stage synchronizer (``irc_sync``) and resets the core
+synchronously. The fabric domain is reset while ``hresetn`` and its
+two-stage synchronized copy are both low, so that an asynchronous assertion
+cannot tear a register and the release still acts in the first cycle. Every
+flip-flop uses its domain's reset as a synchronous reset, except the data
+registers at the source of a crossing, which keep their word through a reset
+of their own side. Every clock gate is opened by its domain's reset as well as
+by its functional enable.
+
+Crossings use four-phase request and acknowledge handshakes through
+``irc_sync``. The configuration goes from ``hclk`` to ``clk``, the counter
+clear command has a handshake of its own, and the counters come back as one
+192-bit snapshot per round trip. The data registers are qualified by the
+synchronized request, so that every bit of a word is captured at least two
+destination cycles after it settled.
+
+The sign-off modes are ``func`` and ``shift``. ``scan_en`` is held at 0 by
+case analysis in ``func`` and at 1 in ``shift``. Setup uncertainty is 27 ps and
+hold uncertainty 8 ps on every clock. Setup is closed at SS (0.63 V, 100 C)
+and hold at SS and FF, both with 5% OCV.
+
+6 Memories
+==========
+
+The six macros are the ASAP7 platform's fake SRAMs. Their simulation models
+are the project's own, since the shipped ones lack the right ports or a
+model. The following table gives their use.
+
+.. table:: Memories
+
+   ==================  =======================  ===============================  ==============================================
+   Buffer              Macros                   Organization                     Access
+   ==================  =======================  ===============================  ==============================================
+   tone buffer         3 x fakeram7_256x32      256 words of one 96-bit tone     one write and one read a tone on one port,
+                                                                                 reads first, a colliding write held one cycle
+   channel estimates   2 x fakeregfile_64x64    first and second beats, five     written at input, read by the residual at each
+                                                entries of 12 words              tone and by the weight generator in other cycles
+   weights and gain    1 x fakeram7_64x256      four entries of 16 words         read by apply at fixed times, written by the
+                                                                                 weight generator through a holding register
+   ==================  =======================  ===============================  ==============================================
+
+The tone buffer holds L / ``CPT`` = 200 tones, within its 256 words. Each
+macro's clock enable and write enable are held low while ``scan_en`` is high.
