@@ -1,0 +1,472 @@
+// ============================================================================
+// irc_apply.sv : equalized output y = gain x conj(g) r
+// ============================================================================
+
+module irc_apply
+  import irc_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_en,
+  input  logic                     in_valid,
+  input  logic                     in_accepted,
+  input  logic                     in_sos,
+  input  logic [95:0]              in_tone,
+  input  logic [255:0]             in_weight,
+  output logic                     out_valid,
+  output logic                     out_sos,
+  output logic [2*OUTPUT_BITS-1:0] out_data,
+  output logic [SINR_BITS-1:0]     out_sinr,
+  output logic                     out_saturated
+);
+
+  // ---------------------------------------------------------------------------
+  // Sizing
+  // ---------------------------------------------------------------------------
+
+  // Each component (I and Q) has eight products on lanes of its own. Product
+  // j of a component runs on lane j / CPT in phase j % CPT.
+  localparam int COMPONENT_PRODUCTS = 8;
+  localparam int COMPONENT_LANES    = (COMPONENT_PRODUCTS + CPT - 1) / CPT;
+  localparam int LANES              = 2 * COMPONENT_LANES;
+
+  // The gain multiplier is not shared with the lanes. Tones may arrive at
+  // any spacing of CPT cycles or more, so a lane slot left free by one tone
+  // could be needed by the next, and at CPT = 3 this costs one multiplier
+  // more than the 18 products alone would need.
+
+  // Stages after in_valid: conj phases 1 to CPT, group sum, accumulate,
+  // shift, round, gain entry, optional gain operand register, two gain
+  // stages and the output round. SPARE fills the latency at low CPT.
+  localparam int SHIFT_CYCLE  = CPT + 3;
+  localparam int ROUND_CYCLE  = CPT + 4;
+  localparam int ENTRY_CYCLE  = CPT + 5;
+  localparam int SPARE        = APPLY_LATENCY - 9 - CPT;
+  localparam int OUTPUT_CYCLE = APPLY_LATENCY - 1;
+
+  // Tone fields step down a chain of registers, one per CPT cycles, and
+  // the register for cycle d is (d - 1) / CPT.
+  localparam int HOLDS = (OUTPUT_CYCLE - 1) / CPT;
+
+  if (SPARE < 0 || SPARE > 1 || CPT < 2) begin : latency_check
+    $error("irc_apply: APPLY_LATENCY does not match the stages for CPT");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Product table
+  // ---------------------------------------------------------------------------
+
+  // In-phase: g_i r_i and g_q r_q of each antenna. Quadrature: g_i r_q of
+  // antennas 0 to 3, then g_q r_i of antennas 0 to 3, subtracted.
+  function automatic int weight_offset(int component, int product);
+    if (component == 0) begin
+      return 36 * (product / 2) + 18 * (product % 2);
+    end
+    return (product < 4) ? 36 * product : 36 * (product - 4) + 18;
+  endfunction
+
+  function automatic int tone_offset(int component, int product);
+    if (component == 0) begin
+      return 24 * (product / 2) + 12 * (product % 2);
+    end
+    return (product < 4) ? 24 * product + 12 : 24 * (product - 4);
+  endfunction
+
+  function automatic logic [CPT-1:0] negated_phases(int component, int lane);
+    logic [CPT-1:0] phases;
+    phases = '0;
+    for (int phase = 0; phase < CPT; phase++) begin
+      phases[phase] = component == 1 && lane * CPT + phase >= 4;
+    end
+    return phases;
+  endfunction
+
+  function automatic logic [CPT-1:0] used_phases(int lane);
+    logic [CPT-1:0] phases;
+    phases = '0;
+    for (int phase = 0; phase < CPT; phase++) begin
+      phases[phase] = lane * CPT + phase < COMPONENT_PRODUCTS;
+    end
+    return phases;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+
+  logic                       gated_clk;
+  logic                       clock_enable;
+  logic [OUTPUT_CYCLE:1]      valid_q;
+  logic [OUTPUT_CYCLE:0]      valid_at;
+  logic                       out_valid_q;
+
+  assign clock_enable = reset | in_valid | (|valid_q) | out_valid_q;
+
+  irc_clock_gate clock_gate (
+    .clk       (clk),
+    .enable    (clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Valid pipeline
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= valid_at[OUTPUT_CYCLE-1:0];
+    end
+  end
+
+  assign valid_at = {valid_q, in_valid};
+
+  always_ff @(posedge clk) begin
+    if (!reset && in_valid) begin
+      assert (!(|valid_q[CPT-1:1]))
+      else $error("irc_apply: in_valid closer than CPT cycles");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macro data register
+  // ---------------------------------------------------------------------------
+
+  logic [95:0]  tone_q;
+  logic [178:0] weight_q;
+  logic         accepted_q;
+  logic         sos_q;
+  logic [76:0]  unused_weight;
+
+  assign unused_weight = in_weight[255:179];
+
+  always_ff @(posedge gated_clk) begin
+    if (in_valid) begin
+      tone_q     <= in_tone;
+      weight_q   <= in_weight[178:0];
+      accepted_q <= in_accepted;
+      sos_q      <= in_sos;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tone field chain
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic                     sos;
+    logic                     force_zero;
+    logic [SINR_BITS-1:0]     sinr;
+    logic [MANTISSA_BITS-1:0] gain;
+    logic [5:0]               amount;
+  } fields_t;
+
+  // The rounding shift gain_shift + 2 becomes a right shift of the sum
+  // moved up by 18 bits, clamped to 0 to 51. Below 0 every nonzero sum
+  // saturates and above 51 every sum rounds to zero, as at the limits.
+  logic signed [8:0] shift_amount;
+  fields_t           fields_next;
+  fields_t           hold_q [1:HOLDS];
+
+  always_comb begin
+    shift_amount = 9'($signed(weight_q[169:162])) + 9'sd20;
+    fields_next.sos        = sos_q;
+    fields_next.force_zero = ~accepted_q | weight_q[178];
+    fields_next.sinr       = weight_q[177:170];
+    fields_next.gain       = weight_q[161:144];
+    if (shift_amount < 0) begin
+      fields_next.amount = 6'd0;
+    end else if (shift_amount > 51) begin
+      fields_next.amount = 6'd51;
+    end else begin
+      fields_next.amount = shift_amount[5:0];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (valid_at[CPT]) begin
+      hold_q[1] <= fields_next;
+    end
+    for (int hold = 2; hold <= HOLDS; hold++) begin
+      if (valid_at[hold*CPT]) begin
+        hold_q[hold] <= hold_q[hold-1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Conj lanes: operand select and half products
+  // ---------------------------------------------------------------------------
+
+  logic signed [23:0] low_q  [LANES];
+  logic signed [23:0] high_q [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_gen
+    localparam int COMPONENT = lane / COMPONENT_LANES;
+    localparam int LOCAL     = lane % COMPONENT_LANES;
+
+    logic signed [17:0] weight;
+    logic signed [11:0] sample;
+
+    always_comb begin
+      weight = '0;
+      sample = '0;
+      for (int phase = 0; phase < CPT; phase++) begin
+        automatic int product = LOCAL * CPT + phase;
+        if (product < COMPONENT_PRODUCTS && valid_at[1+phase]) begin
+          weight |= weight_q[weight_offset(COMPONENT, product) +: 18];
+          sample |= tone_q[tone_offset(COMPONENT, product) +: 12];
+        end
+      end
+    end
+
+    // low six bits unsigned, high six bits signed
+    always_ff @(posedge gated_clk) begin
+      low_q[lane]  <= weight * $signed({1'b0, sample[5:0]});
+      high_q[lane] <= weight * $signed(sample[11:6]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Group sums and accumulation over the phases
+  // ---------------------------------------------------------------------------
+
+  logic signed [31:0] group_q [2];
+  logic signed [32:0] sum_q   [2];
+
+  for (genvar component = 0; component < 2; component++) begin : component_gen
+    logic [COMPONENT_LANES-1:0] negate;
+    logic signed [31:0]         group_next;
+
+    for (genvar local_lane = 0; local_lane < COMPONENT_LANES; local_lane++) begin : sign_gen
+      localparam logic [CPT-1:0] NEGATED = negated_phases(component, local_lane);
+      localparam logic [CPT-1:0] USED    = used_phases(local_lane);
+
+      // An idle lane holds zero, so a lane with one sign needs no select.
+      if (NEGATED == '0) begin : positive
+        assign negate[local_lane] = 1'b0;
+      end else if (NEGATED == USED) begin : negative
+        assign negate[local_lane] = 1'b1;
+      end else begin : mixed
+        assign negate[local_lane] = |(valid_at[CPT+1:2] & NEGATED);
+      end
+    end
+
+    // Subtracted products enter inverted, with their +1 added as a count.
+    always_comb begin
+      group_next = '0;
+      for (int local_lane = 0; local_lane < COMPONENT_LANES; local_lane++) begin
+        group_next += (32'((high_q[component*COMPONENT_LANES+local_lane] <<< 6))
+                       + 32'(low_q[component*COMPONENT_LANES+local_lane]))
+                      ^ {32{negate[local_lane]}};
+      end
+      group_next += 32'($countones(negate));
+    end
+
+    always_ff @(posedge gated_clk) begin
+      group_q[component] <= group_next;
+      if (valid_at[3]) begin
+        sum_q[component] <= 33'(group_q[component]);
+      end else begin
+        sum_q[component] <= sum_q[component] + 33'(group_q[component]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Shift and round to z, 18 bits
+  // ---------------------------------------------------------------------------
+
+  localparam int AMOUNT_HOLD = (SHIFT_CYCLE - 1) / CPT;
+  localparam int GAIN_HOLD   = (ROUND_CYCLE - 1) / CPT;
+  localparam int OUTPUT_HOLD = (OUTPUT_CYCLE - 1) / CPT;
+
+  logic [17:0]              floor_q    [2];
+  logic                     range_q    [2];
+  logic                     negative_q [2];
+  logic                     half_q     [2];
+  logic                     sticky_q   [2];
+  logic signed [17:0]       z_q        [2];
+  logic                     z_saturated_q [2];
+  logic [MANTISSA_BITS-1:0] z_gain_q;
+
+  for (genvar component = 0; component < 2; component++) begin : round_gen
+    logic signed [50:0] extended;
+    logic signed [50:0] floor_value;
+    logic [50:0]        half_mask;
+    logic [18:0]        rounded;
+    logic               round_up;
+
+    assign extended    = {sum_q[component], 18'd0};
+    assign floor_value = extended >>> hold_q[AMOUNT_HOLD].amount;
+    assign half_mask   = (51'd1 << hold_q[AMOUNT_HOLD].amount) >> 1;
+
+    always_ff @(posedge gated_clk) begin
+      floor_q[component]    <= floor_value[17:0];
+      range_q[component]    <= floor_value[50:17] == '0 || floor_value[50:17] == '1;
+      negative_q[component] <= sum_q[component][32];
+      half_q[component]     <= |(extended & half_mask);
+      sticky_q[component]   <= |(extended & (half_mask - 51'd1));
+    end
+
+    // Half away from zero: up on the half bit, except at an exact negative tie
+    assign round_up = half_q[component] & (~negative_q[component] | sticky_q[component]);
+    assign rounded  = {floor_q[component][17], floor_q[component]} + 19'(round_up);
+
+    always_ff @(posedge gated_clk) begin
+      if (valid_at[ROUND_CYCLE]) begin
+        if (!range_q[component]) begin
+          z_q[component]           <= negative_q[component] ? 18'sh20000 : 18'sh1FFFF;
+          z_saturated_q[component] <= 1'b1;
+        end else if (rounded[18] != rounded[17]) begin
+          z_q[component]           <= 18'sh1FFFF;
+          z_saturated_q[component] <= 1'b1;
+        end else begin
+          z_q[component]           <= rounded[17:0];
+          z_saturated_q[component] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (valid_at[ROUND_CYCLE]) begin
+      z_gain_q <= hold_q[GAIN_HOLD].gain;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gain product, z_i then z_q a cycle later
+  // ---------------------------------------------------------------------------
+
+  logic signed [17:0] entry_z;
+  logic               entry_saturated;
+  logic signed [17:0] gain_z;
+  logic signed [17:0] gain_operand;
+  logic               gain_saturated;
+
+  always_comb begin
+    entry_z         = '0;
+    entry_saturated = 1'b0;
+    if (valid_at[ENTRY_CYCLE]) begin
+      entry_z         = z_q[0];
+      entry_saturated = z_saturated_q[0];
+    end
+    if (valid_at[ENTRY_CYCLE+1]) begin
+      entry_z         = z_q[1];
+      entry_saturated = z_saturated_q[1];
+    end
+  end
+
+  if (SPARE == 1) begin : operand_register
+    always_ff @(posedge gated_clk) begin
+      gain_z         <= entry_z;
+      gain_operand   <= z_gain_q;
+      gain_saturated <= entry_saturated;
+    end
+  end else begin : operand_direct
+    assign gain_z         = entry_z;
+    assign gain_operand   = z_gain_q;
+    assign gain_saturated = entry_saturated;
+  end
+
+  // low nine bits unsigned, high nine bits signed
+  logic signed [26:0] gain_low_q;
+  logic signed [26:0] gain_high_q;
+  logic               gain_saturated_q;
+  logic signed [35:0] scaled_q;
+  logic               scaled_saturated_q;
+
+  always_ff @(posedge gated_clk) begin
+    gain_low_q         <= gain_z * $signed({1'b0, gain_operand[8:0]});
+    gain_high_q        <= gain_z * $signed(gain_operand[17:9]);
+    gain_saturated_q   <= gain_saturated;
+    scaled_q           <= (36'(gain_high_q) <<< 9) + 36'(gain_low_q);
+    scaled_saturated_q <= gain_saturated_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output round to 16 bits
+  // ---------------------------------------------------------------------------
+
+  logic [16:0]             scaled_floor;
+  logic                    scaled_up;
+  logic signed [17:0]      scaled_rounded;
+  logic [OUTPUT_BITS-1:0]  y;
+  logic                    y_saturated;
+  logic [OUTPUT_BITS-1:0]  y_i_q;
+  logic                    y_i_saturated_q;
+
+  assign scaled_floor   = scaled_q[35:19];
+  assign scaled_up      = scaled_q[18] & (~scaled_q[35] | (|scaled_q[17:0]));
+  assign scaled_rounded = {scaled_floor[16], scaled_floor} + 18'(scaled_up);
+
+  always_comb begin
+    if (scaled_rounded > 18'sd32767) begin
+      y           = 16'h7FFF;
+      y_saturated = 1'b1;
+    end else if (scaled_rounded < -18'sd32768) begin
+      y           = 16'h8000;
+      y_saturated = 1'b1;
+    end else begin
+      y           = scaled_rounded[15:0];
+      y_saturated = 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (valid_at[OUTPUT_CYCLE-1]) begin
+      y_i_q           <= y;
+      y_i_saturated_q <= y_saturated | scaled_saturated_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output registers
+  // ---------------------------------------------------------------------------
+
+  logic                     out_sos_q;
+  logic [2*OUTPUT_BITS-1:0] result_q;
+  logic [SINR_BITS-1:0]     out_sinr_q;
+  logic                     out_saturated_q;
+  logic                     output_sos;
+  logic                     output_zero;
+  logic [SINR_BITS-1:0]     output_sinr;
+  logic                     output_data;
+
+  assign output_sos  = hold_q[OUTPUT_HOLD].sos;
+  assign output_zero = hold_q[OUTPUT_HOLD].force_zero;
+  assign output_sinr = hold_q[OUTPUT_HOLD].sinr;
+  assign output_data = valid_at[OUTPUT_CYCLE] & ~output_zero;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      out_valid_q     <= 1'b0;
+      out_sos_q       <= 1'b0;
+      result_q        <= '0;
+      out_sinr_q      <= '0;
+      out_saturated_q <= 1'b0;
+    end else begin
+      out_valid_q     <= valid_at[OUTPUT_CYCLE];
+      out_sos_q       <= valid_at[OUTPUT_CYCLE] & output_sos;
+      result_q        <= output_data ? {y, y_i_q} : '0;
+      out_saturated_q <= output_data & (y_saturated | scaled_saturated_q | y_i_saturated_q);
+      if (!valid_at[OUTPUT_CYCLE]) begin
+        out_sinr_q <= '0;
+      end else if (output_zero) begin
+        out_sinr_q <= 8'h80;
+      end else begin
+        out_sinr_q <= output_sinr;
+      end
+    end
+  end
+
+  assign out_valid     = out_valid_q;
+  assign out_sos       = out_sos_q;
+  assign out_data      = result_q;
+  assign out_sinr      = out_sinr_q;
+  assign out_saturated = out_saturated_q;
+
+endmodule
