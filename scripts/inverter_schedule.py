@@ -6,6 +6,7 @@
 import argparse
 import os
 import random
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -21,8 +22,17 @@ FMA_LATENCY        = 8    # issue (operand read) to result readable
 RECIPROCAL_LATENCY = 16   # pivot issue to reciprocal readable
 LOAD_FIRST         = 5    # converter selects load value 0
 CONVERT_DELAY      = 3    # converter select to converter output readable
-INVERTER_LATENCY   = 140  # done; outputs load in the step before
-STEPS              = 144  # busy from step 1 to step STEPS - 1
+
+def package_value(name):
+    with open(os.path.join(ROOT, "rtl", "irc_pkg.sv")) as handle:
+        text = handle.read()
+    match = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, text)
+    if match is None:
+        raise SystemExit("%s not found in rtl/irc_pkg.sv" % name)
+    return int(match.group(1))
+
+
+INVERTER_LATENCY = package_value("INVERTER_LATENCY")  # done; outputs load in the step before
 
 LOAD_ORDER  = ["N00", "N10", "N20", "N30", "N11", "N21", "N31", "N22", "N32", "N33"]
 BLOCK_ORDER = ["I00", "I11", "I22", "I33", "I01", "I02", "I03", "I12", "I13", "I23"]
@@ -297,7 +307,7 @@ def simulate(operations, entries, conversions, sums, load_floor, irc_enable):
         return result
 
     pending = None
-    for step in range(STEPS):
+    for step in range(INVERTER_LATENCY):
         for key, value in writes.pop(step, []):
             if key == "TOP":
                 top = max(top, value)

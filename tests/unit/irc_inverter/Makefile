@@ -39,11 +39,21 @@ $(BUILD)/sim/Virc_inverter_tb: $(RTL) $(TEST)/irc_inverter_tb.sv $(TEST)/icg_mod
 lint:
 	verilator --lint-only -Wall --top-module irc_inverter $(TEST)/lint.vlt $(RTL) $(TEST)/icg_model.sv
 
+# ASAP7 LVT cells at the slow corner, mapped by ABC at the 889 ps clock
+FLOW_HOME ?= /opt/orfs/flow
+NLDM      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBS      := SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122
+LIBERTY    = $(foreach lib,$(LIBS),-liberty $(BUILD)/lib/$(lib).lib)
+
 synth:
-	mkdir -p $(BUILD)
-	yosys -q -p "read_slang $(RTL) $(TEST)/icg_model.sv; synth -top irc_inverter -flatten; \
-	  tee -o $(BUILD)/synth_stat.txt stat" > $(BUILD)/synth.log
-	tail -n 60 $(BUILD)/synth_stat.txt
+	mkdir -p $(BUILD)/lib
+	for lib in $(LIBS); do zcat $(NLDM)/asap7sc7p5t_$$lib.lib.gz > $(BUILD)/lib/$$lib.lib; done
+	cp $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(BUILD)/lib/SEQ.lib
+	yosys -q -p "read_slang $(RTL) $(TEST)/icg_model.sv --top irc_inverter; \
+	  synth -top irc_inverter; dfflibmap -liberty $(BUILD)/lib/SEQ.lib; \
+	  abc -D 889 $(LIBERTY); opt_clean; \
+	  tee -o $(BUILD)/synth_stat.txt stat $(LIBERTY) -liberty $(BUILD)/lib/SEQ.lib" > $(BUILD)/synth.log
+	grep -E 'cells$$|DFF|Chip area' $(BUILD)/synth_stat.txt
 
 # Both runs must fail: a corrupted expected value and starts 100 cycles apart.
 check-fails: $(BUILD)/sim/Virc_inverter_tb

@@ -97,6 +97,31 @@ module irc_inverter_tb;
     held_exponent = exponent;
     held_clamps   = clamps;
 
+    // reset in the middle of an inverse, then the same vectors from the start
+    fields = $fscanf(file, "%d %d %h %h %h %h %h %h\n", category, renormalized, vector_sums,
+                     vector_floor, vector_enable, expected_inverse, expected_exponent, expected_clamps);
+    if (fields != 8) begin
+      $fatal(1, "no vectors read from %s", path);
+    end
+    start      = 1'b1;
+    sums       = vector_sums;
+    load_floor = vector_floor;
+    irc_enable = vector_enable[0];
+    @(negedge clk);
+    start = 1'b0;
+    repeat (60) @(negedge clk);
+    reset = 1'b1;
+    repeat (2) @(negedge clk);
+    reset = 1'b0;
+    repeat (SLOT_CYCLES) begin
+      @(negedge clk);
+      if (done !== 1'b0) begin
+        $display("ERROR: done after a reset in the middle of an inverse");
+        timing_errors++;
+      end
+    end
+    void'($rewind(file));
+
     forever begin
       fields = $fscanf(file, "%d %d %h %h %h %h %h %h\n", category, renormalized, vector_sums,
                        vector_floor, vector_enable, expected_inverse, expected_exponent, expected_clamps);
