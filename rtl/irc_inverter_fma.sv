@@ -62,33 +62,41 @@ module irc_inverter_fma #(
   assign result_tag   = tag_q[STAGES-1];
 
   // --------------------------------------------------------------------------
-  // Stage 0: operand signs
+  // Stage 0: operand sums
   // --------------------------------------------------------------------------
 
-  // A negated product is formed by negating a, and conj(b) by negating b_q.
-  // Every operand with a sign change is normalized, so its magnitude is below
-  // 2^17 and the negation cannot overflow.
+  // The complex product takes three real products:
+  // a_i b_i, a_q b_q and (a_i + a_q)(b_i + b_q).
+  // A conjugated b enters the third product as b_i - b_q.
   logic signed [17:0] a0_i_q;
   logic signed [17:0] a0_q_q;
+  logic signed [18:0] a0_sum_q;
   logic signed [7:0]  a0_exponent_q;
   logic signed [17:0] b0_i_q;
   logic signed [17:0] b0_q_q;
+  logic signed [18:0] b0_sum_q;
   logic signed [7:0]  b0_exponent_q;
   logic signed [17:0] c0_i_q;
   logic signed [17:0] c0_q_q;
   logic signed [7:0]  c0_exponent_q;
+  logic               negate0_q;
+  logic               conjugate0_q;
   logic               negate_c0_q;
 
   always_ff @(posedge clk) begin
-    a0_i_q        <= negate ? -a_i : a_i;
-    a0_q_q        <= negate ? -a_q : a_q;
+    a0_i_q        <= a_i;
+    a0_q_q        <= a_q;
+    a0_sum_q      <= 19'(a_i) + 19'(a_q);
     a0_exponent_q <= a_exponent;
     b0_i_q        <= b_i;
-    b0_q_q        <= conjugate ? -b_q : b_q;
+    b0_q_q        <= b_q;
+    b0_sum_q      <= conjugate ? 19'(b_i) - 19'(b_q) : 19'(b_i) + 19'(b_q);
     b0_exponent_q <= b_exponent;
     c0_i_q        <= c_i;
     c0_q_q        <= c_q;
     c0_exponent_q <= c_exponent;
+    negate0_q     <= negate;
+    conjugate0_q  <= conjugate;
     negate_c0_q   <= negate_c;
   end
 
@@ -100,27 +108,27 @@ module irc_inverter_fma #(
   // Stage 1: partial products, exponents, accumulator sign
   // --------------------------------------------------------------------------
 
-  // Each 18 x 18 product is split on the second operand into a signed upper
-  // half (bits 17:9) and an unsigned lower half (bits 8:0).
-  logic signed [26:0] upper_q [4];
-  logic signed [27:0] lower_q [4];
-  logic signed [17:0] multiplicand [4];
-  logic signed [17:0] multiplier [4];
+  // Each product is split on its second operand into a signed upper part
+  // (bits 9 and up) and an unsigned lower part (bits 8:0).
+  logic signed [26:0] upper_q [2];
+  logic signed [27:0] lower_q [2];
+  logic signed [28:0] sum_upper_q;
+  logic signed [28:0] sum_lower_q;
+  logic signed [17:0] multiplicand [2];
+  logic signed [17:0] multiplier [2];
 
   assign multiplicand[0] = a0_i_q;
   assign multiplier[0]   = b0_i_q;
   assign multiplicand[1] = a0_q_q;
   assign multiplier[1]   = b0_q_q;
-  assign multiplicand[2] = a0_i_q;
-  assign multiplier[2]   = b0_q_q;
-  assign multiplicand[3] = a0_q_q;
-  assign multiplier[3]   = b0_i_q;
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 2; index++) begin
       upper_q[index] <= multiplicand[index] * $signed(multiplier[index][17:9]);
       lower_q[index] <= multiplicand[index] * $signed({1'b0, multiplier[index][8:0]});
     end
+    sum_upper_q <= a0_sum_q * $signed(b0_sum_q[18:9]);
+    sum_lower_q <= a0_sum_q * $signed({1'b0, b0_sum_q[8:0]});
   end
 
   logic               product_zero1_q;
@@ -129,6 +137,8 @@ module irc_inverter_fma #(
   logic signed [9:0]  accumulator_exponent1_q;
   logic signed [17:0] c1_i_q;
   logic signed [17:0] c1_q_q;
+  logic               negate1_q;
+  logic               conjugate1_q;
 
   always_ff @(posedge clk) begin
     product_zero1_q         <= (a0_i_q == '0 && a0_q_q == '0) || (b0_i_q == '0 && b0_q_q == '0);
@@ -137,19 +147,44 @@ module irc_inverter_fma #(
     accumulator_exponent1_q <= 10'(c0_exponent_q) - 10'sd18;
     c1_i_q                  <= negate_c0_q ? -c0_i_q : c0_i_q;
     c1_q_q                  <= negate_c0_q ? -c0_q_q : c0_q_q;
+    negate1_q               <= negate0_q;
+    conjugate1_q            <= conjugate0_q;
   end
 
   // --------------------------------------------------------------------------
   // Stage 2: complex product, alignment distance
   // --------------------------------------------------------------------------
 
-  logic signed [35:0] full [4];
+  // With P1 = a_i b_i, P2 = a_q b_q and P3 the sum product:
+  // real = P1 - P2 and imaginary = P3 - P1 - P2, or P1 + P2 and P3 - P1 + P2
+  // for a conjugated b, all negated on request. A negative term is inverted
+  // and its one is added with the carries below.
+  logic signed [37:0] real_product;
+  logic signed [37:0] imaginary_product;
+  logic signed [37:0] sum_product;
+  logic               first_negative;
+  logic               second_negative;
+  logic [37:0]        first_term;
+  logic [37:0]        first_term_imaginary;
+  logic [37:0]        second_term;
+  logic [37:0]        sum_term;
+  logic [35:0]        real_sum;
+  logic [35:0]        imaginary_sum;
 
-  always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      full[index] = (36'(upper_q[index]) <<< 9) + 36'(lower_q[index]);
-    end
-  end
+  assign real_product      = (38'(upper_q[0]) <<< 9) + 38'(lower_q[0]);
+  assign imaginary_product = (38'(upper_q[1]) <<< 9) + 38'(lower_q[1]);
+  assign sum_product       = (38'(sum_upper_q) <<< 9) + 38'(sum_lower_q);
+
+  assign first_negative       = negate1_q;
+  assign second_negative      = negate1_q == conjugate1_q;
+  assign first_term           = real_product ^ {38{first_negative}};
+  assign first_term_imaginary = real_product ^ {38{!first_negative}};
+  assign second_term          = imaginary_product ^ {38{second_negative}};
+  assign sum_term             = sum_product ^ {38{negate1_q}};
+
+  // The true sums fit 36 bits, so the carries above bit 35 are dropped.
+  assign real_sum      = 36'(first_term + second_term + 38'(first_negative) + 38'(second_negative));
+  assign imaginary_sum = 36'(sum_term + first_term_imaginary + second_term + 38'd1 + 38'(second_negative));
 
   logic signed [9:0] exponent_difference;
   logic              accumulator_big;
@@ -169,8 +204,8 @@ module irc_inverter_fma #(
   // Distances of 36 and more leave only the sign, as does the model's cap of
   // 63. A negative difference occurs only with a zero product.
   always_ff @(posedge clk) begin
-    product2_i_q       <= full[0] - full[1];
-    product2_q_q       <= full[2] + full[3];
+    product2_i_q       <= real_sum;
+    product2_q_q       <= imaginary_sum;
     accumulator2_i_q   <= {c1_i_q, 18'd0};
     accumulator2_q_q   <= {c1_q_q, 18'd0};
     accumulator_big2_q <= accumulator_big;
