@@ -141,40 +141,62 @@ module saker_irc_tb;
   int    end_cycle = 0;
 
   int    errors = 0;
-  int    printed = 0;
+  int    printed [2] = '{default: 0};
 
-  function automatic void fail(string text);
+  // Output and bus mismatches have separate print budgets, so that a broken
+  // datapath does not hide the register checks.
+  function automatic void report(int group, string text);
     errors++;
-    if (printed < PRINT_LIMIT) begin
+    if (printed[group] < PRINT_LIMIT) begin
       $display("MISMATCH %s", text);
-      printed++;
-    end else if (printed == PRINT_LIMIT) begin
-      $display("MISMATCH (further mismatches are counted but not printed)");
-      printed++;
+    end else if (printed[group] == PRINT_LIMIT) begin
+      $display("MISMATCH (further %s mismatches are counted but not printed)", group == 0 ? "output" : "bus");
     end
+    printed[group]++;
   endfunction
 
+  function automatic void fail(string text);
+    report(1, text);
+  endfunction
+
+  // Index 0 of each memory is poisoned first, because a missing file leaves
+  // the memory as it was and Verilator only warns.
+  localparam logic [23:0] POISON = 24'hFFFFFE;
+
   initial begin
-    control_memory[0] = '0;
+    bit ready;
+    ready = 1'b1;
+    tone_memory[0][95:72]     = POISON;
+    chest_memory[0][79:56]    = POISON;
+    expect_memory[0][71:48]   = POISON;
+    control_memory[0][135:128] = 8'hFF;
     if (!$value$plusargs("test=%s", test)) begin
       $display("BENCH FAIL: no +test=NAME given");
-      $finish;
+      ready = 1'b0;
     end
     void'($value$plusargs("period_ns=%f", period_ns));
-    $readmemh({"tests/cases/", test, ".tone.hex"}, tone_memory);
-    $readmemh({"tests/cases/", test, ".chest.hex"}, chest_memory);
-    $readmemh({"tests/cases/", test, ".expect.hex"}, expect_memory);
-    $readmemh({"tests/cases/", test, ".control.hex"}, control_memory);
-    if (control_memory[0][135:128] != OP_HEADER || control_memory[0][63:32] != MAGIC) begin
-      $display("BENCH FAIL: case files of run '%s' are missing or unreadable", test);
-      $finish;
+    if (ready) begin
+      $readmemh({"tests/cases/", test, ".tone.hex"}, tone_memory);
+      $readmemh({"tests/cases/", test, ".chest.hex"}, chest_memory);
+      $readmemh({"tests/cases/", test, ".expect.hex"}, expect_memory);
+      $readmemh({"tests/cases/", test, ".control.hex"}, control_memory);
+      if (control_memory[0][135:128] != OP_HEADER || control_memory[0][63:32] != MAGIC
+          || tone_memory[0][95:72] == POISON || chest_memory[0][79:56] == POISON
+          || expect_memory[0][71:48] == POISON) begin
+        $display("BENCH FAIL: case files of run '%s' are missing or unreadable", test);
+        ready = 1'b0;
+      end
     end
-    latency        = int'(control_memory[0][127:112]);
-    end_cycle      = int'(control_memory[0][95:64]);
-    junk_enable    = control_memory[0][0];
-    figures_enable = control_memory[0][1];
-    loaded         = 1'b1;
-    $display("RUN %s: %s", test, describe(test));
+    if (!ready) begin
+      $finish(0);
+    end else begin
+      latency        = int'(control_memory[0][127:112]);
+      end_cycle      = int'(control_memory[0][95:64]);
+      junk_enable    = control_memory[0][0];
+      figures_enable = control_memory[0][1];
+      loaded         = 1'b1;
+      $display("RUN %s: %s", test, describe(test));
+    end
   end
 
   function automatic string describe(string name);
@@ -406,7 +428,7 @@ module saker_irc_tb;
         if (eq_sinr !== expected_sinr) ports = {ports, " eq_sinr"};
         if (ports != "") begin
           output_errors++;
-          fail($sformatf("cycle %0d%s: expected valid %0d sos %0d data 0x%08h sinr %0d, actual valid %0d sos %0d data 0x%08h sinr %0d",
+          report(0, $sformatf("cycle %0d%s: expected valid %0d sos %0d data 0x%08h sinr %0d, actual valid %0d sos %0d data 0x%08h sinr %0d",
                          cycle, ports, expected_valid, expected_sos, expected_data, $signed(expected_sinr),
                          eq_valid, eq_sos, eq_data, $signed(eq_sinr)));
         end
@@ -834,7 +856,7 @@ module saker_irc_tb;
       $display("SUMMARY %s: %0d mismatches in all", test, errors);
       $display("BENCH FAIL");
     end
-    $finish;
+    $finish(0);
   endfunction
 
   // Simulated-time guard, in case the clocks stop.
@@ -845,7 +867,7 @@ module saker_irc_tb;
     if (!finished) begin
       $display("MISMATCH watchdog: simulation time ran out at cycle %0d", cycle);
       $display("BENCH FAIL");
-      $finish;
+      $finish(0);
     end
   end
 
