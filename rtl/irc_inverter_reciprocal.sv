@@ -36,31 +36,29 @@ module irc_inverter_reciprocal (
   localparam table_t TABLE = build_table();
 
   // --------------------------------------------------------------------------
-  // Valid and index pipeline
+  // Sequence of one pivot
   // --------------------------------------------------------------------------
 
+  // Pivots arrive at least STAGES + 1 cycles apart, so one multiplier serves
+  // both products and the operands are held instead of piped. Bit s of
+  // phase_q marks the cycle in which step s reads its input registers:
+  // 0 clamp, 1 table, 2 and 5 first multiplier stage, 3 and 6 second stage,
+  // 4 error, 7 Newton step.
   localparam int STAGES = 8;
 
-  logic [STAGES-1:0] valid_q;
-  logic [1:0]        index_q [STAGES];
+  logic [STAGES-1:0] phase_q;
+  logic [1:0]        index_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid_q <= '0;
+      phase_q <= '0;
     end else begin
-      valid_q <= {valid_q[STAGES-2:0], in_valid};
+      phase_q <= {phase_q[STAGES-2:0], in_valid};
     end
   end
 
-  always_ff @(posedge clk) begin
-    index_q[0] <= in_index;
-    for (int stage = 1; stage < STAGES; stage++) begin
-      index_q[stage] <= index_q[stage-1];
-    end
-  end
-
-  assign out_valid = valid_q[STAGES-1];
-  assign out_index = index_q[STAGES-1];
+  assign out_valid = phase_q[STAGES-1];
+  assign out_index = index_q;
 
   // --------------------------------------------------------------------------
   // Input
@@ -70,8 +68,11 @@ module irc_inverter_reciprocal (
   logic signed [7:0]  pivot_exponent_q;
 
   always_ff @(posedge clk) begin
-    pivot_q          <= in_mantissa;
-    pivot_exponent_q <= in_exponent;
+    if (in_valid) begin
+      pivot_q          <= in_mantissa;
+      pivot_exponent_q <= in_exponent;
+      index_q          <= in_index;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -98,20 +99,20 @@ module irc_inverter_reciprocal (
 
   assign renormalized = pivot_q[16:0] << leading;
 
-  logic [16:0]       normal_q;
-  logic signed [7:0] normal_exponent_q;
+  logic [16:0]       divisor_q;
+  logic signed [7:0] result_exponent_q;
   logic              clamped_q;
 
   always_ff @(posedge clk) begin
-    normal_q          <= clamp ? 17'h10000 : renormalized;
-    normal_exponent_q <= clamp ? -8'sd16 : pivot_exponent_q - 8'(leading);
+    divisor_q         <= clamp ? 17'h10000 : renormalized;
+    result_exponent_q <= -8'sd33 - (clamp ? -8'sd16 : pivot_exponent_q - 8'(leading));
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       clamped_q <= 1'b0;
     end else begin
-      clamped_q <= valid_q[0] && clamp;
+      clamped_q <= phase_q[0] && clamp;
     end
   end
 
@@ -121,44 +122,35 @@ module irc_inverter_reciprocal (
   // Table look-up
   // --------------------------------------------------------------------------
 
-  logic [16:0]       divisor_b_q;
-  logic [16:0]       first_b_q;
-  logic signed [7:0] exponent_b_q;
+  logic [16:0] first_q;
 
   always_ff @(posedge clk) begin
-    divisor_b_q  <= normal_q;
-    first_b_q    <= TABLE[normal_q[15:10]];
-    exponent_b_q <= normal_exponent_q;
+    first_q <= TABLE[divisor_q[15:10]];
   end
 
   // --------------------------------------------------------------------------
-  // Product of divisor and first estimate, two stages
+  // Shared multiplier, two stages
   // --------------------------------------------------------------------------
 
-  logic [25:0]       estimate_lower_c_q;
-  logic [24:0]       estimate_upper_c_q;
-  logic [16:0]       first_c_q;
-  logic signed [7:0] exponent_c_q;
+  // divisor x first in phase 2, first x error in phase 5
+  logic signed [17:0] error_q;
+  logic signed [17:0] multiplicand;
+  logic signed [17:0] multiplier;
+  logic signed [26:0] upper_q;
+  logic signed [27:0] lower_q;
+  logic signed [35:0] product_q;
+
+  assign multiplicand = phase_q[5] ? $signed({1'b0, first_q}) : $signed({1'b0, divisor_q});
+  assign multiplier   = phase_q[5] ? error_q : $signed({1'b0, first_q});
 
   always_ff @(posedge clk) begin
-    estimate_lower_c_q <= divisor_b_q * first_b_q[8:0];
-    estimate_upper_c_q <= divisor_b_q * first_b_q[16:9];
-    first_c_q          <= first_b_q;
-    exponent_c_q       <= exponent_b_q;
-  end
-
-  logic [33:0]       estimate_d_q;
-  logic [16:0]       first_d_q;
-  logic signed [7:0] exponent_d_q;
-
-  always_ff @(posedge clk) begin
-    estimate_d_q <= (34'(estimate_upper_c_q) << 9) + 34'(estimate_lower_c_q);
-    first_d_q    <= first_c_q;
-    exponent_d_q <= exponent_c_q;
+    upper_q   <= multiplicand * $signed(multiplier[17:9]);
+    lower_q   <= multiplicand * $signed({1'b0, multiplier[8:0]});
+    product_q <= (36'(upper_q) <<< 9) + 36'(lower_q);
   end
 
   // --------------------------------------------------------------------------
-  // Error 2^33 - product, rounded by 9 bits
+  // Error 2^33 - divisor x first, rounded by 9 bits
   // --------------------------------------------------------------------------
 
   // A negative error rounds with 255 in place of 256. The sign comes from the
@@ -166,47 +158,13 @@ module irc_inverter_reciprocal (
   logic        error_negative;
   logic [34:0] error_sum;
 
-  assign error_negative = estimate_d_q[33] && (estimate_d_q[32:0] != '0);
-  assign error_sum      = 35'h2_0000_0100 - 35'(estimate_d_q) - 35'(error_negative);
-
-  logic signed [17:0] error_e_q;
-  logic [16:0]        first_e_q;
-  logic signed [7:0]  exponent_e_q;
+  assign error_negative = product_q[33] && (product_q[32:0] != '0);
+  assign error_sum      = 35'h2_0000_0100 - 35'(product_q[33:0]) - 35'(error_negative);
 
   always_ff @(posedge clk) begin
-    error_e_q    <= error_sum[26:9];
-    first_e_q    <= first_d_q;
-    exponent_e_q <= exponent_d_q;
-  end
-
-  // --------------------------------------------------------------------------
-  // Correction first x error, two stages
-  // --------------------------------------------------------------------------
-
-  logic signed [26:0] correction_upper_f_q;
-  logic [25:0]        correction_lower_f_q;
-  logic [16:0]        first_f_q;
-  logic               negative_f_q;
-  logic signed [7:0]  exponent_f_q;
-
-  always_ff @(posedge clk) begin
-    correction_upper_f_q <= $signed({1'b0, first_e_q}) * $signed(error_e_q[17:9]);
-    correction_lower_f_q <= first_e_q * error_e_q[8:0];
-    first_f_q            <= first_e_q;
-    negative_f_q         <= error_e_q[17];
-    exponent_f_q         <= exponent_e_q;
-  end
-
-  logic signed [35:0] correction_g_q;
-  logic [16:0]        first_g_q;
-  logic               negative_g_q;
-  logic signed [7:0]  exponent_g_q;
-
-  always_ff @(posedge clk) begin
-    correction_g_q <= (36'(correction_upper_f_q) <<< 9) + $signed({10'd0, correction_lower_f_q});
-    first_g_q      <= first_f_q;
-    negative_g_q   <= negative_f_q;
-    exponent_g_q   <= exponent_f_q;
+    if (phase_q[4]) begin
+      error_q <= error_sum[26:9];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -218,10 +176,20 @@ module irc_inverter_reciprocal (
   logic signed [42:0] newton;
   logic signed [18:0] result;
 
-  assign newton = $signed({2'b00, first_g_q, 24'd0}) + 43'(correction_g_q) + 43'sh80_0000 - 43'(negative_g_q);
+  assign newton = $signed({2'b00, first_q, 24'd0}) + 43'(product_q) + 43'sh80_0000 - 43'(error_q[17]);
   assign result = newton[42:24];
 
   assign out_mantissa = result > 19'sd131071 ? 17'h1FFFF : result[16:0];
-  assign out_exponent = -8'sd33 - exponent_g_q;
+  assign out_exponent = result_exponent_q;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      pivot_spacing: assert (!(in_valid && phase_q != '0));
+    end
+  end
 
 endmodule
