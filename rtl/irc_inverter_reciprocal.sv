@@ -168,18 +168,18 @@ module irc_inverter_reciprocal (
   end
 
   // --------------------------------------------------------------------------
-  // Newton step and saturation to 17 bits
+  // Newton step
   // --------------------------------------------------------------------------
 
   // first + round(first x error / 2^24) is one add, because first x 2^24 has
-  // no bits below the rounding point.
+  // no bits below the rounding point. Over every divisor the result lies in
+  // 65535 to 131064, so the model's limit of 2^17 - 1 never applies and no
+  // saturation follows.
   logic signed [42:0] newton;
-  logic signed [18:0] result;
 
   assign newton = $signed({2'b00, first_q, 24'd0}) + 43'(product_q) + 43'sh80_0000 - 43'(error_q[17]);
-  assign result = newton[42:24];
 
-  assign out_mantissa = result > 19'sd131071 ? 17'h1FFFF : result[16:0];
+  assign out_mantissa = newton[40:24];
   assign out_exponent = result_exponent_q;
 
   // --------------------------------------------------------------------------

@@ -161,6 +161,13 @@ def evaluate(sums, load_floor, irc_enable):
         arith.reciprocal = ORIGINAL_RECIPROCAL
 
 
+def check_reciprocal_range():
+    """The RTL drops the model's limit of 2^17 - 1, which no divisor reaches."""
+    results = [arith.reciprocal_mantissa(m) for m in range(1 << 16, 1 << 17)]
+    if max(results) >= (1 << 17) - 1:
+        raise SystemExit("reciprocal_mantissa reaches its limit, the RTL saturation is needed")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write inverter test vectors.")
     parser.add_argument("--cases", type=int, default=4000)
@@ -168,6 +175,7 @@ def main():
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
+    check_reciprocal_range()
     rng = random.Random(arguments.seed)
     weights = [40, 8, 8, 2, 8, 6, 6, 12, 10]
     written = [0] * len(CATEGORIES)
