@@ -252,7 +252,7 @@ def invert(sums, load_floor, irc_enable):
         value = from_integer(n_diagonal[j])
         for k in range(j):
             value = fma(value, factor[(j, k)], scaled[(j, k)], conjugate=True, negate=True)
-        value = (value[0], 0, value[2])
+        value = normalize(value[0], 0, value[2])
         if value[0] <= 0:
             value = from_integer(1)
             clamps += 1
