@@ -17,7 +17,7 @@ SOURCES   := $(ROOT)/rtl/irc_pkg.sv \
              irc_sequencer_tb.sv
 SIMULATOR := $(BUILD)/obj/irc_sequencer_tb
 
-.PHONY: all test check-fails lint clean
+.PHONY: all test four-state check-fails check-assertions lint clean
 
 all: test
 
@@ -33,9 +33,32 @@ test: $(SIMULATOR)
 	done
 	python3 sequencer_vectors.py check --directory $(BUILD)/vectors --seeds $(SEEDS)
 
+# Icarus keeps unknown values, so this run also shows that no control
+# output is unknown after reset.
+four-state: $(SOURCES)
+	mkdir -p $(BUILD)/vectors
+	iverilog -g2012 -o $(BUILD)/irc_sequencer_tb.vvp $(SOURCES)
+	python3 sequencer_vectors.py generate --directory $(BUILD)/vectors --seeds $(SEEDS)
+	for seed in $$(seq 0 $$(($(SEEDS) - 1))); do \
+	  vvp -n $(BUILD)/irc_sequencer_tb.vvp +stimulus=$(BUILD)/vectors/stimulus_$$seed.txt \
+	    +log=$(BUILD)/vectors/four_state_$$seed.txt > $(BUILD)/vectors/four_state_run_$$seed.txt 2>&1 || exit 1; \
+	done
+	python3 sequencer_vectors.py check --directory $(BUILD)/vectors --seeds $(SEEDS) --log four_state
+
 # The checker must reject a corrupted expectation.
 check-fails: test
 	! python3 sequencer_vectors.py check --directory $(BUILD)/vectors --seeds 1 --inject
+
+# A late inverter and late weights must trip the hazard assertions.
+check-assertions: $(SIMULATOR)
+	python3 sequencer_vectors.py generate --directory $(BUILD)/vectors --seeds 1
+	! $(SIMULATOR) +stimulus=$(BUILD)/vectors/stimulus_0.txt +log=$(BUILD)/vectors/late_inverter.txt \
+	  +inverter_extra=10 > $(BUILD)/vectors/late_inverter_run.txt 2>&1
+	grep -q "inverter_idle_at_start" $(BUILD)/vectors/late_inverter_run.txt
+	! $(SIMULATOR) +stimulus=$(BUILD)/vectors/stimulus_0.txt +log=$(BUILD)/vectors/late_weights.txt \
+	  +weights_delay=100 > $(BUILD)/vectors/late_weights_run.txt 2>&1
+	grep -q "weight_read_after_write" $(BUILD)/vectors/late_weights_run.txt
+	@echo "irc_sequencer assertions: both hazards detected"
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module irc_sequencer \

@@ -19,6 +19,8 @@ module irc_sequencer_tb;
   string  stimulus_name;
   string  log_name;
   int     no_release = 0;
+  int     inverter_extra = 0;
+  int     weights_delay = 0;
 
   always #1 clk = ~clk;
 
@@ -37,6 +39,7 @@ module irc_sequencer_tb;
   logic        config_valid = 1'b0;
   logic [21:0] config_word = '0;
   logic        counter_clear = 1'b0;
+  logic [191:0] counters;
 
   initial begin
     int          fields;
@@ -58,6 +61,8 @@ module irc_sequencer_tb;
       $fatal(1, "no +log file");
     end
     void'($value$plusargs("no_release=%d", no_release));
+    void'($value$plusargs("inverter_extra=%d", inverter_extra));
+    void'($value$plusargs("weights_delay=%d", weights_delay));
     stimulus_file = $fopen(stimulus_name, "r");
     log_file = $fopen(log_name, "w");
     if (stimulus_file == 0 || log_file == 0) begin
@@ -98,7 +103,7 @@ module irc_sequencer_tb;
     $finish;
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (reset) begin
       cycle <= 0;
     end else begin
@@ -121,7 +126,7 @@ module irc_sequencer_tb;
   logic [47:0] tone_first_q;
   logic [15:0] soft_first_q;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (reset) begin
       chest_valid_q <= 1'b0;
       chest_sos_q   <= 1'b0;
@@ -146,7 +151,6 @@ module irc_sequencer_tb;
   // Device under test
   // ---------------------------------------------------------------------------
 
-  logic [191:0] counters;
   logic         chest_write_valid;
   logic         chest_write_second;
   logic [5:0]   chest_write_address;
@@ -272,6 +276,16 @@ module irc_sequencer_tb;
     .read_data     (weight_read_data)
   );
 
+  // No control output may be unknown once reset has ended.
+  always @(posedge clk) begin
+    if (!reset && $isunknown({chest_write_valid, chest_read_valid, residual_valid, covariance_first,
+                              inverter_start, weights_start, weights_read_grant, tone_write_valid,
+                              tone_read_valid, weight_read_valid, apply_valid, apply_sos, apply_accepted,
+                              counters})) begin
+      $fdisplay(log_file, "XCTL %0d", cycle);
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Residual stub
   // ---------------------------------------------------------------------------
@@ -279,7 +293,7 @@ module irc_sequencer_tb;
   logic [RESIDUAL_LATENCY-1:0] residual_line;
   logic [RESIDUAL_LATENCY-1:0] saturated_line;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (reset) begin
       residual_line  <= '0;
       saturated_line <= '0;
@@ -303,7 +317,7 @@ module irc_sequencer_tb;
   int                            tone_count;
   logic [COVARIANCE_LATENCY-1:0] handover_line;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (reset) begin
       tone_count    <= 0;
       handover_line <= '0;
@@ -330,11 +344,11 @@ module irc_sequencer_tb;
 
   int inverter_timer;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (reset) begin
       inverter_timer <= 0;
     end else if (inverter_start) begin
-      inverter_timer  <= INVERTER_LATENCY;
+      inverter_timer  <= INVERTER_LATENCY + inverter_extra;
       inverter_clamps <= {1'b0, inverter_load_floor[1:0]};
       $fdisplay(log_file, "INV %0d %0d %0d", cycle, inverter_load_floor, inverter_irc_enable);
     end else if (inverter_timer != 0) begin
@@ -358,7 +372,7 @@ module irc_sequencer_tb;
   logic [2:0] weights_entry;
   logic [1:0] weights_target;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     weights_write_valid <= 1'b0;
     weights_release     <= 1'b0;
     if (reset) begin
@@ -369,7 +383,7 @@ module irc_sequencer_tb;
       if (weights_start) begin
         weights_busy         <= 1'b1;
         weights_subcarrier   <= 0;
-        weights_wait         <= 3;
+        weights_wait         <= 3 + weights_delay;
         weights_entry        <= weights_chest_entry;
         weights_target       <= weights_weight_entry;
         $fdisplay(log_file, "WST %0d %0d", cycle, weights_resid_shift);
@@ -409,7 +423,7 @@ module irc_sequencer_tb;
   logic [APPLY_LATENCY-1:0] output_sos_line;
   logic [APPLY_LATENCY-1:0] output_saturated_line;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (reset) begin
       output_line           <= '0;
       output_sos_line       <= '0;

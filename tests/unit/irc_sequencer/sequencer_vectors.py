@@ -309,7 +309,7 @@ def expected_events(stimulus, last):
         counts.append(sum(1 for cycle in increments[name] if clear is None or cycle > clear))
     summary = {"slots": len(model.slots), "accepted": ordinal}
     return {"RES": residual, "INV": inverter, "WST": weights, "WRD": reads, "APP": sorted(apply),
-            "OUT": sorted(out), "CNT": [tuple(counts)]}, summary
+            "OUT": sorted(out), "CNT": [tuple(counts)], "XCTL": []}, summary
 
 
 # ----------------------------------------------------------------------------
@@ -317,7 +317,7 @@ def expected_events(stimulus, last):
 # ----------------------------------------------------------------------------
 
 def parse_log(path):
-    events = {"RES": [], "INV": [], "WST": [], "WRD": [], "APP": [], "OUT": [], "CNT": []}
+    events = {"RES": [], "INV": [], "WST": [], "WRD": [], "APP": [], "OUT": [], "CNT": [], "XCTL": []}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -341,6 +341,8 @@ def parse_log(path):
                     events[kind].append((int(fields[1]), int(fields[2]), 0))
             elif kind == "OUT":
                 events[kind].append((int(fields[1]), int(fields[2])))
+            elif kind == "XCTL":
+                events[kind].append(int(fields[1]))
             elif kind == "CNT":
                 events[kind].append(tuple(int(value) for value in fields[1:]))
     return events
@@ -373,6 +375,7 @@ def main():
     parser.add_argument("command", choices=["generate", "check"])
     parser.add_argument("--directory", required=True)
     parser.add_argument("--seeds", type=int, default=8)
+    parser.add_argument("--log", default="log", help="simulation log name before the seed")
     parser.add_argument("--inject", action="store_true",
                         help="corrupt one expected event, to see the check fail")
     arguments = parser.parse_args()
@@ -385,7 +388,7 @@ def main():
             kinds = ["good", "good"] + KINDS + ["good", "cut", "good", "short", "good", "good"]
         stimulus, last = build(seed, kinds)
         stimulus_path = os.path.join(arguments.directory, "stimulus_%d.txt" % seed)
-        log_path = os.path.join(arguments.directory, "log_%d.txt" % seed)
+        log_path = os.path.join(arguments.directory, "%s_%d.txt" % (arguments.log, seed))
         if arguments.command == "generate":
             stimulus.write(stimulus_path, last)
             continue
