@@ -17,9 +17,9 @@ SOURCES   := $(ROOT)/rtl/irc_pkg.sv \
              irc_sequencer_tb.sv
 SIMULATOR := $(BUILD)/obj/irc_sequencer_tb
 
-.PHONY: all test four-state check-fails check-assertions lint clean
+.PHONY: all test exhaust cpt3 four-state check-fails check-assertions lint clean
 
-all: test
+all: test exhaust cpt3 four-state check-assertions check-fails
 
 $(SIMULATOR): $(SOURCES)
 	verilator --binary --timing -j 2 -Wno-fatal --assert -Wno-UNUSEDPARAM \
@@ -32,6 +32,33 @@ test: $(SIMULATOR)
 	    > $(BUILD)/vectors/run_$$seed.txt 2>&1 || exit 1; \
 	done
 	python3 sequencer_vectors.py check --directory $(BUILD)/vectors --seeds $(SEEDS)
+
+# Weights that never release their estimate entry use up the free list.
+exhaust: $(SIMULATOR)
+	python3 sequencer_vectors.py generate --exhaust --directory $(BUILD)/vectors
+	$(SIMULATOR) +stimulus=$(BUILD)/vectors/stimulus_exhaust.txt +log=$(BUILD)/vectors/log_exhaust.txt \
+	  +no_release=1 > $(BUILD)/vectors/run_exhaust.txt 2>&1
+	python3 sequencer_vectors.py check --exhaust --directory $(BUILD)/vectors
+
+# The same run on a build at three cycles per tone, from a copy of the
+# package with CPT changed.
+CPT3_PACKAGE := $(BUILD)/cpt3/irc_pkg.sv
+
+$(CPT3_PACKAGE): $(ROOT)/rtl/irc_pkg.sv
+	mkdir -p $(BUILD)/cpt3
+	sed 's/localparam int CPT            = 2;/localparam int CPT            = 3;/' $< > $@
+	grep -q 'CPT            = 3;' $@
+
+cpt3: $(CPT3_PACKAGE) $(SOURCES)
+	verilator --binary --timing -j 2 -Wno-fatal --assert -Wno-UNUSEDPARAM \
+	  --top-module irc_sequencer_tb -Mdir $(BUILD)/cpt3/obj -o irc_sequencer_tb \
+	  $(CPT3_PACKAGE) $(filter-out $(ROOT)/rtl/irc_pkg.sv,$(SOURCES)) > $(BUILD)/cpt3/build.log
+	python3 sequencer_vectors.py generate --cpt 3 --directory $(BUILD)/cpt3/vectors --seeds $(SEEDS)
+	for seed in $$(seq 0 $$(($(SEEDS) - 1))); do \
+	  $(BUILD)/cpt3/obj/irc_sequencer_tb +stimulus=$(BUILD)/cpt3/vectors/stimulus_$$seed.txt \
+	    +log=$(BUILD)/cpt3/vectors/log_$$seed.txt > $(BUILD)/cpt3/vectors/run_$$seed.txt 2>&1 || exit 1; \
+	done
+	python3 sequencer_vectors.py check --cpt 3 --directory $(BUILD)/cpt3/vectors --seeds $(SEEDS)
 
 # Icarus keeps unknown values, so this run also shows that no control
 # output is unknown after reset.

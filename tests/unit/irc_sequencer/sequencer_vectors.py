@@ -17,20 +17,27 @@ from saker_model import Beat, Config, Cycle, Framer, SakerModel  # noqa: E402
 # Schedule of the build and of the testbench stubs
 # ----------------------------------------------------------------------------
 
-CPT = 2
-LATENCY = 200 * CPT
-SLOT_CYCLES = 72 * CPT
 RESIDUAL_LATENCY = 4
 COVARIANCE_LATENCY = 6
 INVERTER_LATENCY = 140
 APPLY_LATENCY = 12
 APPLY_LEAD = APPLY_LATENCY + 1
-
 RESIDUAL_CYCLE = 2
-HANDOVER_CYCLE = 71 * CPT + RESIDUAL_CYCLE + RESIDUAL_LATENCY + COVARIANCE_LATENCY
-APPLY_CYCLE = LATENCY - APPLY_LEAD + 1
-DECISION_CYCLE = SLOT_CYCLES + 1
-SATURATION_CYCLE = DECISION_CYCLE + RESIDUAL_LATENCY + 1
+
+
+def set_cpt(cpt):
+    """Cycle offsets of the schedule, from the first beat of tone 0."""
+    global CPT, LATENCY, SLOT_CYCLES, HANDOVER_CYCLE, APPLY_CYCLE, DECISION_CYCLE, SATURATION_CYCLE
+    CPT = cpt
+    LATENCY = 200 * CPT
+    SLOT_CYCLES = 72 * CPT
+    HANDOVER_CYCLE = 71 * CPT + RESIDUAL_CYCLE + RESIDUAL_LATENCY + COVARIANCE_LATENCY
+    APPLY_CYCLE = LATENCY - APPLY_LEAD + 1
+    DECISION_CYCLE = SLOT_CYCLES + 1
+    SATURATION_CYCLE = DECISION_CYCLE + RESIDUAL_LATENCY + 1
+
+
+set_cpt(2)
 
 KINDS = ["good", "short", "long", "gap", "no_soft", "no_second", "cut", "spacing", "disabled"]
 SET_KINDS = ["normal", "boundary", "late", "none", "twice", "restart", "extra"]
@@ -105,7 +112,7 @@ def last_chest_cycle(stimulus, begin):
     return max(number for number, entry in stimulus.events.items() if entry.chest.valid and number >= begin)
 
 
-def build(seed, kinds=None):
+def build(seed, kinds=None, plain_sets=False):
     rng = random.Random(seed)
     stimulus = Stimulus(rng)
 
@@ -131,6 +138,8 @@ def build(seed, kinds=None):
         plan.append((kind, set_kind))
     if seed == 0:
         plan = [(kind, SET_KINDS[index % len(SET_KINDS)]) for index, kind in enumerate(kinds)]
+    if plain_sets:
+        plan = [(kind, "normal") for kind in kinds]
 
     enabled = True
     cut_before = False
@@ -194,7 +203,7 @@ def build(seed, kinds=None):
             count = rng.randrange(1, 72)
             no_second = count - 1
         elif kind == "spacing":
-            spacing = 3
+            spacing = CPT + 1
         number = start
         for index in range(count + extra):
             if index == delay_at:
@@ -240,7 +249,9 @@ def sos_cycles(stimulus, last):
     return cycles
 
 
-def expected_events(stimulus, last):
+def expected_events(stimulus, last, stored_sets=None):
+    """stored_sets: with entries never released, the number of RB-slots that
+    still find their set stored. Every later one is rejected."""
     model = FramingModel(cpt=CPT)
     model.slots = []
     outputs, _ = model.run(stimulus.events, stimulus.configs, last_cycle=last)
@@ -255,7 +266,10 @@ def expected_events(stimulus, last):
     out = []
     increments = {name: [] for name in ("slots", "tones", "errors", "resid_sat", "out_sat", "clamps")}
     ordinal = 0
-    for slot in model.slots:
+    for number, slot in enumerate(model.slots):
+        if stored_sets is not None and number >= stored_sets:
+            slot["set"] = None
+            slot["well_formed"] = False
         start = slot["start"]
         config = slot["config"]
         estimates = None
@@ -375,33 +389,45 @@ def main():
     parser.add_argument("command", choices=["generate", "check"])
     parser.add_argument("--directory", required=True)
     parser.add_argument("--seeds", type=int, default=8)
+    parser.add_argument("--cpt", type=int, default=2, help="cycles per tone of the build")
     parser.add_argument("--log", default="log", help="simulation log name before the seed")
+    parser.add_argument("--exhaust", action="store_true",
+                        help="nine good RB-slots for a run in which no entry is released")
     parser.add_argument("--inject", action="store_true",
                         help="corrupt one expected event, to see the check fail")
     arguments = parser.parse_args()
+    set_cpt(arguments.cpt)
     os.makedirs(arguments.directory, exist_ok=True)
 
-    failures = 0
+    # With no entry released, five sets find an entry, and every later set is
+    # not stored, so its RB-slot is rejected.
+    runs = []
     for seed in range(arguments.seeds):
         kinds = None
         if seed == 0:
             kinds = ["good", "good"] + KINDS + ["good", "cut", "good", "short", "good", "good"]
-        stimulus, last = build(seed, kinds)
-        stimulus_path = os.path.join(arguments.directory, "stimulus_%d.txt" % seed)
-        log_path = os.path.join(arguments.directory, "%s_%d.txt" % (arguments.log, seed))
+        runs.append((seed, kinds, False, None))
+    if arguments.exhaust:
+        runs = [("exhaust", ["good"] * 9, True, 5)]
+
+    failures = 0
+    for seed, kinds, plain_sets, stored_sets in runs:
+        stimulus, last = build(seed if isinstance(seed, int) else 100, kinds, plain_sets)
+        stimulus_path = os.path.join(arguments.directory, "stimulus_%s.txt" % seed)
+        log_path = os.path.join(arguments.directory, "%s_%s.txt" % (arguments.log, seed))
         if arguments.command == "generate":
             stimulus.write(stimulus_path, last)
             continue
-        expected, summary = expected_events(stimulus, last)
+        expected, summary = expected_events(stimulus, last, stored_sets)
         if arguments.inject and seed == 0:
             cycle, sos, accepted = expected["APP"][-1][:3]
             expected["APP"][-1] = (cycle, sos, 1 - accepted)
         if not os.path.exists(log_path):
-            print("seed %d: no simulation log %s" % (seed, log_path))
+            print("seed %s: no simulation log %s" % (seed, log_path))
             failures += 1
             continue
-        result = compare(expected, parse_log(log_path), "seed %d" % seed)
-        print("seed %d: %d RB-slots, %d accepted, %d residual tones, %d outputs: %s" % (
+        result = compare(expected, parse_log(log_path), "seed %s" % seed)
+        print("seed %s: %d RB-slots, %d accepted, %d residual tones, %d outputs: %s" % (
             seed, summary["slots"], summary["accepted"], len(expected["RES"]), len(expected["OUT"]),
             "pass" if result == 0 else "FAIL"))
         failures += result
