@@ -15,8 +15,10 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from irc_arith import PAIRS, inverse_matrix, to_signed, to_unsigned  # noqa: E402
-from saker_model import Beat, Config, Counters, Cycle, SakerModel, join_beat  # noqa: E402
+from irc_arith import (PAIRS, bit_length, covariance, invert, inverse_matrix, residual,  # noqa: E402
+                       round_shift, saturate, to_unsigned, weights)
+from saker_model import (Beat, Config, Counters, Cycle, SakerModel, join_beat, split_beat,  # noqa: E402
+                         split_soft)
 
 # ----------------------------------------------------------------------------
 # Bench constants
@@ -800,14 +802,14 @@ def interferer_leakage(inverse, direction):
     return 10 * math.log10(total / 32)
 
 
+def slot_estimates(slot):
+    beats = slot["set"]["beats"]
+    return [split_beat(beats[2 * k]) + split_beat(beats[2 * k + 1]) for k in range(12)]
+
+
 def covariance_matrix(slot, resid_shift):
     """The exact residual covariance of one slot in float64, from the model's residuals."""
-    from irc_arith import residual
-    from saker_model import split_beat, split_soft
-    estimates = []
-    for beat_index in range(0, 24, 2):
-        estimates.append(split_beat(slot["set"]["beats"][beat_index]) +
-                         split_beat(slot["set"]["beats"][beat_index + 1]))
+    estimates = slot_estimates(slot)
     matrix = np.zeros((4, 4), dtype=complex)
     for index, tone in enumerate(slot["tones"]):
         samples = split_beat(tone["first"]) + split_beat(tone["second"])
@@ -1030,6 +1032,15 @@ def run_saturation():
     slots.append(realistic_slot(rng))
     slots.append(realistic_slot(rng))
 
+    # weight saturation and a negative gain shift, at RESID_SHIFT 8
+    slots.append(crafted_slot(rng, 8, 16, 1))
+
+    # zero residual with LOAD_FLOOR 16, so every pivot is exactly 2^16
+    flat = make_slot(rng, 2 * 400.0 ** 2, 0.0, levels=QPSK)
+    flat.softs = [(64, 0)] * 72
+    flat.tones = [[flat.estimates[index % 12][a] for a in range(4)] for index in range(72)]
+    slots.append(flat)
+
     t = BASE
     case.spread_set(t - 40, slots[0].estimates)
     for index, data in enumerate(slots):
@@ -1043,6 +1054,8 @@ def run_saturation():
             case.write(start + 4, RESID_SHIFT, 0)
         if index == 5:
             case.write(start + 4, RESID_SHIFT, 15)
+        if index == 6:
+            case.write(start + 4, RESID_SHIFT, 8)
         if index + 1 < len(slots):
             case.spread_set(start + 6, slots[index + 1].estimates)
     case.finish()
@@ -1054,10 +1067,89 @@ def run_saturation():
         expect_counter(case, "clamps", lambda v: v >= 4, ">= 4")
         zero_sinr = [entry["sinr"] for entry in case.slots[4]["entries"]]
         assert zero_sinr[5] == -128
+        crafted = case.slots[7]
+        assert weight_saturates(crafted["inverse"]["block"], slot_estimates(crafted)[5])
+        assert crafted["entries"][7]["gain_shift"] < -2
+        assert all(p[0] == 1 << 16 for p in case.slots[8]["inverse"]["pivot"])
         case.notes.append("counters " + ", ".join(
             f"{name} {sum(getattr(s['counters'], name) for s in case.slots)}" for name in COUNTER_NAMES))
     case.build(check)
     return case
+
+
+def weight_products(block, h):
+    """g = R^-1 h before the shift, as in weights()."""
+    result = []
+    for a in range(4):
+        sum_i = 0
+        sum_q = 0
+        for b in range(4):
+            if a == b:
+                r_i, r_q = block[a], 0
+            elif a < b:
+                index = PAIRS.index((a, b))
+                r_i, r_q = block[4 + 2 * index], block[5 + 2 * index]
+            else:
+                index = PAIRS.index((b, a))
+                r_i, r_q = block[4 + 2 * index], -block[5 + 2 * index]
+            sum_i += r_i * h[b][0] - r_q * h[b][1]
+            sum_q += r_i * h[b][1] + r_q * h[b][0]
+        result.append((sum_i, sum_q))
+    return result
+
+
+def weight_saturates(block, h):
+    products = weight_products(block, h)
+    shift = max(max(max(bit_length(i), bit_length(q)) for i, q in products) - 17, 0)
+    return any(saturate(round_shift(v, shift), 18) != round_shift(v, shift) for pair in products for v in pair)
+
+
+def saturating_estimate(block):
+    """An estimate whose largest weight rounds up to 2^17 and saturates.
+
+    Two antennas carry real estimates x and y, and y is solved so that the
+    real part of g on the first lies just below a power of two.
+    """
+    for c in range(4):
+        for d in range(4):
+            if d == c:
+                continue
+            beta = block[4 + 2 * PAIRS.index((min(c, d), max(c, d)))]
+            if beta == 0:
+                continue
+            for bits in (28, 27, 26, 25):
+                for x in range(1, 2048):
+                    y = round(((1 << bits) - 1 - block[c] * x) / beta)
+                    if abs(y) > 2047:
+                        continue
+                    h = [(0, 0)] * 4
+                    h[c] = (x, 0)
+                    h[d] = (y, 0)
+                    if weight_saturates(block, h):
+                        return h
+    raise AssertionError("no saturating estimate found")
+
+
+def crafted_slot(rng, resid_shift, load_floor, irc_enable):
+    """Soft symbols of zero make R independent of the estimates, so they are chosen from R^-1.
+
+    Antenna 3 is 26 dB noisier, so an estimate of 1 LSB there alone gives a
+    small mu and a negative gain shift (subcarrier 7). Subcarrier 5 gets a
+    weight that saturates, and the tones of subcarrier 3 are at full scale.
+    """
+    sigma = [20.0, 20.0, 20.0, 400.0]
+    tones = [[quantize(cnormal(rng, sigma[a])) for a in range(4)] for _ in range(72)]
+    for index in range(3, 72, 12):
+        tones[index] = [(2047, 2047)] * 4
+    softs = [(0, 0)] * 72
+    residuals = [[residual(tones[i][a], (0, 0), (0, 0), resid_shift)[0] for a in range(4)] for i in range(72)]
+    inverse = invert(covariance(residuals), load_floor, irc_enable)
+    estimates = [[quantize(cnormal(rng, 30.0)) for _ in range(4)] for _ in range(12)]
+    estimates[5] = saturating_estimate(inverse["block"])
+    estimates[7] = [(0, 0), (0, 0), (0, 0), (1, 0)]
+    low = weights(inverse["block"], inverse["exponent"], estimates[7], resid_shift)
+    assert low["gain_shift"] < -2, low
+    return SlotData(estimates, tones, softs)
 
 
 # ----------------------------------------------------------------------------
