@@ -338,8 +338,13 @@ module irc_regs (
   // Read data
   // ---------------------------------------------------------------------------
 
+  logic [31:0] counter_copy [6];
   logic [31:0] read_value;
   logic [31:0] hrdata_q;
+
+  for (genvar n = 0; n < 6; n++) begin : g_counter_copy
+    assign counter_copy[n] = snapshot_q[32 * n +: 32];
+  end
 
   always_comb begin
     case (address_q)
@@ -348,12 +353,12 @@ module irc_regs (
       ADDRESS_RESID_SHIFT: read_value = {28'd0, resid_shift_q};
       ADDRESS_LOAD_FLOOR:  read_value = {16'd0, load_floor_q};
       ADDRESS_STATUS:      read_value = {30'd0, clear_pending_q | clear_busy, config_pending_q | config_busy};
-      ADDRESS_SLOTS:       read_value = snapshot_q[31:0];
-      ADDRESS_TONES:       read_value = snapshot_q[63:32];
-      ADDRESS_ERRORS:      read_value = snapshot_q[95:64];
-      ADDRESS_RESID_SAT:   read_value = snapshot_q[127:96];
-      ADDRESS_OUT_SAT:     read_value = snapshot_q[159:128];
-      ADDRESS_CLAMPS:      read_value = snapshot_q[191:160];
+      ADDRESS_SLOTS:       read_value = counter_copy[0];
+      ADDRESS_TONES:       read_value = counter_copy[1];
+      ADDRESS_ERRORS:      read_value = counter_copy[2];
+      ADDRESS_RESID_SAT:   read_value = counter_copy[3];
+      ADDRESS_OUT_SAT:     read_value = counter_copy[4];
+      ADDRESS_CLAMPS:      read_value = counter_copy[5];
       default:             read_value = '0;
     endcase
   end

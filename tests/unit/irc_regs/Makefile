@@ -23,11 +23,11 @@ VALUES  := $(BUILD)/reset_values.hex
 # Test
 # ----------------------------------------------------------------------------
 
-.PHONY: check test lint synth short-reset mutants all
+.PHONY: check test lint synth short-reset four-state mutants all
 
 .DEFAULT_GOAL := check
 
-check: lint test short-reset
+check: lint test short-reset four-state
 
 all: check mutants synth
 
@@ -67,6 +67,23 @@ short-reset: $(SIM) $(VALUES)
 # Each mutant of the RTL must fail the test.
 mutants: $(VALUES)
 	python3 $(HERE)/run_mutants.py --build $(BUILD)/mutants --values $(VALUES)
+
+# Four-state run in Icarus with the kit's cell models. The copy without the
+# read data reset must fail it.
+CELLS   := /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+four-state: $(ROOT)/rtl/irc_sync.sv $(RTL) $(HERE)/four_state_tb.sv
+	@mkdir -p $(BUILD)/four_state
+	iverilog -g2012 -s four_state_tb -o $(BUILD)/four_state/pass.vvp $(ROOT)/rtl/irc_sync.sv $(RTL) $(CELLS) $(HERE)/four_state_tb.sv
+	vvp -n $(BUILD)/four_state/pass.vvp | tee $(BUILD)/four_state/pass.log
+	grep -q "^FOUR-STATE PASS" $(BUILD)/four_state/pass.log
+	sed "s/      hrdata_q <= '0;/      hrdata_q <= hrdata_q;/" $(ROOT)/rtl/irc_regs.sv > $(BUILD)/four_state/irc_regs.sv
+	! cmp -s $(ROOT)/rtl/irc_regs.sv $(BUILD)/four_state/irc_regs.sv
+	iverilog -g2012 -s four_state_tb -o $(BUILD)/four_state/fail.vvp $(ROOT)/rtl/irc_sync.sv $(ROOT)/rtl/irc_clock_gate.sv \
+	  $(ROOT)/rtl/irc_regs_handshake.sv $(BUILD)/four_state/irc_regs.sv $(CELLS) $(HERE)/four_state_tb.sv
+	vvp -n $(BUILD)/four_state/fail.vvp > $(BUILD)/four_state/fail.log
+	grep -q "^FOUR-STATE FAIL" $(BUILD)/four_state/fail.log
+	@echo "four-state check passes, and fails without the read data reset"
 
 # ----------------------------------------------------------------------------
 # Lint and synthesis
