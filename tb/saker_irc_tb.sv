@@ -133,6 +133,7 @@ module saker_irc_tb;
   // ---------------------------------------------------------------------------
 
   string test = "";
+  bit    trace = 1'b0;
   real   period_ns = 0.889;
   bit    loaded = 1'b0;
   bit    junk_enable = 1'b0;
@@ -175,6 +176,7 @@ module saker_irc_tb;
       ready = 1'b0;
     end
     void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
     if (ready) begin
       $readmemh({"tests/cases/", test, ".tone.hex"}, tone_memory);
       $readmemh({"tests/cases/", test, ".chest.hex"}, chest_memory);
@@ -303,6 +305,7 @@ module saker_irc_tb;
     // core reset
     if (cycle == core_release) begin
       rst_n <= 1'b1;
+      if (trace) $display("TRACE %0t cycle %0d rst_n rises", $time, cycle);
     end
     if (core_request && cycle >= core_request_at) begin
       core_request = 1'b0;
@@ -746,6 +749,15 @@ module saker_irc_tb;
           end
         endcase
       end
+    end
+
+    if (trace && address_phase.kind != KIND_NONE && bus_ready) begin
+      $display("TRACE %0t cycle %0d address phase kind %0d %s 0x%03h htrans %0d (operation %0d)", $time, cycle,
+               address_phase.kind, address_phase.write ? "write" : "read", address_phase.addr, address_phase.trans,
+               address_phase.index);
+    end
+    if (trace && (released || (fabric_left > 0 && hresetn))) begin
+      $display("TRACE %0t cycle %0d hresetn %s", $time, cycle, released ? "rises" : "falls");
     end
 
     // drive the bus
