@@ -39,11 +39,12 @@ module saker_irc_smoke_tb;
     end
   end
 
-  // Both resets are held for 40 core cycles. hresetn rises on an hclk edge.
+  // Both resets are held for 40 core cycles. hresetn rises on a falling hclk
+  // edge, so that it is stable at the next rising edge.
   initial begin
     repeat (40) @(posedge clk);
-    @(posedge hclk);
-    hresetn <= 1'b1;
+    @(negedge hclk);
+    hresetn = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
   end

@@ -48,7 +48,8 @@ def add_set(events, begin, estimates):
     return begin + 23
 
 
-def add_slot(events, rng, start, estimates, count=72, noise=10.0, interferer=40.0, full_range=False):
+def add_slot(events, rng, start, estimates, count=72, noise=10.0, interferer=40.0, full_range=False,
+             exact=False):
     gains = [(rng.gauss(0, 1), rng.gauss(0, 1)) for _ in range(4)]
     for index in range(count):
         k = index % 12
@@ -63,6 +64,9 @@ def add_slot(events, rng, start, estimates, count=72, noise=10.0, interferer=40.
                 antennas.append((rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)))
                 continue
             g_i, g_q = gains[a]
+            if exact:
+                antennas.append(((h_i * s_i - h_q * s_q) // 64, (h_i * s_q + h_q * s_i) // 64))
+                continue
             r_i = (h_i * s_i - h_q * s_q) / 64 + g_i * x_i - g_q * x_q + rng.gauss(0, noise)
             r_q = (h_i * s_q + h_q * s_i) / 64 + g_i * x_q + g_q * x_i + rng.gauss(0, noise)
             antennas.append((sample(r_i), sample(r_q)))
@@ -81,19 +85,26 @@ def build(seed):
     events = {}
     commands = [(0, "W", RESID_SHIFT, 6), (0, "W", LOAD_FLOOR, 16), (0, "W", CTRL, 3)]
 
-    # RB-slots: good, good, short (rejected), good, config change, good, long (rejected), good
+    # Two RB-slots are rejected (short and long). Between the groups the
+    # configuration changes. The last group has no diagonal loading, and its
+    # first RB-slot has tones equal to h s, so every pivot is zero and clamped.
     time = 800
     previous_sos = 700
-    plan = [("good", {}), ("good", {}), ("short", {}), ("good", {}), ("gap", {}),
-            ("good", {"full_range": True}), ("long", {}), ("good", {})]
+    plan = [("good", {}), ("good", {}), ("short", {}), ("good", {}),
+            ("gap", [(RESID_SHIFT, 5), (LOAD_FLOOR, 200), (CTRL, 1)]),
+            ("good", {"full_range": True}), ("long", {}), ("good", {}),
+            ("gap", [(RESID_SHIFT, 3), (LOAD_FLOOR, 0), (CTRL, 3)]),
+            ("good", {"exact": True}), ("good", {"full_range": True})]
     for kind, options in plan:
         if kind == "gap":
-            commands.append((time + 20, "W", RESID_SHIFT, 5))
-            commands.append((time + 60, "W", LOAD_FLOOR, 200))
-            commands.append((time + 100, "W", CTRL, 1))
+            for index, (address, value) in enumerate(options):
+                commands.append((time + 20 + 40 * index, "W", address, value))
             time += 600
             continue
-        estimates = channel(rng, 600.0)
+        scale = 4.0 if options.get("full_range") else 600.0
+        estimates = channel(rng, scale)
+        if options.get("exact"):
+            estimates = [[(64 * (h_i // 64), 64 * (h_q // 64)) for h_i, h_q in row] for row in estimates]
         set_end = add_set(events, previous_sos + 2, estimates)
         start = max(time, set_end + 4)
         count = {"good": 72, "short": 36, "long": 73}[kind]
