@@ -21,6 +21,7 @@
     "rtl/irc_weight_buffer.sv",
     "rtl/irc_weights.sv",
     "rtl/irc_weights_lane.sv",
+    "rtl/irc_weights_product.sv",
     "rtl/irc_weights_reciprocal.sv",
     "rtl/irc_weights_sinr.sv",
     "rtl/saker_irc.sv"
