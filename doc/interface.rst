@@ -198,7 +198,7 @@ A write completes with no wait state. A read inserts one wait state
    0x004     ``CTRL``         RW      0x00000002    [0] ``ENABLE``, [1] ``IRC_EN``, [2] ``CLEAR`` (W1, reads 0)
    0x008     ``RESID_SHIFT``  RW      0x00000006    [3:0] residual requantization shift
    0x00C     ``LOAD_FLOOR``   RW      0x00000010    [15:0] diagonal loading floor
-   0x010     ``STATUS``       RO      0x00000000    [0] configuration transfer busy, [1] counter clear busy
+   0x010     ``STATUS``       RO      0x00000001    [0] configuration transfer busy, [1] counter clear busy
    0x020     ``SLOTS``        RO      0             RB-slots accepted and inverted
    0x024     ``TONES``        RO      0             tones that belong to an RB-slot
    0x028     ``ERRORS``       RO      0             rejected RB-slots
@@ -237,7 +237,7 @@ effect in the core when it arrives, without waiting for ``tone_sos``.
 ---------------------
 
 The core sends all six counters as one snapshot per handshake round trip,
-about every 16 ``hclk`` cycles. A read returns the latest snapshot, so it lags
+about every 6 ``hclk`` cycles. A read returns the latest snapshot, so it lags
 the core by at most two round trips, and the six values of one snapshot were
 taken in the same core cycle.
 
@@ -253,10 +253,12 @@ taken in the same core cycle.
    ``hresetn``   6 ``hclk`` cycles  release synchronous  AHB registers, to their reset values
    ============  =================  ===================  ====================================
 
-The core reset ends on the third rising ``clk`` edge after ``rst_n`` rises.
+The core flip-flops are held in reset through the second rising ``clk`` edge
+after ``rst_n`` rises and run from the third.
 ``hresetn`` may fall at any time. The ``hclk`` domain enters reset two
 ``hclk`` edges after ``hresetn`` falls and leaves it as soon as ``hresetn``
-rises. ``hresetn`` must rise synchronously to ``hclk``, as AHB-Lite requires.
+rises. ``hresetn`` must rise synchronously to ``hclk``, as AHB-Lite requires, and
+stay high for at least 2 ``hclk`` cycles between two resets.
 The slave accepts a transfer in the first cycle after ``hresetn`` rises. The
 minimum low times cover the other domain's pending capture of a transfer, so
 neither reset can tear a word in flight.
@@ -266,6 +268,13 @@ asks for the configuration, accepts estimate sets from the first
 ``chest_sos`` after the configuration has arrived, and starts RB-slots from
 the first ``tone_sos`` after an estimate set became ready. Tones that were in
 flight when the reset began are lost, and no error is counted for them.
+
+A write whose data phase is under way when ``hresetn`` falls still
+completes, and its configuration may reach the core before the defaults. A
+counter clear that is pending when ``hresetn`` falls may or may not take place.
+STATUS reads 1 after a fabric reset until the defaults have reached the core,
+which takes about 2 ``hclk`` cycles, or for as long as the core is held in
+reset.
 
 A fabric reset alone returns the AHB registers to their reset values, which
 disables processing, and sends them to the core once. The core applies them
