@@ -10,7 +10,7 @@ SOURCES   := $(PACKAGES) \
              $(filter-out $(PACKAGES),$(wildcard $(ROOT)/rtl/*.sv)) \
              $(wildcard $(ROOT)/tb/models/fakeram*.sv) \
              $(ROOT)/tb/models/fakeregfile_64x64.sv \
-             $(ROOT)/tests/unit/irc_covariance/ICGx1_ASAP7_75t_R.sv \
+             $(ROOT)/tb/tb_cells.sv \
              saker_irc_smoke_tb.sv
 SIMULATOR := $(BUILD)/obj/saker_irc_smoke_tb
 
