@@ -86,9 +86,12 @@ set_output_delay {*}$fabric_edge -min 0    [get_ports {scan_out[15]}]
 # Asynchronous reset and clock crossings
 # ----------------------------------------------------------------------------
 
-# rst_n has no clock and enters a two-stage synchronizer. Its path is bounded
-# to one core period so that the release reaches the first stage within one
-# cycle, and hold is not checked because the synchronizer absorbs any skew.
+# rst_n enters a two-stage synchronizer. It gets the budget of the other core
+# inputs as a start point, and its path is bounded to one core period so that
+# a release reaches the first stage within a cycle. Hold is not checked
+# because the synchronizer absorbs any skew.
+set_input_delay {*}$core_edge -max 445 [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0   [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 set_false_path -hold -from [get_ports rst_n]
 

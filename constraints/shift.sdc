@@ -61,18 +61,18 @@ set_output_delay {*}$fabric_edge -min 0    $fabric_outputs
 # Asynchronous reset and clock crossings
 # ----------------------------------------------------------------------------
 
-# The reset and the crossings keep the functional bound of one core period
-# (889 ps), because the same wires serve at speed. rst_n enters a two-stage
-# synchronizer, so its hold is not checked.
-set crossing_bound 889
-
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $crossing_bound
+# rst_n enters a two-stage synchronizer and is bounded to one clock period
+# of this mode from its port budget. Hold is not checked because the
+# synchronizer absorbs any skew.
+set_input_delay {*}$core_edge -max 3000 [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0    [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $shift_period
 set_false_path -hold -from [get_ports rst_n]
 
 # clk and hclk are asynchronous in shift too, and the 16 chains never mix
-# them. Paths between them are bounded like in functional mode, and hold is
-# not checked across the domains.
-set_max_delay -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk] $crossing_bound
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]  $crossing_bound
+# them. The paths between them are the handshakes of the register file,
+# bounded to one clock period, and hold is not checked across the domains.
+set_max_delay -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk] $shift_period
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]  $shift_period
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -1,0 +1,134 @@
+# ============================================================================
+# Makefile : build targets of saker_irc
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+.PHONY: help
+help:
+	@echo "flow:   synth floorplan place ci-flow check-flow check-floorplan check-slices flow-report flow-images clean-synth clean-flow"
+
+# ============================================================================
+# Flow
+# ============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_BUILD := $(ROOT)/build/flow
+FLOW_PLAN   = $(FLOW_BUILD)/plan/$(FLOW_VARIANT)
+FLOW_VARIANT ?= base
+RESULTS    := $(FLOW_BUILD)/results/asap7/saker_irc/$(FLOW_VARIANT)
+REPORTS    := $(FLOW_BUILD)/reports/asap7/saker_irc/$(FLOW_VARIANT)
+LOGS       := $(FLOW_BUILD)/logs/asap7/saker_irc/$(FLOW_VARIANT)
+
+# Runs are repeatable only at a fixed thread count.
+NUM_CORES := 8
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin, and RVT serves only the clock gate and the
+# port driver.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+       NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) SAKER_PLAN=$(FLOW_PLAN) \
+       DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+
+OPENROAD_PY = openroad -no_splash -exit -python -threads $(NUM_CORES)
+
+RTL_SOURCES  = $(wildcard $(ROOT)/rtl/*.sv)
+FLOW_CONFIG  = $(ROOT)/flow/config.mk $(ROOT)/constraints/func.sdc
+# A change of the synthesis settings in flow/config.mk needs clean-synth,
+# so that the other stages' settings don't rerun synthesis.
+SYNTH_INPUTS = $(RTL_SOURCES) $(ROOT)/flow/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(SYNTH_INPUTS)
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-synth-report
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+$(FLOW_PLAN)/outline.mk: $(RESULTS)/1_synth.odb $(ROOT)/scripts/floorplan.py $(ROOT)/scripts/slices.py
+	mkdir -p $(FLOW_PLAN)
+	$(OPENROAD_PY) $(ROOT)/scripts/floorplan.py $< $(FLOW_PLAN)
+
+.PHONY: floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# The slice registers are placed and fixed on the floorplan database, so
+# that global placement builds the logic around them.
+$(RESULTS)/2_floorplan.odb: $(FLOW_PLAN)/outline.mk $(FLOW_CONFIG) $(wildcard $(ROOT)/flow/*.tcl) \
+                            $(ROOT)/scripts/scan_swap.tcl $(ROOT)/scripts/place_slices.py
+	$(ORFS) do-floorplan
+	$(OPENROAD_PY) $(ROOT)/scripts/place_slices.py $@ $@
+	$(OPENROAD_PY) $(ROOT)/scripts/check_slices.py $@
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+.PHONY: place
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(ROOT)/scripts/slices.py $(ROOT)/scripts/scan_stitch.tcl
+	$(ORFS) do-place
+	$(OPENROAD_PY) $(ROOT)/scripts/check_slices.py $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+ORFS_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(ROOT)/scripts/$(1)
+
+# Each check reads the placed database unless CHECK_ODB names another.
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+
+.PHONY: check-slices check-floorplan check-flow
+check-slices:
+	$(OPENROAD_PY) $(ROOT)/scripts/check_slices.py $(CHECK_ODB)
+
+check-floorplan:
+	SAKER_ODB=$(CHECK_ODB) $(call ORFS_RUN,check_floorplan.py)
+
+check-flow:
+	SAKER_ODB=$(CHECK_ODB) $(call ORFS_RUN,check_flow.tcl)
+
+# The flow through global and detailed placement, held to the constraints
+# and the plan. Stages rerun only where their inputs changed.
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-flow
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-slices
+
+# ----------------------------------------------------------------------------
+# Pictures and cleaning
+# ----------------------------------------------------------------------------
+
+.PHONY: flow-images flow-report
+flow-images:
+	QT_QPA_PLATFORM=offscreen SAKER_ODB=$(CHECK_ODB) SAKER_IMAGES=$(REPORTS)/saker \
+	  openroad -gui -no_splash $(ROOT)/scripts/flow_images.tcl
+
+flow-report:
+	SAKER_ODB=$(CHECK_ODB) $(call ORFS_RUN,report_place.tcl)
+
+.PHONY: clean-synth clean-flow
+clean-synth:
+	rm -f $(RESULTS)/1_*
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

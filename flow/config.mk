@@ -1,0 +1,94 @@
+# ============================================================================
+# config.mk : OpenROAD-flow-scripts settings for saker_irc
+# ============================================================================
+
+export SAKER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export SAKER_PLAN ?= $(SAKER_ROOT)/build/flow/plan
+
+export DESIGN_NAME     = saker_irc
+export DESIGN_NICKNAME = saker_irc
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+# The package goes first. Macro models under rtl/models are for simulation
+# only, since the macros are black boxes from their Liberty.
+SAKER_RTL ?= $(SAKER_ROOT)/rtl/irc_pkg.sv \
+             $(filter-out %/irc_pkg.sv,$(sort $(wildcard $(SAKER_ROOT)/rtl/*.sv)))
+
+export VERILOG_FILES      = $(SAKER_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(SAKER_ROOT)/constraints/func.sdc
+export SAKER_SDC          = $(SAKER_ROOT)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# LVT is the base flavour and SLVT goes only where repair needs it. RVT is
+# loaded for the clock gate cell of the RTL and the port driver of the SDC,
+# and is otherwise kept out by DONT_USE_CELLS (Makefile).
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER       = WC
+
+SAKER_MACROS = fakeram7_256x32 fakeregfile_64x64 fakeram7_64x256
+export ADDITIONAL_LEFS += $(foreach m,$(SAKER_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS += $(foreach m,$(SAKER_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# The macro Liberty is in ns and pF, so it follows the cells, which set the
+# session units to ps and fF.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The fakeregfile has no layout of its own.
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_SCRIPT            = $(SAKER_ROOT)/flow/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_AREA                = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline, macro and pin placement are written by scripts/floorplan.py
+# from the synthesized netlist.
+-include $(SAKER_PLAN)/outline.mk
+
+export FOOTPRINT_TCL       = $(SAKER_PLAN)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SAKER_PLAN)/macros.tcl
+export POST_FLOORPLAN_TCL  = $(SAKER_ROOT)/flow/post_floorplan.tcl
+export PDN_TCL             = $(SAKER_ROOT)/flow/pdn.tcl
+export MACRO_ROWS_HALO_X   = 2.0
+export MACRO_ROWS_HALO_Y   = 2.0
+export TIE_SEPARATION      = 5
+
+# Timing repair waits for placement, since it means little without wires.
+export REMOVE_ABC_BUFFERS  = 1
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_TCL     = $(SAKER_ROOT)/flow/post_global_place.tcl
+export PLACE_DENSITY             = 0.62
+export GPL_TIMING_DRIVEN         = 1
+export GPL_ROUTABILITY_DRIVEN    = 1
+export HOLD_SLACK_MARGIN         = 20
+export SETUP_SLACK_MARGIN        = 0
+export TNS_END_PERCENT           = 100

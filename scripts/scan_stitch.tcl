@@ -1,0 +1,163 @@
+# ============================================================================
+# scan_stitch.tcl : link the scan flops into 16 chains by location
+# ============================================================================
+# Chains 0 to 14 hold the clk registers and chain 15 the hclk registers, so
+# no chain mixes clocks. Each chain runs from scan_in[k] through SI and QN of
+# its flops to scan_out[k], in a serpentine over columns 10 um wide.
+
+set block [ord::get_db_block]
+set column_width [expr {10 * [$block getDbUnitsPerMicron]}]
+
+# ----------------------------------------------------------------------------
+# Clock domain of each flop
+# ----------------------------------------------------------------------------
+
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net != "NULL" && $depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return ""
+}
+
+set domains [dict create clk {} hclk {}]
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  if { ![dict exists $domains $port] } {
+    utl::error FLW 111 "scan_stitch: [$inst getName] is clocked from '$port'"
+  }
+  set location [$inst getLocation]
+  set column [expr {[lindex $location 0] / $column_width}]
+  set row [lindex $location 1]
+  if { $column % 2 } {
+    set row [expr {-$row}]
+  }
+  dict lappend domains $port [list $column $row [$inst getName] $inst]
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+
+proc serpentine {entries} {
+  set ordered {}
+  foreach entry [lsort -integer -index 1 [lsort -dictionary -index 2 $entries]] {
+    lappend ordered $entry
+  }
+  set ordered [lsort -stable -integer -index 0 $ordered]
+  return [lmap entry $ordered { lindex $entry 3 }]
+}
+
+proc split_chains {flops count} {
+  set chains {}
+  set total [llength $flops]
+  for {set k 0} {$k < $count} {incr k} {
+    set first [expr {$k * $total / $count}]
+    set last  [expr {($k + 1) * $total / $count - 1}]
+    lappend chains [lrange $flops $first $last]
+  }
+  return $chains
+}
+
+set chains [concat \
+  [split_chains [serpentine [dict get $domains clk]] 15] \
+  [split_chains [serpentine [dict get $domains hclk]] 1]]
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+proc take_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    utl::error FLW 112 "scan_stitch: no port $name"
+  }
+  return $bterm
+}
+
+# A chain that ends on the first stage of a synchronizer would carry a
+# metastable value out of the block, so that flop moves one place up.
+proc settle_end {chain} {
+  set last [lindex $chain end]
+  if { [string match *stage1_q* [$last getName]] && [llength $chain] > 1 } {
+    set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+  }
+  return $chain
+}
+
+# Remove a net left without loads, with its driver and, in turn, the
+# driver's own inputs
+proc remove_dangling {net} {
+  if { $net == "NULL" || [llength [$net getBTerms]] } {
+    return
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if { $loads } {
+    return
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dangling $input
+    }
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+for {set k 0} {$k < 16} {incr k} {
+  set chain [settle_end [lindex $chains $k]]
+  if { ![llength $chain] } {
+    utl::error FLW 113 "scan_stitch: chain $k is empty"
+  }
+
+  set input_net [[take_port_net $block "scan_in\[$k\]"] getNet]
+  foreach inst $chain {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $input_net
+    set input_net [[$inst findITerm QN] getNet]
+  }
+
+  # scan_out[k] was tied low in the RTL. It now follows the last flop, and
+  # the tie cell or port buffer that drove it goes.
+  set out_bterm [take_port_net $block "scan_out\[$k\]"]
+  set old_net [$out_bterm getNet]
+  $out_bterm disconnect
+  remove_dangling $old_net
+  $out_bterm connect $input_net
+
+  puts $report "chain $k [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+}
+close $report
+
+utl::info FLW 114 "scan_stitch: 16 chains, clk [llength [dict get $domains clk]] and hclk [llength [dict get $domains hclk]] flops"
