@@ -35,9 +35,10 @@ module irc_apply
   // could be needed by the next, and at CPT = 3 this costs one multiplier
   // more than the 18 products alone would need.
 
-  // Stages after in_valid: conj phases 1 to CPT, group sum, accumulate,
-  // shift, round, gain entry, optional gain operand register, two gain
-  // stages and the output round. SPARE fills the latency at low CPT.
+  // Stages after in_valid: conj phases 1 to CPT (rows to carry-save), group
+  // sum, accumulate, shift, round, gain entry, optional gain operand
+  // register, gain rows to carry-save, gain sum and the output round. SPARE
+  // fills the latency at low CPT.
   localparam int SHIFT_CYCLE  = CPT + 3;
   localparam int ROUND_CYCLE  = CPT + 4;
   localparam int ENTRY_CYCLE  = CPT + 5;
@@ -197,36 +198,177 @@ module irc_apply
   end
 
   // ---------------------------------------------------------------------------
-  // Conj lanes: operand select and half products
+  // Conj lanes: operand select
   // ---------------------------------------------------------------------------
 
-  logic signed [23:0] low_q  [LANES];
-  logic signed [23:0] high_q [LANES];
+  logic signed [MANTISSA_BITS-1:0] lane_weight [LANES];
+  logic        [SAMPLE_BITS-1:0]   lane_sample [LANES];
+  logic        [LANES-1:0]         lane_negate;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_gen
-    localparam int COMPONENT = lane / COMPONENT_LANES;
-    localparam int LOCAL     = lane % COMPONENT_LANES;
-
-    logic signed [17:0] weight;
-    logic signed [11:0] sample;
+    localparam int             COMPONENT = lane / COMPONENT_LANES;
+    localparam int             LOCAL     = lane % COMPONENT_LANES;
+    localparam logic [CPT-1:0] NEGATED   = negated_phases(COMPONENT, LOCAL);
+    localparam logic [CPT-1:0] USED      = used_phases(LOCAL);
 
     always_comb begin
-      weight = '0;
-      sample = '0;
+      lane_weight[lane] = '0;
+      lane_sample[lane] = '0;
       for (int phase = 0; phase < CPT; phase++) begin
         automatic int product = LOCAL * CPT + phase;
         if (product < COMPONENT_PRODUCTS && valid_at[1+phase]) begin
-          weight |= weight_q[weight_offset(COMPONENT, product) +: 18];
-          sample |= tone_q[tone_offset(COMPONENT, product) +: 12];
+          lane_weight[lane] |= weight_q[weight_offset(COMPONENT, product) +: MANTISSA_BITS];
+          lane_sample[lane] |= tone_q[tone_offset(COMPONENT, product) +: SAMPLE_BITS];
         end
       end
     end
 
-    // low six bits unsigned, high six bits signed
-    always_ff @(posedge gated_clk) begin
-      low_q[lane]  <= weight * $signed({1'b0, sample[5:0]});
-      high_q[lane] <= weight * $signed(sample[11:6]);
+    // An idle lane has zero operands, so a lane with one sign needs no select.
+    if (NEGATED == '0) begin : positive
+      assign lane_negate[lane] = 1'b0;
+    end else if (NEGATED == USED) begin : negative
+      assign lane_negate[lane] = 1'b1;
+    end else begin : mixed
+      assign lane_negate[lane] = |(valid_at[CPT:1] & NEGATED);
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Booth multipliers with carry-save outputs
+  // ---------------------------------------------------------------------------
+
+  // Multipliers 0 to LANES - 1 are the conj lanes (18 x 12, rows of 32 bits)
+  // and multiplier LANES the gain (18 x 18, rows of 36 bits). Each recodes
+  // its second operand in radix 4 and compresses the rows with 3:2 adders.
+  // A negative digit adds the inverted multiple, and its +1 sits in the
+  // free low bits of the next row.
+  function automatic int rows_after(int rows, int levels);
+    for (int level = 0; level < levels; level++) begin
+      rows = 2 * (rows / 3) + rows % 3;
+    end
+    return rows;
+  endfunction
+
+  function automatic int tree_levels(int rows);
+    int levels;
+    levels = 0;
+    while (rows > 2) begin
+      rows = 2 * (rows / 3) + rows % 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LANE_BITS = 32;
+  localparam int GAIN_BITS = 36;
+
+  logic signed [MANTISSA_BITS-1:0] gain_z;
+  logic signed [MANTISSA_BITS-1:0] gain_operand;
+  logic [LANE_BITS-1:0]            lane_sum   [LANES];
+  logic [LANE_BITS-1:0]            lane_carry [LANES];
+  logic [GAIN_BITS-1:0]            gain_sum;
+  logic [GAIN_BITS-1:0]            gain_carry;
+
+  for (genvar multiplier = 0; multiplier <= LANES; multiplier++) begin : multiply
+    localparam bit GAIN   = multiplier == LANES;
+    localparam int BITS   = GAIN ? MANTISSA_BITS : SAMPLE_BITS;
+    localparam int WIDTH  = GAIN ? GAIN_BITS : LANE_BITS;
+    localparam int DIGITS = BITS / 2;
+    localparam int ROWS   = DIGITS + 1;
+    localparam int LEVELS = tree_levels(ROWS);
+
+    logic signed [MANTISSA_BITS-1:0] multiplicand;
+    logic [BITS-1:0]                 recoded;
+    logic                            negate;
+    logic [DIGITS-1:0]               one;
+    logic [DIGITS-1:0]               two;
+    logic [DIGITS-1:0]               negative;
+    logic [WIDTH-1:0]                row [ROWS];
+
+    if (GAIN) begin : gain_operands
+      assign multiplicand = gain_z;
+      assign recoded      = gain_operand;
+      assign negate       = 1'b0;
+    end else begin : lane_operands
+      assign multiplicand = lane_weight[multiplier];
+      assign recoded      = lane_sample[multiplier];
+      assign negate       = lane_negate[multiplier];
+    end
+
+    // radix-4 digits
+    for (genvar digit = 0; digit < DIGITS; digit++) begin : booth
+      logic [2:0]       window;
+      logic [WIDTH-1:0] selected;
+
+      if (digit == 0) begin : first
+        assign window = {recoded[1:0], 1'b0};
+      end else begin : next
+        assign window = recoded[2*digit+1:2*digit-1];
+      end
+
+      assign one[digit]      = window[1] ^ window[0];
+      assign two[digit]      = (window == 3'b011) | (window == 3'b100);
+      assign negative[digit] = window[2] ^ negate;
+      assign selected        = ({WIDTH{one[digit]}} & WIDTH'(multiplicand))
+                             | ({WIDTH{two[digit]}} & (WIDTH'(multiplicand) << 1));
+
+      if (digit == 0) begin : first_row
+        assign row[digit] = selected ^ {WIDTH{negative[digit]}};
+      end else begin : next_row
+        assign row[digit] = ((selected ^ {WIDTH{negative[digit]}}) << (2 * digit))
+                          | (WIDTH'(negative[digit-1]) << (2 * digit - 2));
+      end
+    end
+
+    assign row[DIGITS] = WIDTH'(negative[DIGITS-1]) << (2 * DIGITS - 2);
+
+    // 3:2 compression
+    for (genvar level = 0; level <= LEVELS; level++) begin : tree
+      localparam int COUNT = rows_after(ROWS, level);
+
+      logic [WIDTH-1:0] value [COUNT];
+
+      if (level == 0) begin : leaves
+        for (genvar index = 0; index < COUNT; index++) begin : leaf
+          assign value[index] = row[index];
+        end
+      end else begin : compress
+        localparam int ABOVE  = rows_after(ROWS, level - 1);
+        localparam int GROUPS = ABOVE / 3;
+
+        for (genvar group = 0; group < GROUPS; group++) begin : adder
+          logic [WIDTH-1:0] a;
+          logic [WIDTH-1:0] b;
+          logic [WIDTH-1:0] c;
+
+          assign a                  = tree[level-1].value[3*group];
+          assign b                  = tree[level-1].value[3*group+1];
+          assign c                  = tree[level-1].value[3*group+2];
+          assign value[2*group]     = a ^ b ^ c;
+          assign value[2*group+1]   = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+
+        for (genvar index = 0; index < ABOVE % 3; index++) begin : pass
+          assign value[2*GROUPS+index] = tree[level-1].value[3*GROUPS+index];
+        end
+      end
+    end
+
+    if (GAIN) begin : gain_result
+      assign gain_sum   = tree[LEVELS].value[0];
+      assign gain_carry = tree[LEVELS].value[1];
+    end else begin : lane_result
+      assign lane_sum[multiplier]   = tree[LEVELS].value[0];
+      assign lane_carry[multiplier] = tree[LEVELS].value[1];
+    end
+  end
+
+  logic [LANE_BITS-1:0] lane_sum_q   [LANES];
+  logic [LANE_BITS-1:0] lane_carry_q [LANES];
+
+  always_ff @(posedge gated_clk) begin
+    lane_sum_q   <= lane_sum;
+    lane_carry_q <= lane_carry;
   end
 
   // ---------------------------------------------------------------------------
@@ -237,32 +379,14 @@ module irc_apply
   logic signed [32:0] sum_q   [2];
 
   for (genvar component = 0; component < 2; component++) begin : component_gen
-    logic [COMPONENT_LANES-1:0] negate;
-    logic signed [31:0]         group_next;
+    logic [31:0] group_next;
 
-    for (genvar local_lane = 0; local_lane < COMPONENT_LANES; local_lane++) begin : sign_gen
-      localparam logic [CPT-1:0] NEGATED = negated_phases(component, local_lane);
-      localparam logic [CPT-1:0] USED    = used_phases(local_lane);
-
-      // An idle lane holds zero, so a lane with one sign needs no select.
-      if (NEGATED == '0) begin : positive
-        assign negate[local_lane] = 1'b0;
-      end else if (NEGATED == USED) begin : negative
-        assign negate[local_lane] = 1'b1;
-      end else begin : mixed
-        assign negate[local_lane] = |(valid_at[CPT+1:2] & NEGATED);
-      end
-    end
-
-    // Subtracted products enter inverted, with their +1 added as a count.
     always_comb begin
       group_next = '0;
       for (int local_lane = 0; local_lane < COMPONENT_LANES; local_lane++) begin
-        group_next += (32'((high_q[component*COMPONENT_LANES+local_lane] <<< 6))
-                       + 32'(low_q[component*COMPONENT_LANES+local_lane]))
-                      ^ {32{negate[local_lane]}};
+        group_next += lane_sum_q[component*COMPONENT_LANES+local_lane];
+        group_next += lane_carry_q[component*COMPONENT_LANES+local_lane];
       end
-      group_next += 32'($countones(negate));
     end
 
     always_ff @(posedge gated_clk) begin
@@ -343,8 +467,6 @@ module irc_apply
 
   logic signed [17:0] entry_z;
   logic               entry_saturated;
-  logic signed [17:0] gain_z;
-  logic signed [17:0] gain_operand;
   logic               gain_saturated;
 
   always_comb begin
@@ -372,18 +494,17 @@ module irc_apply
     assign gain_saturated = entry_saturated;
   end
 
-  // low nine bits unsigned, high nine bits signed
-  logic signed [26:0] gain_low_q;
-  logic signed [26:0] gain_high_q;
-  logic               gain_saturated_q;
-  logic signed [35:0] scaled_q;
-  logic               scaled_saturated_q;
+  logic [GAIN_BITS-1:0] gain_sum_q;
+  logic [GAIN_BITS-1:0] gain_carry_q;
+  logic                 gain_saturated_q;
+  logic signed [35:0]   scaled_q;
+  logic                 scaled_saturated_q;
 
   always_ff @(posedge gated_clk) begin
-    gain_low_q         <= gain_z * $signed({1'b0, gain_operand[8:0]});
-    gain_high_q        <= gain_z * $signed(gain_operand[17:9]);
+    gain_sum_q         <= gain_sum;
+    gain_carry_q       <= gain_carry;
     gain_saturated_q   <= gain_saturated;
-    scaled_q           <= (36'(gain_high_q) <<< 9) + 36'(gain_low_q);
+    scaled_q           <= gain_sum_q + gain_carry_q;
     scaled_saturated_q <= gain_saturated_q;
   end
 

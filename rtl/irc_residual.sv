@@ -110,50 +110,143 @@ module irc_residual
   end
 
   // ---------------------------------------------------------------------------
-  // Lanes: exact difference (r << 6) - h_i u - h_q v
+  // Lanes: exact difference r << 6 - h s in carry-save form
   // ---------------------------------------------------------------------------
 
   // In-phase lanes use u = s_i and v = -s_q, quadrature lanes u = s_q and
-  // v = s_i, so every lane has the same form. -s_q needs nine bits for -128.
-  logic signed [DIFFERENCE_BITS-1:0] difference_q [LANES];
-  logic [3:0]                        round_shift_q;
+  // v = s_i, with v negated again on the quadrature lanes. Both products are radix-4 Booth rows, and a negated product
+  // flips the sign of every digit. A negative digit adds the inverted
+  // multiple, and its +1 sits in the free low bits of the next row.
+  function automatic int rows_after(int rows, int levels);
+    for (int level = 0; level < levels; level++) begin
+      rows = 2 * (rows / 3) + rows % 3;
+    end
+    return rows;
+  endfunction
+
+  function automatic int tree_levels(int rows);
+    int levels;
+    levels = 0;
+    while (rows > 2) begin
+      rows = 2 * (rows / 3) + rows % 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int DIGITS = 4;
+  localparam int ROWS   = 2 * (DIGITS + 1) + 1;
+  localparam int LEVELS = tree_levels(ROWS);
+
+  logic [DIFFERENCE_BITS-1:0] sum_q   [LANES];
+  logic [DIFFERENCE_BITS-1:0] carry_q [LANES];
+  logic [3:0]                 round_shift_q;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_gen
-    logic signed [11:0] sample;
-    logic signed [11:0] channel_i;
-    logic signed [11:0] channel_q;
-    logic signed [8:0]  soft_u;
-    logic signed [8:0]  soft_v;
+    logic signed [11:0]         sample;
+    logic signed [11:0]         channel [2];
+    logic        [7:0]          symbol  [2];
+    logic        [1:0]          negate;
+    logic [DIFFERENCE_BITS-1:0] row     [ROWS];
 
+    // operand select
     always_comb begin
       sample     = '0;
-      channel_i  = '0;
-      channel_q  = '0;
-      soft_u     = '0;
-      soft_v     = '0;
+      channel[0] = '0;
+      channel[1] = '0;
+      symbol[0]    = '0;
+      symbol[1]    = '0;
+      negate     = 2'b01;
       for (int group = 0; group < CPT; group++) begin
         automatic int component = group * LANES + lane;
         automatic int antenna   = component / 2;
         if (component < COMPONENTS && group_active[group]) begin
-          channel_i |= group_estimate[group][24*antenna +: 12];
-          channel_q |= group_estimate[group][24*antenna+12 +: 12];
+          channel[0] |= group_estimate[group][24*antenna +: 12];
+          channel[1] |= group_estimate[group][24*antenna+12 +: 12];
           if (component % 2 == 0) begin
-            sample |= group_tone[group][24*antenna +: 12];
-            soft_u |= 9'($signed(group_soft[group][7:0]));
-            soft_v |= -9'($signed(group_soft[group][15:8]));
+            sample  |= group_tone[group][24*antenna +: 12];
+            symbol[0] |= group_soft[group][7:0];
+            symbol[1] |= group_soft[group][15:8];
           end else begin
-            sample |= group_tone[group][24*antenna+12 +: 12];
-            soft_u |= 9'($signed(group_soft[group][15:8]));
-            soft_v |= 9'($signed(group_soft[group][7:0]));
+            sample    |= group_tone[group][24*antenna+12 +: 12];
+            symbol[0]   |= group_soft[group][15:8];
+            symbol[1]   |= group_soft[group][7:0];
+            negate[1] = 1'b1;
           end
         end
       end
     end
 
+    // Booth rows of both products
+    for (genvar product = 0; product < 2; product++) begin : multiply
+      logic [DIGITS-1:0] negative;
+
+      for (genvar digit = 0; digit < DIGITS; digit++) begin : booth
+        logic [2:0]                 window;
+        logic                       one;
+        logic                       two;
+        logic [DIFFERENCE_BITS-1:0] selected;
+
+        if (digit == 0) begin : first
+          assign window = {symbol[product][1:0], 1'b0};
+        end else begin : next
+          assign window = symbol[product][2*digit+1:2*digit-1];
+        end
+
+        assign one             = window[1] ^ window[0];
+        assign two             = (window == 3'b011) | (window == 3'b100);
+        assign negative[digit] = window[2] ^ negate[product];
+        assign selected        = ({DIFFERENCE_BITS{one}} & DIFFERENCE_BITS'(channel[product]))
+                               | ({DIFFERENCE_BITS{two}} & (DIFFERENCE_BITS'(channel[product]) << 1));
+
+        if (digit == 0) begin : first_row
+          assign row[product*(DIGITS+1)] = selected ^ {DIFFERENCE_BITS{negative[digit]}};
+        end else begin : next_row
+          assign row[product*(DIGITS+1)+digit] = ((selected ^ {DIFFERENCE_BITS{negative[digit]}}) << (2 * digit))
+                                               | (DIFFERENCE_BITS'(negative[digit-1]) << (2 * digit - 2));
+        end
+      end
+
+      assign row[product*(DIGITS+1)+DIGITS] = DIFFERENCE_BITS'(negative[DIGITS-1]) << (2 * DIGITS - 2);
+    end
+
+    assign row[ROWS-1] = DIFFERENCE_BITS'(sample) << 6;
+
+    // 3:2 compression
+    for (genvar level = 0; level <= LEVELS; level++) begin : tree
+      localparam int COUNT = rows_after(ROWS, level);
+
+      logic [DIFFERENCE_BITS-1:0] value [COUNT];
+
+      if (level == 0) begin : leaves
+        for (genvar index = 0; index < COUNT; index++) begin : leaf
+          assign value[index] = row[index];
+        end
+      end else begin : compress
+        localparam int ABOVE  = rows_after(ROWS, level - 1);
+        localparam int GROUPS = ABOVE / 3;
+
+        for (genvar group = 0; group < GROUPS; group++) begin : adder
+          logic [DIFFERENCE_BITS-1:0] a;
+          logic [DIFFERENCE_BITS-1:0] b;
+          logic [DIFFERENCE_BITS-1:0] c;
+
+          assign a                = tree[level-1].value[3*group];
+          assign b                = tree[level-1].value[3*group+1];
+          assign c                = tree[level-1].value[3*group+2];
+          assign value[2*group]   = a ^ b ^ c;
+          assign value[2*group+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+
+        for (genvar index = 0; index < ABOVE % 3; index++) begin : pass
+          assign value[2*GROUPS+index] = tree[level-1].value[3*GROUPS+index];
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
-      difference_q[lane] <= (DIFFERENCE_BITS'(sample) <<< 6)
-                            - channel_i * soft_u
-                            - channel_q * soft_v;
+      sum_q[lane]   <= tree[LEVELS].value[0];
+      carry_q[lane] <= tree[LEVELS].value[1];
     end
   end
 
@@ -170,32 +263,36 @@ module irc_residual
   // ---------------------------------------------------------------------------
 
   // Rounds half away from zero: the floor is moved up by one when the half
-  // bit is set, except for an exact tie of a negative value.
-  function automatic logic [8:0] requantize(logic signed [DIFFERENCE_BITS-1:0] value,
-                                             logic [3:0] shift);
+  // bit is set, except for an exact tie of a negative value. The range is
+  // checked on the floor, so only a short increment follows the shift.
+  function automatic logic [8:0] requantize(logic [DIFFERENCE_BITS-1:0] sum,
+                                             logic [DIFFERENCE_BITS-1:0] carry,
+                                             logic [3:0]                 shift);
+    logic signed [DIFFERENCE_BITS-1:0] value;
     logic signed [DIFFERENCE_BITS-1:0] floor_value;
     logic [DIFFERENCE_BITS-1:0]        half_mask;
     logic                              half;
     logic                              sticky;
     logic                              round_up;
-    logic signed [DIFFERENCE_BITS-1:0] rounded;
-    logic [7:0]                        result;
+    logic                              in_range;
+    logic signed [9:0]                 incremented;
 
+    value       = sum + carry;
     floor_value = value >>> shift;
     half_mask   = (DIFFERENCE_BITS'(1) << shift) >> 1;
     half        = |(value & half_mask);
     sticky      = |(value & (half_mask - 1'b1));
     round_up    = half & (~value[DIFFERENCE_BITS-1] | sticky);
-    rounded     = floor_value + DIFFERENCE_BITS'(round_up);
+    in_range    = floor_value[DIFFERENCE_BITS-1:8] == '0 || floor_value[DIFFERENCE_BITS-1:8] == '1;
+    incremented = floor_value[9:0] + 10'(round_up);
 
-    if (rounded > 127) begin
-      result = 8'h7F;
-    end else if (rounded < -128) begin
-      result = 8'h80;
-    end else begin
-      result = rounded[7:0];
+    if (!in_range || incremented < -128) begin
+      return {1'b1, floor_value[DIFFERENCE_BITS-1] ? 8'h80 : 8'h7F};
     end
-    return {rounded != DIFFERENCE_BITS'($signed(result)), result};
+    if (incremented > 127) begin
+      return {1'b1, 8'h7F};
+    end
+    return {1'b0, incremented[7:0]};
   endfunction
 
   logic [CPT-1:0]   round_active;
@@ -207,7 +304,7 @@ module irc_residual
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : round_gen
-    assign {lane_saturated[lane], lane_residual[lane]} = requantize(difference_q[lane], round_shift_q);
+    assign {lane_saturated[lane], lane_residual[lane]} = requantize(sum_q[lane], carry_q[lane], round_shift_q);
   end
 
   // ---------------------------------------------------------------------------

@@ -54,10 +54,17 @@ def fixed_tones():
         tones.append((low, high, (SOFT_HIGH, SOFT_LOW), shift))
         tones.append((high, high, (SOFT_HIGH, SOFT_HIGH), shift))
         tones.append(([(0, 0)] * 4, [(0, 0)] * 4, (0, 0), shift))
-    # exact ties of both signs for every shift, with soft symbol 1 + 0j
+    # exact ties of both signs for every shift, and the rounding edges of
+    # both saturation limits, with soft symbol 1 + 0j
+    target_sets = []
     for shift in range(16):
         half = 1 << max(shift - 1, 0)
-        targets = [half, -half, 3 * half, -3 * half, half + 1, -half - 1, half - 1, 1 - half]
+        target_sets.append((shift, [half, -half, 3 * half, -3 * half, half + 1, -half - 1, half - 1, 1 - half]))
+    for shift in (1, 2, 6, 9):
+        half = 1 << (shift - 1)
+        for target in (-257 * half, -257 * half + 1, -257 * half - 1, 255 * half, 255 * half - 1):
+            target_sets.append((shift, [target] * 8))
+    for shift, targets in target_sets:
         tone = []
         estimate = []
         for a in range(4):
