@@ -137,11 +137,12 @@ symbol i div 12. The RB-slot is well-formed when all of the following hold:
   second beat follows in the next cycle,
 * the soft symbol is valid with every first beat,
 * no other beat arrives between T0 and T0 + 72 x ``CPT`` - 1,
-* no first beat without ``tone_sos`` arrives in cycle T0 + 72 x ``CPT`` or
-  later before the next ``tone_sos``,
+* no first beat without ``tone_sos`` arrives in cycle T0 + 72 x ``CPT``,
 * an estimate set was ready when the slot started (section 4.3).
 
-The RB-slot ends at the next first beat with ``tone_sos``. Gaps of any length
+A well-formed RB-slot ends after cycle T0 + 72 x ``CPT``, and a first beat
+without ``tone_sos`` after that cycle belongs to no RB-slot and is ignored.
+Any other RB-slot ends at the next first beat with ``tone_sos``. Gaps of any length
 are allowed only there, so a following ``tone_sos`` comes at T0 + 72 x
 ``CPT`` at the earliest. An RB-slot that is not well-formed is rejected: it
 is not inverted, its tones still leave at L with zero data and SINR code

@@ -143,6 +143,10 @@ class SakerModel:
                 current["tones"].append(tone)
                 pending_first = tone
 
+            # a well-formed RB-slot closes after its 72nd tone
+            if current is not None and cycle == current["start"] + 72 * self.cpt and self._well_formed(current):
+                current = None
+
         for slot in slots:
             self._finish(slot, outputs, counters)
         return outputs, counters
