@@ -477,6 +477,9 @@ module saker_irc_tb;
 
   transfer_t   address_phase = '{default: 0};
   transfer_t   data_phase = '{default: 0};
+  transfer_t   draining = '{default: 0};
+  int          drain_edges = 0;
+  int          drain_waits = 0;
   int          hclk_index = 1;
   int          fabric_left = 0;
   int          delay_left = 0;
@@ -595,6 +598,27 @@ module saker_irc_tb;
 
     released = 1'b0;
     bus_ready = data_phase_ours ? sampled_hreadyout : other_ready;
+
+    // The hclk domain enters reset two edges after hresetn falls, so the
+    // transfer accepted on the falling edge must still complete normally.
+    if (fabric_left > 0 && draining.kind == KIND_SAKER) begin
+      drain_edges++;
+      if (sampled_hreadyout === 1'b1) begin
+        if (draining.write ? drain_waits != 0 : drain_waits != 1) begin
+          fail($sformatf("cycle %0d AHB %s 0x%03h under way when hresetn fell took %0d wait states",
+                         cycle, draining.write ? "write" : "read", draining.addr, drain_waits));
+        end else if (!draining.write && (draining.tag == TAG_CHECK || draining.tag == TAG_MIN)) begin
+          complete_read(draining, sampled_hrdata);
+        end
+        draining = '{default: 0};
+      end else if (drain_edges >= 2) begin
+        fail($sformatf("cycle %0d AHB transfer 0x%03h under way when hresetn fell did not complete before the reset",
+                       cycle, draining.addr));
+        draining = '{default: 0};
+      end else begin
+        drain_waits++;
+      end
+    end
 
     if (fabric_left > 0) begin
       fabric_left--;
@@ -732,6 +756,9 @@ module saker_irc_tb;
             ahb_live = 1'b0;
             poll_outstanding = 1'b0;
             address_phase = '{default: 0};
+            draining = data_phase;
+            drain_edges = 0;
+            drain_waits = 0;
             data_phase = '{default: 0};
             data_waits = 0;
             hclk_index++;
@@ -767,8 +794,8 @@ module saker_irc_tb;
       hwrite <= 1'b0;
       haddr  <= '0;
       hsize  <= 3'd2;
-      hwdata <= '0;
-      data_phase_ours <= 1'b0;
+      hwdata <= draining.kind == KIND_SAKER && draining.write ? draining.data : 32'h0;
+      data_phase_ours <= draining.kind == KIND_SAKER;
       other_ready     <= 1'b1;
     end else begin
       case (address_phase.kind)
