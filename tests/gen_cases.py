@@ -866,7 +866,7 @@ def run_protocol():
     case.start()
     case.configure(60, 7, 16)
     rng = case.rng
-    d = [realistic_slot(rng) for _ in range(24)]
+    d = [realistic_slot(rng) for _ in range(26)]
 
     # tones before the first tone_sos are ignored
     for index in range(6):
@@ -927,13 +927,20 @@ def run_protocol():
         start = t
         t = case.slot(t, d[good])
         case.spread_set(start + 2, d[good + 1].estimates)
+    start = t
     t = case.slot(t, d[23])
+
+    # first beats without tone_sos after a well-formed slot belong to no slot
+    for index in range(10):
+        case.tone(t + 2 + 3 * index, d[24].tones[index], d[24].softs[index])
+    case.spread_set(start + 6, d[25].estimates)
+    t = case.slot(t + 60, d[25])
     case.finish()
 
     def check(case):
         flags = [slot["ok"] for slot in case.slots]
         case.notes.append(f"accepted pattern {''.join('1' if f else '0' for f in flags)}")
-        expected = [1, 0, 1, 0, 1, 0, 0, 0, 1, 1, 1, 0, 1, 0, 0, 0, 0, 1, 1, 1, 1, 1]
+        expected = [1, 0, 1, 0, 1, 0, 0, 0, 1, 1, 1, 0, 1, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1]
         assert flags == [bool(x) for x in expected], flags
     case.build(check)
     return case
