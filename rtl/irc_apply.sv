@@ -36,7 +36,7 @@ module irc_apply
   // more than the 18 products alone would need.
 
   // Stages after in_valid: conj phases 1 to CPT (rows to carry-save), group
-  // sum, accumulate, shift, round, gain entry, optional gain operand
+  // compression, accumulate, shift, round, gain entry, optional gain operand
   // register, gain rows to carry-save, gain sum and the output round. SPARE
   // fills the latency at low CPT.
   localparam int SHIFT_CYCLE  = CPT + 3;
@@ -143,13 +143,22 @@ module irc_apply
 
   assign unused_weight = in_weight[255:179];
 
-  always_ff @(posedge gated_clk) begin
-    if (in_valid) begin
-      tone_q     <= in_tone;
-      weight_q   <= in_weight[178:0];
-      accepted_q <= in_accepted;
-      sos_q      <= in_sos;
-    end
+  // The macro data register has a clock gate of its own, which saves a
+  // hold multiplexer on each of its 277 bits.
+  logic macro_clk;
+
+  irc_clock_gate macro_gate (
+    .clk       (clk),
+    .enable    (reset | in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
+  always_ff @(posedge macro_clk) begin
+    tone_q     <= in_tone;
+    weight_q   <= in_weight[178:0];
+    accepted_q <= in_accepted;
+    sos_q      <= in_sos;
   end
 
   // ---------------------------------------------------------------------------
@@ -237,11 +246,25 @@ module irc_apply
   // Booth multipliers with carry-save outputs
   // ---------------------------------------------------------------------------
 
-  // Multipliers 0 to LANES - 1 are the conj lanes (18 x 12, rows of 32 bits)
+  // Multipliers 0 to LANES - 1 are the conj lanes (18 x 12, rows of 33 bits)
   // and multiplier LANES the gain (18 x 18, rows of 36 bits). Each recodes
   // its second operand in radix 4 and compresses the rows with 3:2 adders.
   // A negative digit adds the inverted multiple, and its +1 sits in the
-  // free low bits of the next row.
+  // free low bits of the next row. Each row carries its sign bit inverted
+  // instead of a sign extension, and one constant row takes back the
+  // 2^(PARTIAL-1) so added to every row. The last +1 falls below the
+  // constant's lowest set bit, so it shares that row.
+  localparam int PARTIAL = MANTISSA_BITS + 1;
+
+  function automatic logic [63:0] sign_constant(int digits);
+    logic [63:0] total;
+    total = '0;
+    for (int digit = 0; digit < digits; digit++) begin
+      total += 64'(1) << (PARTIAL - 1 + 2 * digit);
+    end
+    return -total;
+  endfunction
+
   function automatic int rows_after(int rows, int levels);
     for (int level = 0; level < levels; level++) begin
       rows = 2 * (rows / 3) + rows % 3;
@@ -259,7 +282,7 @@ module irc_apply
     return levels;
   endfunction
 
-  localparam int LANE_BITS = 32;
+  localparam int LANE_BITS = 33;
   localparam int GAIN_BITS = 36;
 
   logic signed [MANTISSA_BITS-1:0] gain_z;
@@ -276,6 +299,8 @@ module irc_apply
     localparam int DIGITS = BITS / 2;
     localparam int ROWS   = DIGITS + 1;
     localparam int LEVELS = tree_levels(ROWS);
+
+    localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(sign_constant(DIGITS));
 
     logic signed [MANTISSA_BITS-1:0] multiplicand;
     logic [BITS-1:0]                 recoded;
@@ -297,8 +322,9 @@ module irc_apply
 
     // radix-4 digits
     for (genvar digit = 0; digit < DIGITS; digit++) begin : booth
-      logic [2:0]       window;
-      logic [WIDTH-1:0] selected;
+      logic [2:0]         window;
+      logic [PARTIAL-1:0] multiple;
+      logic [PARTIAL-1:0] signed_multiple;
 
       if (digit == 0) begin : first
         assign window = {recoded[1:0], 1'b0};
@@ -309,18 +335,19 @@ module irc_apply
       assign one[digit]      = window[1] ^ window[0];
       assign two[digit]      = (window == 3'b011) | (window == 3'b100);
       assign negative[digit] = window[2] ^ negate;
-      assign selected        = ({WIDTH{one[digit]}} & WIDTH'(multiplicand))
-                             | ({WIDTH{two[digit]}} & (WIDTH'(multiplicand) << 1));
+      assign multiple        = ({PARTIAL{one[digit]}} & PARTIAL'(multiplicand))
+                             | ({PARTIAL{two[digit]}} & (PARTIAL'(multiplicand) << 1));
+      assign signed_multiple = multiple ^ {PARTIAL{negative[digit]}};
 
       if (digit == 0) begin : first_row
-        assign row[digit] = selected ^ {WIDTH{negative[digit]}};
+        assign row[digit] = WIDTH'({~signed_multiple[PARTIAL-1], signed_multiple[PARTIAL-2:0]});
       end else begin : next_row
-        assign row[digit] = ((selected ^ {WIDTH{negative[digit]}}) << (2 * digit))
+        assign row[digit] = (WIDTH'({~signed_multiple[PARTIAL-1], signed_multiple[PARTIAL-2:0]}) << (2 * digit))
                           | (WIDTH'(negative[digit-1]) << (2 * digit - 2));
       end
     end
 
-    assign row[DIGITS] = WIDTH'(negative[DIGITS-1]) << (2 * DIGITS - 2);
+    assign row[DIGITS] = SIGN_CONSTANT | (WIDTH'(negative[DIGITS-1]) << (2 * DIGITS - 2));
 
     // 3:2 compression
     for (genvar level = 0; level <= LEVELS; level++) begin : tree
@@ -375,27 +402,57 @@ module irc_apply
   // Group sums and accumulation over the phases
   // ---------------------------------------------------------------------------
 
-  logic signed [31:0] group_q [2];
-  logic signed [32:0] sum_q   [2];
+  // The lane pairs of one component are compressed to one pair, which is
+  // added into the sum in the next cycle. All rows are taken modulo 2^33,
+  // the width of the exact sum.
+  localparam int GROUP_ROWS   = 2 * COMPONENT_LANES;
+  localparam int GROUP_LEVELS = tree_levels(GROUP_ROWS);
+
+  logic [LANE_BITS-1:0] group_sum_q   [2];
+  logic [LANE_BITS-1:0] group_carry_q [2];
+  logic signed [32:0]   sum_q         [2];
 
   for (genvar component = 0; component < 2; component++) begin : component_gen
-    logic [31:0] group_next;
+    for (genvar level = 0; level <= GROUP_LEVELS; level++) begin : tree
+      localparam int COUNT = rows_after(GROUP_ROWS, level);
 
-    always_comb begin
-      group_next = '0;
-      for (int local_lane = 0; local_lane < COMPONENT_LANES; local_lane++) begin
-        group_next += lane_sum_q[component*COMPONENT_LANES+local_lane];
-        group_next += lane_carry_q[component*COMPONENT_LANES+local_lane];
+      logic [LANE_BITS-1:0] value [COUNT];
+
+      if (level == 0) begin : leaves
+        for (genvar local_lane = 0; local_lane < COMPONENT_LANES; local_lane++) begin : leaf
+          assign value[2*local_lane]   = lane_sum_q[component*COMPONENT_LANES+local_lane];
+          assign value[2*local_lane+1] = lane_carry_q[component*COMPONENT_LANES+local_lane];
+        end
+      end else begin : compress
+        localparam int ABOVE  = rows_after(GROUP_ROWS, level - 1);
+        localparam int GROUPS = ABOVE / 3;
+
+        for (genvar group = 0; group < GROUPS; group++) begin : adder
+          logic [LANE_BITS-1:0] a;
+          logic [LANE_BITS-1:0] b;
+          logic [LANE_BITS-1:0] c;
+
+          assign a                = tree[level-1].value[3*group];
+          assign b                = tree[level-1].value[3*group+1];
+          assign c                = tree[level-1].value[3*group+2];
+          assign value[2*group]   = a ^ b ^ c;
+          assign value[2*group+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+
+        for (genvar index = 0; index < ABOVE % 3; index++) begin : pass
+          assign value[2*GROUPS+index] = tree[level-1].value[3*GROUPS+index];
+        end
       end
     end
 
+    logic signed [32:0] base;
+
+    assign base = valid_at[3] ? '0 : sum_q[component];
+
     always_ff @(posedge gated_clk) begin
-      group_q[component] <= group_next;
-      if (valid_at[3]) begin
-        sum_q[component] <= 33'(group_q[component]);
-      end else begin
-        sum_q[component] <= sum_q[component] + 33'(group_q[component]);
-      end
+      group_sum_q[component]   <= tree[GROUP_LEVELS].value[0];
+      group_carry_q[component] <= tree[GROUP_LEVELS].value[1];
+      sum_q[component]         <= base + group_sum_q[component] + group_carry_q[component];
     end
   end
 

@@ -289,12 +289,20 @@ module irc_covariance
   // ---------------------------------------------------------------------------
 
   // Every accumulator has its final value at the adder output in the last
-  // phase, since those that finished earlier add zero in it. A reset in that
-  // cycle cancels out_valid, so it also keeps the previous sums.
-  always_ff @(posedge gated_clk) begin
-    if (last_at[COVARIANCE_LATENCY-1] && !reset) begin
-      sums_q <= accumulator_next;
-    end
+  // phase, since those that finished earlier add zero in it. The sums have
+  // a clock gate of their own, which saves a hold multiplexer on each of
+  // their 384 bits.
+  logic result_clk;
+
+  irc_clock_gate result_gate (
+    .clk       (clk),
+    .enable    (reset | last_at[COVARIANCE_LATENCY-1]),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    sums_q <= accumulator_next;
   end
 
   always_ff @(posedge gated_clk) begin

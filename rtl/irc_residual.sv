@@ -113,10 +113,11 @@ module irc_residual
   // Lanes: exact difference r << 6 - h s in carry-save form
   // ---------------------------------------------------------------------------
 
-  // In-phase lanes use u = s_i and v = -s_q, quadrature lanes u = s_q and
-  // v = s_i, with v negated again on the quadrature lanes. Both products are radix-4 Booth rows, and a negated product
-  // flips the sign of every digit. A negative digit adds the inverted
-  // multiple, and its +1 sits in the free low bits of the next row.
+  // In-phase lanes subtract h_i s_i and add h_q s_q, quadrature lanes
+  // subtract h_i s_q and h_q s_i. Both products are radix-4 Booth rows, and
+  // a subtracted product flips the sign of every digit. A negative digit
+  // adds the inverted multiple, and its +1 sits in the free low bits of the
+  // next row.
   function automatic int rows_after(int rows, int levels);
     for (int level = 0; level < levels; level++) begin
       rows = 2 * (rows / 3) + rows % 3;
@@ -134,9 +135,23 @@ module irc_residual
     return levels;
   endfunction
 
-  localparam int DIGITS = 4;
-  localparam int ROWS   = 2 * (DIGITS + 1) + 1;
-  localparam int LEVELS = tree_levels(ROWS);
+  // Each row carries its sign bit inverted instead of a sign extension, and
+  // one constant row takes back the 2^(PARTIAL-1) so added to every row.
+  localparam int DIGITS  = 4;
+  localparam int PARTIAL = 13;
+  localparam int ROWS    = 2 * DIGITS + 2;
+  localparam int LEVELS  = tree_levels(ROWS);
+
+  function automatic logic [DIFFERENCE_BITS-1:0] sign_constant();
+    logic [DIFFERENCE_BITS-1:0] total;
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total += DIFFERENCE_BITS'(2) << (PARTIAL - 1 + 2 * digit);
+    end
+    return -total;
+  endfunction
+
+  localparam logic [DIFFERENCE_BITS-1:0] SIGN_CONSTANT = sign_constant();
 
   logic [DIFFERENCE_BITS-1:0] sum_q   [LANES];
   logic [DIFFERENCE_BITS-1:0] carry_q [LANES];
@@ -178,14 +193,15 @@ module irc_residual
     end
 
     // Booth rows of both products
-    for (genvar product = 0; product < 2; product++) begin : multiply
-      logic [DIGITS-1:0] negative;
+    logic [DIGITS-1:0] negative [2];
 
+    for (genvar product = 0; product < 2; product++) begin : multiply
       for (genvar digit = 0; digit < DIGITS; digit++) begin : booth
-        logic [2:0]                 window;
-        logic                       one;
-        logic                       two;
-        logic [DIFFERENCE_BITS-1:0] selected;
+        logic [2:0]         window;
+        logic               one;
+        logic               two;
+        logic [PARTIAL-1:0] multiple;
+        logic [PARTIAL-1:0] signed_multiple;
 
         if (digit == 0) begin : first
           assign window = {symbol[product][1:0], 1'b0};
@@ -193,23 +209,27 @@ module irc_residual
           assign window = symbol[product][2*digit+1:2*digit-1];
         end
 
-        assign one             = window[1] ^ window[0];
-        assign two             = (window == 3'b011) | (window == 3'b100);
-        assign negative[digit] = window[2] ^ negate[product];
-        assign selected        = ({DIFFERENCE_BITS{one}} & DIFFERENCE_BITS'(channel[product]))
-                               | ({DIFFERENCE_BITS{two}} & (DIFFERENCE_BITS'(channel[product]) << 1));
+        assign one                      = window[1] ^ window[0];
+        assign two                      = (window == 3'b011) | (window == 3'b100);
+        assign negative[product][digit] = window[2] ^ negate[product];
+        assign multiple                 = ({PARTIAL{one}} & PARTIAL'(channel[product]))
+                                        | ({PARTIAL{two}} & (PARTIAL'(channel[product]) << 1));
+        assign signed_multiple          = multiple ^ {PARTIAL{negative[product][digit]}};
 
         if (digit == 0) begin : first_row
-          assign row[product*(DIGITS+1)] = selected ^ {DIFFERENCE_BITS{negative[digit]}};
+          assign row[product*DIGITS] = DIFFERENCE_BITS'({~signed_multiple[PARTIAL-1], signed_multiple[PARTIAL-2:0]});
         end else begin : next_row
-          assign row[product*(DIGITS+1)+digit] = ((selected ^ {DIFFERENCE_BITS{negative[digit]}}) << (2 * digit))
-                                               | (DIFFERENCE_BITS'(negative[digit-1]) << (2 * digit - 2));
+          assign row[product*DIGITS+digit] =
+            (DIFFERENCE_BITS'({~signed_multiple[PARTIAL-1], signed_multiple[PARTIAL-2:0]}) << (2 * digit))
+            | (DIFFERENCE_BITS'(negative[product][digit-1]) << (2 * digit - 2));
         end
       end
-
-      assign row[product*(DIGITS+1)+DIGITS] = DIFFERENCE_BITS'(negative[DIGITS-1]) << (2 * DIGITS - 2);
     end
 
+    // Both last +1 corrections have weight 2^6, so they enter as a two-bit sum.
+    assign row[ROWS-2] = SIGN_CONSTANT
+                       | (DIFFERENCE_BITS'(negative[0][DIGITS-1] & negative[1][DIGITS-1]) << 7)
+                       | (DIFFERENCE_BITS'(negative[0][DIGITS-1] ^ negative[1][DIGITS-1]) << 6);
     assign row[ROWS-1] = DIFFERENCE_BITS'(sample) << 6;
 
     // 3:2 compression

@@ -129,6 +129,10 @@ def write(path, cpt, slots, seed, fault):
             valid = int(cycle in outputs)
             if valid:
                 held = outputs[cycle]
+            elif cycle - 1 in resets:
+                # a reset opens the clock of the sums, so they are unknown
+                # until the next result
+                held = None
             if held is None:
                 check = f"{valid} 0 {0:096x}"
             else:

@@ -36,7 +36,7 @@ module tb_irc_covariance;
 
   // Inputs of cycle n are driven and outputs of cycle n checked at its
   // falling edge. out_valid is compared in every cycle, and out_sums in
-  // every cycle from the first result on, to check that it is held.
+  // every cycle in which the vectors know it, to check that it is held.
   initial begin
     string        path;
     int           file;
