@@ -592,7 +592,7 @@ module irc_weights
 
   logic [16:0]       reciprocal;
   logic signed [7:0] sinr;
-  logic [3:0]        resid_shift_q;
+  logic signed [9:0] scale_q;
 
   irc_weights_reciprocal u_reciprocal (
     .clk        (engine_clk),
@@ -605,8 +605,7 @@ module irc_weights
     .index        (mantissa_q[15:10]),
     .gain_shift   (gain_shift_next_q),
     .weight_shift (weights_q[WS_TAP][147:144]),
-    .exponent     (exponent),
-    .resid_shift  (resid_shift_q),
+    .scale        (scale_q),
     .sinr         (sinr)
   );
 
@@ -658,7 +657,6 @@ module irc_weights
       write_valid_q  <= 1'b0;
       word_count_q   <= '0;
       weight_entry_q <= '0;
-      resid_shift_q  <= '0;
     end else begin
       write_valid_q <= token_q[WORD_DONE] && advance;
 
@@ -666,13 +664,20 @@ module irc_weights
         busy_q         <= 1'b1;
         word_count_q   <= '0;
         weight_entry_q <= weight_entry;
-        resid_shift_q  <= resid_shift;
       end else if (write_valid_q) begin
         word_count_q <= word_count_q + 4'd1;
         if (word_count_q == 4'(SUBCARRIERS - 1)) begin
           busy_q <= 1'b0;
         end
       end
+    end
+  end
+
+  // The exponent and RESID_SHIFT terms of the octave are fixed for the RB-slot.
+  // The constant 28 is the 16 of the mantissa plus the 12 of the model.
+  always_ff @(posedge control_clk) begin
+    if (start) begin
+      scale_q <= 10'(exponent) - 10'({resid_shift, 1'b0}) + 10'sd28;
     end
   end
 

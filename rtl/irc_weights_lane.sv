@@ -38,26 +38,27 @@ module irc_weights_lane #(
   end
 
   // ---------------------------------------------------------------------------
-  // Partial products
+  // Product in carry-save form
   // ---------------------------------------------------------------------------
 
-  // The sample is split into a 6-bit unsigned low part and a 7-bit signed high
-  // part, so that each half product fits one cycle and the accumulate stage
-  // adds the two.
-  logic signed [6:0]   sample_low;
-  logic signed [6:0]   sample_high;
-  logic signed [24:0]  product_low;
-  logic signed [24:0]  product_high;
+  logic [ACC_BITS-1:0] product_sum;
+  logic [ACC_BITS-1:0] product_carry;
 
-  assign sample_low   = $signed({1'b0, sample_q[5:0]});
-  assign sample_high  = sample_q[12:6];
-  assign product_low  = coefficient_q * sample_low;
-  assign product_high = coefficient_q * sample_high;
+  irc_weights_product #(
+    .COEFFICIENT_BITS (18),
+    .SAMPLE_BITS      (13),
+    .WIDTH            (ACC_BITS)
+  ) u_product (
+    .coefficient (coefficient_q),
+    .sample      (sample_q),
+    .sum         (product_sum),
+    .carry       (product_carry)
+  );
 
   logic                valid_product_q;
   logic                restart_product_q;
-  logic signed [24:0]  product_low_q;
-  logic signed [24:0]  product_high_q;
+  logic [ACC_BITS-1:0] product_sum_q;
+  logic [ACC_BITS-1:0] product_carry_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -69,16 +70,20 @@ module irc_weights_lane #(
 
   always_ff @(posedge clk) begin
     restart_product_q <= restart_q;
-    product_low_q     <= product_low;
-    product_high_q    <= product_high;
+    product_sum_q     <= product_sum;
+    product_carry_q   <= product_carry;
   end
 
   // ---------------------------------------------------------------------------
   // Accumulate
   // ---------------------------------------------------------------------------
 
-  logic signed [ACC_BITS-1:0] base;
-  logic signed [ACC_BITS-1:0] sum;
+  // The three operands pass one 3:2 level first, so that a single carry-
+  // propagate adder remains.
+  logic [ACC_BITS-1:0] base;
+  logic [ACC_BITS-1:0] partial_sum;
+  logic [ACC_BITS-1:0] partial_carry;
+  logic [ACC_BITS-1:0] majority;
 
   always_comb begin
     if (restart_product_q) begin
@@ -88,11 +93,13 @@ module irc_weights_lane #(
     end
   end
 
-  assign sum = base + ACC_BITS'(product_low_q) + (ACC_BITS'(product_high_q) <<< 6);
+  assign partial_sum   = base ^ product_sum_q ^ product_carry_q;
+  assign majority      = (base & product_sum_q) | (base & product_carry_q) | (product_sum_q & product_carry_q);
+  assign partial_carry = {majority[ACC_BITS-2:0], 1'b0};
 
   always_ff @(posedge clk) begin
     if (valid_product_q) begin
-      accumulator <= sum;
+      accumulator <= partial_sum + partial_carry;
     end
   end
 

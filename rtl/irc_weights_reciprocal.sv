@@ -98,29 +98,46 @@ module irc_weights_reciprocal (
   // Error of the seed
   // ---------------------------------------------------------------------------
 
-  // Only the product modulo 2^27 is needed, so the high half keeps 18 bits.
-  logic [25:0] check_low;
-  logic [24:0] check_high;
-  logic [25:0] check_low_q;
-  logic [17:0] check_high_q;
+  // 2^33 - mantissa x seed lies within +-2^26 for every mantissa, so the
+  // product is kept modulo 2^27 and the error is read as a signed value.
+  logic [26:0] check_sum;
+  logic [26:0] check_carry;
+  logic [26:0] check_sum_q;
+  logic [26:0] check_carry_q;
   logic [16:0] seed_check_q;
 
-  assign check_low  = mantissa_q * seed_q[8:0];
-  assign check_high = mantissa_q * seed_q[16:9];
+  irc_weights_product #(
+    .COEFFICIENT_BITS (18),
+    .SAMPLE_BITS      (18),
+    .WIDTH            (27)
+  ) u_check (
+    .coefficient ($signed({1'b0, mantissa_q})),
+    .sample      ($signed({1'b0, seed_q})),
+    .sum         (check_sum),
+    .carry       (check_carry)
+  );
 
   always_ff @(posedge clk) begin
-    check_low_q  <= check_low;
-    check_high_q <= check_high[17:0];
-    seed_check_q <= seed_q;
+    check_sum_q   <= check_sum;
+    check_carry_q <= check_carry;
+    seed_check_q  <= seed_q;
   end
 
-  // 2^33 - mantissa x seed lies within +-2^26 for every mantissa, so the
-  // error is formed modulo 2^27 and read as a signed value.
+  // The error is ~sum + ~carry + 2, with one 3:2 level before the adder.
+  logic [26:0]        inverted_sum;
+  logic [26:0]        inverted_carry;
+  logic [26:0]        error_sum;
+  logic [26:0]        error_carry;
   logic signed [26:0] error;
   logic signed [26:0] error_q;
   logic [16:0]        seed_error_q;
 
-  assign error = 27'(0) - 27'(check_low_q) - 27'({check_high_q, 9'd0});
+  assign inverted_sum   = ~check_sum_q;
+  assign inverted_carry = ~check_carry_q;
+  assign error_sum      = inverted_sum ^ inverted_carry ^ 27'd2;
+  assign error_carry    = {(inverted_sum[25:0] & inverted_carry[25:0])
+                         | ((inverted_sum[25:0] | inverted_carry[25:0]) & 26'd2), 1'b0};
+  assign error          = error_sum + error_carry;
 
   always_ff @(posedge clk) begin
     error_q      <= error;
@@ -152,46 +169,60 @@ module irc_weights_reciprocal (
   // Newton step
   // ---------------------------------------------------------------------------
 
-  logic signed [9:0]  correction_low;
-  logic signed [8:0]  correction_high;
-  logic signed [17:0] seed_signed;
-  logic signed [26:0] step_low;
-  logic signed [26:0] step_high;
+  logic [40:0] step_sum;
+  logic [40:0] step_carry;
+  logic [40:0] step_sum_q;
+  logic [40:0] step_carry_q;
+  logic        step_negative_q;
+  logic [16:0] seed_step_q;
 
-  assign correction_low  = $signed({1'b0, correction_q[8:0]});
-  assign correction_high = correction_q[17:9];
-  assign seed_signed     = $signed({1'b0, seed_correction_q});
-  assign step_low        = seed_signed * correction_low;
-  assign step_high       = seed_signed * correction_high;
-
-  logic signed [26:0] step_low_q;
-  logic signed [26:0] step_high_q;
-  logic               step_negative_q;
-  logic [16:0]        seed_step_q;
+  irc_weights_product #(
+    .COEFFICIENT_BITS (18),
+    .SAMPLE_BITS      (18),
+    .WIDTH            (41)
+  ) u_step (
+    .coefficient ($signed({1'b0, seed_correction_q})),
+    .sample      (correction_q),
+    .sum         (step_sum),
+    .carry       (step_carry)
+  );
 
   always_ff @(posedge clk) begin
-    step_low_q      <= step_low;
-    step_high_q     <= step_high;
+    step_sum_q      <= step_sum;
+    step_carry_q    <= step_carry;
     step_negative_q <= correction_q[17];
     seed_step_q     <= seed_correction_q;
   end
 
   // The seed moved up by 24 bits joins the rounding of the step in one sum.
   // The rounding constant is 2^23 - 1 for a negative step, which rounds its
-  // halves away from zero. No mantissa gives a result above 2^17 - 1, so the
-  // limit of the model never acts and is left out.
-  logic signed [42:0] total;
-  logic signed [42:0] rounding;
+  // halves away from zero. The sum is exact modulo 2^41, which holds the
+  // result bits. No mantissa gives a result above 2^17 - 1, so the limit of
+  // the model never acts and is left out.
+  logic [40:0] rounding;
+  logic [40:0] seed_shifted;
+  logic [40:0] first_sum;
+  logic [40:0] first_carry;
+  logic [40:0] second_sum;
+  logic [40:0] second_carry;
+  logic [40:0] total;
 
   always_comb begin
     if (step_negative_q) begin
-      rounding = 43'sd8388607;
+      rounding = 41'd8388607;
     end else begin
-      rounding = 43'sd8388608;
+      rounding = 41'd8388608;
     end
   end
 
-  assign total      = $signed({1'b0, seed_step_q, 24'd0}) + 43'(step_low_q) + (43'(step_high_q) <<< 9) + rounding;
-  assign reciprocal = total[40:24];
+  assign seed_shifted = {seed_step_q, 24'd0};
+  assign first_sum    = seed_shifted ^ step_sum_q ^ step_carry_q;
+  assign first_carry  = {((seed_shifted[39:0] & step_sum_q[39:0]) | (seed_shifted[39:0] & step_carry_q[39:0])
+                       | (step_sum_q[39:0] & step_carry_q[39:0])), 1'b0};
+  assign second_sum   = first_sum ^ first_carry ^ rounding;
+  assign second_carry = {((first_sum[39:0] & first_carry[39:0]) | (first_sum[39:0] & rounding[39:0])
+                       | (first_carry[39:0] & rounding[39:0])), 1'b0};
+  assign total        = second_sum + second_carry;
+  assign reciprocal   = total[40:24];
 
 endmodule

@@ -7,8 +7,7 @@ module irc_weights_sinr (
   input  logic [5:0]        index,
   input  logic signed [5:0] gain_shift,
   input  logic [3:0]        weight_shift,
-  input  logic signed [7:0] exponent,
-  input  logic [3:0]        resid_shift,
+  input  logic signed [9:0] scale,
   output logic signed [7:0] sinr
 );
 
@@ -89,14 +88,11 @@ module irc_weights_sinr (
     endcase
   end
 
-  // The constant 28 gathers the 16 of the mantissa and the 12 of the sample
-  // and weight scales.
   logic signed [9:0] octave;
   logic signed [9:0] octave_q;
   logic [7:0]        fraction_q;
 
-  assign octave = 10'(gain_shift) + 10'($signed({1'b0, weight_shift})) + 10'(exponent)
-                - 10'($signed({1'b0, resid_shift, 1'b0})) + 10'sd28;
+  assign octave = 10'(gain_shift) + 10'($signed({1'b0, weight_shift})) + scale;
 
   always_ff @(posedge clk) begin
     octave_q   <= octave;
@@ -110,7 +106,7 @@ module irc_weights_sinr (
   logic signed [17:0] log2_q;
 
   always_ff @(posedge clk) begin
-    log2_q <= (18'(octave_q) <<< 8) + 18'($signed({1'b0, fraction_q})) + 18'sd1580;
+    log2_q <= $signed({octave_q, fraction_q}) + 18'sd1580;
   end
 
   // ---------------------------------------------------------------------------

@@ -9,6 +9,7 @@ SEED    ?= 1
 JOBS    ?= 2
 
 RTL     := $(ROOT)/rtl/irc_clock_gate.sv \
+           $(ROOT)/rtl/irc_weights_product.sv \
            $(ROOT)/rtl/irc_weights_lane.sv \
            $(ROOT)/rtl/irc_weights_reciprocal.sv \
            $(ROOT)/rtl/irc_weights_sinr.sv \
@@ -17,7 +18,7 @@ BENCH   := ICGx1_ASAP7_75t_R.sv tb_irc_weights.sv
 VERILATOR_FLAGS := --binary --timing --assert -j $(JOBS) --top-module tb_irc_weights \
                    -Wno-DECLFILENAME
 
-.PHONY: test cpt3 check-fails lint synth clean
+.PHONY: test cpt3 check-fails lint synth timing clean
 
 # ----------------------------------------------------------------------------
 # Bit-exact run at the package CPT, and at CPT = 3 from an edited package copy
@@ -73,8 +74,14 @@ synth:
 	  zcat $(LIBRARY)/asap7sc7p5t_$${group}_LVT_SS_nldm_2*.lib.gz > $(BUILD)/synth/lib/$${group}_LVT_SS.lib; \
 	done
 	cp $(LIBRARY)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(BUILD)/synth/lib/SEQ_LVT_SS.lib
+	mkdir -p $(BUILD)/synth/lib_rvt
+	cp $(LIBRARY)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(BUILD)/synth/lib_rvt/SEQ_RVT_SS.lib
 	yosys -q -l $(BUILD)/synth/yosys.log -c synth_unit.tcl > /dev/null
 	grep -E "cells|Chip area" $(BUILD)/synth/generic_stat.txt $(BUILD)/synth/mapped_stat.txt
+
+timing: synth
+	sta -no_splash -exit sta_unit.tcl > $(BUILD)/synth/sta.log 2>&1
+	grep -E "^wns|^tns" $(BUILD)/synth/sta.log
 
 clean:
 	rm -rf $(BUILD)

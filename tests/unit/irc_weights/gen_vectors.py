@@ -22,7 +22,9 @@ GRANT_ALTERNATE = 0
 GRANT_RANDOM = 1
 GRANT_ALWAYS = 2
 GRANT_SPARSE = 3
-GRANT_MODES = [GRANT_ALTERNATE, GRANT_RANDOM, GRANT_ALWAYS, GRANT_RANDOM, GRANT_SPARSE]
+GRANT_RESET = 4
+GRANT_MODES = [GRANT_ALTERNATE, GRANT_RANDOM, GRANT_ALWAYS, GRANT_RANDOM, GRANT_SPARSE,
+               GRANT_ALTERNATE, GRANT_RANDOM, GRANT_RESET]
 
 # ----------------------------------------------------------------------------
 # Inverses
@@ -73,6 +75,8 @@ def inverse_from_random(rng):
     if rng.random() < 0.5:
         for a in range(4):
             block[a] = abs(block[a]) if block[a] != -(1 << 17) else (1 << 17) - 1
+    if rng.random() < 0.8:
+        return block, rng.randint(-45, -10)
     return block, rng.randint(-128, 127)
 
 

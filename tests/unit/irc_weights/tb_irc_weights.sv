@@ -15,6 +15,7 @@ module tb_irc_weights;
   localparam int GRANT_RANDOM    = 1;
   localparam int GRANT_ALWAYS    = 2;
   localparam int GRANT_SPARSE    = 3;
+  localparam int GRANT_RESET     = 4;
 
   // ---------------------------------------------------------------------------
   // Device under test
@@ -101,6 +102,11 @@ module tb_irc_weights;
   logic [95:0] pending_data;
   bit          pending_valid;
   int          grant_mode;
+  int          reset_at;
+  int          reset_end;
+  int          aborted;
+  int          words_checked;
+  int          words_before_reset;
 
   function automatic int field(int index, int low, int width);
     return (int'(param_memory[index]) >> low) & ((1 << width) - 1);
@@ -137,7 +143,8 @@ module tb_irc_weights;
     // grant pattern of this cycle
     case (grant_mode)
       GRANT_ALTERNATE : allowed = ~allowed;
-      GRANT_RANDOM    : allowed = allowed ? 1'($urandom) : 1'b1;
+      GRANT_RANDOM,
+      GRANT_RESET     : allowed = allowed ? 1'($urandom) : 1'b1;
       GRANT_ALWAYS    : allowed = 1'b1;
       default         : allowed = ($urandom % 8) == 0;
     endcase
@@ -189,7 +196,7 @@ module tb_irc_weights;
         if (cycle - last_write < 2) begin
           fail("weight writes closer than 2 cycles");
         end
-        if (field(write_case, 20, 4) != GRANT_SPARSE) begin
+        if (field(write_case, 20, 4) != GRANT_SPARSE && field(write_case, 20, 4) != GRANT_RESET) begin
           deadline = start_cycle[write_case] + first_budget + STEP * word;
           checked_deadlines++;
           if (cycle > deadline) begin
@@ -205,6 +212,7 @@ module tb_irc_weights;
           end
         end
         last_write = cycle;
+        words_checked++;
         writes_done[write_case]++;
         if (writes_done[write_case] == WORDS) begin
           write_case++;
@@ -212,12 +220,27 @@ module tb_irc_weights;
       end
     end
 
+    // reset in the middle of an RB-slot, which abandons it
+    if (cycle == reset_at) begin
+      reset         = 1'b1;
+      reset_end     = cycle + 4;
+      words_before_reset += writes_done[started - 1];
+      read_case     = started;
+      write_case    = started;
+      pending_valid = 1'b0;
+      next_start    = cycle + 8;
+      aborted++;
+    end
+    if (cycle == reset_end) begin
+      reset = 1'b0;
+    end
+
     // next start
     start        = 1'b0;
     resid_shift  = 4'($urandom);
     chest_entry  = 3'($urandom);
     weight_entry = 2'($urandom);
-    if (started < cases && cycle >= next_start) begin
+    if (started < cases && cycle >= next_start && !reset) begin
       entry = field(started, 12, 4);
       if (read_case == started || field(read_case, 12, 4) != entry) begin
         for (int k = 0; k < WORDS; k++) begin
@@ -231,6 +254,9 @@ module tb_irc_weights;
         weight_entry = param_memory[started][17:16];
         grant_mode   = int'(param_memory[started][23:20]);
         start_cycle[started] = cycle;
+        if (grant_mode == GRANT_RESET) begin
+          reset_at = cycle + 2 + int'($urandom % 70);
+        end
         next_start = cycle + SLOT_CYCLES + (($urandom % 4 == 0) ? int'($urandom % 40) : 0);
         started++;
       end
@@ -282,6 +308,11 @@ module tb_irc_weights;
     pending_valid     = 1'b0;
     grant_mode        = GRANT_ALWAYS;
     next_start        = CYCLE_LIMIT;
+    reset_at          = -1;
+    reset_end         = -1;
+    aborted           = 0;
+    words_checked      = 0;
+    words_before_reset = 0;
     allowed           = 1'b0;
     start             = 1'b0;
     inverse           = '0;
@@ -314,8 +345,12 @@ module tb_irc_weights;
     if (write_case != cases || read_case != cases) begin
       fail($sformatf("%0d of %0d RB-slots written, %0d released", write_case, cases, read_case));
     end
-    $display("RESULT CPT %0d: %0d RB-slots, %0d words, %0d deadlines checked",
-             CPT, write_case, write_case * WORDS, checked_deadlines);
+    $display("RESULT CPT %0d: %0d RB-slots, %0d abandoned by a reset, %0d words checked, %0d deadlines checked",
+             CPT, cases, aborted, words_checked, checked_deadlines);
+    if (words_checked != (cases - aborted) * WORDS + words_before_reset) begin
+      fail($sformatf("%0d words checked, %0d expected", words_checked,
+                     (cases - aborted) * WORDS + words_before_reset));
+    end
     $display("RESULT first word at most %0d cycles after start, least slack %0d cycles (word %0d)",
              worst_first, worst_slack, worst_slack_word);
     if (errors != 0) begin
