@@ -9,7 +9,7 @@ ROOT    := $(abspath ../../..)
 BUILD   := $(ROOT)/build/$(UNIT)/cpt$(CPT)
 SOURCES := $(BUILD)/irc_pkg.sv $(ROOT)/rtl/$(UNIT).sv tb_$(UNIT).sv
 
-.PHONY: test fault lint clean
+.PHONY: test fault check lint synth clean
 
 test: $(BUILD)/obj/sim $(BUILD)/vectors.txt
 	$(BUILD)/obj/sim +vectors=$(BUILD)/vectors.txt
@@ -21,8 +21,21 @@ fault: $(BUILD)/obj/sim $(BUILD)/fault.txt
 	grep -q "expected" $(BUILD)/fault.log
 	@echo "fault detected"
 
+# Both builds, each with its fault case
+check:
+	$(MAKE) test fault CPT=2
+	$(MAKE) test fault CPT=3
+
 lint: $(BUILD)/irc_pkg.sv
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(UNIT) $(BUILD)/irc_pkg.sv $(ROOT)/rtl/$(UNIT).sv
+
+# Generic gate count of the unit alone; the clock gate cell is a black box.
+SEQ_LIB := /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+
+synth: $(BUILD)/irc_pkg.sv
+	yosys -q -l $(BUILD)/synth.log -p "read_slang --ignore-assertions $(BUILD)/irc_pkg.sv \
+	  $(ROOT)/rtl/$(UNIT).sv; synth -top $(UNIT) -flatten; tee -o $(BUILD)/synth_stat.txt stat"
+	grep -E "cells$$" $(BUILD)/synth_stat.txt
 
 # Package copy with the requested CPT
 $(BUILD)/irc_pkg.sv: $(ROOT)/rtl/irc_pkg.sv
