@@ -6,6 +6,7 @@
 import argparse
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
@@ -13,9 +14,22 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "mo
 from irc_arith import (apply, pack_weight_word, to_unsigned,  # noqa: E402
                        unpack_weight_word, weights)
 
-LATENCY = 12
 WEIGHT_LOW = -(1 << 17)
 WEIGHT_HIGH = (1 << 17) - 1
+
+
+def package_value(path, name):
+    """A localparam of irc_pkg, so that the vectors follow the package.
+
+    The integer localparams are evaluated in order, and / is an integer
+    division as in SystemVerilog.
+    """
+    values = {}
+    for match in re.finditer(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", open(path).read()):
+        values[match.group(1)] = eval(match.group(2).replace("/", "//"), {}, dict(values))
+    if name not in values:
+        raise SystemExit(f"{name} not found in {path}")
+    return values[name]
 
 
 # ----------------------------------------------------------------------------
@@ -101,7 +115,7 @@ def expected(word, tone, accepted):
 # Schedule
 # ----------------------------------------------------------------------------
 
-def build(cpt, count, seed):
+def build(cpt, latency, count, seed):
     rng = random.Random(seed)
     cases = fixed_cases()
     styles = ["random", "random", "model", "extreme"]
@@ -121,16 +135,16 @@ def build(cpt, count, seed):
         if index == len(cases) // 2:
             resets.update(range(cycle + 3, cycle + 5))
             cycle += 8
-    return tones, resets, cycle + LATENCY + 4
+    return tones, resets, cycle + latency + 4
 
 
-def write(path, cpt, count, seed, fault):
-    tones, resets, last = build(cpt, count, seed)
+def write(path, cpt, latency, count, seed, fault):
+    tones, resets, last = build(cpt, latency, count, seed)
     outputs = {}
     for cycle, (word, tone, accepted, sos) in tones.items():
-        if any(c in resets for c in range(cycle, cycle + LATENCY)):
+        if any(c in resets for c in range(cycle, cycle + latency)):
             continue
-        outputs[cycle + LATENCY] = (sos,) + expected(word, tone, accepted)
+        outputs[cycle + latency] = (sos,) + expected(word, tone, accepted)
     if fault:
         first = min(outputs)
         sos, data, sinr, saturated = outputs[first]
@@ -156,12 +170,14 @@ def write(path, cpt, count, seed, fault):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("output")
-    parser.add_argument("--cpt", type=int, default=2)
+    parser.add_argument("--package", required=True, help="irc_pkg.sv of the build")
     parser.add_argument("--count", type=int, default=6000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--fault", action="store_true", help="flip one expected bit")
     arguments = parser.parse_args()
-    write(arguments.output, arguments.cpt, arguments.count, arguments.seed, arguments.fault)
+    latency = package_value(arguments.package, "APPLY_LATENCY")
+    cpt = package_value(arguments.package, "CPT")
+    write(arguments.output, cpt, latency, arguments.count, arguments.seed, arguments.fault)
 
 
 if __name__ == "__main__":

@@ -6,14 +6,28 @@
 import argparse
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 
 from irc_arith import covariance, to_unsigned  # noqa: E402
 
-LATENCY = 6
 TONES = 72
+
+
+def package_value(path, name):
+    """A localparam of irc_pkg, so that the vectors follow the package.
+
+    The integer localparams are evaluated in order, and / is an integer
+    division as in SystemVerilog.
+    """
+    values = {}
+    for match in re.finditer(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", open(path).read()):
+        values[match.group(1)] = eval(match.group(2).replace("/", "//"), {}, dict(values))
+    if name not in values:
+        raise SystemExit(f"{name} not found in {path}")
+    return values[name]
 
 
 # ----------------------------------------------------------------------------
@@ -46,7 +60,7 @@ def pack(residuals):
 # Schedule
 # ----------------------------------------------------------------------------
 
-def build(cpt, slots, seed):
+def build(cpt, latency, slots, seed):
     """Tones as {cycle: (first, residuals)} and the reset cycles."""
     rng = random.Random(seed)
     tones = {}
@@ -78,15 +92,15 @@ def build(cpt, slots, seed):
     slot(TONES, "small", exact)
     # reset just after the 72nd tone, so its result never appears
     slot(TONES, "random", exact)
-    resets.add(cycle + LATENCY - 1 - cpt)
+    resets.add(cycle + latency - 1 - cpt)
     cycle += 10
     for _ in range(slots):
         slot(TONES, rng.choice(["random", "random", "extreme"]), rng.choice([exact, loose]))
         cycle += rng.choice([0, 0, 1, 7])
-    return tones, resets, cycle + LATENCY + 4
+    return tones, resets, cycle + latency + 4
 
 
-def expected(tones, resets):
+def expected(tones, resets, latency):
     """Output cycles and sums, with the count rules of the unit."""
     outputs = {}
     count = TONES
@@ -104,14 +118,14 @@ def expected(tones, resets):
             residuals.append(values)
         else:
             continue
-        if count == TONES and not any(c in resets for c in range(cycle, cycle + LATENCY)):
-            outputs[cycle + LATENCY] = covariance(residuals)
+        if count == TONES and not any(c in resets for c in range(cycle, cycle + latency)):
+            outputs[cycle + latency] = covariance(residuals)
     return outputs
 
 
-def write(path, cpt, slots, seed, fault):
-    tones, resets, last = build(cpt, slots, seed)
-    outputs = expected(tones, resets)
+def write(path, cpt, latency, slots, seed, fault):
+    tones, resets, last = build(cpt, latency, slots, seed)
+    outputs = expected(tones, resets, latency)
     if fault:
         first = min(outputs)
         outputs[first] = [outputs[first][0] ^ 1] + outputs[first][1:]
@@ -146,12 +160,14 @@ def write(path, cpt, slots, seed, fault):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("output")
-    parser.add_argument("--cpt", type=int, default=2)
+    parser.add_argument("--package", required=True, help="irc_pkg.sv of the build")
     parser.add_argument("--slots", type=int, default=40)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--fault", action="store_true", help="flip one expected bit")
     arguments = parser.parse_args()
-    write(arguments.output, arguments.cpt, arguments.slots, arguments.seed, arguments.fault)
+    latency = package_value(arguments.package, "COVARIANCE_LATENCY")
+    cpt = package_value(arguments.package, "CPT")
+    write(arguments.output, cpt, latency, arguments.slots, arguments.seed, arguments.fault)
 
 
 if __name__ == "__main__":

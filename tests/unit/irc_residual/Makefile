@@ -47,13 +47,11 @@ $(BUILD)/obj/sim: $(SOURCES)
 	verilator --binary --timing -Wall -Wno-UNUSEDPARAM --build-jobs 2 --top-module tb_$(UNIT) \
 	  --Mdir $(BUILD)/obj -o sim $(SOURCES)
 
-$(BUILD)/vectors.txt: gen_$(UNIT).py $(ROOT)/model/irc_arith.py
-	mkdir -p $(BUILD)
-	python3 gen_$(UNIT).py $@ --cpt $(CPT) --seed $(SEED)
+$(BUILD)/vectors.txt: gen_$(UNIT).py $(ROOT)/model/irc_arith.py $(BUILD)/irc_pkg.sv
+	python3 gen_$(UNIT).py $@ --package $(BUILD)/irc_pkg.sv --seed $(SEED)
 
-$(BUILD)/fault.txt: gen_$(UNIT).py $(ROOT)/model/irc_arith.py
-	mkdir -p $(BUILD)
-	python3 gen_$(UNIT).py $@ --cpt $(CPT) --seed $(SEED) --fault
+$(BUILD)/fault.txt: gen_$(UNIT).py $(ROOT)/model/irc_arith.py $(BUILD)/irc_pkg.sv
+	python3 gen_$(UNIT).py $@ --package $(BUILD)/irc_pkg.sv --seed $(SEED) --fault
 
 clean:
 	rm -rf $(ROOT)/build/$(UNIT)/cpt*

@@ -6,17 +6,31 @@
 import argparse
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 
 from irc_arith import residual, to_unsigned  # noqa: E402
 
-LATENCY = 4
 SAMPLE_LOW = -2048
 SAMPLE_HIGH = 2047
 SOFT_LOW = -128
 SOFT_HIGH = 127
+
+
+def package_value(path, name):
+    """A localparam of irc_pkg, so that the vectors follow the package.
+
+    The integer localparams are evaluated in order, and / is an integer
+    division as in SystemVerilog.
+    """
+    values = {}
+    for match in re.finditer(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", open(path).read()):
+        values[match.group(1)] = eval(match.group(2).replace("/", "//"), {}, dict(values))
+    if name not in values:
+        raise SystemExit(f"{name} not found in {path}")
+    return values[name]
 
 
 # ----------------------------------------------------------------------------
@@ -103,7 +117,7 @@ def expected(tone, estimate, soft, shift):
 # Schedule
 # ----------------------------------------------------------------------------
 
-def build(cpt, count, seed):
+def build(cpt, latency, count, seed):
     rng = random.Random(seed)
     tones = fixed_tones()
     styles = ["random", "extreme", "small"]
@@ -124,19 +138,19 @@ def build(cpt, count, seed):
             # reset while tones are in flight
             resets.update(range(cycle + 1, cycle + 3))
             cycle += 6
-    last = cycle + LATENCY + 4
+    last = cycle + latency + 4
     return cycles, resets, last
 
 
-def write(path, cpt, count, seed, fault):
-    cycles, resets, last = build(cpt, count, seed)
+def write(path, cpt, latency, count, seed, fault):
+    cycles, resets, last = build(cpt, latency, count, seed)
     outputs = {}
     for cycle, tone in cycles.items():
         if cycle in resets:
             continue
-        if any(c in resets for c in range(cycle, cycle + LATENCY)):
+        if any(c in resets for c in range(cycle, cycle + latency)):
             continue
-        outputs[cycle + LATENCY] = expected(*tone)
+        outputs[cycle + latency] = expected(*tone)
     if fault:
         first = min(outputs)
         word, saturated = outputs[first]
@@ -163,12 +177,14 @@ def write(path, cpt, count, seed, fault):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("output")
-    parser.add_argument("--cpt", type=int, default=2)
+    parser.add_argument("--package", required=True, help="irc_pkg.sv of the build")
     parser.add_argument("--count", type=int, default=4000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--fault", action="store_true", help="flip one expected bit")
     arguments = parser.parse_args()
-    write(arguments.output, arguments.cpt, arguments.count, arguments.seed, arguments.fault)
+    latency = package_value(arguments.package, "RESIDUAL_LATENCY")
+    cpt = package_value(arguments.package, "CPT")
+    write(arguments.output, cpt, latency, arguments.count, arguments.seed, arguments.fault)
 
 
 if __name__ == "__main__":
