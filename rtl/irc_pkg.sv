@@ -18,7 +18,7 @@ package irc_pkg;
   // Unit latencies, from input valid cycle to output valid cycle
   // ---------------------------------------------------------------------------
 
-  localparam int RESIDUAL_LATENCY   = 4;
+  localparam int RESIDUAL_LATENCY   = CPT + 2;
   localparam int COVARIANCE_LATENCY = 6;
   localparam int INVERTER_LATENCY   = 140;
   localparam int APPLY_LATENCY      = 12;
@@ -43,7 +43,9 @@ package irc_pkg;
   localparam int RESIDUAL_MULTIPLIERS   = (RESIDUAL_PRODUCTS + CPT - 1) / CPT;
   localparam int COVARIANCE_MULTIPLIERS = (COVARIANCE_PRODUCTS + CPT - 1) / CPT;
   localparam int WEIGHTS_MULTIPLIERS    = (WEIGHTS_PRODUCTS + CPT - 1) / CPT;
-  localparam int APPLY_MULTIPLIERS      = (APPLY_PRODUCTS + CPT - 1) / CPT;
+  // The gain product cannot share a multiplier with conj(g) r, since tones may
+  // come at any spacing of CPT cycles or more.
+  localparam int APPLY_MULTIPLIERS      = (APPLY_PRODUCTS - 2 + CPT - 1) / CPT + (2 + CPT - 1) / CPT;
 
   // ---------------------------------------------------------------------------
   // Buffers
