@@ -256,10 +256,19 @@ module irc_weights
     end
   end
 
-  always_ff @(posedge control_clk) begin
-    if (data_valid_q && !consume) begin
-      prefetch_q <= chest_read_data;
-    end
+  // The wide data registers below have clock gates of their own in place of
+  // load enables.
+  logic prefetch_clk;
+
+  irc_clock_gate u_prefetch_gate (
+    .clk       (clk),
+    .enable    (data_valid_q && !consume),
+    .scan_en   (scan_en),
+    .gated_clk (prefetch_clk)
+  );
+
+  always_ff @(posedge prefetch_clk) begin
+    prefetch_q <= chest_read_data;
   end
 
   assign chest_read_request = request_q;
@@ -273,17 +282,23 @@ module irc_weights
   // Stage i holds the estimate of the slot i slots back, for the mu products
   // that come two slots after the weight products.
   logic [95:0] estimate_q [H_DEPTH];
+  logic        estimate_clk;
 
-  always_ff @(posedge engine_clk) begin
-    if (phase_q[PHASES-1]) begin
-      if (prefetch_valid_q) begin
-        estimate_q[0] <= prefetch_q;
-      end else begin
-        estimate_q[0] <= chest_read_data;
-      end
-      for (int i = 1; i < H_DEPTH; i++) begin
-        estimate_q[i] <= estimate_q[i-1];
-      end
+  irc_clock_gate u_estimate_gate (
+    .clk       (clk),
+    .enable    (advance && phase_q[PHASES-1]),
+    .scan_en   (scan_en),
+    .gated_clk (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
+    if (prefetch_valid_q) begin
+      estimate_q[0] <= prefetch_q;
+    end else begin
+      estimate_q[0] <= chest_read_data;
+    end
+    for (int i = 1; i < H_DEPTH; i++) begin
+      estimate_q[i] <= estimate_q[i-1];
     end
   end
 
@@ -299,22 +314,18 @@ module irc_weights
   end
 
   for (genvar m = 0; m < G_LANES; m++) begin : g_lane
-    logic               valid;
     logic               restart;
     logic               negate;
     logic signed [17:0] coefficient;
     logic signed [11:0] picked;
-    logic signed [12:0] sample;
 
     always_comb begin
-      valid       = 1'b0;
       restart     = 1'b0;
       negate      = 1'b0;
       coefficient = '0;
       picked      = '0;
       for (int p = 0; p < PHASES; p++) begin
         if (m * PHASES + p < G_PRODUCTS && token_q[p]) begin
-          valid       = 1'b1;
           restart     = product_restart(lane_product(m, p));
           negate      = product_negate(lane_product(m, p));
           coefficient = entry[product_entry(lane_product(m, p))];
@@ -323,23 +334,14 @@ module irc_weights
       end
     end
 
-    always_comb begin
-      if (negate) begin
-        sample = -13'(picked);
-      end else begin
-        sample = 13'(picked);
-      end
-    end
-
     irc_weights_lane #(
       .ACC_BITS (G_BITS)
     ) u_lane (
       .clk         (engine_clk),
-      .reset       (reset),
-      .valid       (valid),
       .restart     (restart),
       .coefficient (coefficient),
-      .sample      (sample),
+      .sample      (picked),
+      .negate      (negate),
       .accumulator (lane_sum[m])
     );
   end
@@ -361,11 +363,17 @@ module irc_weights
       localparam int CAPTURE = segment_first(s + 1) % PHASES + 2;
 
       logic signed [G_BITS-1:0] hold_q;
+      logic                     hold_clk;
 
-      always_ff @(posedge engine_clk) begin
-        if (token_q[CAPTURE]) begin
-          hold_q <= lane_sum[LANE];
-        end
+      irc_clock_gate u_hold_gate (
+        .clk       (clk),
+        .enable    (advance && token_q[CAPTURE]),
+        .scan_en   (scan_en),
+        .gated_clk (hold_clk)
+      );
+
+      always_ff @(posedge hold_clk) begin
+        hold_q <= lane_sum[LANE];
       end
 
       assign value = hold_q;
@@ -473,13 +481,19 @@ module irc_weights
   // Stage 0 feeds the mu products, later stages keep the weights and their
   // shift until the word is written.
   logic [147:0] weights_q [G_DEPTH];
+  logic         weights_clk;
 
-  always_ff @(posedge engine_clk) begin
-    if (phase_q[G_LOAD]) begin
-      weights_q[0] <= {weight_shift_q, g_next};
-      for (int i = 1; i < G_DEPTH; i++) begin
-        weights_q[i] <= weights_q[i-1];
-      end
+  irc_clock_gate u_weights_gate (
+    .clk       (clk),
+    .enable    (advance && phase_q[G_LOAD]),
+    .scan_en   (scan_en),
+    .gated_clk (weights_clk)
+  );
+
+  always_ff @(posedge weights_clk) begin
+    weights_q[0] <= {weight_shift_q, g_next};
+    for (int i = 1; i < G_DEPTH; i++) begin
+      weights_q[i] <= weights_q[i-1];
     end
   end
 
@@ -490,19 +504,16 @@ module irc_weights
   logic signed [MU_BITS-1:0] mu_lane_sum [MU_LANES];
 
   for (genvar l = 0; l < MU_LANES; l++) begin : g_mu_lane
-    logic               valid;
     logic               restart;
     logic signed [17:0] coefficient;
     logic signed [11:0] picked;
 
     always_comb begin
-      valid       = 1'b0;
       restart     = 1'b0;
       coefficient = '0;
       picked      = '0;
       for (int q = 0; q < MU_PHASES; q++) begin
         if (l * MU_PHASES + q < MU_PRODUCTS && token_q[G_READY + q]) begin
-          valid       = 1'b1;
           restart     = q == 0;
           coefficient = weights_q[0][18*(l * MU_PHASES + q) +: 18];
           picked      = estimate_q[(G_READY + q) / PHASES][12*(l * MU_PHASES + q) +: 12];
@@ -514,11 +525,10 @@ module irc_weights
       .ACC_BITS (MU_BITS)
     ) u_lane (
       .clk         (engine_clk),
-      .reset       (reset),
-      .valid       (valid),
       .restart     (restart),
       .coefficient (coefficient),
-      .sample      (13'(picked)),
+      .sample      (picked),
+      .negate      (1'b0),
       .accumulator (mu_lane_sum[l])
     );
   end

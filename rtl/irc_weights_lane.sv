@@ -6,11 +6,10 @@ module irc_weights_lane #(
   parameter int ACC_BITS = 32
 ) (
   input  logic                       clk,
-  input  logic                       reset,
-  input  logic                       valid,
   input  logic                       restart,
   input  logic signed [17:0]         coefficient,
-  input  logic signed [12:0]         sample,
+  input  logic signed [11:0]         sample,
+  input  logic                       negate,
   output logic signed [ACC_BITS-1:0] accumulator
 );
 
@@ -18,21 +17,16 @@ module irc_weights_lane #(
   // Operands
   // ---------------------------------------------------------------------------
 
-  logic                valid_q;
+  // An idle cycle has zero operands and no restart, so the accumulator adds
+  // zero and needs no enable.
   logic                restart_q;
+  logic                negate_q;
   logic signed [17:0]  coefficient_q;
-  logic signed [12:0]  sample_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      valid_q <= 1'b0;
-    end else begin
-      valid_q <= valid;
-    end
-  end
+  logic signed [11:0]  sample_q;
 
   always_ff @(posedge clk) begin
     restart_q     <= restart;
+    negate_q      <= negate;
     coefficient_q <= coefficient;
     sample_q      <= sample;
   end
@@ -46,27 +40,19 @@ module irc_weights_lane #(
 
   irc_weights_product #(
     .COEFFICIENT_BITS (18),
-    .SAMPLE_BITS      (13),
+    .SAMPLE_BITS      (12),
     .WIDTH            (ACC_BITS)
   ) u_product (
     .coefficient (coefficient_q),
     .sample      (sample_q),
+    .negate      (negate_q),
     .sum         (product_sum),
     .carry       (product_carry)
   );
 
-  logic                valid_product_q;
   logic                restart_product_q;
   logic [ACC_BITS-1:0] product_sum_q;
   logic [ACC_BITS-1:0] product_carry_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      valid_product_q <= 1'b0;
-    end else begin
-      valid_product_q <= valid_q;
-    end
-  end
 
   always_ff @(posedge clk) begin
     restart_product_q <= restart_q;
@@ -98,9 +84,7 @@ module irc_weights_lane #(
   assign partial_carry = {majority[ACC_BITS-2:0], 1'b0};
 
   always_ff @(posedge clk) begin
-    if (valid_product_q) begin
-      accumulator <= partial_sum + partial_carry;
-    end
+    accumulator <= partial_sum + partial_carry;
   end
 
 endmodule

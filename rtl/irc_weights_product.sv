@@ -1,5 +1,5 @@
 // ============================================================================
-// irc_weights_product.sv : signed product in carry-save form
+// irc_weights_product.sv : Booth product in carry-save form
 // ============================================================================
 
 module irc_weights_product #(
@@ -9,21 +9,27 @@ module irc_weights_product #(
 ) (
   input  logic signed [COEFFICIENT_BITS-1:0] coefficient,
   input  logic signed [SAMPLE_BITS-1:0]      sample,
+  input  logic                               negate,
   output logic [WIDTH-1:0]                   sum,
   output logic [WIDTH-1:0]                   carry
 );
 
-  // sum + carry equals coefficient x sample modulo 2^WIDTH. The carry-
-  // propagate add is left to the next stage, which adds its own operands in
-  // the same adder.
+  // sum + carry equals coefficient x sample, negated if asked, modulo
+  // 2^WIDTH. The carry-propagate add is left to the next stage, which adds
+  // its own operands in the same adder. The negation flips the sign of every
+  // Booth digit.
 
   // ---------------------------------------------------------------------------
-  // Reduction sizes
+  // Sizes
   // ---------------------------------------------------------------------------
+
+  localparam int DIGITS   = (SAMPLE_BITS + 1) / 2;
+  localparam int MULTIPLE = COEFFICIENT_BITS + 1;
+  localparam int ROWS     = DIGITS + 1;
 
   function automatic int rows_after(int levels);
     int rows;
-    rows = SAMPLE_BITS;
+    rows = ROWS;
     for (int k = 0; k < levels; k++) begin
       rows = 2 * (rows / 3) + rows % 3;
     end
@@ -39,36 +45,87 @@ module irc_weights_product #(
     return levels;
   endfunction
 
-  localparam int LEVELS = level_count();
+  // Each row carries its sign bit inverted instead of a sign extension. The
+  // constant row takes back 2^(MULTIPLE - 1) of every row.
+  function automatic logic [WIDTH-1:0] sign_constant();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      total = total - (WIDTH'(1) << (MULTIPLE - 1 + 2 * k));
+    end
+    return total;
+  endfunction
 
-  logic [WIDTH-1:0] extended;
+  localparam int               LEVELS   = level_count();
+  localparam logic [WIDTH-1:0] CONSTANT = sign_constant();
 
-  assign extended = WIDTH'(coefficient);
+  if (2 * DIGITS - 2 >= MULTIPLE - 1) begin : g_constant_check
+    $error("irc_weights_product: the last negate bit overlaps the constant");
+  end
 
   // ---------------------------------------------------------------------------
-  // Partial products and 3:2 levels
+  // Booth digits
   // ---------------------------------------------------------------------------
 
-  // The sign bit of the sample weighs -2^(SAMPLE_BITS-1), so its row is the
-  // complement of the shifted coefficient, and the +1 that completes the
-  // negation goes into bit 0 of row 1, which is always zero.
-  for (genvar k = 0; k <= LEVELS; k++) begin : g_level
-    localparam int COUNT = rows_after(k);
+  logic [2*DIGITS:0]   window_bits;
+  logic [MULTIPLE-1:0] extended;
+  logic [DIGITS-1:0]   negative;
+  logic [MULTIPLE-1:0] selected [DIGITS];
+
+  assign window_bits = {(2 * DIGITS)'(sample), 1'b0};
+  assign extended    = MULTIPLE'(coefficient);
+
+  for (genvar k = 0; k < DIGITS; k++) begin : g_digit
+    logic [2:0]          window;
+    logic                one;
+    logic                two;
+    logic [MULTIPLE-1:0] multiple;
+
+    assign window      = window_bits[2*k +: 3];
+    assign one         = window[1] ^ window[0];
+    assign two         = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
+    assign negative[k] = window[2] ^ negate;
+
+    always_comb begin
+      if (one) begin
+        multiple = extended;
+      end else if (two) begin
+        multiple = {extended[MULTIPLE-2:0], 1'b0};
+      end else begin
+        multiple = '0;
+      end
+    end
+
+    assign selected[k] = multiple ^ {MULTIPLE{negative[k]}};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rows and 3:2 levels
+  // ---------------------------------------------------------------------------
+
+  // The +1 of a negated digit goes into the free low bits of the next row,
+  // and that of the last digit into the constant row.
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    localparam int COUNT = rows_after(level);
 
     logic [WIDTH-1:0] row [COUNT];
 
-    if (k == 0) begin : g_rows
-      for (genvar i = 0; i < SAMPLE_BITS; i++) begin : g_row
-        if (i == SAMPLE_BITS - 1) begin : g_sign
-          assign row[i] = sample[i] ? ~(extended << i) : '0;
-        end else if (i == 1) begin : g_second
-          assign row[i] = (sample[i] ? (extended << i) : '0) | WIDTH'(sample[SAMPLE_BITS-1]);
-        end else begin : g_plain
-          assign row[i] = sample[i] ? (extended << i) : '0;
+    if (level == 0) begin : g_rows
+      for (genvar k = 0; k < DIGITS; k++) begin : g_row
+        logic [WIDTH-1:0] shifted;
+
+        assign shifted = WIDTH'({~selected[k][MULTIPLE-1], selected[k][MULTIPLE-2:0]}) << (2 * k);
+
+        if (k == 0) begin : g_first
+          assign row[k] = shifted;
+        end else begin : g_next
+          assign row[k] = shifted | (WIDTH'(negative[k-1]) << (2 * k - 2));
         end
       end
+
+      assign row[DIGITS] = CONSTANT | (WIDTH'(negative[DIGITS-1]) << (2 * DIGITS - 2));
     end else begin : g_reduce
-      localparam int PREVIOUS = rows_after(k - 1);
+      localparam int PREVIOUS = rows_after(level - 1);
 
       for (genvar g = 0; g < PREVIOUS / 3; g++) begin : g_adder
         logic [WIDTH-1:0] a;
@@ -76,16 +133,16 @@ module irc_weights_product #(
         logic [WIDTH-1:0] c;
         logic [WIDTH-1:0] majority;
 
-        assign a            = g_level[k-1].row[3*g];
-        assign b            = g_level[k-1].row[3*g+1];
-        assign c            = g_level[k-1].row[3*g+2];
-        assign majority     = (a & b) | (a & c) | (b & c);
-        assign row[2*g]     = a ^ b ^ c;
-        assign row[2*g+1]   = {majority[WIDTH-2:0], 1'b0};
+        assign a          = g_level[level-1].row[3*g];
+        assign b          = g_level[level-1].row[3*g+1];
+        assign c          = g_level[level-1].row[3*g+2];
+        assign majority   = (a & b) | (a & c) | (b & c);
+        assign row[2*g]   = a ^ b ^ c;
+        assign row[2*g+1] = {majority[WIDTH-2:0], 1'b0};
       end
 
       for (genvar r = 0; r < PREVIOUS % 3; r++) begin : g_pass
-        assign row[2*(PREVIOUS/3)+r] = g_level[k-1].row[3*(PREVIOUS/3)+r];
+        assign row[2*(PREVIOUS/3)+r] = g_level[level-1].row[3*(PREVIOUS/3)+r];
       end
     end
   end

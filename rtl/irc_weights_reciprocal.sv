@@ -113,6 +113,7 @@ module irc_weights_reciprocal (
   ) u_check (
     .coefficient ($signed({1'b0, mantissa_q})),
     .sample      ($signed({1'b0, seed_q})),
+    .negate      (1'b0),
     .sum         (check_sum),
     .carry       (check_carry)
   );
@@ -183,6 +184,7 @@ module irc_weights_reciprocal (
   ) u_step (
     .coefficient ($signed({1'b0, seed_correction_q})),
     .sample      (correction_q),
+    .negate      (1'b0),
     .sum         (step_sum),
     .carry       (step_carry)
   );

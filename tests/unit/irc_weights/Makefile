@@ -14,7 +14,7 @@ RTL     := $(ROOT)/rtl/irc_clock_gate.sv \
            $(ROOT)/rtl/irc_weights_reciprocal.sv \
            $(ROOT)/rtl/irc_weights_sinr.sv \
            $(ROOT)/rtl/irc_weights.sv
-BENCH   := ICGx1_ASAP7_75t_R.sv tb_irc_weights.sv
+BENCH   := $(ROOT)/tb/tb_cells.sv tb_irc_weights.sv
 VERILATOR_FLAGS := --binary --timing --assert -j $(JOBS) --top-module tb_irc_weights \
                    -Wno-DECLFILENAME
 
@@ -64,7 +64,7 @@ check-fails: $(BUILD)/cpt2/obj/Vtb_irc_weights
 # ----------------------------------------------------------------------------
 
 lint:
-	verilator --lint-only -Wall --top-module irc_weights lint.vlt $(ROOT)/rtl/irc_pkg.sv ICGx1_ASAP7_75t_R.sv $(RTL)
+	verilator --lint-only -Wall --top-module irc_weights lint.vlt $(ROOT)/rtl/irc_pkg.sv $(ROOT)/tb/tb_cells.sv $(RTL)
 
 LIBRARY := /opt/orfs/flow/platforms/asap7/lib/NLDM
 

@@ -12,3 +12,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/irc_weights_*.sv" -match "*'majority'*"
 
 // The package serves every unit.
 lint_off -rule UNUSEDPARAM -file "*/irc_pkg.sv"
+
+// The kit cell stand-ins share one file.
+lint_off -rule DECLFILENAME -file "*/tb_cells.sv"

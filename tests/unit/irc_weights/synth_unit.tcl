@@ -18,7 +18,7 @@ if {[info exists ::env(ABC_TARGET)]} {
 
 yosys read_slang $root/rtl/irc_pkg.sv $root/rtl/irc_clock_gate.sv \
   $root/rtl/irc_weights_product.sv $root/rtl/irc_weights_lane.sv $root/rtl/irc_weights_reciprocal.sv \
-  $root/rtl/irc_weights_sinr.sv $root/rtl/irc_weights.sv ICGx1_ASAP7_75t_R.sv \
+  $root/rtl/irc_weights_sinr.sv $root/rtl/irc_weights.sv $root/tb/tb_cells.sv \
   --top irc_weights --blackboxed-module ICGx1_ASAP7_75t_R \
   --keep-hierarchy --compat=vcs --ignore-assertions
 yosys hierarchy -top irc_weights
