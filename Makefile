@@ -37,6 +37,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) SAKER_PLAN=$(FLOW_PLAN) \
        DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
+PYTHON_EXE  ?= /opt/eda/bin/python3
 OPENROAD_PY = openroad -no_splash -exit -python -threads $(NUM_CORES)
 
 RTL_SOURCES  = $(wildcard $(ROOT)/rtl/*.sv)
@@ -119,9 +120,18 @@ ci-flow:
 # ----------------------------------------------------------------------------
 
 .PHONY: flow-images flow-report
+# openroad -gui writes no image offscreen here, so KLayout renders the DEF.
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS   = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+               $(foreach vt,L SL R,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(foreach m,fakeram7_256x32 fakeregfile_64x64 fakeram7_64x256,$(PLATFORM_LEF)/$(m).lef)
+
 flow-images:
-	QT_QPA_PLATFORM=offscreen SAKER_ODB=$(CHECK_ODB) SAKER_IMAGES=$(REPORTS)/saker \
-	  openroad -gui -no_splash $(ROOT)/scripts/flow_images.tcl
+	mkdir -p $(REPORTS)/saker
+	ODB_FILE=$(CHECK_ODB) DEF_FILE=$(CHECK_ODB:.odb=.def) \
+	  openroad -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_image.py $(CHECK_ODB:.odb=.def) \
+	  $(REPORTS)/saker/$(notdir $(CHECK_ODB:.odb=.png)) $(IMAGE_LEFS)
 
 flow-report:
 	SAKER_ODB=$(CHECK_ODB) $(call ORFS_RUN,report_place.tcl)

@@ -86,6 +86,7 @@ export MAX_ROUTING_LAYER     = M7
 # ----------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_TCL     = $(SAKER_ROOT)/flow/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL     = $(SAKER_ROOT)/flow/post_detail_place.tcl
 export PLACE_DENSITY             = 0.62
 export GPL_TIMING_DRIVEN         = 1
 export GPL_ROUTABILITY_DRIVEN    = 1

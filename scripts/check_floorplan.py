@@ -198,6 +198,17 @@ def clock_port(iterm):
     return None
 
 
+def through_buffers(net):
+    """The net itself and every net that a buffer chain drives from it."""
+    nets = [net]
+    for iterm in net.getITerms():
+        if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith("BUF"):
+            output = iterm.getInst().findITerm("Y").getNet()
+            if output is not None:
+                nets.extend(through_buffers(output))
+    return nets
+
+
 def check_chains(block):
     flops = sum(1 for i in block.getInsts() if i.getMaster().getName().startswith("SDFH"))
     linked = 0
@@ -210,8 +221,11 @@ def check_chains(block):
         net = start.getNet()
         clocks = set()
         length = 0
-        while net is not None and end not in list(net.getBTerms()):
-            loads = [i for i in net.getITerms() if i.getMTerm().getName() == "SI"]
+        while net is not None:
+            reach = through_buffers(net)
+            if any(end in list(n.getBTerms()) for n in reach):
+                break
+            loads = [i for n in reach for i in n.getITerms() if i.getMTerm().getName() == "SI"]
             if len(loads) != 1:
                 fail(f"chain {k} breaks after {length} flops")
                 break

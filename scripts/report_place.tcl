@@ -22,9 +22,18 @@ set units {u_residual u_covariance u_inverter u_weights u_apply u_sequencer u_re
 # Size and flavours
 # ----------------------------------------------------------------------------
 
+proc lookup {dictionary key default} {
+  if { [dict exists $dictionary $key] } {
+    return [dict get $dictionary $key]
+  }
+  return $default
+}
+
 set cells 0
 set area 0.0
 set flavours [dict create L 0 SL 0 R 0]
+set unit_cells [dict create]
+set unit_area [dict create]
 set scale [expr {[$block getDbUnitsPerMicron] ** 2}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -32,7 +41,14 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
-  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($scale)}]
+  set cell_area [expr {[$master getWidth] * [$master getHeight] / double($scale)}]
+  set area [expr {$area + $cell_area}]
+  set unit [lindex [split [$inst getName] /] 0]
+  if { $unit ni $units } {
+    set unit top
+  }
+  dict incr unit_cells $unit
+  dict set unit_area $unit [expr {[lookup $unit_area $unit 0.0] + $cell_area}]
   if { [regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> flavour] } {
     dict incr flavours $flavour
   }
@@ -48,6 +64,9 @@ puts $summary [format "%-24s %d" cells $cells]
 puts $summary [format "%-24s %.1f" cell_area_um2 $area]
 dict for {flavour count} $flavours {
   puts $summary [format "%-24s %d (%.1f%%)" cells_$flavour $count [expr {100.0 * $count / $cells}]]
+}
+foreach unit [concat $units top] {
+  puts $summary [format "%-24s %7d %9.1f" cells_$unit [lookup $unit_cells $unit 0] [lookup $unit_area $unit 0.0]]
 }
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
@@ -74,10 +93,14 @@ set worst [dict create]
 set count [dict create]
 set input [open $out_dir/endpoints.txt]
 while { [gets $input line] >= 0 } {
-  if { [llength $line] != 4 || ![string is double -strict [lindex $line 3]] } {
+  if { [lindex $line end] == "(VIOLATED)" } {
+    set line [lrange $line 0 end-1]
+  }
+  set slack [lindex $line end]
+  set endpoint [lindex $line 0]
+  if { [llength $line] < 4 || ![string is double -strict $slack] || ![string match */* $endpoint] } {
     continue
   }
-  lassign $line endpoint required arrival slack
   set unit [lindex [split $endpoint /] 0]
   if { $unit ni $units } {
     set unit top
@@ -100,7 +123,7 @@ foreach unit [concat $units top] {
   lassign [dict get $worst $unit] slack endpoint
   puts $table [format "%-18s %10.1f %10d  %s" $unit $slack [dict get $count $unit] $endpoint]
   puts "==== $unit"
-  report_checks -scenes slow -path_delay max -to [get_pins $endpoint] \
+  report_checks -scenes slow -path_delay max -to [get_pins [string map {[ \\[ ] \\]} $endpoint]] \
     -fields {fanout capacitance slew input_pin} -digits 1
 }
 sta::redirect_file_end
@@ -110,6 +133,5 @@ close $table
 # Congestion
 # ----------------------------------------------------------------------------
 
-# A trial global route on the placed cells, not saved.
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt

@@ -59,7 +59,7 @@ proc serpentine {entries} {
   foreach entry [lsort -integer -index 1 [lsort -dictionary -index 2 $entries]] {
     lappend ordered $entry
   }
-  set ordered [lsort -stable -integer -index 0 $ordered]
+  set ordered [lsort -integer -index 0 $ordered]
   return [lmap entry $ordered { lindex $entry 3 }]
 }
 
@@ -100,23 +100,23 @@ proc settle_end {chain} {
   return $chain
 }
 
-# Remove a net left without loads, with its driver and, in turn, the
-# driver's own inputs
+# Remove a net left without loads, with the tie cell or buffer that drove it
+# and, in turn, that driver's own inputs
 proc remove_dangling {net} {
   if { $net == "NULL" || [llength [$net getBTerms]] } {
     return
   }
-  set loads 0
   set drivers {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      lappend drivers [$iterm getInst]
-    } else {
-      incr loads
+    if { ![$iterm isOutputSignal] } {
+      return
     }
+    lappend drivers [$iterm getInst]
   }
-  if { $loads } {
-    return
+  foreach inst $drivers {
+    if { ![regexp {^(TIE|BUF)} [[$inst getMaster] getName]] } {
+      return
+    }
   }
   odb::dbNet_destroy $net
   foreach inst $drivers {
@@ -133,6 +133,16 @@ proc remove_dangling {net} {
   }
 }
 
+# The port buffer of a scan port, if buffer_ports gave it one
+proc port_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set k 0} {$k < 16} {incr k} {
   set chain [settle_end [lindex $chains $k]]
@@ -141,6 +151,10 @@ for {set k 0} {$k < 16} {incr k} {
   }
 
   set input_net [[take_port_net $block "scan_in\[$k\]"] getNet]
+  set buffer [port_buffer $input_net]
+  if { $buffer != "" } {
+    set input_net [[$buffer findITerm Y] getNet]
+  }
   foreach inst $chain {
     set si [$inst findITerm SI]
     $si disconnect
@@ -148,13 +162,19 @@ for {set k 0} {$k < 16} {incr k} {
     set input_net [[$inst findITerm QN] getNet]
   }
 
-  # scan_out[k] was tied low in the RTL. It now follows the last flop, and
-  # the tie cell or port buffer that drove it goes.
+  # scan_out[k] was tied low in the RTL. It now follows the last flop through
+  # its port buffer, and the tie cell that drove it goes.
   set out_bterm [take_port_net $block "scan_out\[$k\]"]
-  set old_net [$out_bterm getNet]
-  $out_bterm disconnect
+  set buffer [port_buffer [$out_bterm getNet]]
+  if { $buffer != "" } {
+    set sink [$buffer findITerm A]
+  } else {
+    set sink $out_bterm
+  }
+  set old_net [$sink getNet]
+  $sink disconnect
   remove_dangling $old_net
-  $out_bterm connect $input_net
+  $sink connect $input_net
 
   puts $report "chain $k [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
 }

@@ -77,9 +77,9 @@ def column_boxes(block, spec, columns):
     """Slice rectangle of each column in DBU: x0, y0, x1, y1."""
     x_min, y_min, x_max, y_max = core_box(block)
     width, height = x_max - x_min, y_max - y_min
-    left = x_min + int(spec.region[0] * width)
-    right = x_min + int(spec.region[1] * width)
     site = site_width(block)
+    left = x_min + int(spec.region[0] * width) // site * site
+    right = x_min + int(spec.region[1] * width) // site * site
     pitch = (right - left) // columns // site * site
     row = row_height(block)
     bottom = y_min + int(spec.region[2] * height) // row * row
