@@ -142,3 +142,26 @@ clean-synth:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# ============================================================================
+# Verification and continuous integration
+# ============================================================================
+
+include $(ROOT)/tests/bench.mk
+
+SIGNOFF_CONFIG := signoff/saker_irc.toml
+SIGNOFF_CORES  := 8
+
+.PHONY: ci ci-signoff ci-early four-state
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+
+four-state:
+	tests/four_state/run.sh
+	tests/four_state/fault.sh
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+ci: ci-signoff four-state ci-flow ci-early
+	@echo "ci: 4 passed, 0 failed"
