@@ -47,7 +47,8 @@ $(BUILD)/%/obj/Vtb_irc_weights: $(BUILD)/%/irc_pkg.sv $(RTL) $(BENCH)
 	  > $(BUILD)/$*/verilator.log 2>&1 || (tail -40 $(BUILD)/$*/verilator.log; false)
 
 # ----------------------------------------------------------------------------
-# The checks must fail on a corrupted word and on a deadline that is too short
+# The checks must fail on a corrupted word, a deadline that is too short and
+# a seed table that breaks the reciprocal bounds
 # ----------------------------------------------------------------------------
 
 check-fails: $(BUILD)/cpt2/obj/Vtb_irc_weights
@@ -57,7 +58,8 @@ check-fails: $(BUILD)/cpt2/obj/Vtb_irc_weights
 	python3 gen_vectors.py --out $(BUILD)/deadline --cases 40 --seed $(SEED)
 	! $< +vectors=$(BUILD)/deadline +first_budget=20 > $(BUILD)/cpt2/deadline.log 2>&1
 	grep -q 'deadline' $(BUILD)/cpt2/deadline.log
-	@echo "PASS check-fails: both bad inputs were caught"
+	! python3 -c "import gen_vectors as g; g.RECIPROCAL_TABLE[0] += 3000; g.check_reciprocal_bounds()" 2> /dev/null
+	@echo "PASS check-fails: a corrupted word, a short deadline and a bad seed were caught"
 
 # ----------------------------------------------------------------------------
 # Lint and a quick synthesis of the unit alone

@@ -10,8 +10,9 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 
-from irc_arith import (covariance, invert, pack_weight_word, round_shift,
-                       saturate, to_unsigned, weights)
+from irc_arith import (RECIPROCAL_TABLE, covariance, invert, pack_weight_word,
+                       reciprocal_mantissa, round_shift, saturate, to_unsigned,
+                       weights)
 
 # ----------------------------------------------------------------------------
 # Grant patterns
@@ -128,6 +129,20 @@ def pack_inverse(block):
     return word
 
 # ----------------------------------------------------------------------------
+# Reciprocal bounds that the RTL relies on
+# ----------------------------------------------------------------------------
+
+
+def check_reciprocal_bounds():
+    """The seed error fits 27 bits and the limit to 2^17 - 1 never acts."""
+    for mantissa in range(1 << 16, 1 << 17):
+        seed = RECIPROCAL_TABLE[(mantissa >> 10) & 63]
+        error = (1 << 33) - mantissa * seed
+        assert -(1 << 26) <= error < (1 << 26), mantissa
+        raw = seed + round_shift(seed * round_shift(error, 9), 24)
+        assert raw < (1 << 17) and raw == reciprocal_mantissa(mantissa), mantissa
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
@@ -141,6 +156,7 @@ def main():
                         help="flip one bit of one expected word, for the failure check")
     args = parser.parse_args()
 
+    check_reciprocal_bounds()
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
     inverse_lines = []
