@@ -136,7 +136,7 @@ a at bits [24a+23:24a] (quadrature above in-phase), and residuals at bits
    ``irc_residual``       ``in_valid``, ``in_tone[95:0]``, ``in_estimate[95:0]``, ``in_soft[15:0]``, ``resid_shift[3:0]``; ``out_valid``, ``out_residual[63:0]``, ``out_saturated`` after ``RESIDUAL_LATENCY``
    ``irc_covariance``     ``in_valid``, ``in_first``, ``in_residual[63:0]``; ``out_valid`` after ``COVARIANCE_LATENCY`` from the 72nd tone, ``out_sums[383:0]`` held until the next ``out_valid``
    ``irc_inverter``       ``start``, ``sums[383:0]``, ``load_floor[15:0]``, ``irc_enable``; ``done`` after ``INVERTER_LATENCY``, ``inverse[287:0]``, ``exponent[7:0]``, ``clamps[2:0]`` held until the next ``done``
-   ``irc_weights``        ``start``, inverse and exponent, ``resid_shift``, estimate entry, weight entry; estimate read request and grant; weight word writes; ``release`` after its last estimate read
+   ``irc_weights``        ``start``, inverse and exponent, ``resid_shift``, estimate entry, weight entry; estimate read request and grant; weight word writes; ``chest_release`` after its last estimate read
    ``irc_apply``          ``in_valid``, ``in_accepted``, ``in_sos``, ``in_tone[95:0]``, ``in_weight[255:0]``; ``out_valid``, ``out_sos``, ``out_data[31:0]``, ``out_sinr[7:0]``, ``out_saturated`` after ``APPLY_LATENCY``, driven by flip-flops
    ``irc_sequencer``      framing, validation, buffer allocation, schedule, counters
    ``irc_regs``           AHB-Lite slave and the clock crossings
