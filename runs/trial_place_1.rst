@@ -118,7 +118,11 @@ The run needed four changes to the flow, each seen on this design.
 The misaligned slice registers of this run were snapped to the site grid on
 the resized database and detailed placement was run again. The chain fix in
 ``scripts/scan_stitch.tcl`` was made after this run's global placement, so
-its chains end on ``scan_out`` without a port buffer.
+its chains end on ``scan_out`` without a port buffer. A second run of the
+same netlist from the floorplan with all four fixes passed ``check_slices``
+(480 registers), ``check_flow`` and ``check_floorplan`` (16 chains holding
+all 11,794 scan flops, chain 15 the 295 ``hclk`` flops). Its timing was not
+reported.
 
 Each check was seen to fail on a bad copy of this database:
 ``check_slices`` on one accumulator bit moved 20 um east (1 of 480
