@@ -10,7 +10,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 .PHONY: help
 help:
-	@echo "flow:   synth floorplan place ci-flow check-flow check-floorplan check-slices flow-report flow-images clean-synth clean-flow"
+	@echo "flow:   synth floorplan place cts grt route finish ci-flow check-flow check-floorplan check-slices flow-report flow-images clean-synth clean-flow"
 
 # ============================================================================
 # Flow
@@ -86,6 +86,28 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(ROOT)/scripts/slices.py $(ROOT)/scripts/scan_stitch.tcl
 	$(ORFS) do-place
 	$(OPENROAD_PY) $(ROOT)/scripts/check_slices.py $@
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+.PHONY: cts grt route finish
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(ROOT)/flow/pre_cts.tcl $(ROOT)/flow/post_cts.tcl $(ROOT)/constraints/func.sdc
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -25,6 +25,19 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+# 5% on every cell and net, early and late, on clock and data paths
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM macros have a typical view only, so they take 10% each way.
+set sram_cells [get_lib_cells {*/fakeram7_256x32 */fakeregfile_64x64 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ----------------------------------------------------------------------------
 # Port electrical environment
 # ----------------------------------------------------------------------------
 

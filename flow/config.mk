@@ -93,3 +93,20 @@ export GPL_ROUTABILITY_DRIVEN    = 1
 export HOLD_SLACK_MARGIN         = 20
 export SETUP_SLACK_MARGIN        = 0
 export TNS_END_PERCENT           = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Repair after the tree runs in the hook, once the port budgets follow the
+# tree's mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(SAKER_ROOT)/flow/pre_cts.tcl
+export POST_CTS_TCL           = $(SAKER_ROOT)/flow/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export SKIP_INCREMENTAL_REPAIR = 0
+export DETAILED_ROUTE_END_ITERATION = 64
