@@ -18,7 +18,7 @@ package irc_pkg;
   // Unit latencies, from input valid cycle to output valid cycle
   // ---------------------------------------------------------------------------
 
-  localparam int RESIDUAL_LATENCY   = CPT + 2;
+  localparam int RESIDUAL_LATENCY   = CPT + 3;
   localparam int COVARIANCE_LATENCY = 6;
   localparam int INVERTER_LATENCY   = 140;
   localparam int APPLY_LATENCY      = 12;

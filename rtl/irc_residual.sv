@@ -28,9 +28,10 @@ module irc_residual
   localparam int LANES           = RESIDUAL_MULTIPLIERS / 2;
   localparam int DIFFERENCE_BITS = 21;
 
-  // Cycle of group 0 after in_valid, so that the last group rounds in the
-  // cycle before out_valid. At 0 the first group takes the ports directly.
-  localparam int START = RESIDUAL_LATENCY - 1 - CPT;
+  // Cycle of group 0 after in_valid. Operand, carry-save product and
+  // difference registers follow, and the last group rounds in the cycle
+  // before out_valid. At 0 the first group takes the ports directly.
+  localparam int START = RESIDUAL_LATENCY - 3 - CPT;
 
   if (RESIDUAL_MULTIPLIERS % 2 != 0 || LANES * CPT < COMPONENTS) begin : lanes_check
     $error("irc_residual: RESIDUAL_MULTIPLIERS does not cover 16 products in CPT cycles");
@@ -49,6 +50,7 @@ module irc_residual
   // ---------------------------------------------------------------------------
 
   logic [RESIDUAL_LATENCY:1] valid_q;
+  logic [RESIDUAL_LATENCY:0] valid_at;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -57,6 +59,8 @@ module irc_residual
       valid_q <= {valid_q[RESIDUAL_LATENCY-1:1], in_valid};
     end
   end
+
+  assign valid_at = {valid_q, in_valid};
 
   always_ff @(posedge clk) begin
     if (!reset && in_valid) begin
@@ -101,7 +105,7 @@ module irc_residual
       assign group_soft[group]     = in_soft;
       assign group_shift[group]    = resid_shift;
     end else begin : held
-      assign group_active[group]   = valid_q[START+group];
+      assign group_active[group]   = valid_at[START+group];
       assign group_tone[group]     = tone_q;
       assign group_estimate[group] = estimate_q;
       assign group_soft[group]     = soft_q;
@@ -110,7 +114,7 @@ module irc_residual
   end
 
   // ---------------------------------------------------------------------------
-  // Lanes: exact difference r << 6 - h s in carry-save form
+  // Lanes: operand register, carry-save product, difference
   // ---------------------------------------------------------------------------
 
   // In-phase lanes subtract h_i s_i and add h_q s_q, quadrature lanes
@@ -153,16 +157,20 @@ module irc_residual
 
   localparam logic [DIFFERENCE_BITS-1:0] SIGN_CONSTANT = sign_constant();
 
-  logic [DIFFERENCE_BITS-1:0] sum_q   [LANES];
-  logic [DIFFERENCE_BITS-1:0] carry_q [LANES];
-  logic [3:0]                 round_shift_q;
+  logic [DIFFERENCE_BITS-1:0] difference_q [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_gen
     logic signed [11:0]         sample;
-    logic signed [11:0]         channel [2];
-    logic        [7:0]          symbol  [2];
+    logic signed [11:0]         channel   [2];
+    logic        [7:0]          symbol    [2];
     logic        [1:0]          negate;
-    logic [DIFFERENCE_BITS-1:0] row     [ROWS];
+    logic signed [11:0]         sample_q;
+    logic signed [11:0]         channel_q [2];
+    logic        [7:0]          symbol_q  [2];
+    logic        [1:0]          negate_q;
+    logic [DIFFERENCE_BITS-1:0] row       [ROWS];
+    logic [DIFFERENCE_BITS-1:0] sum_q;
+    logic [DIFFERENCE_BITS-1:0] carry_q;
 
     // operand select
     always_comb begin
@@ -192,6 +200,13 @@ module irc_residual
       end
     end
 
+    always_ff @(posedge clk) begin
+      sample_q  <= sample;
+      channel_q <= channel;
+      symbol_q  <= symbol;
+      negate_q  <= negate;
+    end
+
     // Booth rows of both products
     logic [DIGITS-1:0] negative [2];
 
@@ -204,16 +219,16 @@ module irc_residual
         logic [PARTIAL-1:0] signed_multiple;
 
         if (digit == 0) begin : first
-          assign window = {symbol[product][1:0], 1'b0};
+          assign window = {symbol_q[product][1:0], 1'b0};
         end else begin : next
-          assign window = symbol[product][2*digit+1:2*digit-1];
+          assign window = symbol_q[product][2*digit+1:2*digit-1];
         end
 
         assign one                      = window[1] ^ window[0];
         assign two                      = (window == 3'b011) | (window == 3'b100);
-        assign negative[product][digit] = window[2] ^ negate[product];
-        assign multiple                 = ({PARTIAL{one}} & PARTIAL'(channel[product]))
-                                        | ({PARTIAL{two}} & (PARTIAL'(channel[product]) << 1));
+        assign negative[product][digit] = window[2] ^ negate_q[product];
+        assign multiple                 = ({PARTIAL{one}} & PARTIAL'(channel_q[product]))
+                                        | ({PARTIAL{two}} & (PARTIAL'(channel_q[product]) << 1));
         assign signed_multiple          = multiple ^ {PARTIAL{negative[product][digit]}};
 
         if (digit == 0) begin : first_row
@@ -230,7 +245,7 @@ module irc_residual
     assign row[ROWS-2] = SIGN_CONSTANT
                        | (DIFFERENCE_BITS'(negative[0][DIGITS-1] & negative[1][DIGITS-1]) << 7)
                        | (DIFFERENCE_BITS'(negative[0][DIGITS-1] ^ negative[1][DIGITS-1]) << 6);
-    assign row[ROWS-1] = DIFFERENCE_BITS'(sample) << 6;
+    assign row[ROWS-1] = DIFFERENCE_BITS'(sample_q) << 6;
 
     // 3:2 compression
     for (genvar level = 0; level <= LEVELS; level++) begin : tree
@@ -265,16 +280,23 @@ module irc_residual
     end
 
     always_ff @(posedge clk) begin
-      sum_q[lane]   <= tree[LEVELS].value[0];
-      carry_q[lane] <= tree[LEVELS].value[1];
+      sum_q              <= tree[LEVELS].value[0];
+      carry_q            <= tree[LEVELS].value[1];
+      difference_q[lane] <= sum_q + carry_q;
     end
   end
 
+  // The shift of a tone is taken with group 0 and moved on two cycles later,
+  // before the next tone can replace it, since CPT is at least 2.
+  logic [3:0] operand_shift_q;
+  logic [3:0] round_shift_q;
+
   always_ff @(posedge clk) begin
-    for (int group = 0; group < CPT; group++) begin
-      if (group_active[group]) begin
-        round_shift_q <= group_shift[group];
-      end
+    if (group_active[0]) begin
+      operand_shift_q <= group_shift[0];
+    end
+    if (valid_at[START+2]) begin
+      round_shift_q <= operand_shift_q;
     end
   end
 
@@ -285,8 +307,7 @@ module irc_residual
   // Rounds half away from zero: the floor is moved up by one when the half
   // bit is set, except for an exact tie of a negative value. The range is
   // checked on the floor, so only a short increment follows the shift.
-  function automatic logic [8:0] requantize(logic [DIFFERENCE_BITS-1:0] sum,
-                                             logic [DIFFERENCE_BITS-1:0] carry,
+  function automatic logic [8:0] requantize(logic [DIFFERENCE_BITS-1:0] difference,
                                              logic [3:0]                 shift);
     logic signed [DIFFERENCE_BITS-1:0] value;
     logic signed [DIFFERENCE_BITS-1:0] floor_value;
@@ -297,7 +318,7 @@ module irc_residual
     logic                              in_range;
     logic signed [9:0]                 incremented;
 
-    value       = sum + carry;
+    value       = difference;
     floor_value = value >>> shift;
     half_mask   = (DIFFERENCE_BITS'(1) << shift) >> 1;
     half        = |(value & half_mask);
@@ -320,11 +341,11 @@ module irc_residual
   logic [LANES-1:0] lane_saturated;
 
   for (genvar group = 0; group < CPT; group++) begin : round_group
-    assign round_active[group] = valid_q[START+group+1];
+    assign round_active[group] = valid_q[START+group+3];
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : round_gen
-    assign {lane_saturated[lane], lane_residual[lane]} = requantize(sum_q[lane], carry_q[lane], round_shift_q);
+    assign {lane_saturated[lane], lane_residual[lane]} = requantize(difference_q[lane], round_shift_q);
   end
 
   // ---------------------------------------------------------------------------
