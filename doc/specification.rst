@@ -160,16 +160,16 @@ first beat of tone 0 of an RB-slot at the ports (T0).
    ==========================================  ===============
    first beat of tone i at the ports           2i
    tone i to the residual (both beats, h, s)   2i + 2
-   tone i residual to the covariance           2i + 6
+   tone i residual to the covariance           2i + 7
    RB-slot accepted or rejected                145
-   last covariance accumulate, handover        154
-   inverter done                               294
-   weight word k issued (at the latest)        334 + 6k
+   last covariance accumulate, handover        155
+   inverter done                               295
+   weight word k issued (at the latest)        335 + 6k
    tone i and its weights read                 387 + 2i
    tone i output                               400 + 2i
    ==========================================  ===============
 
-Subcarrier 11 is needed at cycle 409 and is issued by cycle 400 at the latest.
+Subcarrier 11 is needed at cycle 409 and is issued by cycle 401 at the latest.
 The inverter starts the next RB-slot 144 cycles later, so it must finish each
 inverse within 144 cycles (72 x ``CPT``). An RB-slot that breaks the arrival
 rule is not inverted, so no lag can build up.
