@@ -174,7 +174,7 @@ include $(ROOT)/tests/bench.mk
 SIGNOFF_CONFIG := signoff/saker_irc.toml
 SIGNOFF_CORES  := 8
 
-.PHONY: ci ci-signoff ci-early four-state
+.PHONY: ci ci-signoff ci-early four-state elaboration
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
@@ -182,8 +182,11 @@ four-state:
 	tests/four_state/run.sh
 	tests/four_state/fault.sh
 
+elaboration:
+	tests/elaboration/run.sh
+
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: ci-signoff four-state ci-flow ci-early
-	@echo "ci: 4 passed, 0 failed"
+ci: ci-signoff four-state elaboration ci-flow ci-early
+	@echo "ci: 5 passed, 0 failed"

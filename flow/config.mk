@@ -77,6 +77,10 @@ export TIE_SEPARATION      = 5
 # Timing repair waits for placement, since it means little without wires.
 export REMOVE_ABC_BUFFERS  = 1
 
+# The stock metric reports take minutes a stage at this size; make
+# flow-report gives the ones that are read.
+export SKIP_REPORT_METRICS = 1
+
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
