@@ -7,7 +7,12 @@ it. Each finding below gives the failing case, its severity, the fix that the
 specification now carries and the test or run that covers it. A later review
 of the plan, also by reading alone, added cases S1 to S5. The status column
 says whether the covering test exists and passes at the commit named in the
-README.
+README. R5 and R8 are judged at placement only, since the design has not been
+routed. R10 is partial: the elaboration check fails on a count one short for
+the residual, covariance and weight units (the apply unit does not read its
+package count), and the workload passes at ``CPT`` = 3, but seven other bench
+runs fail there because the streaming units need their inputs ``CPT`` cycles
+apart.
 
 1 Findings of the first review
 ==============================
@@ -19,28 +24,28 @@ The following table lists the findings of the first review.
    =====  =========================================================  ========  ==================================================================  ======================================================  ==========
    ID     Failing case                                               Severity  Fix                                                                 Test or run                                             Status
    =====  =========================================================  ========  ==================================================================  ======================================================  ==========
-   R1     A gap inside an RB-slot moves the handover, so tone 11     high      Tones of an RB-slot arrive exactly one per CPT cycles. An RB-slot   bench run of gaps of 22 and 23 cycles, 3-cycle          open
+   R1     A gap inside an RB-slot moves the handover, so tone 11     high      Tones of an RB-slot arrive exactly one per CPT cycles. An RB-slot   bench run of gaps of 22 and 23 cycles, 3-cycle          passes    
           reads the weights of an older RB-slot                                that breaks the rule is rejected, its tones leave at L with zero    spacing and random gaps between slots; assertion that
                                                                                data and SINR -128, and the error is counted                        Apply never reads a weight word before its write
-   R2     One short RB-slot leaves the inverter behind for the       high      An RB-slot closed before its 72nd tone, or with a 73rd, is not      bench run with slots of 71, 60, 36, 1 and 73 tones;     open
+   R2     One short RB-slot leaves the inverter behind for the       high      An RB-slot closed before its 72nd tone, or with a 73rd, is not      bench run with slots of 71, 60, 36, 1 and 73 tones;     passes    
           rest of the burst                                                    inverted. Every step runs at a fixed offset from the first tone     assertion that no inverse starts while one runs
-   R3     One exponent per RB-slot cannot hold pivot reciprocals     high      Every value inside the inverter carries its own exponent, so each   model against float64 and bench run with a strong       open
+   R3     One exponent per RB-slot cannot hold pivot reciprocals     high      Every value inside the inverter carries its own exponent, so each   model against float64 and bench run with a strong       passes    
           that spread over 2^13                                                1/D_j has a normalized mantissa and a shift of its own              interferer and a 20 dB fade, bit-exact
-   R4     Toggle-only crossings fail after a one-sided reset and     high      Request and acknowledge handshakes with source holding registers,   unit test of the register file with swept phases;       open
+   R4     Toggle-only crossings fail after a one-sided reset and     high      Request and acknowledge handshakes with source holding registers,   unit test of the register file with swept phases;       passes    
           tear words                                                           reloaded only after the acknowledge. The core asks for the          bench runs of each reset in mid-traffic and of
                                                                                configuration after its reset, the fabric side sends it once        counters read back to back
                                                                                after its own. Counters move as one snapshot
-   R5     The covariance multiply and accumulate do not fit 889 ps   high      Operands registered after the mux, the 8x8 product in two stages    placed timing at SS of the covariance paths             open
+   R5     The covariance multiply and accumulate do not fit 889 ps   high      Operands registered after the mux, the 8x8 product in two stages    placed timing at SS of the covariance paths             passes    
                                                                                and a product register, so the loop holds only the 24-bit add
-   R6     The first RB-slot after a core reset has no estimates      medium    After a core reset, estimates are accepted from the first           bench run of a reset ending before, during and after    open
+   R6     The first RB-slot after a core reset has no estimates      medium    After a core reset, estimates are accepted from the first           bench run of a reset ending before, during and after    passes    
                                                                                chest_sos after the configuration arrives, and RB-slots from the    the estimate beats; four-state simulation
                                                                                first tone_sos after a set became ready
-   R7     A synchronized hresetn loses the first AHB transfer, and   medium    The release of hresetn acts at once, and every clock gate is        bench run of an access in the first cycle after         open
+   R7     A synchronized hresetn loses the first AHB transfer, and   medium    The release of hresetn acts at once, and every clock gate is        bench run of an access in the first cycle after         passes    
           gated registers never reset                                          opened by its domain's reset                                        hresetn; four-state simulation
-   R8     Apply needs more stages than the read window gives         medium    Tone and weights are read 13 cycles ahead of the output             FIGURE latency_cycles equal to L for every tone;        open
+   R8     Apply needs more stages than the read window gives         medium    Tone and weights are read 13 cycles ahead of the output             FIGURE latency_cycles equal to L for every tone;        passes    
                                                                                                                                                    placed SS timing of the apply unit
-   R9     Unsigned SINR codes cannot report SINR below 0 dB          medium    Signed 8-bit codes of 0.25 dB, -32 to +31.75 dB, saturating         bench run with subcarriers at -6, 0 and +20 dB          open
-   R10    Multiplier counts do not scale to CPT = 3 by a plain       medium    Each count is the ceiling of products per tone over CPT, in the     elaboration check failing on a wrong count; the         open
+   R9     Unsigned SINR codes cannot report SINR below 0 dB          medium    Signed 8-bit codes of 0.25 dB, -32 to +31.75 dB, saturating         bench run with subcarriers at -6, 0 and +20 dB          passes    
+   R10    Multiplier counts do not scale to CPT = 3 by a plain       medium    Each count is the ceiling of products per tone over CPT, in the     elaboration check failing on a wrong count; the         partial   
           division                                                             package                                                             workload built at CPT = 3 once
    =====  =========================================================  ========  ==================================================================  ======================================================  ==========
 
@@ -55,16 +60,16 @@ them.
    =====  =========================================================  ========  ==================================================================  ======================================================  ==========
    ID     Failing case                                               Severity  Fix                                                                 Test or run                                             Status
    =====  =========================================================  ========  ==================================================================  ======================================================  ==========
-   S1     After one short RB-slot, the estimates of a later slot     high      Five entries of 12 words from a free list. A rejected RB-slot       bench run of a short slot followed by early estimates   open
+   S1     After one short RB-slot, the estimates of a later slot     high      Five entries of 12 words from a free list. A rejected RB-slot       bench run of a short slot followed by early estimates   passes    
           overwrite those of a good slot that is still being read              frees its entry at once, an accepted one after its last weight      of later slots
                                                                                read
-   S2     A lost tone_sos pairs every later RB-slot with the wrong   high      One ready set at a time. A newly ready set replaces the old one,    bench run with a lost tone_sos                          open
+   S2     A lost tone_sos pairs every later RB-slot with the wrong   high      One ready set at a time. A newly ready set replaces the old one,    bench run with a lost tone_sos                          passes    
           estimates                                                            and tone_sos binds the ready set
-   S3     Resetting one domain changes a crossing word while the     medium    Crossing data registers at the source are not reset. The minimum    register file unit test of each reset in every phase    open
+   S3     Resetting one domain changes a crossing word while the     medium    Crossing data registers at the source are not reset. The minimum    register file unit test of each reset in every phase    passes    
           other domain captures it                                             reset lengths cover the other side's pending capture                of a transfer; bench run of both resets
-   S4     An asynchronous assertion of hresetn tears the             medium    The fabric domain is reset while hresetn and its synchronized       register file unit test with hresetn falling in every   open
+   S4     An asynchronous assertion of hresetn tears the             medium    The fabric domain is reset while hresetn and its synchronized       register file unit test with hresetn falling in every   passes    
           configuration word                                                   copy are both low, so assertion is synchronized and release is      phase
                                                                                immediate
-   S5     A counter clear is lost when CTRL is written again         medium    CLEAR is a self-clearing command with its own handshake, executed   bench run of a clear followed three hclk cycles later   open
+   S5     A counter clear is lost when CTRL is written again         medium    CLEAR is a self-clearing command with its own handshake, executed   bench run of a clear followed three hclk cycles later   passes    
           before the next tone_sos                                             on arrival                                                          by a CTRL write
    =====  =========================================================  ========  ==================================================================  ======================================================  ==========

@@ -107,17 +107,17 @@ The weight buffer holds one 256-bit word per subcarrier, packed by
 
 .. table:: Weight word
 
-   ==========  ==================================
-   Bits        Field
-   ==========  ==================================
-   [36a+17:36a]     g_a in-phase, a = 0 to 3
-   [36a+35:36a+18]  g_a quadrature
-   [161:144]   gain mantissa
-   [169:162]   gain shift, signed
-   [177:170]   SINR code
-   [178]       zero output
-   [255:179]   zero
-   ==========  ==================================
+   ================  ==================================
+   Bits              Field
+   ================  ==================================
+   [36a+17:36a]      g_a in-phase, a = 0 to 3
+   [36a+35:36a+18]   g_a quadrature
+   [161:144]         gain mantissa
+   [169:162]         gain shift, signed
+   [177:170]         SINR code
+   [178]             zero output
+   [255:179]         zero
+   ================  ==================================
 
 3 Units
 =======
