@@ -10,6 +10,7 @@
     "rtl/irc_inverter.sv",
     "rtl/irc_inverter_convert.sv",
     "rtl/irc_inverter_fma.sv",
+    "rtl/irc_inverter_multiplier.sv",
     "rtl/irc_inverter_reciprocal.sv",
     "rtl/irc_regs.sv",
     "rtl/irc_regs_handshake.sv",

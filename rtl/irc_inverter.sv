@@ -314,18 +314,24 @@ module irc_inverter
 
   // R^-1(3,3) is the last reciprocal itself, the other three diagonal entries
   // come from the multiply-add.
+  // The three comparisons run side by side, so that the result exponent,
+  // late from the multiply-add, meets one comparator before the register.
   logic signed [7:0] top_q;
-  logic signed [7:0] top_after_result;
+  logic              result_above;
+  logic              reciprocal_above;
+  logic              reciprocal_over_result;
 
-  assign top_after_result = (result_valid && result_track && result_exponent > top_q) ? result_exponent : top_q;
+  assign result_above           = result_valid && result_track && result_exponent > top_q;
+  assign reciprocal_above       = reciprocal_valid && reciprocal_index == 2'd3 && reciprocal_exponent > top_q;
+  assign reciprocal_over_result = reciprocal_exponent > result_exponent;
 
   always_ff @(posedge gated_clk) begin
     if (start) begin
       top_q <= -8'sd128;
-    end else if (reciprocal_valid && reciprocal_index == 2'd3 && reciprocal_exponent > top_after_result) begin
+    end else if (reciprocal_above && (!result_above || reciprocal_over_result)) begin
       top_q <= reciprocal_exponent;
-    end else begin
-      top_q <= top_after_result;
+    end else if (result_above) begin
+      top_q <= result_exponent;
     end
   end
 

@@ -133,20 +133,34 @@ module irc_inverter_reciprocal (
   // --------------------------------------------------------------------------
 
   // divisor x first in phase 2, first x error in phase 5
+  // The first stage ends in carry-save form and the second adds the pair.
   logic signed [17:0] error_q;
   logic signed [17:0] multiplicand;
   logic signed [17:0] multiplier;
-  logic signed [26:0] upper_q;
-  logic signed [27:0] lower_q;
+  logic [35:0]        product_sum;
+  logic [35:0]        product_carry;
+  logic [35:0]        product_sum_q;
+  logic [35:0]        product_carry_q;
   logic signed [35:0] product_q;
 
   assign multiplicand = phase_q[5] ? $signed({1'b0, first_q}) : $signed({1'b0, divisor_q});
   assign multiplier   = phase_q[5] ? error_q : $signed({1'b0, first_q});
 
+  irc_inverter_multiplier #(
+    .MULTIPLICAND_BITS (18),
+    .MULTIPLIER_BITS   (18),
+    .WIDTH             (36)
+  ) u_product (
+    .multiplicand (multiplicand),
+    .multiplier   (multiplier),
+    .sum          (product_sum),
+    .carry        (product_carry)
+  );
+
   always_ff @(posedge clk) begin
-    upper_q   <= multiplicand * $signed(multiplier[17:9]);
-    lower_q   <= multiplicand * $signed({1'b0, multiplier[8:0]});
-    product_q <= (36'(upper_q) <<< 9) + 36'(lower_q);
+    product_sum_q   <= product_sum;
+    product_carry_q <= product_carry;
+    product_q       <= product_sum_q + product_carry_q;
   end
 
   // --------------------------------------------------------------------------
@@ -175,9 +189,22 @@ module irc_inverter_reciprocal (
   // no bits below the rounding point. Over every divisor the result lies in
   // 65535 to 131064, so the model's limit of 2^17 - 1 never applies and no
   // saturation follows.
-  logic signed [42:0] newton;
+  // The three terms meet in one 3:2 step, so a single adder follows. The
+  // rounding constant less the borrow is 2^23 - 1 or 2^23.
+  logic [42:0] newton_first;
+  logic [42:0] newton_product;
+  logic [42:0] newton_constant;
+  logic [42:0] newton_sum;
+  logic [42:0] newton_carry;
+  logic [42:0] newton;
 
-  assign newton = $signed({2'b00, first_q, 24'd0}) + 43'(product_q) + 43'sh80_0000 - 43'(error_q[17]);
+  assign newton_first    = {2'b00, first_q, 24'd0};
+  assign newton_product  = 43'(product_q);
+  assign newton_constant = error_q[17] ? 43'h7F_FFFF : 43'h80_0000;
+  assign newton_sum      = newton_first ^ newton_product ^ newton_constant;
+  assign newton_carry    = ((newton_first & newton_product) | (newton_first & newton_constant)
+                         | (newton_product & newton_constant)) << 1;
+  assign newton          = newton_sum + newton_carry;
 
   assign out_mantissa = newton[40:24];
   assign out_exponent = result_exponent_q;

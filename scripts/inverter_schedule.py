@@ -18,8 +18,8 @@ import irc_arith as arith  # noqa: E402
 # Pipeline timing of rtl/irc_inverter*.sv, in steps from start (step 0)
 # ----------------------------------------------------------------------------
 
-FMA_LATENCY        = 8    # issue (operand read) to result readable
-RECIPROCAL_LATENCY = 16   # pivot issue to reciprocal readable
+FMA_LATENCY        = 9    # issue (operand read) to result readable
+RECIPROCAL_LATENCY = 17   # pivot issue to reciprocal readable
 LOAD_FIRST         = 5    # converter selects load value 0
 CONVERT_DELAY      = 3    # converter select to converter output readable
 

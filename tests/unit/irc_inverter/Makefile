@@ -14,6 +14,7 @@ SEED  ?= 1
 RTL := $(ROOT)/rtl/irc_pkg.sv \
        $(ROOT)/rtl/irc_inverter_program.sv \
        $(ROOT)/rtl/irc_clock_gate.sv \
+       $(ROOT)/rtl/irc_inverter_multiplier.sv \
        $(ROOT)/rtl/irc_inverter_fma.sv \
        $(ROOT)/rtl/irc_inverter_reciprocal.sv \
        $(ROOT)/rtl/irc_inverter_convert.sv \
