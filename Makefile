@@ -190,3 +190,24 @@ ci-early: ci-flow
 
 ci: ci-signoff four-state elaboration ci-flow ci-early
 	@echo "ci: 5 passed, 0 failed"
+
+# ----------------------------------------------------------------------------
+# Scan shift and threshold voltage share
+# ----------------------------------------------------------------------------
+
+# Both checks read CHECK_ODB, for example
+# make scan-shift FLOW_VARIANT=rerun
+OPENROAD_CHECK = openroad -no_splash -exit -python -threads 4
+
+.PHONY: scan-shift scan-shift-fault vt-share vt-share-fault
+scan-shift:
+	$(OPENROAD_CHECK) $(ROOT)/scripts/scan_shift.py $(CHECK_ODB)
+
+scan-shift-fault:
+	tests/scan/fault.sh $(CHECK_ODB)
+
+vt-share:
+	$(OPENROAD_CHECK) $(ROOT)/scripts/vt_share.py $(CHECK_ODB)
+
+vt-share-fault:
+	tests/vt_share/fault.sh $(CHECK_ODB)
