@@ -58,6 +58,10 @@ export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 export ABC_AREA                = 0
 
+# A case table of the inverter's schedule is inferred as a read-only memory
+# of 256 words of 31 bits (7,936 bits), which Yosys maps to logic.
+export SYNTH_MEMORY_MAX_BITS   = 8192
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
