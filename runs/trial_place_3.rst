@@ -23,7 +23,7 @@ following table compares the three trial placements.
    synthesized cells           128,087          not recorded     111,890
    placed cells                127,895          113,946          110,639
    cell area (um2)             16,238           14,912           14,714
-   core (um)                   259.2 x 129.6    259.2 x 129.6    259.2 x 129.6
+   core (um)                   263.5 x 131.8    not recorded     259.2 x 129.6
    utilization, placed         0.556            not recorded     0.530
    WNS at SS (ps)              -326.3           -330.2           -10.7
    TNS at SS (ns)              -14.58           -34.33           -0.089
