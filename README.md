@@ -78,6 +78,7 @@ which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/saker_irc.toml --only lock,design,bench,coverage,mutants`,
-the four-state simulation and its fault case, the flow through placement with
+the four-state simulation and its fault case, the elaboration check of the
+multiplier counts, the flow through placement with
 its checks (`make ci-flow`), and `signoff run --early` on the placed database.
 `make bench`, `make cases`, `make synth` and `make place` run the parts alone.
