@@ -3,3 +3,4 @@ trial_place_1,3_place,-0.326,-14.582,-0.005,0,not routed,16238,127895
 trial_place_2,3_place,-0.330,-34.326,-0.002,not run,not routed,14912,113946
 trial_place_3,3_place,-0.011,-0.089,-0.003,not run,not routed,14714,110639
 trial_place_3,4_cts,-0.080,-0.103,-0.017,not run,not routed,not recorded,not recorded
+trial_place_3,5_1_grt,not recorded,not recorded,not recorded,0,not routed,not recorded,not recorded

@@ -64,9 +64,22 @@ buffers (6.1% of the area), nearly all on scan inputs, where a flip-flop's
 output feeds the next one's scan input directly. Those paths are real only in
 the shift mode, and the flow times the functional SDC alone.
 
-3 Not checked
+3 Global route
+==============
+
+Global routing of the tree's database (``do-grt``) ended with no overflow
+after three extra iterations. Its repair and timing report had not finished
+when this record was written.
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   Total   4745895    909278   19.16%      0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 719290 um
+
+4 Not checked
 =============
 
-Global and detailed routing, extraction, sign-off timing in both modes,
+Detailed routing, extraction, sign-off timing in both modes,
 power, IR drop, DRC and LVS were not run on this database. The clock-pin
 slew and the skew at port registers were not measured.
