@@ -68,13 +68,15 @@ endef
 $(eval $(call stamp,synth,$(RTL_SOURCES) $(ROOT)/flow/synth.tcl))
 $(eval $(call stamp,plan,$(ROOT)/scripts/floorplan.py $(ROOT)/scripts/slices.py))
 $(eval $(call stamp,floorplan,$(ROOT)/flow/config.mk $(ROOT)/constraints/func.sdc \
-        $(ROOT)/flow/post_floorplan.tcl $(ROOT)/flow/pdn.tcl \
+        $(ROOT)/flow/post_floorplan.tcl $(ROOT)/flow/pdn.tcl $(ROOT)/scripts/fold_constants.tcl \
         $(ROOT)/scripts/scan_swap.tcl $(ROOT)/scripts/place_slices.py $(ROOT)/scripts/slices.py))
-$(eval $(call stamp,place,$(ROOT)/flow/post_global_place.tcl $(ROOT)/flow/post_detail_place.tcl \
+$(eval $(call stamp,place,$(ROOT)/flow/post_global_place.tcl $(ROOT)/flow/post_detail_place.tcl $(ROOT)/flow/edits.tcl \
         $(ROOT)/scripts/scan_stitch.tcl $(ROOT)/scripts/slices.py))
-$(eval $(call stamp,cts,$(ROOT)/flow/pre_cts.tcl $(ROOT)/flow/post_cts.tcl))
+$(eval $(call stamp,cts,$(ROOT)/flow/pre_cts.tcl $(ROOT)/flow/post_cts.tcl $(ROOT)/flow/edits.tcl))
+$(eval $(call stamp,grt,$(ROOT)/flow/pre_global_route.tcl))
 $(eval $(call stamp,route,$(ROOT)/flow/post_detail_route.tcl))
-$(eval $(call stamp,eco,$(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_grid.tcl $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/eco_pins.tcl))
+$(eval $(call stamp,eco,$(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/edits.tcl \
+        $(ROOT)/flow/pre_global_route.tcl))
 $(eval $(call stamp,finish,$(ROOT)/flow/pre_final_report.tcl))
 
 # ----------------------------------------------------------------------------
@@ -132,7 +134,7 @@ gds: $(RESULTS)/6_final.gds
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
 	$(ORFS) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 	$(ORFS) do-grt
 
 # The stock do-route starts with global routing again, so the steps after

@@ -117,6 +117,7 @@ export POST_CTS_TCL           = $(SAKER_ROOT)/flow/post_cts.tcl
 # ----------------------------------------------------------------------------
 
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL    = $(SAKER_ROOT)/flow/pre_global_route.tcl
 
 # The ASAP7 technology and cell LEFs carry no antenna rule and no gate area,
 # and the platform has no diode cell, so repair has nothing to act on. Its

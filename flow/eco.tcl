@@ -4,315 +4,68 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
-source $::env(FASTROUTE_TCL)
+source $::env(SAKER_ROOT)/flow/pre_global_route.tcl
 set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
-source $::env(SAKER_ROOT)/flow/eco_pins.tcl
-set db [ord::get_db]
-set micron [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set touched_nets {}
-set new_insts {}
+# The flow makes these edits before routing (flow/post_global_place.tcl and
+# flow/post_cts.tcl). Here each is checked on the routed database and made
+# again only where it is missing: a port without its buffer, a scan_en net
+# without its tree, a clock leaf driver far from its registers.
+source $::env(SAKER_ROOT)/flow/edits.tcl
 
-proc master {name} {
-  set cell [$::db findMaster $name]
-  if { $cell == "NULL" } {
-    utl::error FLW 120 "eco: no master $name"
-  }
-  return $cell
-}
-
-proc clamp {value low high} {
-  return [expr {max($low, min($high, $value))}]
-}
-
-# A new buffer at a point, clamped into the core; the legalizer moves it to
-# a free site later
-proc add_buffer {cell name x y} {
-  set inst [odb::dbInst_create $::block [master $cell] $name]
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  set x [clamp [expr {int($x - $width / 2)}] [$::core xMin] [expr {[$::core xMax] - $width}]]
-  set y [clamp [expr {int($y - $height / 2)}] [$::core yMin] [expr {[$::core yMax] - $height}]]
-  $inst setOrient R0
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend ::new_insts $inst
-  return $inst
-}
-
-proc add_net {name} {
-  set net [odb::dbNet_create $::block $name]
-  lappend ::touched_nets $net
-  return $net
-}
-
-proc center {iterm} {
-  set xy [$iterm getAvgXY]
-  if { [lindex $xy 0] } {
-    return [lrange $xy 1 2]
-  }
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# ----------------------------------------------------------------------------
-# Power grid
-# ----------------------------------------------------------------------------
-
-# The grid of pdn.tcl joins M8 to M6 by one stacked via along each strap,
-# whose M7 level is a bar across the core, 48 in all, each far wider than
-# the 0.64 um M7 limit (M7.W.2 in run full_pass_1). The grid is rebuilt
-# with M7 straps before global routing resumes, so that its capacity counts
-# them.
-pdngen -ripup
-source $::env(SAKER_ROOT)/flow/eco_grid.tcl
-pdngen
-
-remove_fillers
-global_route -start_incremental
-
-# ----------------------------------------------------------------------------
-# Port buffers
-# ----------------------------------------------------------------------------
-
-# Stitching reconnected the scan ports after buffer_ports, and later repair
-# took some of their buffers away. Every switching port gets one again: an
-# input whose net reaches anything but a buffer, and an output driven by
-# anything but a buffer or a tie cell. scan_en gets its own tree below.
 set port_count 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $name eq "scan_en" } {
-    continue
-  }
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set label port_buffer_[regsub -all {[^A-Za-z0-9]+} $name _]
-
-  if { [$bterm getIoType] eq "INPUT" } {
-    set loads [$net getITerms]
-    set bare 0
-    foreach iterm $loads {
-      if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-        set bare 1
-      }
-    }
-    if { !$bare || ![llength $loads] } {
-      continue
-    }
-    set buffer [add_buffer BUFx2_ASAP7_75t_L $label $x $y]
-    set inner [add_net ${label}_net]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  } else {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [[[$iterm getInst] getMaster] getName]
-      }
-    }
-    if { $driver eq "" || [regexp {^(BUF|TIE)} $driver] } {
-      continue
-    }
-    set buffer [add_buffer BUFx4f_ASAP7_75t_L $label $x $y]
-    set outer [add_net ${label}_net]
-    $bterm disconnect
-    $bterm connect $outer
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $outer
-  }
-  lappend touched_nets $net
-  incr port_count
-  utl::info FLW 121 "eco: port buffer on $name"
-}
-
-# ----------------------------------------------------------------------------
-# Scan enable tree
-# ----------------------------------------------------------------------------
-
-# Both modes hold scan_en by case analysis, so the flow's repair never sees
-# its 12,424 loads. The tree splits the loads by recursive bisection into
-# groups of at most 32 scan-enable pins, then the buffers into groups of 12,
-# up to one port buffer. scan_en is never timed, only held to the slew and
-# capacitance limits.
-proc bisect {items limit} {
-  if { [llength $items] <= $limit } {
-    return [list $items]
-  }
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 $half-1] $limit] [bisect [lrange $sorted $half end] $limit]]
-}
-
-set scan_enable [$block findNet scan_en]
-set items {}
-foreach iterm [$scan_enable getITerms] {
-  lappend items [concat [center $iterm] [list $iterm]]
-}
-lappend touched_nets $scan_enable
-
-set level 0
-set limit 32
-set cell BUFx4f_ASAP7_75t_L
 set tree_buffers 0
-while { [llength $items] > 1 } {
-  set groups [bisect $items $limit]
-  set next {}
-  set index 0
-  foreach group $groups {
-    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
-    set name scan_en_tree_${level}_$index
-    set buffer [add_buffer $cell $name $x $y]
-    set net [add_net ${name}_net]
-    foreach item $group {
-      set iterm [lindex $item 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$buffer findITerm Y] connect $net
-    set input [$buffer findITerm A]
-    $input connect $scan_enable
-    lappend next [list $x $y $input]
-    incr index
-    incr tree_buffers
-  }
-  utl::info FLW 122 "eco: scan_en level $level, [llength $groups] buffers of $cell"
-  set items $next
-  incr level
-  set limit 12
-  set cell BUFx12f_ASAP7_75t_L
+set moved 0
+set need [saker_needs_edit]
+if { $need } {
+  remove_fillers
+  global_route -start_incremental
+  set port_count [saker_port_buffers]
+  set tree_buffers [saker_scan_enable_tree]
+  set moved [saker_clock_leaves]
 }
+utl::info FLW 124 "eco: $port_count port buffers, $tree_buffers scan_en buffers, $moved clock drivers moved"
+if { !$need } {
+  utl::info FLW 131 "eco: nothing to edit; the routed database goes on unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+} else {
+  set block $::block
 
-# The last buffer is the port buffer, moved next to the port
-set root [[lindex $items 0 2] getInst]
-set box [[lindex [$scan_enable getBTerms] 0] getBBox]
-$root setLocation [clamp [$box xMin] [$core xMin] [expr {[$core xMax] - [[$root getMaster] getWidth]}]] \
-  [clamp [$box yMin] [$core yMin] [expr {[$core yMax] - [[$root getMaster] getHeight]}]]
+  # --------------------------------------------------------------------------
+  # Legalization of the new and moved cells only
+  # --------------------------------------------------------------------------
 
-# ----------------------------------------------------------------------------
-# Clock leaf drivers
-# ----------------------------------------------------------------------------
-
-# The tree builder left a few leaf drivers far from their registers: in run
-# full_pass_1, clock-pin slew at TT reached 65.7 ps (limit 60) behind a
-# driver 85.7 um from its farthest register. A driver more than 64 um from
-# its farthest register, with four registers or more, moves to the
-# registers' centroid together with the dummy loads on its net, so that the
-# long wire lies before the buffer, where it carries one input pin.
-set moved {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" } {
-    continue
-  }
-  set driver ""
-  set registers {}
-  set dummies {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isOutputSignal] } {
-      set driver $iterm
-    } elseif { [[$inst getMaster] isSequential] } {
-      lappend registers $iterm
-    } elseif { [string match clkload* [$inst getName]] } {
-      lappend dummies $inst
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && $inst ni $::new_insts } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if { $driver eq "" || [llength $registers] < 4 || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-    continue
-  }
-  lassign [center $driver] driver_x driver_y
-  set farthest 0
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $registers {
-    lassign [center $iterm] x y
-    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
-    incr sum_x $x
-    incr sum_y $y
-  }
-  if { $farthest <= 64 * $micron } {
-    continue
-  }
-  set x [expr {$sum_x / [llength $registers]}]
-  set y [expr {$sum_y / [llength $registers]}]
-  foreach inst [concat [list [$driver getInst]] $dummies] {
-    set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {$x - $width / 2}] $y
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
-    lappend new_insts $inst
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
-        lappend touched_nets [$iterm getNet]
-      }
+  }
+  check_placement -verbose
+  global_connect
+
+  # --------------------------------------------------------------------------
+  # Routing
+  # --------------------------------------------------------------------------
+
+  set destroyed 0
+  foreach net [lsort -unique $::touched_nets] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
     }
   }
-  lappend moved [$net getName]
-  utl::info FLW 123 "eco: clock driver of [$net getName] moved, farthest register [expr {$farthest / $micron}] um"
+  utl::info FLW 132 "eco: $destroyed wires removed"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 }
-
-# ----------------------------------------------------------------------------
-# Legalization of the new and moved cells only
-# ----------------------------------------------------------------------------
-
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && $inst ni $new_insts } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# The first ECO route of run full_pass_1 stopped in its third iteration
-# with DRT-1231 on these pins, whose nets the ECO had not touched. Their
-# wires are rerouted from the guides.
-foreach name {
-  {u_residual/lane_gen\[0\].sample_q\[9\]$_DFF_P_/D}
-  {u_weights/g_lane\[5\].u_lane/product_sum_q\[0\]$_DFF_P_/D}
-  {u_weights/g_segment\[3\].g_held.hold_q\[31\]$_DFF_P_/SI}
-} {
-  set iterm [pin_iterm $name]
-  if { $iterm == "" } {
-    utl::error FLW 127 "eco: no pin $name"
-  }
-  lappend touched_nets [$iterm getNet]
-}
-
-set destroyed 0
-foreach net [lsort -unique $touched_nets] {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-utl::info FLW 124 "eco: $port_count port buffers, $tree_buffers scan_en buffers, [llength $moved] clock drivers moved, $destroyed wires removed"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

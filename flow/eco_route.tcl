@@ -6,20 +6,26 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-source $::env(SAKER_ROOT)/flow/eco_pins.tcl
+source $::env(SAKER_ROOT)/flow/edits.tcl
 
-# Global-route timing of the edited database
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+# With nothing edited, every net is still routed and the route is skipped.
+set edited [expr {![design_is_routed]}]
+if { !$edited } {
+  utl::info FLW 133 "eco: every net is routed; no detailed route"
+} else {
+  # Global-route timing of the edited database
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
 
 # A detailed route on a routed database can stop with DRT-1231 on a pin
 # whose net it did not touch. The pins are read back from the log, their
 # nets' wires removed, and the route run again, three times at most.
 set log $::env(LOG_DIR)/5_4_eco_route.log
 set seen {}
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {$edited} {incr attempt} {
   if { ![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message] } {
     break
   }
@@ -59,7 +65,9 @@ if { $violations } {
   utl::error FLW 126 "eco: detailed route left $violations violations"
 }
 
-filler_placement $::env(FILL_CELLS)
+if { $edited } {
+  filler_placement $::env(FILL_CELLS)
+}
 check_placement
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -2,6 +2,12 @@
 # pdn.tcl : power grid of saker_irc, rails to the M9 pins
 # ============================================================================
 
+# M8 is joined to M6 through M7 straps. The grid of full pass 1 joined them
+# directly, and the M7 level of that via stack was a bar along every strap,
+# 48 in all, far wider than the 0.64 um M7 limit (M7.W.2 in run
+# full_pass_1). The ECO of run full_pass_1_eco rebuilt the grid this way,
+# and signoff's drc check found no M7.W.2 on that layout.
+
 # ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
@@ -16,14 +22,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# Signals use M1 to M7, so the grid skips M7 and the block pins are the M9
-# straps.
+# Signals route on M2 to M7, and the block pins are the M9 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.912 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
 
@@ -31,12 +37,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 and M8 both run east to west and M7 carries no straps, so every M8
-# strap lies exactly over an M6 strap of its net and the two are joined by a
-# via array along their length. pdngen packs the stacked V6 and V7 cuts
-# tighter than the deck allows, and the V8 arrays break the GDS wire check,
-# so both connections get a cut pitch.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.16 0.16}
+# M8 lies over M6 and reaches it only through the M7 straps, which sit under
+# the M9 straps and midway between them at the 0.288 um width of the wide V6
+# bar cut. A direct M6 to M8 connection stacks one via along the whole strap,
+# and its M7 level is a horizontal bar far wider than the 0.64 um M7 limit.
+# pdngen packs the V6 bars tighter than the deck allows, and the V8 arrays
+# break the GDS wire check, so both connections get a cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.128 0.128}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------

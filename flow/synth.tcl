@@ -15,6 +15,19 @@ set top     $::env(DESIGN_NAME)
 read_checkpoint $results/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $top
 
+# Register arrays are mapped word by word and every flop is kept until it is
+# mapped, so that the netlist holds each RTL register under its own name:
+# full pass 1's rtl check found 321 RTL bits merged with equal registers,
+# 102 bits of arrays widened into fewer words, a register folded into a
+# memory read port and a renumbered array column. wreduce runs first, so
+# that array addresses are cut to the array's size, as the rtl check reads
+# them.
+yosys proc
+wreduce
+memory_collect
+memory_map
+setattr -set keep 1 {t:$*dff*} {t:$*dlatch*}
+
 # ----------------------------------------------------------------------------
 # Library arguments
 # ----------------------------------------------------------------------------
@@ -53,6 +66,8 @@ chformal -remove
 delete t:\$print
 renames -wire
 opt -purge
+setattr -unset keep {t:$_*DFF*} {t:$_*DLATCH*}
+opt_clean -purge
 
 # ----------------------------------------------------------------------------
 # Flip-flops

@@ -1,0 +1,309 @@
+# ============================================================================
+# edits.tcl : netlist edits shared by the flow hooks and the ECO
+# ============================================================================
+
+# The port buffers, the scan_en tree and the clock leaf moves are made in the
+# flow (after stitching and after the clock tree) and checked again by the
+# ECO on the routed database, which redoes only what is missing. Each edit
+# records its new or moved cells in ::new_insts and the nets whose pins
+# changed in ::touched_nets.
+
+set ::block [ord::get_db_block]
+set ::db [ord::get_db]
+set ::micron [$::block getDbUnitsPerMicron]
+set ::core [$::block getCoreArea]
+set ::touched_nets {}
+set ::new_insts {}
+
+# Instance pin by its full name, or nothing
+proc pin_iterm {name} {
+  set slash [string last / $name]
+  set inst [$::block findInst [string range $name 0 $slash-1]]
+  if { $inst == "NULL" } {
+    return ""
+  }
+  set iterm [$inst findITerm [string range $name $slash+1 end]]
+  return [expr {$iterm == "NULL" ? "" : $iterm}]
+}
+
+proc master {name} {
+  set cell [$::db findMaster $name]
+  if { $cell == "NULL" } {
+    utl::error FLW 120 "edit: no master $name"
+  }
+  return $cell
+}
+
+proc clamp {value low high} {
+  return [expr {max($low, min($high, $value))}]
+}
+
+# A new buffer at a point, clamped into the core; the legalizer moves it to
+# a free site later
+proc add_buffer {cell name x y} {
+  set inst [odb::dbInst_create $::block [master $cell] $name]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [clamp [expr {int($x - $width / 2)}] [$::core xMin] [expr {[$::core xMax] - $width}]]
+  set y [clamp [expr {int($y - $height / 2)}] [$::core yMin] [expr {[$::core yMax] - $height}]]
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::new_insts $inst
+  return $inst
+}
+
+proc add_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  lappend ::touched_nets $net
+  return $net
+}
+
+proc center {iterm} {
+  set xy [$iterm getAvgXY]
+  if { [lindex $xy 0] } {
+    return [lrange $xy 1 2]
+  }
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Stitching reconnects the scan ports after buffer_ports. Every switching
+# port gets a buffer: an input whose net reaches anything but a buffer, and
+# an output driven by anything but a buffer or a tie cell. scan_en gets its
+# own tree. Returns the number of buffers added, or with apply 0 the number
+# that would be.
+proc saker_port_buffers {{apply 1}} {
+  set block $::block
+  set port_count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $name eq "scan_en" } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set label port_buffer_[regsub -all {[^A-Za-z0-9]+} $name _]
+
+    if { [$bterm getIoType] eq "INPUT" } {
+      set loads [$net getITerms]
+      set bare 0
+      foreach iterm $loads {
+        if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+          set bare 1
+        }
+      }
+      if { !$bare || ![llength $loads] } {
+        continue
+      }
+      if { !$apply } {
+        incr port_count
+        continue
+      }
+      set buffer [add_buffer BUFx2_ASAP7_75t_L $label $x $y]
+      set inner [add_net ${label}_net]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [[[$iterm getInst] getMaster] getName]
+        }
+      }
+      if { $driver eq "" || [regexp {^(BUF|TIE)} $driver] } {
+        continue
+      }
+      if { !$apply } {
+        incr port_count
+        continue
+      }
+      set buffer [add_buffer BUFx4f_ASAP7_75t_L $label $x $y]
+      set outer [add_net ${label}_net]
+      $bterm disconnect
+      $bterm connect $outer
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $outer
+    }
+    lappend ::touched_nets $net
+    incr port_count
+    utl::info FLW 121 "edit: port buffer on $name"
+  }
+  return $port_count
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# Both modes hold scan_en by case analysis, so the flow's repair never sees
+# its 12,424 loads. The tree splits the loads by recursive bisection into
+# groups of at most 32 scan-enable pins, then the buffers into groups of 12,
+# up to one port buffer. scan_en is never timed, only held to the slew and
+# capacitance limits.
+proc bisect {items limit} {
+  if { [llength $items] <= $limit } {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 $half-1] $limit] [bisect [lrange $sorted $half end] $limit]]
+}
+
+# The tree is built only where scan_en itself reaches more than one pin,
+# so that a net that already has its tree is left alone. Returns the number
+# of buffers added, or with apply 0 whether a tree is missing.
+proc saker_scan_enable_tree {{apply 1}} {
+  set block $::block
+  set scan_enable [$block findNet scan_en]
+  if { $scan_enable == "NULL" } {
+    utl::error FLW 142 "edit: no net scan_en"
+  }
+  if { [llength [$scan_enable getITerms]] <= 1 } {
+    utl::info FLW 143 "edit: scan_en already has its tree"
+    return 0
+  }
+  if { !$apply } {
+    return 1
+  }
+  set items {}
+  foreach iterm [$scan_enable getITerms] {
+    lappend items [concat [center $iterm] [list $iterm]]
+  }
+  lappend ::touched_nets $scan_enable
+
+  set level 0
+  set limit 32
+  set cell BUFx4f_ASAP7_75t_L
+  set tree_buffers 0
+  while { [llength $items] > 1 } {
+    set groups [bisect $items $limit]
+    set next {}
+    set index 0
+    foreach group $groups {
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+      set name scan_en_tree_${level}_$index
+      set buffer [add_buffer $cell $name $x $y]
+      set net [add_net ${name}_net]
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm Y] connect $net
+      set input [$buffer findITerm A]
+      $input connect $scan_enable
+      lappend next [list $x $y $input]
+      incr index
+      incr tree_buffers
+    }
+    utl::info FLW 122 "edit: scan_en level $level, [llength $groups] buffers of $cell"
+    set items $next
+    incr level
+    set limit 12
+    set cell BUFx12f_ASAP7_75t_L
+  }
+
+  # The last buffer is the port buffer, moved next to the port
+  set root [[lindex $items 0 2] getInst]
+  set box [[lindex [$scan_enable getBTerms] 0] getBBox]
+  $root setLocation [clamp [$box xMin] [$::core xMin] [expr {[$::core xMax] - [[$root getMaster] getWidth]}]] \
+    [clamp [$box yMin] [$::core yMin] [expr {[$::core yMax] - [[$root getMaster] getHeight]}]]
+  return $tree_buffers
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaf drivers
+# ----------------------------------------------------------------------------
+
+# The tree builder can leave a leaf driver far from its registers: in run
+# full_pass_1, clock-pin slew at TT reached 65.7 ps (limit 60) behind a
+# driver 85.7 um from its farthest register. A driver more than 64 um from
+# its farthest register, with four registers or more, moves to the
+# registers' centroid together with the dummy loads on its net, so that the
+# long wire lies before the buffer, where it carries one input pin. Returns
+# the number of drivers moved, or with apply 0 the number that would be.
+proc saker_clock_leaves {{apply 1}} {
+  set block $::block
+  set micron $::micron
+  set moved {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver ""
+    set registers {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [[$inst getMaster] isSequential] } {
+        lappend registers $iterm
+      } elseif { [string match clkload* [$inst getName]] } {
+        lappend dummies $inst
+      }
+    }
+    if { $driver eq "" || [llength $registers] < 4 || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [center $driver] driver_x driver_y
+    set farthest 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+      lassign [center $iterm] x y
+      set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if { $farthest <= 64 * $micron } {
+      continue
+    }
+    if { !$apply } {
+      lappend moved [$net getName]
+      continue
+    }
+    set x [expr {$sum_x / [llength $registers]}]
+    set y [expr {$sum_y / [llength $registers]}]
+    foreach inst [concat [list [$driver getInst]] $dummies] {
+      set width [[$inst getMaster] getWidth]
+      $inst setLocation [expr {$x - $width / 2}] $y
+      $inst setPlacementStatus PLACED
+      lappend ::new_insts $inst
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+          lappend ::touched_nets [$iterm getNet]
+        }
+      }
+    }
+    lappend moved [$net getName]
+    utl::info FLW 123 "edit: clock driver of [$net getName] moved, farthest register [expr {$farthest / $micron}] um"
+  }
+  return [llength $moved]
+}
+
+# Whether any of the edits above has something to do
+proc saker_needs_edit {} {
+  set ports [saker_port_buffers 0]
+  set tree [saker_scan_enable_tree 0]
+  set leaves [saker_clock_leaves 0]
+  utl::info FLW 146 "edit: $ports ports without a buffer, [expr {$tree ? "no" : "a"}] scan_en tree, $leaves clock leaf drivers far from their registers"
+  return [expr {$ports + $tree + $leaves > 0}]
+}
