@@ -75,7 +75,9 @@ proc center {iterm} {
 # Stitching reconnects the scan ports after buffer_ports. Every switching
 # port gets a buffer: an input whose net reaches anything but a buffer, and
 # an output driven by anything but a buffer or a tie cell. scan_en gets its
-# own tree. Returns the number of buffers added, or with apply 0 the number
+# own tree. The buffers are marked do-not-touch, so that later repair keeps
+# them: in full pass 1, 6 scan ports had lost theirs by the end of the
+# flow. Returns the number of buffers added, or with apply 0 the number
 # that would be.
 proc saker_port_buffers {{apply 1}} {
   set block $::block
@@ -107,6 +109,7 @@ proc saker_port_buffers {{apply 1}} {
         continue
       }
       set buffer [add_buffer BUFx2_ASAP7_75t_L $label $x $y]
+      $buffer setDoNotTouch 1
       set inner [add_net ${label}_net]
       foreach iterm $loads {
         $iterm disconnect
@@ -129,6 +132,7 @@ proc saker_port_buffers {{apply 1}} {
         continue
       }
       set buffer [add_buffer BUFx4f_ASAP7_75t_L $label $x $y]
+      $buffer setDoNotTouch 1
       set outer [add_net ${label}_net]
       $bterm disconnect
       $bterm connect $outer
@@ -304,6 +308,6 @@ proc saker_needs_edit {} {
   set ports [saker_port_buffers 0]
   set tree [saker_scan_enable_tree 0]
   set leaves [saker_clock_leaves 0]
-  utl::info FLW 146 "edit: $ports ports without a buffer, [expr {$tree ? "no" : "a"}] scan_en tree, $leaves clock leaf drivers far from their registers"
+  utl::info FLW 146 "edit: $ports ports without a buffer, scan_en tree missing: [expr {$tree ? "yes" : "no"}], $leaves clock leaf drivers far from their registers"
   return [expr {$ports + $tree + $leaves > 0}]
 }
