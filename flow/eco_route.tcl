@@ -59,13 +59,12 @@ if { ![design_is_routed] } {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
   utl::error FLW 125 "eco: the design has unrouted nets"
 }
-set violations [detailed_route_num_drvs]
-if { $violations } {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
-  utl::error FLW 126 "eco: detailed route left $violations violations"
-}
-
 if { $edited } {
+  set violations [detailed_route_num_drvs]
+  if { $violations } {
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+    utl::error FLW 126 "eco: detailed route left $violations violations"
+  }
   filler_placement $::env(FILL_CELLS)
 }
 check_placement

@@ -241,7 +241,9 @@ proc saker_scan_enable_tree {{apply 1}} {
 # driver 85.7 um from its farthest register. A driver more than 64 um from
 # its farthest register, with four registers or more, moves to the
 # registers' centroid together with the dummy loads on its net, so that the
-# long wire lies before the buffer, where it carries one input pin. Returns
+# long wire lies before the buffer, where it carries one input pin. A
+# driver whose registers' centroid would bring it less than a tenth nearer to
+# the farthest one stays, so that a second pass moves nothing. Returns
 # the number of drivers moved, or with apply 0 the number that would be.
 proc saker_clock_leaves {{apply 1}} {
   set block $::block
@@ -277,15 +279,20 @@ proc saker_clock_leaves {{apply 1}} {
       incr sum_x $x
       incr sum_y $y
     }
-    if { $farthest <= 64 * $micron } {
+    set x [expr {$sum_x / [llength $registers]}]
+    set y [expr {$sum_y / [llength $registers]}]
+    set reach 0
+    foreach iterm $registers {
+      lassign [center $iterm] rx ry
+      set reach [expr {max($reach, abs($rx - $x) + abs($ry - $y))}]
+    }
+    if { $farthest <= 64 * $micron || $reach > 0.9 * $farthest } {
       continue
     }
     if { !$apply } {
       lappend moved [$net getName]
       continue
     }
-    set x [expr {$sum_x / [llength $registers]}]
-    set y [expr {$sum_y / [llength $registers]}]
     foreach inst [concat [list [$driver getInst]] $dummies] {
       set width [[$inst getMaster] getWidth]
       $inst setLocation [expr {$x - $width / 2}] $y
