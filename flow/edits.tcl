@@ -93,52 +93,49 @@ proc saker_port_buffers {{apply 1}} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set label port_buffer_[regsub -all {[^A-Za-z0-9]+} $name _]
 
-    if { [$bterm getIoType] eq "INPUT" } {
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set needed 0
+    if { $input } {
       set loads [$net getITerms]
-      set bare 0
       foreach iterm $loads {
         if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-          set bare 1
+          set needed 1
         }
       }
-      if { !$bare || ![llength $loads] } {
-        continue
+    } else {
+      set needed 1
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] && [regexp {^(BUF|TIE)} [[[$iterm getInst] getMaster] getName]] } {
+          set needed 0
+        }
       }
-      if { !$apply } {
-        incr port_count
-        continue
+      if { ![llength [$net getITerms]] } {
+        set needed 0
       }
-      set buffer [add_buffer BUFx2_ASAP7_75t_L $label $x $y]
-      $buffer setDoNotTouch 1
-      set inner [add_net ${label}_net]
+    }
+    if { !$needed } {
+      continue
+    }
+    if { !$apply } {
+      incr port_count
+      continue
+    }
+    set buffer [add_buffer [expr {$input ? "BUFx2_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}] $label $x $y]
+    set other [add_net ${label}_net]
+    if { $input } {
       foreach iterm $loads {
         $iterm disconnect
-        $iterm connect $inner
+        $iterm connect $other
       }
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
+      [$buffer findITerm Y] connect $other
     } else {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set driver [[[$iterm getInst] getMaster] getName]
-        }
-      }
-      if { $driver eq "" || [regexp {^(BUF|TIE)} $driver] } {
-        continue
-      }
-      if { !$apply } {
-        incr port_count
-        continue
-      }
-      set buffer [add_buffer BUFx4f_ASAP7_75t_L $label $x $y]
-      $buffer setDoNotTouch 1
-      set outer [add_net ${label}_net]
       $bterm disconnect
-      $bterm connect $outer
+      $bterm connect $other
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $outer
+      [$buffer findITerm Y] connect $other
     }
+    $buffer setDoNotTouch 1
     lappend ::touched_nets $net
     incr port_count
     utl::info FLW 121 "edit: port buffer on $name"
