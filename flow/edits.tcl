@@ -75,9 +75,10 @@ proc center {iterm} {
 # Stitching reconnects the scan ports after buffer_ports. Every switching
 # port gets a buffer: an input whose net reaches anything but a buffer, and
 # an output driven by anything but a buffer or a tie cell. scan_en gets its
-# own tree. The buffers are marked do-not-touch, so that later repair keeps
-# them: in full pass 1, 6 scan ports had lost theirs by the end of the
-# flow. Returns the number of buffers added, or with apply 0 the number
+# own tree. The buffers are not marked do-not-touch: repair_design then
+# stops (RSZ-3006) where it buffers a flop's net that also feeds a scan-out
+# port buffer. The ECO adds any that repair removes. Returns the number of
+# buffers added, or with apply 0 the number
 # that would be.
 proc saker_port_buffers {{apply 1}} {
   set block $::block
@@ -135,7 +136,6 @@ proc saker_port_buffers {{apply 1}} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $other
     }
-    $buffer setDoNotTouch 1
     lappend ::touched_nets $net
     incr port_count
     utl::info FLW 121 "edit: port buffer on $name"
