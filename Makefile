@@ -181,6 +181,7 @@ ci-flow:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow
 	$(MAKE) --no-print-directory check-floorplan
+	tests/floorplan/fault.sh
 	$(MAKE) --no-print-directory check-slices
 
 # ----------------------------------------------------------------------------

@@ -25,6 +25,7 @@ PLACED_UTIL_MAX   = 0.72    # after taps, scan, port buffers and repair
 MACRO_HALO        = 2.0     # um free of cells around each macro
 NORTH_GAP         = 2.2     # um from a macro's top to the core's top
 CHAINS            = 16
+TOP_SIGNAL_SUPPLY_MAX = 0.10  # of the top signal layer's area in the core
 
 SIDES = [
     (r"^(chest_|tone_|soft_)", "west"),
@@ -161,20 +162,29 @@ def check_settings(limits):
 def check_grid(block, limits):
     top_signal = layer_number(limits["routing"]["top_layer"])
     supply_layers = set()
+    top_area = 0
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
             continue
         for swire in net.getSWires():
             for box in swire.getWires():
                 if not box.isVia():
-                    supply_layers.add(box.getTechLayer().getName())
+                    layer = box.getTechLayer().getName()
+                    supply_layers.add(layer)
+                    if layer_number(layer) == top_signal:
+                        top_area += box.getDX() * box.getDY()
     for layer in ("M8", "M9"):
         if layer not in supply_layers:
             fail(f"no supply straps on {layer}")
-    if "M7" in supply_layers:
-        fail("supply straps on M7, which is kept for signals")
+    # The top signal layer carries the straps that join M6 to M8; they may
+    # take at most TOP_SIGNAL_SUPPLY_MAX of its area in the core.
+    core = block.getCoreArea()
+    share = top_area / (core.dx() * core.dy())
+    if share > TOP_SIGNAL_SUPPLY_MAX:
+        fail(f"supply straps take {share:.1%} of M{top_signal}, "
+             f"more than {TOP_SIGNAL_SUPPLY_MAX:.0%}")
     print(f"check_floorplan: supply on {' '.join(sorted(supply_layers, key=layer_number))}, "
-          f"signals up to M{top_signal}")
+          f"signals up to M{top_signal}, supply {share:.1%} of M{top_signal}")
 
 
 # ----------------------------------------------------------------------------
