@@ -3,7 +3,8 @@ Full pass 1, ECO: the last violations on the routed layout
 ==========================================================
 
 Run ``full_pass_1_eco`` is the ECO stage (``make eco``, ``flow/eco.tcl``,
-``flow/eco_grid.tcl`` and ``flow/eco_route.tcl``) on the filled, routed
+``flow/eco_grid.tcl`` and ``flow/eco_route.tcl`` of commit 4711e04; the
+grid file has since gone into ``flow/pdn.tcl``) on the filled, routed
 database of run ``full_pass_1`` (flow variant ``v4``), followed by the last
 stage, the GDS and ``make signoff``. It ran at 8 threads. Every stage before
 it is that of ``full_pass_1``, whose input stamps match the committed files.
@@ -183,3 +184,8 @@ full pass 1.
   flow repair constant nets.
 - Apply the synthesis change of section 4 and the grid of
   ``flow/eco_grid.tcl`` in ``flow/pdn.tcl``, and run the whole layout again.
+
+Commit fc67b6e applied the synthesis change and the grid, folded the
+constant net's inverter into tie cells, and moved the ``scan_en`` tree, the
+port buffers and the clock leaf moves from the ECO into the flow, ahead of
+routing; run ``full_pass_2`` is the layout they gave.

@@ -1,0 +1,102 @@
+=========================================================
+Full pass 2: the whole layout again, with every fix in it
+=========================================================
+
+Run ``full_pass_2`` is ``make signoff FLOW_VARIANT=fp2 SIGNOFF_ARGS=--record``
+in a fresh clone of the repository with an empty ``build/``, at 8 threads:
+every stage from synthesis to the GDS, the ECO stage, the project's own
+checks and the full ``signoff run`` in both modes at every corner. The clone
+started at commit fc67b6e. Five later commits were pulled into it while it
+ran, each before the first stage that reads the files it changed:
+
+- b619860 and aede4ed (edit summary wording, the ECO's idempotence) before
+  placement;
+- f6f45b6 (one port-buffer path, do-not-touch set after connecting) before
+  placement;
+- 72d36d6 (port buffers not do-not-touch): the first placement stopped with
+  RSZ-3006, where ``repair_design`` could not buffer a flop's net feeding a
+  do-not-touch scan-out buffer; placement was then redone from its start by
+  its stamp;
+- 168cbb3 (the floorplan check allows M7 straps), before the own checks.
+
+SAKER_RUN_FIGURES
+
+1 What changed since full pass 1
+================================
+
+Each change answers a failure of full pass 1 or of its ECO
+(``runs/full_pass_1.rst``, ``runs/full_pass_1_eco.rst``).
+
+- Synthesis (``flow/synth.tcl``) maps register arrays word by word and keeps
+  every flop until mapping, for the ``rtl`` check's 425 unpartnered RTL
+  registers. The netlist has 112,276 cells (111,890 before) and 12,726 scan
+  flops (12,401).
+- The power grid (``flow/pdn.tcl``) joins M6 to M8 through M7 straps of
+  0.288 um at a 10.8 um pitch for each net, for the 48 M7.W.2 markers. The
+  straps take 5.1% of M7 over the core (``make check-floorplan``), so the
+  floorplan check now allows supply on M7 up to 10% of it, in place of none.
+- Constants behind a unit's inverters and buffers become tie cells
+  (``scripts/fold_constants.tcl``, after the floorplan), for the constant
+  net ``u_weights/u_reciprocal/u_step/_0157_`` whose INVx1 drove 144 pins at
+  1.07 ns. The run folded 8 such cells.
+- The scan ports' buffers and the ``scan_en`` tree are built after stitching
+  at global placement (``flow/post_global_place.tcl``, ``flow/edits.tcl``),
+  so that the router sees them from the start, for the setup misses, the
+  ``scan_en`` slew and the 6 scan ports without a buffer. The run added 32
+  port buffers and 585 tree buffers (512 BUFx4f, 73 BUFx12f).
+- A clock leaf driver more than 64 um from its farthest register moves to
+  its registers' centroid before the repair after the tree
+  (``flow/post_cts.tcl``), for the 6 clock pins over the slew limit. The run
+  moved ``clknet_2_3_0_u_weights/control_clk``'s driver (70 um).
+- Global routing holds back M2 to 0.55, M3 to 0.40 and M4 to M7 to 0.20 of
+  their capacity (``flow/pre_global_route.tcl``), for the detailed route's
+  2 h 50 min and the 80% of its first violations on M2.
+- The ECO stage (``flow/eco.tcl``) checks the routed database for a port
+  without its buffer, a ``scan_en`` without its tree and a far clock leaf
+  driver, and edits and reroutes only if it finds one.
+
+2 Synthesis to global route
+===========================
+
+.. table:: Stages of full pass 2 (logs of the run)
+
+   ==========================  ==========  =========================================
+   Stage                       Time        Result
+   ==========================  ==========  =========================================
+   synthesis                   9 min       112,276 cells
+   floorplan                   1 min       12,726 flops to SDFH; 8 constant cells folded
+   global placement            11 min      16 chains; 32 port and 585 tree buffers
+   resize, detailed placement  4 min       113,027 cells, 15,033 um2 placed
+   clock tree and repair       13 min      1 leaf driver moved; 10,543 hold buffers
+   global route and repair     29 min      no overflow; 1,028 hold buffers
+   ==========================  ==========  =========================================
+
+At placement (``make flow-report`` on ``3_place.odb``) the worst setup path
+at SS missed by 116.4 ps (TNS -3.78 ns), against -9.9 ps in full pass 1,
+inside the inverter's multiplier (``u_inverter/u_fma``, from
+``product_carry_q[0][14]`` to ``product3_q_q[35]``, with 224 ps of slew at
+the first flop's output). The repair after the tree ended at +0.5 ps (87
+endpoints repaired) and the one after global routing at +0.8 ps (65), with
+hold met at the 20 ps margin at FF after both.
+
+Global routing ended with no overflow on any layer. The following lines are
+from its log.
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2      452327     246988   54.60%      0 /  0 /  0
+   M3      849424     321259   37.82%      0 /  0 /  0
+   M4      864748     234114   27.07%      0 /  0 /  0
+   M5      859414      56805    6.61%      0 /  0 /  0
+   M6      656117      50308    7.67%      0 /  0 /  0
+   M7      698417       1362    0.20%      0 /  0 /  0
+   Total   4380447    910836   20.79%      0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 721293 um
+
+M2 carries 246,988 units of demand against 343,904 in full pass 1, and M4
+to M6 take the rest.
+
+SAKER_DRT
+
+SAKER_SIGNOFF
