@@ -9,3 +9,6 @@ full_pass_1,4_cts,0.000,0.000,0.020,not run,not routed,not recorded,not recorded
 full_pass_1,5_1_grt,0.001,0.000,0.020,0,not routed,16122,124602
 full_pass_1,6_final,-0.095,-0.177,0.003,0,0 router; 48 deck markers on 76 of 378 windows,16000,124602
 full_pass_1_eco,5_4_eco (unconverged),0.013,0.000,0.003,not reported,575 router; no judged deck marker on 76 of 378 windows,16080,not recorded
+full_pass_2,3_place,-0.116,-3.776,0.013,not run,not routed,15033,113027
+full_pass_2,4_cts,0.001,0.000,0.020,not run,not routed,not recorded,not recorded
+full_pass_2,5_1_grt,0.001,0.000,0.020,0,not routed,not recorded,122944
