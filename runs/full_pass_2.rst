@@ -19,7 +19,11 @@ ran, each before the first stage that reads the files it changed:
   its stamp;
 - 168cbb3 (the floorplan check allows M7 straps), before the own checks.
 
-SAKER_RUN_FIGURES
+``make signoff`` ran for 3 h 54 min from the restart of placement (15:04
+to 18:58 UTC) and ended in SIGNOFF FAIL: 25 checks pass, ``electrical`` and
+``ir`` fail, 7 are not applicable. Every own check passed. The ECO stage of
+this run found nothing to edit. An ECO for the ``electrical`` miss then ran on
+the routed database (section 5).
 
 1 What changed since full pass 1
 ================================
@@ -97,6 +101,96 @@ from its log.
 M2 carries 246,988 units of demand against 343,904 in full pass 1, and M4
 to M6 take the rest.
 
-SAKER_DRT
+3 Detailed route, ECO, fill and GDS
+===================================
 
-SAKER_SIGNOFF
+Detailed routing (``do-5_2_route``, 8 threads) took 1 h 52 min against
+2 h 53 min in full pass 1, at a peak of 35.6 GB. The following table gives
+the violations at the end of each iteration.
+
+.. table:: Detailed route iterations
+
+   =========  =============  ===========
+   Iteration  full_pass_2    full_pass_1
+   =========  =============  ===========
+   0          30,515         37,291
+   1          3,695          4,667
+   2          2,454          3,262
+   3          49             167
+   4          2              22
+   5          0              0
+   =========  =============  ===========
+
+Iteration 0 took 28 min 40 s (45 min 55 s before) and iteration 1 36 min
+48 s (52 min 18 s). Its violations still lay mostly on M2 (11,565
+end-of-line keep-out, 7,234 recheck, 1,675 shorts, 1,488 end-of-line). The
+routed design has 531,246 um of wire (M2 128,197, M3 194,801, M4 146,445,
+M5 32,220, M6 28,745 and M7 834 um) and 1,154,661 vias.
+
+The ECO stage (``5_4_eco``) read the filled database and found every scan
+port buffered, the ``scan_en`` tree in place and no clock leaf driver far
+from its registers, so it wrote the database unchanged and its route step
+skipped detailed routing. Fill, the final report and the GDS merge then
+took 9 minutes.
+
+``make congestion-map`` on the global route gives the picture below. Over
+M2 to M7 the guides fill 26.0% of the track length on average and 88% in the
+fullest 2.16 um bin, at (234.4, 109.1) um, beside the east edge of the
+weight buffer macro; 0.07% of the bins are over 80%. The layout picture of
+the README is ``make gds-image`` of the GDS.
+
+.. image:: full_pass_2_congestion.png
+
+4 Sign-off
+==========
+
+The own checks of ``make signoff`` passed on the final database: the slice
+check (480 of 480 registers inside their slices), the scan shift simulation
+(16 chains, 12,726 flops), the SLVT share (0.43%), the floorplan check on
+the placed database (core 259.2 x 129.6 um, 0.543 at the floorplan, supply
+on 5.1% of M7, 16 chains) and the four-state simulation with its fault case.
+
+``signoff run signoff/saker_irc.toml -D variant=fp2 -j 8 --record`` then
+ran for 2,853 s. Its check lines are in ``full_pass_2_signoff.txt`` and its
+figures in ``runs/signoff.csv``: setup slack +17.3 ps, hold slack +11.1 ps,
+102.4 mW, 16,361.5 um2 of cells, 531,246 um of wire, 112,270 synthesized
+cells.
+
+.. table:: Sign-off checks of full pass 2
+
+   ===========  ======  ==============================================================
+   Check        Result  Note
+   ===========  ======  ==============================================================
+   slack        pass    36 of 36 items, both modes, every corner
+   clocks       pass    16 of 16
+   drc          pass    every judged item on 76 of 378 windows; 27,897 markers in 18
+                        rules that signoff does not judge
+   rtl          pass    7 of 7; 78 of 39,364 compare points rest on random cycles
+   electrical   fail    7 of 13: 8 upper ``scan_en`` tree inputs at 0.42 to 0.66 ns of
+                        slew at SS (limit 0.32 ns), at every corner in both modes
+   ir           fail    VSS 3.49%, VDD 3.37% (limit 3%) at u_chest_buffer/u_second,
+                        (40.9, 117.6) um
+   others       pass    placement, size, structure, design, bench, coverage, equiv,
+                        grid, crossings, lvs, parasitics, corners, exceptions,
+                        constrained, sdc, gatesim, macros, power, routing, mutants,
+                        goals
+   N/A          \-      rebuilt, lock, frozen, antenna, levels, faults, record
+   ===========  ======  ==============================================================
+
+Every failure of full pass 1 (setup, clock-pin slew, the ``scan_en`` fan-out,
+the port buffers, M7.W.2, ``rtl``) and the 144 pins of the constant net are
+gone. Two new classes came with the fixes:
+
+- ``electrical``: the tree builder of ``flow/edits.tcl`` puts the tree's
+  root next to the ``scan_en`` port, on the south edge, and the root then
+  drives the 8 buffers of the level below across the whole core, up to
+  288 um away. The level below, 8 buffers each driving 8 over an eighth of
+  the core, meets the limit.
+- ``ir``: full pass 1 read 2.62% and 2.56%. Its grid joined each M8 strap to
+  the M6 strap below along their whole length by via bars; the new grid
+  joins them only where the M7 straps cross, every 10.8 um. The drop rose
+  by about 0.8 points while the power rose by 0.9% (101.5 to 102.4 mW), so
+  the fewer M6-to-M8 connections are the likely cause; no run has yet shown
+  it. The worst point is at the chest buffer macro in the north-west.
+
+SAKER_ECO_SECTION

@@ -8,25 +8,18 @@ covariance by LDL^H, computes per-subcarrier weights, gain and SINR, and
 re-equalizes each stored tone, which leaves exactly 400 cycles after it
 entered. The AHB-Lite register file runs on its own 250 MHz clock.
 
-![Routed layout](runs/full_pass_1.png)
+![Routed layout](runs/full_pass_2.png)
 
-The picture shows the routed signal metals (M2 to M7) of run `full_pass_1`
-(flow variant `v4`), with the SRAM macros on the north edge and data flowing
-west to east. The design is **not signed off**. It has been taken from the
-frozen RTL to a routed GDS with no router violation. The full `signoff run`
-on it (SIGNOFF FAIL) fails on setup at SS (2 endpoints, -95.0 ps), the
-`scan_en` fan-out, clock-pin slew on 6 pins, one DRC rule and the `rtl`
-check, which stand in `signoff/pending`. Eleven more checks failed only on
-pending rows written before the layout existed, and those rows were removed
-after the run (`runs/full_pass_1.rst`).
-
-An ECO stage on that routed database (`make eco`, run `full_pass_1_eco`)
-adds a `scan_en` buffer tree and the missing port buffers, moves two far
-clock leaf drivers and rebuilds the power grid with M7 straps. Its detailed
-route stalled at 575 violations, so `make eco` fails and no clean layout came
-of it. On that unconverged layout, a sign-off subset met setup (+12.6 ps at
-SS) and hold (+2.8 ps at FF) in both modes at every corner
-(`runs/full_pass_1_eco.rst`).
+The picture shows the routed signal metals (M2 to M7) of run `full_pass_2`
+(flow variant `fp2`), with the SRAM macros on the north edge and data flowing
+west to east. The design is **not signed off**. Run `full_pass_2` is `make
+signoff` in a fresh clone with an empty `build/`: every stage from synthesis
+to the GDS with no router violation, the ECO stage, the own checks (all
+pass) and the full `signoff run` in both modes at every corner, which ended
+in SIGNOFF FAIL with 25 checks passed and 2 failed: `electrical` (8 pins of
+the `scan_en` tree over the slew limit) and `ir` (3.49% static drop against
+3%). Setup is met by +17.3 ps at SS and hold by +11.1 ps
+(`runs/full_pass_2.rst`). SAKER_ECO_SUMMARY
 
 ## RTL freeze
 
@@ -42,36 +35,34 @@ outline is fixed on the synthesized netlist of the frozen RTL: die 263.52 x
 The table gives each target of the specification against the figure
 measured on the frozen RTL (commit 2c648b8), with the run that gave it. Run
 records are in `runs/`, and `runs/runs.csv` lists every run. The layout
-figures of run `full_pass_1` come from the flow of commits 76e6448 (through
-the clock tree), 8820f17 (global route) and e85bd7c (detailed route), as its
-record gives. Run `full_pass_1_eco` used the ECO scripts of commit 4711e04
-on that routed database; the table does not use its figures, since its
-route did not converge.
+figures come from run `full_pass_2`: the flow of commits fc67b6e to 168cbb3
+(`runs/full_pass_2.rst` says which stage read which), `make signoff
+FLOW_VARIANT=fp2` in a fresh clone, 8 threads. SAKER_ECO_TABLE_NOTE
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | WNS -95.0 ps at SS on 2 endpoints (tone buffer write enables); +185.2 ps at TT, +265.5 ps at FF | `full_pass_1`, signoff slack |
-| Hold, extracted, both modes | met at every corner | worst +3.2 ps at FF | `full_pass_1`, signoff slack |
-| Shift mode at 100 MHz | met | setup +6.27 ns at SS, hold +3.2 ps at FF | `full_pass_1`, signoff slack |
-| Routing | no overflow, no DRC | no global-route overflow; detailed route 0 violations after 6 iterations, 529,842 um of wire; signoff routing passes | `full_pass_1` |
-| Power | reported | 101.5 mW on the workload | `full_pass_1`, signoff power |
-| DRC and LVS | clean | DRC: 48 markers of M7.W.2 on 76 of 378 windows; LVS (connectivity) passes | `full_pass_1`, signoff drc, lvs |
-| Static IR drop | 3% per rail | VDD 2.56%, VSS 2.62% | `full_pass_1`, signoff ir |
-| Clock tree | clock-pin slew at most 60 ps at TT | 65.7 ps on 6 of 12,401 pins; skew and port-register checks pass | `full_pass_1`, signoff clocks |
-| Electrical | Liberty and SDC limits | `scan_en` unbuffered, 12,585 pins over the slew limit; 6 scan ports without a port buffer | `full_pass_1`, signoff electrical |
+| Core clock, setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | met, worst slack +17.3 ps at SS | `full_pass_2`, signoff slack |
+| Hold, extracted, both modes | met at every corner | met, worst +11.1 ps | `full_pass_2`, signoff slack |
+| Shift mode at 100 MHz | met | met (signoff slack, 36 of 36 items) | `full_pass_2`, signoff slack |
+| Routing | no overflow, no DRC | no global-route overflow; detailed route 0 violations after 6 iterations (1 h 52 min), 531,246 um of wire; signoff routing passes | `full_pass_2` |
+| Power | reported | 102.4 mW on the workload | `full_pass_2`, signoff power |
+| DRC and LVS | clean | DRC passes every judged item on 76 of 378 windows (27,897 markers in 18 rules that signoff does not judge); LVS (connectivity) passes | `full_pass_2`, signoff drc, lvs |
+| Static IR drop | 3% per rail | **missed**: VSS 3.49%, VDD 3.37% at the chest buffer macro (40.9, 117.6) um | `full_pass_2`, signoff ir |
+| Clock tree | clock-pin slew at most 60 ps at TT | every clocks item passes | `full_pass_2`, signoff clocks |
+| Electrical | Liberty and SDC limits | **missed**: 8 upper `scan_en` tree buffer inputs at 0.42 to 0.66 ns of slew at SS (limit 0.32 ns); every other item passes | `full_pass_2`, signoff electrical |
 | Throughput | at most 3 cycles a tone | 2 cycles a tone (`CPT` = 2) | bench `workload` |
 | Latency | at most 250 tones | 200 tones, 400 cycles for every tone | bench `workload` |
 | Both carriers' 400 RB-slots | at most 112,486 cycles | 58,059 cycles | bench `workload` |
-| Bit-exactness | every output equals the model | 12 of 12 bench runs bit-exact; gate-level bench passes on the synthesized and final netlists | signoff bench, gatesim |
-| Coverage | 90% of lines and branches | passed | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | passed | signoff mutants |
-| Netlist checks | equiv, structure, crossings | pass on the final netlist; `rtl` open (see below) | `full_pass_1` |
-| Synthesized cells | planned 45,000, ceiling 100,000 | 111,890 (signoff's size check, which allows 1.5 times its figure, passes) | `trial_place_3` |
-| Placed cells | about 50,000 | 110,661 placed, 124,602 after the hold repairs | `full_pass_1` |
-| Outline | 2:1, 54% starting utilization | core 259.2 x 129.6 um, 0.538 at the floorplan | `trial_place_3`, `make check-floorplan` |
-| SLVT share | at most 35% of cells | 0.29% on the final database | `make vt-share` |
-| Scan | full scan, 16 chains | 16 chains, all 12,401 scan flops; shift simulation passes on the final netlist | `make scan-shift` |
-| Bit-ordered slices | no displaced register after routing | 480 of 480 in place on the final database | `make check-slices` |
+| Bit-exactness | every output equals the model | 12 of 12 bench runs bit-exact; gate-level bench passes on the synthesized and final netlists | `full_pass_2`, signoff bench, gatesim |
+| Coverage | 90% of lines and branches | passed | `full_pass_2`, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control | passed | `full_pass_2`, signoff mutants |
+| Netlist checks | rtl, equiv, structure, crossings | pass (rtl: 78 of 39,364 compare points rest on random cycles, the rest proved) | `full_pass_2` |
+| Synthesized cells | planned 45,000, ceiling 100,000 | **missed**: 112,270 by signoff's count (signoff's size check, which allows 1.5 times its figure, passes) | `full_pass_2` |
+| Placed cells | about 50,000 | 113,027 placed, 122,944 after the hold repairs of the tree and global route | `full_pass_2` |
+| Outline | 2:1, 54% starting utilization | core 259.2 x 129.6 um, 0.543 at the floorplan | `full_pass_2`, `make check-floorplan` |
+| SLVT share | at most 35% of cells | 0.43% on the final database | `full_pass_2`, `make vt-share` |
+| Scan | full scan, 16 chains | 16 chains, all 12,726 scan flops; shift simulation passes on the final netlist | `full_pass_2`, `make scan-shift` |
+| Bit-ordered slices | no displaced register after routing | 480 of 480 in place on the final database | `full_pass_2`, `make check-slices` |
 
 ## Status
 
@@ -85,54 +76,51 @@ Closed:
 - The self-checking top-level testbench, twelve runs, passing on the RTL,
   with coverage and mutants passing.
 - Constraints of both modes; the flow from synthesis to GDS with the
-  floorplan generator, power grid, scan stitching by clock branch, slice
-  placement, clock tree with repair on the port budgets of the built tree,
-  and content-based stage stamps (`make signoff`).
+  floorplan generator, power grid, scan stitching by clock branch with the
+  scan port buffers and the `scan_en` tree, slice placement, clock tree with
+  repair on the port budgets of the built tree, global-route layer
+  capacities, an ECO stage that edits only what it finds missing, and
+  content-based stage stamps.
+- `make signoff` end to end from a fresh clone (run `full_pass_2`, 3 h 54
+  min): every stage, the own checks and the full `signoff run`, whose
+  verdict is SIGNOFF FAIL on two checks (below).
 - Own checks: four-state simulation, elaboration check of the multiplier
   counts, scan shift simulation, SLVT share, slice check and floorplan check,
   each seen to fail on a bad input.
+- The causes found in full pass 1 and its ECO, each fixed in the flow and
+  passing in full pass 2: setup at SS (`scan_en` slew), clock-pin slew (a far
+  leaf driver), DRC M7.W.2 (the grid's M7 bars), the `rtl` check (register
+  merging and array widening in synthesis), the scan ports without a buffer
+  and the constant net's 144 pins over the slew limit.
 
 Open:
-- Sign-off: the full run on `full_pass_1` fails on the items above, each
-  listed with its figure and cause in `signoff/pending`. The whole run has
-  not been repeated since the pending list was corrected; `--only
-  record,antenna,placement` then gave PASS, N/A and PASS.
-- Size: 111,890 synthesized cells, over the ceiling of 100,000 and 2.5 times
+- `electrical`: the `scan_en` tree's root stood by the port on the south
+  edge and drove the 8 upper tree buffers across the whole core; their
+  inputs read 0.42 to 0.66 ns of slew at SS against 0.32 ns, at every
+  corner and in both modes. SAKER_ECO_OPEN
+- `ir`: 3.49% (VSS) and 3.37% (VDD) static drop against 3%, worst at the
+  chest buffer macro, (40.9, 117.6) um. Full pass 1's grid, whose M6 and M8
+  straps were joined by via bars along their whole length, read 2.62% and
+  2.56%; the grid of full pass 2 joins them only at the M7 straps, every
+  10.8 um, which removed the M7.W.2 markers, and is the likely cause (not
+  yet shown by a run). More M6-to-M8 connections (denser or wider M7
+  straps) is the next grid change; it was not run.
+- Size: 112,270 synthesized cells, over the ceiling of 100,000 and 2.5 times
   the planned size. `CPT` = 3 saves 10% but does not yet work for every
   allowed input (`runs/cpt_choice.rst`).
-- Hold repair inserts about one buffer for every 1.3 scan flops (10,517 in
-  all), mostly on scan links within one clock branch.
-- The `rtl` check of signoff fails: synthesis merges equal registers,
-  widens register arrays and renumbers the bits of one array, so 425 RTL
-  registers have no partner. `equiv` and `gatesim` pass. A synthesis change
-  that maps register arrays word by word and keeps every flop until mapping
-  passed every `rtl` item and `equiv` on the synthesized netlist (+386
-  cells); it is given in `runs/full_pass_1_eco.rst` and not yet in
-  `flow/synth.tcl`, since it reruns the whole layout.
+- Hold repair inserts about one buffer for every 1.1 scan flops (11,571 in
+  all: 10,543 after the tree, 1,028 at global route), mostly on scan links
+  within one clock branch.
 - The inverter writes `block_q` with addresses that could exceed the array
   for positions 10 to 15, which the language drops and synthesis wraps.
   Its program issues positions 0 to 9 only.
-- The ECO's detailed route stalls at 575 violations: 398 at the pins of the
-  new `scan_en` buffers, 155 M1 and M2 spacing between untouched clock nets
-  and the supply rails, and 22 others. `make eco`, and so `make signoff`,
-  failed at that step in run `full_pass_1_eco`. The ECO scripts changed
-  after that run only in net names and a shared procedure, and the edit
-  step was run again through global routing, not the route. The ECO also
-  stopped twice with DRT-1231 on pins of untouched nets, which the route
-  step now reroutes and retries.
-- On the ECO layout, 144 pins stay over the slew limit: the loads of the
-  constant net `u_weights/u_reciprocal/u_step/_0157_`, an INVx1 fed by a
-  tie cell, which the flow never times (1.07 ns at SS).
-- The power grid of `flow/pdn.tcl` makes 48 M7 bars across the core, each
-  wider than the M7 limit (M7.W.2). `flow/eco_grid.tcl` repeats the grid
-  with M7 straps for the ECO, and is to replace it in the next pass.
-- Detailed routing takes 2 h 50 min at 8 threads, with 80% of the first
-  iteration's violations on M2. Layer capacities that move demand off M2
-  were judged at global route (`flow/pre_global_route.tcl`) and are not yet
-  enabled.
-- `make signoff` has not been run as one target from a clean checkout. For
-  `full_pass_1` its steps (the own checks and the full `signoff run`) were
-  run one by one on the built variant, before the ECO step existed.
+- The `rtl` check rests 78 of its 39,364 compare points on 20,000 random
+  cycles rather than a proof.
+- The ECO's route step has converged on the routed database only for the
+  edits named above; the 585-buffer ECO of run `full_pass_1_eco` stalled at
+  575 violations, and nothing since removes the wires of routed nets over
+  new cells before routing.
+- The DRC deck runs on 76 of the 378 windows that signoff samples.
 
 ## Tests
 
