@@ -76,7 +76,6 @@ $(eval $(call stamp,cts,$(ROOT)/flow/pre_cts.tcl $(ROOT)/flow/post_cts.tcl $(ROO
 $(eval $(call stamp,grt,$(ROOT)/flow/pre_global_route.tcl))
 $(eval $(call stamp,route,$(ROOT)/flow/post_detail_route.tcl))
 $(eval $(call stamp,eco,$(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/edits.tcl \
-        $(ROOT)/flow/eco_scan_root.tcl \
         $(ROOT)/flow/pre_global_route.tcl))
 $(eval $(call stamp,finish,$(ROOT)/flow/pre_final_report.tcl))
 

@@ -12,22 +12,19 @@ set_propagated_clock [all_clocks]
 # again only where it is missing: a port without its buffer, a scan_en net
 # without its tree, a clock leaf driver far from its registers.
 source $::env(SAKER_ROOT)/flow/edits.tcl
-source $::env(SAKER_ROOT)/flow/eco_scan_root.tcl
 
 set port_count 0
 set tree_buffers 0
 set moved 0
-set root_moved 0
-set need [expr {[saker_needs_edit] || [saker_scan_enable_root 0]}]
+set need [saker_needs_edit]
 if { $need } {
   remove_fillers
   global_route -start_incremental
   set port_count [saker_port_buffers]
   set tree_buffers [saker_scan_enable_tree]
   set moved [saker_clock_leaves]
-  set root_moved [saker_scan_enable_root]
 }
-utl::info FLW 124 "eco: $port_count port buffers, $tree_buffers scan_en buffers, $moved clock drivers moved, scan_en root moved: $root_moved"
+utl::info FLW 124 "eco: $port_count port buffers, $tree_buffers scan_en buffers, $moved clock drivers moved"
 if { !$need } {
   utl::info FLW 131 "eco: nothing to edit; the routed database goes on unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

@@ -6,7 +6,7 @@ Run ``full_pass_2`` is ``make signoff FLOW_VARIANT=fp2 SIGNOFF_ARGS=--record``
 in a fresh clone of the repository with an empty ``build/``, at 8 threads:
 every stage from synthesis to the GDS, the ECO stage, the project's own
 checks and the full ``signoff run`` in both modes at every corner. The clone
-started at commit fc67b6e. Five later commits were pulled into it while it
+started at commit fc67b6e. Six later commits were pulled into it while it
 ran, each before the first stage that reads the files it changed:
 
 - b619860 and aede4ed (edit summary wording, the ECO's idempotence) before
@@ -17,13 +17,15 @@ ran, each before the first stage that reads the files it changed:
   RSZ-3006, where ``repair_design`` could not buffer a flop's net feeding a
   do-not-touch scan-out buffer; placement was then redone from its start by
   its stamp;
-- 168cbb3 (the floorplan check allows M7 straps), before the own checks.
+- 168cbb3 (the floorplan check allows M7 straps), before the own checks;
+- 513464c (signoff/pending without the rows of the causes fixed here),
+  before the sign-off step.
 
 ``make signoff`` ran for 3 h 54 min from the restart of placement (15:04
 to 18:58 UTC) and ended in SIGNOFF FAIL: 25 checks pass, ``electrical`` and
 ``ir`` fail, 7 are not applicable. Every own check passed. The ECO stage of
 this run found nothing to edit. An ECO for the ``electrical`` miss then ran on
-the routed database (section 5).
+the routed database and was stopped in its detailed route (section 5).
 
 1 What changed since full pass 1
 ================================
@@ -193,4 +195,35 @@ gone. Two new classes came with the fixes:
   the fewer M6-to-M8 connections are the likely cause; no run has yet shown
   it. The worst point is at the chest buffer macro in the north-west.
 
-SAKER_ECO_SECTION
+5 ECO for the scan_en tree's root (stopped)
+==========================================
+
+After the full run, the ECO stage of commit ebad575 (``flow/eco.tcl`` with
+``flow/eco_scan_root.tcl``) ran on the routed, filled database of
+``full_pass_2`` through ``make gds``, 8 threads, as run
+``full_pass_2_eco``. It moved the tree's root, ``scan_en_tree_3_0``, to the
+centroid of its 8 loads, which cut its reach from 288 um to 126 um
+(Manhattan), put a new BUFx12f next to the port to drive it, legalized both
+with every other cell locked and removed the wires of the two nets. On the
+placement estimate, the worst of the 8 inputs went from 1.01 ns to 0.23 ns
+(the extracted figure in full pass 2 was 0.66 ns). Timing at global route
+after the edit: setup +0.7 ps, hold +16.0 ps, no TNS.
+
+The detailed route then took 9 min 15 s for pin access and 23 min 56 s for
+its first iteration, which ended at 253 violations (M2 metal spacing 100,
+M1 metal spacing 48, shorts 69 on M2 to M5, end-of-line and cut spacing
+the rest). Its second iteration stood at 211 violations 30% of the way
+through when the run was stopped at 19:42 UTC, since a converged route, the
+last stage and a sign-off subset could not all end within the session; no
+ECO layout was judged by signoff. The stage's scripts were taken back out of ``flow/eco.tcl`` in the
+commit after ebad575, so that ``make signoff`` rebuilds the layout of full
+pass 2 as judged; the move is to go into the tree builder itself
+(``flow/edits.tcl``) for the next pass, where it needs no ECO route.
+
+6 Open classes
+==============
+
+- ``electrical``: the ``scan_en`` root's 8 loads (above and section 5).
+- ``ir``: 3.49% and 3.37% against 3% (above).
+- Size: 112,276 synthesized cells against the ceiling of 100,000.
+- Hold buffers: 11,571, about one for every 1.1 scan flops.

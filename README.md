@@ -19,7 +19,10 @@ pass) and the full `signoff run` in both modes at every corner, which ended
 in SIGNOFF FAIL with 25 checks passed and 2 failed: `electrical` (8 pins of
 the `scan_en` tree over the slew limit) and `ir` (3.49% static drop against
 3%). Setup is met by +17.3 ps at SS and hold by +11.1 ps
-(`runs/full_pass_2.rst`). SAKER_ECO_SUMMARY
+(`runs/full_pass_2.rst`). An ECO that moves the `scan_en` tree's
+root to its loads was stopped in its detailed route at 253 violations after
+its first iteration, so no ECO layout was judged (run `full_pass_2_eco`,
+section 5 of the record).
 
 ## RTL freeze
 
@@ -28,16 +31,17 @@ from a report, a review finding or a failing test, and is listed in the
 specification (section 7, RTL freeze and outline) with that reason. The
 outline is fixed on the synthesized netlist of the frozen RTL: die 263.52 x
 133.92 um (35,290.6 um2), core 259.20 x 129.60 um, twice as wide as tall, at
-0.538 starting utilization.
+0.538 starting utilization (0.543 with the synthesis of commit fc67b6e, run
+`full_pass_2`).
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
 measured on the frozen RTL (commit 2c648b8), with the run that gave it. Run
 records are in `runs/`, and `runs/runs.csv` lists every run. The layout
-figures come from run `full_pass_2`: the flow of commits fc67b6e to 168cbb3
+figures come from run `full_pass_2`: the flow of commits fc67b6e to 513464c
 (`runs/full_pass_2.rst` says which stage read which), `make signoff
-FLOW_VARIANT=fp2` in a fresh clone, 8 threads. SAKER_ECO_TABLE_NOTE
+FLOW_VARIANT=fp2` in a fresh clone, 8 threads.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -97,7 +101,11 @@ Open:
 - `electrical`: the `scan_en` tree's root stood by the port on the south
   edge and drove the 8 upper tree buffers across the whole core; their
   inputs read 0.42 to 0.66 ns of slew at SS against 0.32 ns, at every
-  corner and in both modes. SAKER_ECO_OPEN
+  corner and in both modes. An ECO that moves the root to its
+  loads' centroid behind a new port buffer (commit ebad575; placement
+  estimate 0.23 ns for the worst input) was stopped in its detailed route
+  at 253 violations after one iteration, and was taken back out of the
+  flow. Next: build the root there in the tree builder, before routing.
 - `ir`: 3.49% (VSS) and 3.37% (VDD) static drop against 3%, worst at the
   chest buffer macro, (40.9, 117.6) um. Full pass 1's grid, whose M6 and M8
   straps were joined by via bars along their whole length, read 2.62% and
@@ -116,10 +124,11 @@ Open:
   Its program issues positions 0 to 9 only.
 - The `rtl` check rests 78 of its 39,364 compare points on 20,000 random
   cycles rather than a proof.
-- The ECO's route step has converged on the routed database only for the
-  edits named above; the 585-buffer ECO of run `full_pass_1_eco` stalled at
-  575 violations, and nothing since removes the wires of routed nets over
-  new cells before routing.
+- No ECO detailed route has yet converged on a routed database: the
+  585-buffer ECO of run `full_pass_1_eco` stalled at 575 violations, and the
+  two-cell ECO of run `full_pass_2_eco` stood at 253 after its first
+  iteration when it was stopped. Nothing yet removes the wires of routed
+  nets over new cells before routing.
 - The DRC deck runs on 76 of the 378 windows that signoff samples.
 
 ## Tests
@@ -133,8 +142,9 @@ through `.ci/run`, is:
 
 It runs `signoff run signoff/saker_irc.toml --only lock,design,bench,coverage,mutants`,
 the four-state simulation and its fault case, the elaboration check of the
-multiplier counts, the flow through placement with its checks
-(`make ci-flow`), and `signoff run --early` on the placed database.
+multiplier counts, the flow through placement with its checks and the
+floorplan check's fault case (`make ci-flow`), and `signoff run --early` on
+the placed database.
 
 `make signoff FLOW_VARIANT=NAME` builds the layout to its GDS (each stage only
 where the content of its inputs changed, with the ECO step `make eco` after
