@@ -179,6 +179,11 @@ cells.
    N/A          \-      rebuilt, lock, frozen, antenna, levels, faults, record
    ===========  ======  ==============================================================
 
+With rows for ``electrical`` and ``ir`` then added to ``signoff/pending``
+(commit 994d4f1), ``signoff run --only electrical,ir`` on the same layout
+read both as OPEN (860 s; last lines of ``full_pass_2_signoff.txt``). The
+whole run was not repeated with those rows.
+
 Every failure of full pass 1 (setup, clock-pin slew, the ``scan_en`` fan-out,
 the port buffers, M7.W.2, ``rtl``) and the 144 pins of the constant net are
 gone. Two new classes came with the fixes:
@@ -196,7 +201,7 @@ gone. Two new classes came with the fixes:
   it. The worst point is at the chest buffer macro in the north-west.
 
 5 ECO for the scan_en tree's root (stopped)
-==========================================
+===========================================
 
 After the full run, the ECO stage of commit ebad575 (``flow/eco.tcl`` with
 ``flow/eco_scan_root.tcl``) ran on the routed, filled database of
@@ -211,12 +216,12 @@ after the edit: setup +0.7 ps, hold +16.0 ps, no TNS.
 
 The detailed route then took 9 min 15 s for pin access and 23 min 56 s for
 its first iteration, which ended at 253 violations (M2 metal spacing 100,
-M1 metal spacing 48, shorts 69 on M2 to M5, end-of-line and cut spacing
-the rest). Its second iteration stood at 211 violations 30% of the way
+M1 metal spacing 48, 69 shorts on M2 to M5, end-of-line, cut spacing
+and M4 spacing the rest). Its second iteration stood at 211 violations 30% of the way
 through when the run was stopped at 19:42 UTC, since a converged route, the
 last stage and a sign-off subset could not all end within the session; no
-ECO layout was judged by signoff. The stage's scripts were taken back out of ``flow/eco.tcl`` in the
-commit after ebad575, so that ``make signoff`` rebuilds the layout of full
+ECO layout was judged by signoff. Commit 994d4f1 took the move back out
+of ``flow/eco.tcl``, so that ``make signoff`` rebuilds the layout of full
 pass 2 as judged; the move is to go into the tree builder itself
 (``flow/edits.tcl``) for the next pass, where it needs no ECO route.
 

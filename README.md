@@ -18,7 +18,9 @@ to the GDS with no router violation, the ECO stage, the own checks (all
 pass) and the full `signoff run` in both modes at every corner, which ended
 in SIGNOFF FAIL with 25 checks passed and 2 failed: `electrical` (8 pins of
 the `scan_en` tree over the slew limit) and `ir` (3.49% static drop against
-3%). Setup is met by +17.3 ps at SS and hold by +11.1 ps
+3%); with their rows since added to `signoff/pending`, both read OPEN in a
+run of those two checks on the same layout. Setup is met by +17.3 ps at SS
+and hold by +11.1 ps
 (`runs/full_pass_2.rst`). An ECO that moves the `scan_en` tree's
 root to its loads was stopped in its detailed route at 253 violations after
 its first iteration, so no ECO layout was judged (run `full_pass_2_eco`,
