@@ -243,6 +243,12 @@ four-state:
 elaboration:
 	tests/elaboration/run.sh
 
+# The inverter's unit bench holds every block write to positions 0 to 9
+.PHONY: inverter-block
+inverter-block:
+	$(MAKE) --no-print-directory -C tests/unit/irc_inverter test
+	tests/unit/irc_inverter/fault.sh
+
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
@@ -270,8 +276,8 @@ signoff: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-ci: ci-signoff four-state elaboration ci-flow ci-early
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-signoff four-state elaboration inverter-block ci-flow ci-early
+	@echo "ci: 6 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Scan shift and threshold voltage share

@@ -192,6 +192,7 @@ proc saker_scan_enable_tree {{apply 1}} {
   set limit 32
   set cell BUFx4f_ASAP7_75t_L
   set tree_buffers 0
+  set tree_nets {}
   while { [llength $items] > 1 } {
     set groups [bisect $items $limit]
     set next {}
@@ -202,6 +203,7 @@ proc saker_scan_enable_tree {{apply 1}} {
       set name scan_en_tree_${level}_$index
       set buffer [add_buffer $cell $name $x $y]
       set net [add_net ${name}_net]
+      lappend tree_nets $net
       foreach item $group {
         set iterm [lindex $item 2]
         $iterm disconnect
@@ -221,11 +223,42 @@ proc saker_scan_enable_tree {{apply 1}} {
     set cell BUFx12f_ASAP7_75t_L
   }
 
-  # The last buffer is the port buffer, moved next to the port
-  set root [[lindex $items 0 2] getInst]
+  # The root stays at its loads' centroid, behind a port buffer by the port.
+  # Placed at the port on the south edge, it drove its 8 loads across the
+  # core, and their inputs saw up to 0.66 ns of slew at SS (run full_pass_2).
+  set root_input [lindex $items 0 2]
   set box [[lindex [$scan_enable getBTerms] 0] getBBox]
-  $root setLocation [clamp [$box xMin] [$::core xMin] [expr {[$::core xMax] - [[$root getMaster] getWidth]}]] \
-    [clamp [$box yMin] [$::core yMin] [expr {[$::core yMax] - [[$root getMaster] getHeight]}]]
+  set port_buffer [add_buffer BUFx12f_ASAP7_75t_L scan_en_port_buffer \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set root_net [add_net scan_en_port_buffer_net]
+  $root_input disconnect
+  $root_input connect $root_net
+  [$port_buffer findITerm A] connect $scan_enable
+  [$port_buffer findITerm Y] connect $root_net
+  incr tree_buffers
+
+  # Longest wire from each level's drivers, for the placement log
+  set reach [dict create]
+  foreach tree_net [concat $tree_nets [list $root_net]] {
+    foreach iterm [$tree_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    lassign [center $driver] driver_x driver_y
+    set level [regsub {_[0-9]+$} [[$driver getInst] getName] {}]
+    set farthest 0
+    foreach iterm [$tree_net getITerms] {
+      lassign [center $iterm] x y
+      set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if { ![dict exists $reach $level] || $farthest > [dict get $reach $level] } {
+      dict set reach $level $farthest
+    }
+  }
+  dict for {level farthest} $reach {
+    utl::info FLW 123 "edit: $level drivers reach [format %.1f [expr {double($farthest) / $::micron}]] um at most"
+  }
   return $tree_buffers
 }
 

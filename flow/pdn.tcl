@@ -51,7 +51,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macro grids
 # ----------------------------------------------------------------------------
 
-# The SRAM supply pins are M4 straps under the core M5 straps.
+# The SRAM supply pins are M4 straps. Fed by the core grid alone, the 8 mW
+# of a chest buffer macro passed one M5 strap of each net and two M7 straps
+# at 10.8 um, and its drop read 3.49% (run full_pass_2). Dense M5 and M7
+# straps over each macro bring the feed points to its pins.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12  -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid macros -layer M7 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.128 0.128}
+add_pdn_connect -grid macros -layers {M7 M8}

@@ -403,15 +403,23 @@ module irc_inverter
   end
 
   // Positions 0 to 3 are the real diagonal, 4 to 9 the pairs in port order.
+  // The program issues no position above 9. The pair addresses are four
+  // bits wide and the pair writes stop at position 9, so that no write can
+  // leave the array or alias onto a lower entry.
   logic signed [17:0] block_q [16];
+  logic [3:0]         pair_real_address;
+  logic [3:0]         pair_imaginary_address;
+
+  assign pair_real_address      = {convert_position[2:0], 1'b0} - 4'd4;
+  assign pair_imaginary_address = {convert_position[2:0], 1'b1} - 4'd4;
 
   always_ff @(posedge gated_clk) begin
     if (convert_valid && convert_block) begin
       if (convert_position < 4'd4) begin
         block_q[convert_position] <= convert_i;
-      end else begin
-        block_q[2*convert_position - 4] <= convert_i;
-        block_q[2*convert_position - 3] <= convert_q;
+      end else if (convert_position <= 4'd9) begin
+        block_q[pair_real_address]      <= convert_i;
+        block_q[pair_imaginary_address] <= convert_q;
       end
     end
   end

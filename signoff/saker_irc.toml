@@ -11,13 +11,15 @@ patience = 4
 # ----------------------------------------------------------------------------
 
 # The flow variant whose layout is judged; make signoff passes its
-# FLOW_VARIANT with -D variant=NAME.
+# FLOW_VARIANT with -D variant=NAME. A stage's own database can stand in for
+# the final one in a partial run (-D stage=3_place --only ir).
 [vars]
 variant = "base"
+stage   = "6_final"
 
 [files]
 synth = "build/flow/results/asap7/saker_irc/$variant/1_2_yosys.v"
-odb   = "build/flow/results/asap7/saker_irc/$variant/6_final.odb"
+odb   = "build/flow/results/asap7/saker_irc/$variant/$stage.odb"
 gds   = "build/flow/results/asap7/saker_irc/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------

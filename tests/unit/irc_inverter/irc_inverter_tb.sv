@@ -38,6 +38,32 @@ module irc_inverter_tb;
   always #5 clk = ~clk;
 
   // --------------------------------------------------------------------------
+  // Block write positions
+  // --------------------------------------------------------------------------
+
+  // The inverter drops a block write above position 9 without a trace in
+  // its outputs' format, so such a write is caught here, on the clock and
+  // enable of the write itself.
+  int         block_writes;
+  logic [9:0] positions_written;
+
+  initial begin
+    block_writes      = 0;
+    positions_written = '0;
+  end
+
+  always @(posedge dut.gated_clk) begin
+    if (dut.convert_valid && dut.convert_block) begin
+      block_position: assert (dut.convert_position <= 4'd9)
+        else $error("block write at position %0d, above 9", dut.convert_position);
+      if (dut.convert_position <= 4'd9) begin
+        positions_written[dut.convert_position] <= 1'b1;
+      end
+      block_writes <= block_writes + 1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Vector loop
   // --------------------------------------------------------------------------
 
@@ -177,6 +203,10 @@ module irc_inverter_tb;
     if (cases == 0) begin
       $fatal(1, "no vectors read from %s", path);
     end
+    if (positions_written != '1) begin
+      $fatal(1, "FAIL: block writes reached positions %b only", positions_written);
+    end
+    $display("block writes: %0d, every one at a position from 0 to 9", block_writes);
     if (errors != 0 || timing_errors != 0) begin
       $fatal(1, "FAIL: %0d of %0d cases differ, %0d timing errors", errors, cases, timing_errors);
     end
