@@ -14,6 +14,12 @@ set ::clock_tree_built 1
 source $::env(SAKER_SDC)
 estimate_parasitics -placement
 
+# The platform bars every xp cell, the HB delay cells too. With them, the
+# database after the tree held 8,483 hold cells (HB4xp67) in place of 11,875
+# BUFx2 for the same 20 ps margin and area (full pass 2 placement, run
+# hold_study).
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
