@@ -10,7 +10,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 .PHONY: help
 help:
-	@echo "flow:   synth floorplan place cts grt route eco finish ci-flow check-flow check-floorplan check-slices flow-report flow-images clean-synth clean-flow"
+	@echo "flow:   synth floorplan place cts grt route eco finish ci-flow check-flow check-floorplan check-slices scan-enable-slew flow-report flow-images floorplan-image clean-synth clean-flow"
 
 # ============================================================================
 # Flow
@@ -164,15 +164,20 @@ ORFS_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$
 # Each check reads the placed database unless CHECK_ODB names another.
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 
-.PHONY: check-slices check-floorplan check-flow
+.PHONY: check-slices check-floorplan check-flow scan-enable-slew
 check-slices:
-	$(OPENROAD_PY) $(ROOT)/scripts/check_slices.py $(CHECK_ODB)
+	mkdir -p $(REPORTS)/saker
+	$(OPENROAD_PY) $(ROOT)/scripts/check_slices.py $(CHECK_ODB) $(REPORTS)/saker/slices.txt
 
 check-floorplan:
 	SAKER_ODB=$(CHECK_ODB) $(call ORFS_RUN,check_floorplan.py)
 
 check-flow:
 	SAKER_ODB=$(CHECK_ODB) $(call ORFS_RUN,check_flow.tcl)
+
+# Estimated slew of every scan_en tree input, with placement parasitics
+scan-enable-slew:
+	SAKER_ODB=$(CHECK_ODB) $(call ORFS_RUN,scan_enable_slew.tcl)
 
 # The flow through global and detailed placement, held to the constraints
 # and the plan. Stages rerun only where their inputs changed.
@@ -183,12 +188,14 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan
 	tests/floorplan/fault.sh
 	$(MAKE) --no-print-directory check-slices
+	tests/slices/fault.sh $(RESULTS)/3_place.odb build/slices/fault
+	$(MAKE) --no-print-directory scan-enable-slew
 
 # ----------------------------------------------------------------------------
 # Pictures and cleaning
 # ----------------------------------------------------------------------------
 
-.PHONY: flow-images flow-report congestion-map gds-image
+.PHONY: flow-images flow-report congestion-map gds-image floorplan-image
 # openroad -gui writes no image offscreen here, so KLayout renders the DEF.
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS   = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
@@ -201,6 +208,11 @@ flow-images:
 	  openroad -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
 	$(PYTHON_EXE) $(ROOT)/scripts/layout_image.py $(CHECK_ODB:.odb=.def) \
 	  $(REPORTS)/saker/$(notdir $(CHECK_ODB:.odb=.png)) $(IMAGE_LEFS)
+
+# Placed cells by unit, with the macros and slices outlined
+floorplan-image:
+	mkdir -p $(REPORTS)/saker
+	$(OPENROAD_CHECK) $(ROOT)/scripts/floorplan_image.py $(CHECK_ODB) $(REPORTS)/saker/floorplan.png
 
 # The routed signal metals from the GDS
 gds-image:

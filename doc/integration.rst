@@ -1,0 +1,405 @@
+=============================
+Saker-IRC integration notes
+=============================
+
+``saker_irc`` is one flat ASAP7 hard macro of 263.52 x 133.92 um with two
+clocks, ``clk`` at 1.125 GHz for the equalizer core and ``hclk`` at 250 MHz
+for its AHB-Lite register file. Data enters on the west edge and leaves on
+the east edge. The AHB-Lite port, the clocks, the resets and scan sit on
+the south edge, and the six SRAM macros stand along the north edge. Supply
+comes in through straps on M9. These notes give what a chip integrator
+needs to place, feed, time and test the block. Behaviour at the ports is
+given in the interface specification, the arithmetic and the physical plan
+in the design specification.
+
+Unless a table says otherwise, the figures come from run ``full_pass_2``
+(flow variant ``fp2``), whose final database ended in SIGNOFF FAIL on the
+``electrical`` and ``ir`` checks (section 10). The block is not signed off.
+
+1 Outline
+=========
+
+The following table gives the outline of run ``full_pass_2``, which is the
+frozen outline of the design specification (section 7, RTL freeze and
+outline).
+
+.. table:: Outline, run full_pass_2
+
+   ===========================  ==========================================
+   Figure                       Value
+   ===========================  ==========================================
+   die                          263.52 x 133.92 um, 35,290.6 um2
+   core                         259.20 x 129.60 um, 2.16 um from the die
+   rows                         0.270 um high, 0.054 um sites
+   placed cells, final          123,424, besides 4,180 tap and end cells
+   cell area                    16,361.5 um2
+   macro area                   3,077.6 um2
+   ===========================  ==========================================
+
+The six macros are the kit's fake SRAMs. Their positions in run
+``full_pass_2`` are given in the following table, in um from the die's
+south-west corner.
+
+.. table:: SRAM macros, run full_pass_2
+
+   ======================================  ====================  ======  ===================  ===================
+   Instance                                Master                Orient  Lower left           Upper right
+   ======================================  ====================  ======  ===================  ===================
+   ``u_chest_buffer/u_first``              fakeregfile_64x64     R0      (28.080, 103.680)    (36.440, 131.680)
+   ``u_chest_buffer/u_second``             fakeregfile_64x64     MY      (36.720, 103.680)    (45.080, 131.680)
+   ``u_tone_buffer/g_macro[0].u_macro``    fakeram7_256x32       R0      (131.760, 88.560)    (140.120, 130.560)
+   ``u_tone_buffer/g_macro[1].u_macro``    fakeram7_256x32       MY      (140.400, 88.560)    (148.760, 130.560)
+   ``u_tone_buffer/g_macro[2].u_macro``    fakeram7_256x32       MY      (166.752, 88.560)    (175.112, 130.560)
+   ``u_weight_buffer/u_macro``             fakeram7_64x256       MY      (195.264, 84.240)    (228.514, 131.040)
+   ======================================  ====================  ======  ===================  ===================
+
+2 Views
+=======
+
+``make views`` writes every view from the final database of a flow variant
+into ``build/flow/views/VARIANT``. The LEF abstract and the two Liberty
+models are also committed under ``views/``. The following table lists the
+views.
+
+.. table:: Views
+
+   ===============================  ===============================  ==========================================
+   View                             Committed file                   Corner and mode
+   ===============================  ===============================  ==========================================
+   GDS of the final layout          none                             \-
+   LEF abstract                     ``views/saker_irc.lef``          \-
+   Liberty model, slow              ``views/saker_irc_ss.lib``       SS, 0.63 V, 100 C, functional mode
+   Liberty model, fast              ``views/saker_irc_ff.lib``       FF, 0.77 V, 0 C, functional mode
+   netlist without physical cells   none                             \-
+   netlist with physical cells      none                             \-
+   SPEF                             none                             SS and FF, one file each
+   SDC                              none                             functional and scan shift, one file each
+   ===============================  ===============================  ==========================================
+
+The views are read as follows.
+
+* The GDS holds no layout for the six SRAM macros. The kit's fake SRAMs have
+  none, and sign-off takes them as their LEF pins, so the chip's merge must
+  treat them as black boxes.
+* The LEF abstract is in the units of the kit's 1x technology LEF, which is
+  read before it. It carries the signal pins of section 3, the M9 supply
+  pins of section 4 and the blockages of the block's layers.
+* The Liberty models are written in the functional mode, with ``scan_en``
+  held at 0, so they carry no shift-mode timing. Their clock arcs count from
+  the ``clk`` and ``hclk`` ports. Every core-clock port meets a flip-flop
+  directly (interface specification, section 2), and the SRAMs sit in the
+  core domain, so no arc of a model passes through an SRAM macro.
+* The netlist without physical cells serves simulation and timing. The one
+  with physical cells adds the tap, end and filler cells and the supply pins
+  of every cell, for LVS and layout comparison.
+* The kit gives one set of RC rules, so both SPEF files carry the same
+  parasitics. In run ``full_pass_2`` the wire capacitance was 85.05 pF at
+  every corner.
+* The SDC files are the block's own constraints of both modes. They source
+  the port budget helper of the installed ``signoff`` command
+  (``/opt/signoff/sdc.tcl``), which measures the mean clock arrival at the
+  block's registers on the loaded netlist and parasitics (section 7).
+
+3 Signal pins
+=============
+
+Every signal pin is a rectangle on the die boundary, 0.084 um deep and
+0.024 um along the edge, on M4 on the west and east edges and on M5 on the
+south edge. The north edge has no pin. The pins are placed by the floorplan
+generator (``scripts/floorplan.py``) in groups along each edge, with the
+bits of a bus in ascending order. The following table gives the pins of the
+final database of run ``full_pass_2`` in their order along each edge, from
+south to north on the west and east edges and from west to east on the
+south edge. Positions are pin centres in um from the die's south-west
+corner.
+
+.. table:: Pin plan, run full_pass_2
+
+   =====  =====  ================================  ==========  ==========  ==========
+   Edge   Layer  Ports                             First (um)  Last (um)   Pitch (um)
+   =====  =====  ================================  ==========  ==========  ==========
+   west   M4     ``soft_data[0]`` to ``[15]``      12.492      26.892      0.96
+   west   M4     ``soft_valid``                    27.852
+   west   M4     ``tone_data[0]`` to ``[47]``      36.012      58.572      0.48
+   west   M4     ``tone_sos``, ``tone_valid``      59.052      59.532      0.48
+   west   M4     ``chest_data[0]`` to ``[47]``     79.692      102.252     0.48
+   west   M4     ``chest_sos``, ``chest_valid``    102.732     103.212     0.48
+   east   M4     ``eq_data[0]`` to ``[31]``        12.492      42.252      0.96
+   east   M4     ``eq_sinr[0]`` to ``[7]``         43.212      49.932      0.96
+   east   M4     ``eq_sos``, ``eq_valid``          50.892      51.852      0.96
+   south  M5     ``scan_en``                       12.492
+   south  M5     ``scan_in[0]`` to ``[15]``        17.772      60.972      2.88
+   south  M5     ``rst_n``                         79.692
+   south  M5     ``clk``                           87.852
+   south  M5     ``haddr[0]`` to ``[11]``          100.812     116.652     1.44
+   south  M5     ``hready``, ``hreadyout``,        118.092     122.412     1.44
+                 ``hresetn``, ``hsel``
+   south  M5     ``hsize[0]`` to ``[2]``           123.852     126.732     1.44
+   south  M5     ``htrans[0]``, ``[1]``            128.172     129.612     1.44
+   south  M5     ``hwrite``                        131.052
+   south  M5     ``hclk``                          139.692
+   south  M5     ``hwdata[0]`` to ``[31]``         144.972     174.732     0.96
+   south  M5     ``hrdata[0]`` to ``[31]``         186.252     216.012     0.96
+   south  M5     ``hresp``                         216.972
+   south  M5     ``scan_out[0]`` to ``[15]``       225.132     253.932     1.92
+   =====  =====  ================================  ==========  ==========  ==========
+
+Note that ``hreadyout``, an output, lies among the AHB inputs between
+``hready`` and ``hresetn``, because its name falls in the input group of
+the floorplan generator. ``hrdata`` and ``hresp``, the other AHB outputs,
+sit together further east.
+
+4 Supply and power grid
+=======================
+
+4.1 Supply pins
+---------------
+
+``VDD`` and ``VSS`` enter through vertical M9 straps that run over the full
+height of the core. The following table gives them as the final database of
+run ``full_pass_2`` holds them.
+
+.. table:: Supply pins, run full_pass_2
+
+   =====  =====  ======  ==========  ======================  ==========  ==================
+   Net    Layer  Straps  Width (um)  First strap, x (um)     Pitch (um)  Extent, y (um)
+   =====  =====  ======  ==========  ======================  ==========  ==================
+   VSS    M9     12      1.6         5.36 to 6.96            21.6        2.151 to 131.769
+   VDD    M9     12      1.6         8.56 to 10.16           21.6        2.151 to 131.769
+   =====  =====  ======  ==========  ======================  ==========  ==================
+
+The parent must connect every strap. Sign-off feeds each net over the whole
+of its 12 straps (section 9), so a parent grid that reaches the straps at a
+few points only adds drop that sign-off did not see.
+
+4.2 Grid layers
+---------------
+
+The grid runs from the M1 and M2 rails of the rows through vertical M5,
+horizontal M6, vertical M7 and horizontal M8 straps to the M9 pins. The
+SRAM supply pins are M4 straps joined to M5. The grid of run
+``full_pass_2`` fed the macros from the core straps alone. From commit
+b395dc4 on, the grid adds dense M5 and M7 straps over every macro for the
+static drop, and that grid is not yet in a routed layout. The widths and
+pitches of the grid are those of ``flow/pdn.tcl`` and are given in the
+design specification (section 8.2, Layers).
+
+4.3 Layers over the block
+-------------------------
+
+Signals route on M2 to M7 (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER``
+of ``flow/config.mk``), with M1 used for pin access only, and the grid
+takes part of M5 to M7 as well. M8 and M9 carry supply only, and run
+``full_pass_2`` has no signal wire on them. A parent must route no signal
+over the block on M1 to M7. On M8 and M9 it may use only the space between
+the block's straps that the LEF abstract leaves open, and such wires couple
+to the block's top signal layers, which the block's sign-off did not see.
+
+5 Clocks
+========
+
+``clk`` and ``hclk`` are asynchronous to each other in every mode, and
+every crossing between them is a synchronized handshake inside the block
+(design specification, section 5). A parent must not time paths between
+them. The following table gives the clocks, their ports and their
+budgets, with each port as its pin centre along the south edge in um. The
+mean arrival is the latency from the port to the active edge at the block's
+registers, midway between early and late, and the port skew is the largest
+distance of a port register's clock arrival from that mean.
+
+.. table:: Clocks, run full_pass_2
+
+   =====  ==============  ========  =========  ===========  ===========  =======  =======  =======  ==========
+   Clock  Port            Period,   Period,    Setup        Hold         Mean     Mean     Mean     Port skew
+          (um)            func      shift      uncertainty  uncertainty  SS (ns)  TT (ns)  FF (ns)  SS (ps)
+   =====  ==============  ========  =========  ===========  ===========  =======  =======  =======  ==========
+   clk    87.852          889 ps    10 ns      27 ps        8 ps         0.369    0.280    0.231    21.8
+   hclk   139.692         4.0 ns    10 ns      27 ps        8 ps         0.196    0.145    0.117    8.6
+   =====  ==============  ========  =========  ===========  ===========  =======  =======  =======  ==========
+
+Both modes apply 5% on-chip variation to every cell and net, and 10% to the
+SRAM macros, whose views are typical only. The block's clock tree holds the
+slew at every clock pin to 60 ps at TT, and its worst was 36.0 ps in run
+``full_pass_2``. Its clock gates are opened by ``scan_en`` and by their
+domain's reset as well as by their functional enable.
+
+6 Resets
+========
+
+Both resets are active low and act synchronously inside the block, so each
+domain's clock must run while its reset is held low for the minimum time.
+The following table gives them from the interface specification (section 6,
+Resets), with each port as its pin centre along the south edge in um.
+
+.. table:: Resets
+
+   ===========  ==========  ==================  =================================  ====================================
+   Reset        Port (um)   Minimum low time    Assertion and release              Clears
+   ===========  ==========  ==================  =================================  ====================================
+   ``rst_n``    79.692      32 ``clk`` cycles   asynchronous at the port, through  core pipeline and core counters
+                                                a two-stage synchronizer inside
+   ``hresetn``  120.972     6 ``hclk`` cycles   may fall at any time, must rise    AHB registers, to their reset values
+                                                synchronously to ``hclk``
+   ===========  ==========  ==================  =================================  ====================================
+
+The core runs from the third rising ``clk`` edge after ``rst_n`` rises. The
+``hclk`` domain enters reset two ``hclk`` edges after ``hresetn`` falls and
+leaves it as soon as ``hresetn`` rises, and the slave accepts a transfer in
+the first cycle after that. ``hresetn`` must stay high for at least 2
+``hclk`` cycles between two resets.
+
+The interface specification requires no order between the two resets.
+Each domain may be reset alone. After a core reset the core asks for the
+configuration, and after a fabric reset the register file sends its reset
+values to the core once. In either order the core starts RB-slots only once
+it holds a configuration and a ready estimate set. The reset value of
+``CTRL`` leaves ``ENABLE`` at 0, so after a fabric reset no RB-slot starts
+until software sets it (interface specification, section 5). No AHB
+transfer waits on the core, so a core held in reset never stalls the bus.
+
+7 Port budgets
+==============
+
+Every input and output delay counts from the mean clock arrival at the
+block's registers (section 5), not from the clock port. Against a Liberty
+model, whose arcs count from the clock port, the mean arrival of the
+model's corner is therefore added to each input delay and taken from each
+output delay. The following table gives the budgets of the functional mode,
+as the constraints and the sign-off configuration's port entries set them.
+
+.. table:: Port budgets, functional mode
+
+   ========================================================  =====  ===========  ===========  =================================
+   Ports                                                     Clock  Input (ps)   Output (ps)  Source or sink
+   ========================================================  =====  ===========  ===========  =================================
+   ``tone_*``, ``chest_*``                                   clk    0 to 356                  FFT buffer abutting the west edge
+   ``soft_valid``, ``soft_data``                             clk    0 to 445                  remodulator across the die
+   ``eq_*``                                                  clk                 0 to 356     east edge
+   ``scan_in[0]`` to ``[14]``                                clk    0 to 445
+   ``scan_out[0]`` to ``[14]``                               clk                 0 to 356
+   ``rst_n``                                                 clk    0 to 445                  bounded to one ``clk`` period
+   AHB inputs, ``hresetn``, ``scan_in[15]``                  hclk   0 to 2,000
+   ``hrdata``, ``hreadyout``, ``hresp``, ``scan_out[15]``    hclk                0 to 2,000
+   ========================================================  =====  ===========  ===========  =================================
+
+In the shift mode every port has 0 to 3,000 ps of input or output delay
+against its clock's 10 ns period. Every input in both modes is driven by a
+``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. ``rst_n`` has no hold
+check, and its path to the first synchronizer stage is bounded to one clock
+period after the mean arrival.
+
+Sign-off of run ``full_pass_2`` found no port that meets logic without a
+buffer between. The following table gives the worst slack of that sign-off,
+at the ports and inside the block.
+
+.. table:: Worst slack, run full_pass_2
+
+   =============  ==========  ======  ========  =========================================
+   Item           Slack (ps)  Corner  Mode      Path
+   =============  ==========  ======  ========  =========================================
+   output setup   +193.6      SS      func      ``u_residual/difference_q[3][7]`` to ``scan_out[0]``
+   output hold    +47.4       FF      func      ``u_apply/out_sinr[6]`` to ``eq_sinr[6]``
+   hold           +11.1       FF      func      ``scan_in[10]`` to a scan input in ``u_weights``
+   setup          +17.3       SS      func      inside ``u_apply``, the worst of the block
+   =============  ==========  ======  ========  =========================================
+
+8 Scan
+======
+
+The block has 16 full-scan chains, which hold all 12,726 flip-flops. Chain
+n runs from ``scan_in[n]`` to ``scan_out[n]``, and every scan port has a
+buffer of its own. Chains 0 to 14 hold the ``clk`` registers and chain 15
+the ``hclk`` registers, so no chain mixes the clocks. Both clocks shift at
+100 MHz. The following table gives the chains as the scan shift simulation
+traced them on the final database of run ``full_pass_2``. An inverted chain
+delivers at ``scan_out`` the complement of the bit shifted in.
+
+.. table:: Scan chains, run full_pass_2
+
+   ======================================  =====  ==========  ========
+   Chains                                  Clock  Flip-flops  Inverted
+   ======================================  =====  ==========  ========
+   0, 3, 7, 11                             clk    828 each    no
+   1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14     clk    829 each    yes
+   15                                      hclk   295         yes
+   ======================================  =====  ==========  ========
+
+``scan_en`` must be 0 in the functional mode and 1 in shift. While it is 1,
+every scan flop takes its scan input, every clock gate is open and the
+SRAMs' clock and write enables are held low, so the memory contents are
+not part of any chain. Sign-off holds ``scan_en`` by case analysis in each
+mode, so the change of ``scan_en`` itself is not a timed path, and the
+tester must leave it time to settle before the next clock edge. No settling
+time has been measured.
+
+``scan_en`` drives every scan flop and clock gate through a buffer tree. In
+run ``full_pass_2`` the tree had 585 buffers (512 ``BUFx4f`` and 73
+``BUFx12f``) with its root beside the port, and the 8 buffers below the
+root saw 0.42 to 0.66 ns of slew at SS against a limit of 0.32 ns, which
+fails the ``electrical`` check. From commit b395dc4 on, the tree builder
+puts the root at its loads' centroid behind a buffer at the port, which no
+routed layout has yet shown.
+
+9 Power and IR drop
+===================
+
+The design specification (section 8, Power grid) requires the static drop
+to stay under 3% of the supply on each rail at sign-off's power. Sign-off
+reads the power of the final netlist at TT, 0.7 V, in the functional mode,
+with the activity of the ``workload`` bench run on that netlist. That
+simulation has no cell delays, so glitch power is left out. The IR analysis
+is static and feeds each net over the whole area of its 12 M9 straps as an
+ideal supply, so any drop in the parent comes on top of it.
+
+The power of each macro is what its Liberty view gives at the workload's
+activity, plus a fixed figure from the sign-off limits. The following table
+gives both parts and the sum that the IR analysis placed on each macro in
+run ``full_pass_2``.
+
+.. table:: SRAM power at sign-off, run full_pass_2
+
+   ======================================  ============  ===============  ==========
+   Instance                                Liberty (mW)  Limits (mW)      Total (mW)
+   ======================================  ============  ===============  ==========
+   ``u_chest_buffer/u_first``              6.230         2.0              8.230
+   ``u_chest_buffer/u_second``             6.231         2.0              8.231
+   ``u_tone_buffer/g_macro[0].u_macro``    3.221         2.0              5.221
+   ``u_tone_buffer/g_macro[1].u_macro``    3.218         2.0              5.218
+   ``u_tone_buffer/g_macro[2].u_macro``    3.194         2.0              5.194
+   ``u_weight_buffer/u_macro``             3.266         4.0              7.266
+   ======================================  ============  ===============  ==========
+
+The following table gives the totals and the drop.
+
+.. table:: Power and static drop, run full_pass_2
+
+   ==========================  ==============================================
+   Figure                      Value
+   ==========================  ==============================================
+   total power                 102.4 mW
+   macros                      39.4 mW
+   clock network               16.0 mW
+   leakage                     0.9 mW
+   drop on VSS                 3.49% (24.4 mV) at ``u_chest_buffer/u_second``
+   drop on VDD                 3.37% (23.6 mV) at ``u_chest_buffer/u_second``
+   largest segment current     2.31 mA on VSS, 2.55 mA on VDD, not judged
+   ==========================  ==============================================
+
+The worst point of both rails was (40.9, 117.6) um. Sign-off's analysis on
+a copy of that layout with the macro straps of section 4.2 read 1.79% on
+VSS and 2.35% on VDD (run ``grid_study``, without signal routing).
+
+The SRAM views are typical only, so every figure that rests on them is an
+estimate: the macros' power, the static drop at the macros and the slack of
+every path that touches a macro.
+
+10 Open items
+=============
+
+The items below stand against the block as handed over from run
+``full_pass_2``. The status list of the README carries their current state.
+
+* ``electrical``: the ``scan_en`` tree's slew (section 8).
+* ``ir``: 3.49% and 3.37% static drop against 3% (section 9).
+* The settling time of ``scan_en`` before a clock edge is not measured.
+* The views of a signed-off layout do not exist yet.
