@@ -14,10 +14,11 @@ set ::clock_tree_built 1
 source $::env(SAKER_SDC)
 estimate_parasitics -placement
 
-# The platform bars every xp cell, the HB delay cells too. With them, the
-# database after the tree held 8,483 hold cells (HB4xp67) in place of 11,875
-# BUFx2 for the same 20 ps margin and area (full pass 2 placement, run
-# hold_study).
+# The platform bars every xp cell, the HB delay cells too. With the LVT
+# ones, the database after the tree held 8,483 hold cells (HB4xp67) in place
+# of 11,875 BUFx2 for the same 20 ps margin and area (full pass 2 placement,
+# run hold_study). The pattern frees the RVT ones as well, which the repair
+# then prefers for their longer delay.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 repair_timing_helper
