@@ -18,7 +18,8 @@ estimate_parasitics -placement
 # ones, the database after the tree held 8,483 hold cells (HB4xp67) in place
 # of 11,875 BUFx2 for the same 20 ps margin and area (full pass 2 placement,
 # run hold_study). The pattern frees the RVT ones as well, which the repair
-# then prefers for their longer delay.
+# then prefers for their longer delay. The global route stage applies the
+# platform's list again after its hooks, so its repair uses BUFx2.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 repair_timing_helper

@@ -12,6 +12,3 @@
 set_global_routing_layer_adjustment M2    0.55
 set_global_routing_layer_adjustment M3    0.40
 set_global_routing_layer_adjustment M4-M7 0.20
-
-# Hold repair at global route takes the HB delay cells, as after the tree
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

@@ -99,8 +99,17 @@ table gives the result.
    Figure                            BUFx2 (full pass 2)   HB cells allowed
    ================================  ====================  ====================
    hold cells after the tree         11,875                8,483 (HB4xp67)
-   area added by the repair          +4.6%                 +4.7%
-   hold slack after the tree         20.001                20.001
+   area added by the repair there    +4.6%                 +4.7%
+   hold cells after global route     12,903                8,852
+   cells after global route          127,610               123,572
+   setup slack at global route       +0.769                +0.046
+   hold slack at global route        20.008                20.010
    ================================  ====================  ====================
+
+The HB cells cut the hold cells by 4,051 (31%) for the same margin and
+area, and setup stays met at global route. The log's own count (RSZ-0032:
+1,661 after the tree and 270 at global route, against 10,543 and 1,028) is
+again lower than the cells in the databases. Cell counts here are every
+instance of the database, taps and end cells included.
 
 The closure run takes the HB cells from its clock tree stage on.
