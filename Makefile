@@ -10,7 +10,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 .PHONY: help
 help:
-	@echo "flow:   synth floorplan place cts grt route eco finish ci-flow check-flow check-floorplan check-slices scan-enable-slew flow-report flow-images floorplan-image clean-synth clean-flow"
+	@echo "flow:   synth floorplan place cts grt route eco finish ci-flow check-flow check-floorplan check-slices scan-enable-slew flow-report flow-images floorplan-image views views-check views-update clean-synth clean-flow"
 
 # ============================================================================
 # Flow
@@ -235,6 +235,12 @@ clean-synth:
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+include $(ROOT)/flow/views.mk
+
 # ============================================================================
 # Verification and continuous integration
 # ============================================================================
@@ -285,6 +291,7 @@ signoff: $(RESULTS)/6_final.gds
 	             "four-state"; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory views || { echo "views failed"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
