@@ -74,7 +74,9 @@ proc center {iterm} {
 
 # Stitching reconnects the scan ports after buffer_ports. Every switching
 # port gets a buffer: an input whose net reaches anything but a buffer, and
-# an output driven by anything but a buffer or a tie cell. scan_en gets its
+# an output driven by anything but a buffer or a tie cell. After the tree,
+# hold repair puts HB delay cells between a port and its buffer, so those
+# count as buffers too. scan_en gets its
 # own tree. The buffers are not marked do-not-touch: repair_design then
 # stops (RSZ-3006) where it buffers a flop's net that also feeds a scan-out
 # port buffer. The ECO adds any that repair removes. Returns the number of
@@ -99,14 +101,14 @@ proc saker_port_buffers {{apply 1}} {
     if { $input } {
       set loads [$net getITerms]
       foreach iterm $loads {
-        if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        if { ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
           set needed 1
         }
       }
     } else {
       set needed 1
       foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] && [regexp {^(BUF|TIE)} [[[$iterm getInst] getMaster] getName]] } {
+        if { [$iterm isOutputSignal] && [regexp {^(BUF|HB|TIE)} [[[$iterm getInst] getMaster] getName]] } {
           set needed 0
         }
       }
