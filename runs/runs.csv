@@ -14,3 +14,7 @@ full_pass_2,4_cts,0.001,0.000,0.020,not run,not routed,not recorded,not recorded
 full_pass_2,5_1_grt,0.001,0.000,0.020,0,not routed,not recorded,122944
 full_pass_2,6_final,0.017,0.000,0.011,0,0 router; no judged deck marker on 76 of 378 windows,16362,not recorded
 full_pass_2_eco,5_4_eco (stopped),0.001,0.000,0.016,not reported,253 router after iteration 0,not recorded,not recorded
+hold_study,4_cts,0.000,0.000,0.020,not run,not routed,not recorded,123152
+hold_study,5_1_grt,0.000,0.000,0.020,0,not routed,not recorded,123572
+closure,3_place,-0.105,-3.288,-0.001,not run,not routed,15065,113552
+closure,5_1_grt,0.000,0.000,0.020,0,not routed,not recorded,123830

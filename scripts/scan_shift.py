@@ -28,7 +28,8 @@ def fail(message):
 # Chains from the database
 # ----------------------------------------------------------------------------
 
-# Scan inputs and output ports behind a net, through buffers and inverters
+# Scan inputs and output ports behind a net, through buffers, HB delay
+# cells and inverters
 def follow(net, inverted):
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT":
@@ -40,7 +41,7 @@ def follow(net, inverted):
         master = inst.getMaster().getName()
         if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
             yield inst, inverted
-        elif master.startswith(("BUF", "INV")):
+        elif master.startswith(("BUF", "HB", "INV")):
             output = inst.findITerm("Y").getNet()
             if output:
                 yield from follow(output, inverted ^ master.startswith("INV"))

@@ -106,3 +106,19 @@ reason = "only word transfers are supported: hsize and the low two address bits 
 what   = "unread_input"
 names  = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "every writable register field lies in the low 16 bits of its word"
+
+# ----------------------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/saker_irc.lef"
+built     = "build/flow/views/$variant/saker_irc.lef"
+
+[[rebuilt]]
+committed = "views/saker_irc_ss.lib"
+built     = "build/flow/views/$variant/saker_irc_ss.lib"
+
+[[rebuilt]]
+committed = "views/saker_irc_ff.lib"
+built     = "build/flow/views/$variant/saker_irc_ff.lib"
