@@ -12,9 +12,11 @@ needs to place, feed, time and test the block. Behaviour at the ports is
 given in the interface specification, the arithmetic and the physical plan
 in the design specification.
 
-Unless a table says otherwise, the figures come from run ``full_pass_2``
-(flow variant ``fp2``), whose final database ended in SIGNOFF FAIL on the
-``electrical`` and ``ir`` checks (section 10). The block is not signed off.
+The block is signed off by run ``closure`` (SIGNOFF PASS). Its views are
+those of that run. The tables of outline, macros, pins, clocks, port slack
+and scan were taken from run ``full_pass_2``, which has the same outline,
+floorplan generator, pin plan and macro positions; the supply grid, the
+``scan_en`` tree, power and drop are given for run ``closure``.
 
 1 Outline
 =========
@@ -177,10 +179,10 @@ few points only adds drop that sign-off did not see.
 
 The grid runs from the M1 and M2 rails of the rows through vertical M5,
 horizontal M6, vertical M7 and horizontal M8 straps to the M9 pins. The
-SRAM supply pins are M4 straps joined to M5. The grid of run
-``full_pass_2`` fed the macros from the core straps alone. From commit
-b395dc4 on, the grid adds dense M5 and M7 straps over every macro for the
-static drop, and that grid is not yet in a routed layout. The widths and
+SRAM supply pins are M4 straps joined to M5. Over every macro the grid
+adds M5 straps at a pitch of 1.08 um and M7 straps at 2.16 um, which
+brought the static drop at the macros under the limit (run ``closure``).
+The widths and
 pitches of the grid are those of ``flow/pdn.tcl`` and are given in the
 design specification (section 8.2, Layers).
 
@@ -332,13 +334,11 @@ mode, so the change of ``scan_en`` itself is not a timed path, and the
 tester must leave it time to settle before the next clock edge. No settling
 time has been measured.
 
-``scan_en`` drives every scan flop and clock gate through a buffer tree. In
-run ``full_pass_2`` the tree had 585 buffers (512 ``BUFx4f`` and 73
-``BUFx12f``) with its root beside the port, and the 8 buffers below the
-root saw 0.42 to 0.66 ns of slew at SS against a limit of 0.32 ns, which
-fails the ``electrical`` check. From commit b395dc4 on, the tree builder
-puts the root at its loads' centroid behind a buffer at the port, which no
-routed layout has yet shown.
+``scan_en`` drives every scan flop and clock gate through a buffer tree of
+586 cells (512 ``BUFx4f`` and 74 ``BUFx12f``) in run ``closure``, with its
+root at its loads' centroid behind a ``BUFx12f`` at the port. Every tree
+input stays within the 0.32 ns slew limit at every corner (sign-off
+``electrical``, run ``closure``).
 
 9 Power and IR drop
 ===================
@@ -382,6 +382,9 @@ The following table gives the totals and the drop.
    leakage                     0.9 mW
    drop on VSS                 3.49% (24.4 mV) at ``u_chest_buffer/u_second``
    drop on VDD                 3.37% (23.6 mV) at ``u_chest_buffer/u_second``
+   drop on VSS, run closure    1.89% (13.2 mV) at a clock leaf buffer
+   drop on VDD, run closure    2.22% (15.5 mV) at a clock leaf buffer
+   total power, run closure    101.8 mW
    largest segment current     2.31 mA on VSS, 2.55 mA on VDD, not judged
    ==========================  ==============================================
 
@@ -396,10 +399,13 @@ every path that touches a macro.
 10 Open items
 =============
 
-The items below stand against the block as handed over from run
-``full_pass_2``. The status list of the README carries their current state.
+The items below stand against the block as signed off in run ``closure``.
+The status list of the README carries their current state.
 
-* ``electrical``: the ``scan_en`` tree's slew (section 8).
-* ``ir``: 3.49% and 3.37% static drop against 3% (section 9).
+* The worst hold slack is +5.6 ps at SS, from ``scan_in[10]`` to a scan
+  input in ``u_weights`` (+11.1 ps in run ``full_pass_2``).
 * The settling time of ``scan_en`` before a clock edge is not measured.
-* The views of a signed-off layout do not exist yet.
+* The Liberty models carry no OCV derate and only the late clock-to-output,
+  so hold at the boundary should be closed on the flat netlist and SPEF or
+  with a margin on the models.
+* A release run from a fresh clone of the final commit has not been made.

@@ -112,4 +112,9 @@ area, and setup stays met at global route. The log's own count (RSZ-0032:
 again lower than the cells in the databases. Cell counts here are every
 instance of the database, taps and end cells included.
 
-The closure run takes the HB cells from its clock tree stage on.
+The closure run takes the HB cells after its clock tree only, since the
+global route stage applies the platform's list again after its hooks, and
+its pattern also freed the RVT HB cells, which the repair preferred: it
+held 8,157 HB cells and 401 BUFx2 at global route (run ``closure``). Its
+worst hold slack at sign-off was +5.6 ps against +11.1 ps in full pass 2,
+on the same path from ``scan_in[10]``; the cause was not analysed.

@@ -18,3 +18,4 @@ hold_study,4_cts,0.000,0.000,0.020,not run,not routed,not recorded,123152
 hold_study,5_1_grt,0.000,0.000,0.020,0,not routed,not recorded,123572
 closure,3_place,-0.105,-3.288,-0.001,not run,not routed,15065,113552
 closure,5_1_grt,0.000,0.000,0.020,0,not routed,not recorded,123830
+closure,6_final,0.016,0.000,0.006,0,0 router; every judged deck item passes on signoff's sample,16317,119644
