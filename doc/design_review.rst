@@ -75,3 +75,20 @@ them.
    S5     A counter clear is lost when CTRL is written again         medium    CLEAR is a self-clearing command with its own handshake, executed   bench run of a clear followed three hclk cycles later   passes    
           before the next tone_sos                                             on arrival                                                          by a CTRL write
    =====  =========================================================  ========  ==================================================================  ======================================================  ==========
+
+3 Closure findings that changed the plan
+========================================
+
+Two classes of violation of the second full pass changed the physical plan.
+The following table lists them.
+
+.. table:: Closure findings
+
+   =====  =========================================================  ==================================================================  ======================================================  ==========
+   ID     Finding                                                    Change of plan                                                      Test or run                                             Status
+   =====  =========================================================  ==================================================================  ======================================================  ==========
+   C1     The core grid alone feeds an SRAM macro through too few    The grid adds M5 straps at 1.08 um and M7 straps at 2.16 um over    sign-off ir, run closure (1.89% and 2.22%)              passes
+          points: 3.49% static drop at a channel estimate macro      every macro (design specification, section 8)
+   C2     Hold repair with BUFx2 alone puts about one buffer on      Hold repair after the tree may use the HB delay cells, which the    run hold_study; sign-off slack, run closure             passes
+          every second scan link (12,903 hold buffers)               platform's bar on xp cells had kept out
+   =====  =========================================================  ==================================================================  ======================================================  ==========
