@@ -96,7 +96,7 @@ under `views/`, and sign-off's `rebuilt` check compares them with the
 rebuilt ones. `make views-check` reads them back as integration would
 (OpenROAD places the abstract in a larger die and routes to every pin,
 OpenSTA times the port budgets against each model). The integration notes
-(`doc/integration.rst`) tell how to use them.
+tell how to use them.
 
 ## Status
 
