@@ -98,8 +98,17 @@ export POST_DETAIL_PLACE_TCL     = $(SAKER_ROOT)/flow/post_detail_place.tcl
 export PLACE_DENSITY             = 0.62
 export GPL_TIMING_DRIVEN         = 1
 export GPL_ROUTABILITY_DRIVEN    = 1
-export HOLD_SLACK_MARGIN         = 20
-export SETUP_SLACK_MARGIN        = 0
+# Repair margins. Run closure, repaired to 20 ps of hold at the flow's
+# estimate, read +5.6 ps at sign-off (scan_in[10], SS) and +9.4 ps on an
+# internal path (FF): up to 14.5 ps was lost from the global-route estimate to
+# the extracted layout, and full pass 2 lost up to 12.85 ps on its 200 worst
+# endpoints (run hold_study). 25 ps keeps the +11.1 ps of full pass 2 at
+# sign-off on internal paths; input ports get 10 ps more after the tree
+# (flow/post_cts.tcl). Setup: sign-off read 16.4 ps (closure) and 16.5 ps
+# (full pass 2) above the flow's last estimate, which repair had left at
+# +0.0 and +0.8 ps; 5 ps of margin keeps sign-off above full pass 2's +17.3.
+export HOLD_SLACK_MARGIN         = 25
+export SETUP_SLACK_MARGIN        = 5
 export TNS_END_PERCENT           = 100
 
 # ----------------------------------------------------------------------------
