@@ -10,7 +10,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 .PHONY: help
 help:
-	@echo "flow:   synth floorplan place cts grt route eco finish ci-flow check-flow check-floorplan check-slices scan-enable-slew flow-report flow-images floorplan-image views views-check views-update clean-synth clean-flow"
+	@echo "flow:   synth floorplan place cts grt route eco finish ci-flow check-flow check-floorplan check-slices scan-enable-slew flow-report flow-images floorplan-image views views-check views-update integration-tables clean-synth clean-flow"
 
 # ============================================================================
 # Flow
@@ -75,7 +75,7 @@ $(eval $(call stamp,place,$(ROOT)/flow/post_global_place.tcl $(ROOT)/flow/post_d
 $(eval $(call stamp,cts,$(ROOT)/flow/pre_cts.tcl $(ROOT)/flow/post_cts.tcl $(ROOT)/flow/edits.tcl))
 $(eval $(call stamp,grt,$(ROOT)/flow/pre_global_route.tcl))
 $(eval $(call stamp,route,$(ROOT)/flow/post_detail_route.tcl))
-$(eval $(call stamp,eco,$(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/edits.tcl \
+$(eval $(call stamp,eco,$(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_clear.py $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/edits.tcl \
         $(ROOT)/flow/pre_global_route.tcl))
 $(eval $(call stamp,finish,$(ROOT)/flow/pre_final_report.tcl))
 
@@ -145,6 +145,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 
 $(RESULTS)/5_4_eco_grt.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
 	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl
+	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_clear RUN_SCRIPT=$(ROOT)/flow/eco_clear.py
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_grt.odb
 	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_route RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl
@@ -318,3 +319,13 @@ vt-share:
 
 vt-share-fault:
 	tests/vt_share/fault.sh $(CHECK_ODB)
+
+# Data tables of the integration notes (doc/tables), from the final database,
+# the sign-off run in build/signoff/full and the scan shift report
+TABLES_RUN      ?= $(FLOW_VARIANT)
+TABLES_SCAN_LOG ?= build/scan/report.txt
+
+.PHONY: integration-tables
+integration-tables:
+	TABLES_ODB=$(FINAL_ODB) TABLES_SIGNOFF=build/signoff/full TABLES_SCAN_LOG=$(TABLES_SCAN_LOG) \
+	  TABLES_RUN=$(TABLES_RUN) TABLES_OUT=$(ROOT)/doc/tables $(OPENROAD_CHECK) $(ROOT)/scripts/integration_tables.py

@@ -16,6 +16,7 @@ source $::env(SAKER_ROOT)/flow/edits.tcl
 set port_count 0
 set tree_buffers 0
 set moved 0
+set hold_cells 0
 set need [saker_needs_edit]
 if { $need } {
   remove_fillers
@@ -23,11 +24,13 @@ if { $need } {
   set port_count [saker_port_buffers]
   set tree_buffers [saker_scan_enable_tree]
   set moved [saker_clock_leaves]
+  set hold_cells [saker_hold_cells]
 }
-utl::info FLW 124 "eco: $port_count port buffers, $tree_buffers scan_en buffers, $moved clock drivers moved"
+utl::info FLW 124 "eco: $port_count port buffers, $tree_buffers scan_en buffers, $moved clock drivers moved, $hold_cells hold cells"
 if { !$need } {
   utl::info FLW 131 "eco: nothing to edit; the routed database goes on unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+  close [open $::env(RESULTS_DIR)/5_4_eco_cells.txt w]
 } else {
   set block $::block
 
@@ -68,4 +71,12 @@ if { !$need } {
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+
+  # The new and moved cells, for flow/eco_clear.py, which removes the wires
+  # of other nets over them before the detailed route
+  set channel [open $::env(RESULTS_DIR)/5_4_eco_cells.txt w]
+  foreach inst [lsort -unique $::new_insts] {
+    puts $channel [$inst getName]
+  }
+  close $channel
 }

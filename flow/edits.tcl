@@ -18,7 +18,12 @@ set ::new_insts {}
 # Instance pin by its full name, or nothing
 proc pin_iterm {name} {
   set slash [string last / $name]
-  set inst [$::block findInst [string range $name 0 $slash-1]]
+  set inst_name [string range $name 0 $slash-1]
+  set inst [$::block findInst $inst_name]
+  # STA names drop the netlist's escapes of bus brackets
+  if { $inst == "NULL" } {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
   if { $inst == "NULL" } {
     return ""
   }
@@ -342,11 +347,77 @@ proc saker_clock_leaves {{apply 1}} {
   return [llength $moved]
 }
 
+# ----------------------------------------------------------------------------
+# Hold cells named by a list
+# ----------------------------------------------------------------------------
+
+# The ECO's own edit: an HB delay cell in front of each register data pin
+# that the file in SAKER_ECO_HOLD names, one pin a line ('#' starts a
+# comment), for example the endpoints whose sign-off hold slack is below a
+# margin (scripts/eco_hold_list.py writes such a file). A pin that already
+# sits behind a delay cell named eco_hold_* is left as it is, so a second
+# pass adds nothing. An unknown or unconnected pin stops the edit. Returns the
+# number of cells added, or with apply 0 the number that would be.
+proc saker_hold_pins {} {
+  if { ![info exists ::env(SAKER_ECO_HOLD)] || $::env(SAKER_ECO_HOLD) eq "" } {
+    return {}
+  }
+  set channel [open $::env(SAKER_ECO_HOLD)]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if { $line ne "" } {
+      lappend pins $line
+    }
+  }
+  close $channel
+  if { ![llength $pins] } {
+    utl::error FLW 152 "edit: $::env(SAKER_ECO_HOLD) names no pin"
+  }
+  return $pins
+}
+
+proc saker_hold_cells {{apply 1}} {
+  set count 0
+  foreach name [saker_hold_pins] {
+    set iterm [pin_iterm $name]
+    if { $iterm eq "" || [$iterm getNet] == "NULL" } {
+      utl::error FLW 153 "edit: no connected pin $name"
+    }
+    set net [$iterm getNet]
+    set behind 0
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] && [string match eco_hold_* [[$other getInst] getName]] } {
+        set behind 1
+      }
+    }
+    if { $behind } {
+      continue
+    }
+    incr count
+    if { !$apply } {
+      continue
+    }
+    set label eco_hold_[regsub -all {[^A-Za-z0-9]+} $name _]
+    lassign [center $iterm] x y
+    set cell [add_buffer HB4xp67_ASAP7_75t_R $label $x $y]
+    set other [add_net ${label}_net]
+    $iterm disconnect
+    $iterm connect $other
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $other
+    lappend ::touched_nets $net
+    utl::info FLW 154 "edit: hold cell in front of $name"
+  }
+  return $count
+}
+
 # Whether any of the edits above has something to do
 proc saker_needs_edit {} {
   set ports [saker_port_buffers 0]
   set tree [saker_scan_enable_tree 0]
   set leaves [saker_clock_leaves 0]
-  utl::info FLW 146 "edit: $ports ports without a buffer, scan_en tree missing: [expr {$tree ? "yes" : "no"}], $leaves clock leaf drivers far from their registers"
-  return [expr {$ports + $tree + $leaves > 0}]
+  set holds [saker_hold_cells 0]
+  utl::info FLW 146 "edit: $ports ports without a buffer, scan_en tree missing: [expr {$tree ? "yes" : "no"}], $leaves clock leaf drivers far from their registers, $holds hold cells named"
+  return [expr {$ports + $tree + $leaves + $holds > 0}]
 }

@@ -229,7 +229,9 @@ def main():
     open(os.path.join(out, "report.txt"), "w").write(report + "\n")
     if failed:
         fail(f"{failed} of {CHAINS} chains, netlist {netlist}")
-    print(f"scan_shift: PASS, {CHAINS} chains and {chained} flops shift through {os.path.basename(netlist)}")
+    verdict = f"scan_shift: PASS, {CHAINS} chains and {chained} flops shift through {os.path.basename(netlist)}"
+    print(verdict)
+    open(os.path.join(out, "report.txt"), "a").write(verdict + "\n")
 
 
 if __name__ == "__main__":
