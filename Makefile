@@ -10,7 +10,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 .PHONY: help
 help:
-	@echo "flow:   synth floorplan place cts grt route eco finish ci-flow check-flow check-floorplan check-slices scan-enable-slew flow-report flow-images floorplan-image views views-check views-update integration-tables clean-synth clean-flow"
+	@echo "flow:   synth floorplan place cts grt route eco eco-copy finish ci-flow check-flow check-floorplan check-slices scan-enable-slew flow-report flow-images floorplan-image views views-check views-update integration-tables clean-synth clean-flow"
 
 # ============================================================================
 # Flow
@@ -149,6 +149,28 @@ $(RESULTS)/5_4_eco_grt.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_grt.odb
 	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_route RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl
+
+# An ECO on a copy of a routed variant, for example the hold cells of a list
+# on the released layout:
+#   SAKER_ECO_HOLD=list make eco-copy ECO_FROM=base FLOW_VARIANT=eco_1
+# The copy runs the ECO, final and GDS stages of this tree without stamps.
+ECO_FROM ?= base
+ECO_SOURCE = $(FLOW_BUILD)/results/asap7/saker_irc/$(ECO_FROM)
+
+.PHONY: eco-copy
+eco-copy:
+	@test -f $(ECO_SOURCE)/5_3_fillcell.odb || { echo "eco-copy: no routed database in $(ECO_SOURCE)"; exit 1; }
+	@test "$(ECO_FROM)" != "$(FLOW_VARIANT)" || { echo "eco-copy: FLOW_VARIANT must name a new variant"; exit 1; }
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(FLOW_PLAN)
+	mkdir -p $(RESULTS)
+	cp -a $(ECO_SOURCE)/. $(RESULTS)/
+	rm -f $(RESULTS)/5_4_eco* $(RESULTS)/5_route.odb $(RESULTS)/6_*
+	cp -a $(FLOW_BUILD)/plan/$(ECO_FROM) $(FLOW_PLAN)
+	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl
+	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_clear RUN_SCRIPT=$(ROOT)/flow/eco_clear.py
+	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_route RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/finish.sum
 	$(ORFS) do-finish

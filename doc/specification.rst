@@ -210,6 +210,33 @@ case analysis in ``func`` and at 1 in ``shift``. Setup uncertainty is 27 ps and
 hold uncertainty 8 ps on every clock. Setup is closed at SS (0.63 V, 100 C)
 and hold at SS and FF, both with 5% OCV.
 
+The flow repairs timing on estimated parasitics after the clock tree and
+again after global routing, and sign-off then reads the extracted layout.
+The repair margins therefore stand above the constraints by what that step
+was seen to change. Hold lost up to 12.85 ps on the 200 worst endpoints in
+run ``full_pass_2`` and 10.6 ps inside the block in run ``closure``, where
+the paths from input ports lost up to 14.5 ps (``scan_in[10]``, repaired to
+20 ps, read +5.6 ps at SS). Those paths have a minimum input delay of 0 at
+the mean clock arrival, so the capture register's place in the tree and the
+port wire decide them. Setup came out 16.4 ps (``closure``) and 16.5 ps
+(``full_pass_2``) above the flow's last estimate. The following table gives
+the margins, which keep the +17.3 ps of setup and +11.1 ps of hold that run
+``full_pass_2`` reached.
+
+.. table:: Repair margins of the flow
+
+   ================================  ======  =================================
+   Check                             Margin  Set by
+   ================================  ======  =================================
+   setup                             5 ps    ``SETUP_SLACK_MARGIN``
+   hold                              25 ps   ``HOLD_SLACK_MARGIN``
+   hold at registers behind inputs   35 ps   10 ps more hold uncertainty on
+                                             their clock pins after the tree
+   ================================  ======  =================================
+
+The extra uncertainty exists in the flow only. Sign-off and the hand-off
+views read the constraints as written.
+
 6 Memories
 ==========
 

@@ -16,6 +16,8 @@ import glob
 import os
 import sys
 
+SETUP_ROOM_PS = 100.0
+
 
 def main(argv):
     if len(argv) != 4:
@@ -27,12 +29,13 @@ def main(argv):
         print(f"eco_hold_list: no timing facts under {out}/timing")
         return 1
     worst = {}
+    setup = {}
     rows = 0
     for path in files:
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 fields = line.rstrip("\n").split("\t")
-                if fields[0] != "slack" or fields[1] != "min":
+                if fields[0] != "slack":
                     continue
                 try:
                     slack_ps = float(fields[4]) * 1000.0
@@ -40,6 +43,9 @@ def main(argv):
                 except (IndexError, ValueError):
                     print(f"eco_hold_list: {path}:{number}: unparsed slack row")
                     return 1
+                if fields[1] == "max":
+                    setup[endpoint] = min(slack_ps, setup.get(endpoint, slack_ps))
+                    continue
                 rows += 1
                 where = path.split(os.sep)[-3:-1]
                 if endpoint not in worst or slack_ps < worst[endpoint][0]:
@@ -56,6 +62,12 @@ def main(argv):
             pin = endpoint.rsplit("/", 1)
             if len(pin) != 2 or pin[1] not in ("D", "SI"):
                 handle.write(f"# left out (not a register data pin): {endpoint} {slack:.1f} ps {where}\n")
+                continue
+            if endpoint not in setup:
+                print(f"eco_hold_list: no setup slack of {endpoint}")
+                return 1
+            if setup[endpoint] < SETUP_ROOM_PS:
+                handle.write(f"# left out (setup slack {setup[endpoint]:.1f} ps): {endpoint} {slack:.1f} ps {where}\n")
                 continue
             handle.write(f"{endpoint}  # {slack:.1f} ps {where}\n")
     print(f"eco_hold_list: {len(chosen)} of {len(worst)} endpoints under {margin_ps:g} ps; list in {listing}")
