@@ -351,7 +351,8 @@ proc saker_clock_leaves {{apply 1}} {
 # Hold cells named by a list
 # ----------------------------------------------------------------------------
 
-# The ECO's own edit: an HB delay cell in front of each register data pin
+# The ECO's own edit: an HB1xp67 delay cell (LVT, 11 to 20 ps at FF and
+# 17 to 40 ps at SS for small loads) in front of each register data pin
 # that the file in SAKER_ECO_HOLD names, one pin a line ('#' starts a
 # comment), for example the endpoints whose sign-off hold slack is below a
 # margin (scripts/eco_hold_list.py writes such a file). A pin that already
@@ -400,7 +401,7 @@ proc saker_hold_cells {{apply 1}} {
     }
     set label eco_hold_[regsub -all {[^A-Za-z0-9]+} $name _]
     lassign [center $iterm] x y
-    set cell [add_buffer HB4xp67_ASAP7_75t_R $label $x $y]
+    set cell [add_buffer HB1xp67_ASAP7_75t_L $label $x $y]
     set other [add_net ${label}_net]
     $iterm disconnect
     $iterm connect $other

@@ -8,9 +8,11 @@
 # (SIGNOFF_OUT/timing/MODE/CORNER/sta.tsv, every mode and corner that the run
 # judged), takes each endpoint's worst, and writes the register data pins
 # under MARGIN_PS to LIST, one a line, worst first, for the ECO's hold cells
-# (SAKER_ECO_HOLD, flow/edits.tcl). Endpoints on macro pins or ports are
-# listed in a comment and left out. No timing facts, or a slack row that
-# does not parse, stop it with exit 1.
+# (SAKER_ECO_HOLD, flow/edits.tcl). Endpoints on macro pins or ports, and
+# those with less than SETUP_ROOM_PS of setup slack, where the delay cell
+# (HB1xp67, up to 40 ps at SS) would take most of it, are listed in a comment
+# and left out. No timing facts, or a slack row that does not parse, stop it
+# with exit 1.
 
 import glob
 import os
