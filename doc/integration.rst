@@ -12,48 +12,22 @@ needs to place, feed, time and test the block. Behaviour at the ports is
 given in the interface specification, the arithmetic and the physical plan
 in the design specification.
 
-The block is signed off by run ``closure`` (SIGNOFF PASS). Its views are
-those of that run. The tables of outline, macros, pins, clocks, port slack
-and scan were taken from run ``full_pass_2``, which has the same outline,
-floorplan generator, pin plan and macro positions; the supply grid, the
-``scan_en`` tree, power and drop are given for run ``closure``.
+Release 1.0 is the layout of run ``release``, ``make signoff`` in a fresh
+clone. Its views are those of that run. The data tables of these notes are
+generated from its final database, its sign-off and its scan shift report by
+``scripts/integration_tables.py`` (``make integration-tables``).
 
 1 Outline
 =========
 
-The following table gives the outline of run ``full_pass_2``, which is the
-frozen outline of the design specification (section 7, RTL freeze and
-outline).
+The outline is the frozen outline of the design specification (section 7,
+RTL freeze and outline).
 
-.. table:: Outline, run full_pass_2
+.. include:: tables/outline.rst
 
-   ===========================  ==========================================
-   Figure                       Value
-   ===========================  ==========================================
-   die                          263.52 x 133.92 um, 35,290.6 um2
-   core                         259.20 x 129.60 um, 2.16 um from the die
-   rows                         0.270 um high, 0.054 um sites
-   placed cells, final          123,424, besides 4,180 tap and end cells
-   cell area                    16,361.5 um2
-   macro area                   3,077.6 um2
-   ===========================  ==========================================
+The six macros are the kit's fake SRAMs.
 
-The six macros are the kit's fake SRAMs. Their positions in run
-``full_pass_2`` are given in the following table, in um from the die's
-south-west corner.
-
-.. table:: SRAM macros, run full_pass_2
-
-   ======================================  ====================  ======  ===================  ===================
-   Instance                                Master                Orient  Lower left           Upper right
-   ======================================  ====================  ======  ===================  ===================
-   ``u_chest_buffer/u_first``              fakeregfile_64x64     R0      (28.080, 103.680)    (36.440, 131.680)
-   ``u_chest_buffer/u_second``             fakeregfile_64x64     MY      (36.720, 103.680)    (45.080, 131.680)
-   ``u_tone_buffer/g_macro[0].u_macro``    fakeram7_256x32       R0      (131.760, 88.560)    (140.120, 130.560)
-   ``u_tone_buffer/g_macro[1].u_macro``    fakeram7_256x32       MY      (140.400, 88.560)    (148.760, 130.560)
-   ``u_tone_buffer/g_macro[2].u_macro``    fakeram7_256x32       MY      (166.752, 88.560)    (175.112, 130.560)
-   ``u_weight_buffer/u_macro``             fakeram7_64x256       MY      (195.264, 84.240)    (228.514, 131.040)
-   ======================================  ====================  ======  ===================  ===================
+.. include:: tables/macros.rst
 
 2 Views
 =======
@@ -95,8 +69,7 @@ The views are read as follows.
   with physical cells adds the tap, end and filler cells and the supply pins
   of every cell, for LVS and layout comparison.
 * The kit gives one set of RC rules, so both SPEF files carry the same
-  parasitics. In run ``full_pass_2`` the wire capacitance was 85.05 pF at
-  every corner.
+  parasitics.
 * The SDC files are the block's own constraints of both modes. They source
   the port budget helper of the installed ``signoff`` command
   (``/opt/signoff/sdc.tcl``), which measures the mean clock arrival at the
@@ -109,42 +82,9 @@ Every signal pin is a rectangle on the die boundary, 0.084 um deep and
 0.024 um along the edge, on M4 on the west and east edges and on M5 on the
 south edge. The north edge has no pin. The pins are placed by the floorplan
 generator (``scripts/floorplan.py``) in groups along each edge, with the
-bits of a bus in ascending order. The following table gives the pins of the
-final database of run ``full_pass_2`` in their order along each edge, from
-south to north on the west and east edges and from west to east on the
-south edge. Positions are pin centres in um from the die's south-west
-corner.
+bits of a bus in ascending order.
 
-.. table:: Pin plan, run full_pass_2
-
-   =====  =====  ================================  ==========  ==========  ==========
-   Edge   Layer  Ports                             First (um)  Last (um)   Pitch (um)
-   =====  =====  ================================  ==========  ==========  ==========
-   west   M4     ``soft_data[0]`` to ``[15]``      12.492      26.892      0.96
-   west   M4     ``soft_valid``                    27.852
-   west   M4     ``tone_data[0]`` to ``[47]``      36.012      58.572      0.48
-   west   M4     ``tone_sos``, ``tone_valid``      59.052      59.532      0.48
-   west   M4     ``chest_data[0]`` to ``[47]``     79.692      102.252     0.48
-   west   M4     ``chest_sos``, ``chest_valid``    102.732     103.212     0.48
-   east   M4     ``eq_data[0]`` to ``[31]``        12.492      42.252      0.96
-   east   M4     ``eq_sinr[0]`` to ``[7]``         43.212      49.932      0.96
-   east   M4     ``eq_sos``, ``eq_valid``          50.892      51.852      0.96
-   south  M5     ``scan_en``                       12.492
-   south  M5     ``scan_in[0]`` to ``[15]``        17.772      60.972      2.88
-   south  M5     ``rst_n``                         79.692
-   south  M5     ``clk``                           87.852
-   south  M5     ``haddr[0]`` to ``[11]``          100.812     116.652     1.44
-   south  M5     ``hready``, ``hreadyout``,        118.092     122.412     1.44
-                 ``hresetn``, ``hsel``
-   south  M5     ``hsize[0]`` to ``[2]``           123.852     126.732     1.44
-   south  M5     ``htrans[0]``, ``[1]``            128.172     129.612     1.44
-   south  M5     ``hwrite``                        131.052
-   south  M5     ``hclk``                          139.692
-   south  M5     ``hwdata[0]`` to ``[31]``         144.972     174.732     0.96
-   south  M5     ``hrdata[0]`` to ``[31]``         186.252     216.012     0.96
-   south  M5     ``hresp``                         216.972
-   south  M5     ``scan_out[0]`` to ``[15]``       225.132     253.932     1.92
-   =====  =====  ================================  ==========  ==========  ==========
+.. include:: tables/pins.rst
 
 Note that ``hreadyout``, an output, lies among the AHB inputs between
 ``hready`` and ``hresetn``, because its name falls in the input group of
@@ -158,17 +98,9 @@ sit together further east.
 ---------------
 
 ``VDD`` and ``VSS`` enter through vertical M9 straps that run over the full
-height of the core. The following table gives them as the final database of
-run ``full_pass_2`` holds them.
+height of the core.
 
-.. table:: Supply pins, run full_pass_2
-
-   =====  =====  ======  ==========  ======================  ==========  ==================
-   Net    Layer  Straps  Width (um)  First strap, x (um)     Pitch (um)  Extent, y (um)
-   =====  =====  ======  ==========  ======================  ==========  ==================
-   VSS    M9     12      1.6         5.36 to 6.96            21.6        2.151 to 131.769
-   VDD    M9     12      1.6         8.56 to 10.16           21.6        2.151 to 131.769
-   =====  =====  ======  ==========  ======================  ==========  ==================
+.. include:: tables/supply.rst
 
 The parent must connect every strap. Sign-off feeds each net over the whole
 of its 12 straps (section 9), so a parent grid that reaches the straps at a
@@ -191,8 +123,8 @@ design specification (section 8.2, Layers).
 
 Signals route on M2 to M7 (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER``
 of ``flow/config.mk``), with M1 used for pin access only, and the grid
-takes part of M5 to M7 as well. M8 and M9 carry supply only, and run
-``full_pass_2`` has no signal wire on them. A parent must route no signal
+takes part of M5 to M7 as well. M8 and M9 carry supply only, and sign-off's
+``routing`` check holds signal wires off them. A parent must route no signal
 over the block on M1 to M7. On M8 and M9 it may use only the space between
 the block's straps that the LEF abstract leaves open, and such wires couple
 to the block's top signal layers, which the block's sign-off did not see.
@@ -203,26 +135,15 @@ to the block's top signal layers, which the block's sign-off did not see.
 ``clk`` and ``hclk`` are asynchronous to each other in every mode, and
 every crossing between them is a synchronized handshake inside the block
 (design specification, section 5). A parent must not time paths between
-them. The following table gives the clocks, their ports and their
-budgets, with each port as its pin centre along the south edge in um. The
-mean arrival is the latency from the port to the active edge at the block's
-registers, midway between early and late, and the port skew is the largest
-distance of a port register's clock arrival from that mean.
+them. The mean arrival is the latency from the port to the active edge at
+the block's registers, midway between early and late.
 
-.. table:: Clocks, run full_pass_2
-
-   =====  ==============  ========  =========  ===========  ===========  =======  =======  =======  ==========
-   Clock  Port            Period,   Period,    Setup        Hold         Mean     Mean     Mean     Port skew
-          (um)            func      shift      uncertainty  uncertainty  SS (ns)  TT (ns)  FF (ns)  SS (ps)
-   =====  ==============  ========  =========  ===========  ===========  =======  =======  =======  ==========
-   clk    87.852          889 ps    10 ns      27 ps        8 ps         0.369    0.280    0.231    21.8
-   hclk   139.692         4.0 ns    10 ns      27 ps        8 ps         0.196    0.145    0.117    8.6
-   =====  ==============  ========  =========  ===========  ===========  =======  =======  =======  ==========
+.. include:: tables/clocks.rst
 
 Both modes apply 5% on-chip variation to every cell and net, and 10% to the
 SRAM macros, whose views are typical only. The block's clock tree holds the
-slew at every clock pin to 60 ps at TT, and its worst was 36.0 ps in run
-``full_pass_2``. Its clock gates are opened by ``scan_en`` and by their
+slew at every clock pin to 60 ps at TT (sign-off ``clocks``). Its clock
+gates are opened by ``scan_en`` and by their
 domain's reset as well as by their functional enable.
 
 6 Resets
@@ -290,20 +211,10 @@ against its clock's 10 ns period. Every input in both modes is driven by a
 check, and its path to the first synchronizer stage is bounded to one clock
 period after the mean arrival.
 
-Sign-off of run ``full_pass_2`` found no port that meets logic without a
-buffer between. The following table gives the worst slack of that sign-off,
-at the ports and inside the block.
+Every port has a buffer of its own between it and the block's logic
+(sign-off ``electrical``).
 
-.. table:: Worst slack, run full_pass_2
-
-   =============  ==========  ======  ========  =========================================
-   Item           Slack (ps)  Corner  Mode      Path
-   =============  ==========  ======  ========  =========================================
-   output setup   +193.6      SS      func      ``u_residual/difference_q[3][7]`` to ``scan_out[0]``
-   output hold    +47.4       FF      func      ``u_apply/out_sinr[6]`` to ``eq_sinr[6]``
-   hold           +11.1       FF      func      ``scan_in[10]`` to a scan input in ``u_weights``
-   setup          +17.3       SS      func      inside ``u_apply``, the worst of the block
-   =============  ==========  ======  ========  =========================================
+.. include:: tables/port_slack.rst
 
 8 Scan
 ======
@@ -312,19 +223,9 @@ The block has 16 full-scan chains, which hold all 12,726 flip-flops. Chain
 n runs from ``scan_in[n]`` to ``scan_out[n]``, and every scan port has a
 buffer of its own. Chains 0 to 14 hold the ``clk`` registers and chain 15
 the ``hclk`` registers, so no chain mixes the clocks. Both clocks shift at
-100 MHz. The following table gives the chains as the scan shift simulation
-traced them on the final database of run ``full_pass_2``. An inverted chain
-delivers at ``scan_out`` the complement of the bit shifted in.
+100 MHz.
 
-.. table:: Scan chains, run full_pass_2
-
-   ======================================  =====  ==========  ========
-   Chains                                  Clock  Flip-flops  Inverted
-   ======================================  =====  ==========  ========
-   0, 3, 7, 11                             clk    828 each    no
-   1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14     clk    829 each    yes
-   15                                      hclk   295         yes
-   ======================================  =====  ==========  ========
+.. include:: tables/scan.rst
 
 ``scan_en`` must be 0 in the functional mode and 1 in shift. While it is 1,
 every scan flop takes its scan input, every clock gate is open and the
@@ -352,45 +253,15 @@ is static and feeds each net over the whole area of its 12 M9 straps as an
 ideal supply, so any drop in the parent comes on top of it.
 
 The power of each macro is what its Liberty view gives at the workload's
-activity, plus a fixed figure from the sign-off limits. The following table
-gives both parts and the sum that the IR analysis placed on each macro in
-run ``full_pass_2``.
+activity, plus a fixed figure from the sign-off limits.
 
-.. table:: SRAM power at sign-off, run full_pass_2
+.. include:: tables/macro_power.rst
 
-   ======================================  ============  ===============  ==========
-   Instance                                Liberty (mW)  Limits (mW)      Total (mW)
-   ======================================  ============  ===============  ==========
-   ``u_chest_buffer/u_first``              6.230         2.0              8.230
-   ``u_chest_buffer/u_second``             6.231         2.0              8.231
-   ``u_tone_buffer/g_macro[0].u_macro``    3.221         2.0              5.221
-   ``u_tone_buffer/g_macro[1].u_macro``    3.218         2.0              5.218
-   ``u_tone_buffer/g_macro[2].u_macro``    3.194         2.0              5.194
-   ``u_weight_buffer/u_macro``             3.266         4.0              7.266
-   ======================================  ============  ===============  ==========
+.. include:: tables/power.rst
 
-The following table gives the totals and the drop.
-
-.. table:: Power and static drop, run full_pass_2
-
-   ==========================  ==============================================
-   Figure                      Value
-   ==========================  ==============================================
-   total power                 102.4 mW
-   macros                      39.4 mW
-   clock network               16.0 mW
-   leakage                     0.9 mW
-   drop on VSS                 3.49% (24.4 mV) at ``u_chest_buffer/u_second``
-   drop on VDD                 3.37% (23.6 mV) at ``u_chest_buffer/u_second``
-   drop on VSS, run closure    1.89% (13.2 mV) at a clock leaf buffer
-   drop on VDD, run closure    2.22% (15.5 mV) at a clock leaf buffer
-   total power, run closure    101.8 mW
-   largest segment current     2.31 mA on VSS, 2.55 mA on VDD, not judged
-   ==========================  ==============================================
-
-The worst point of both rails was (40.9, 117.6) um. Sign-off's analysis on
-a copy of that layout with the macro straps of section 4.2 read 1.79% on
-VSS and 2.35% on VDD (run ``grid_study``, without signal routing).
+Before the macro straps of section 4.2, the drop of run ``full_pass_2`` was
+3.49% on VSS and 3.37% on VDD, at ``u_chest_buffer/u_second``
+(design specification, section 8).
 
 The SRAM views are typical only, so every figure that rests on them is an
 estimate: the macros' power, the static drop at the macros and the slack of

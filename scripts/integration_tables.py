@@ -7,11 +7,13 @@
 import collections
 import decimal
 import glob
+import json
 import os
 import re
 import statistics
 import sys
 import textwrap
+import tomllib
 
 import odb
 
@@ -521,6 +523,83 @@ def scan_rows(path):
 
 
 # ----------------------------------------------------------------------------
+# Power and static drop
+# ----------------------------------------------------------------------------
+
+SUPPLY_VOLTS = 0.7
+LIMITS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "saker_irc.limits.toml")
+
+
+def macro_power_rows(block, folder):
+    path = os.path.join(folder, "power", "instances.tsv")
+    if not os.path.isfile(path):
+        fail(f"no power report {path}")
+    with open(LIMITS, "rb") as handle:
+        fixed_mw = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+    macros = {plain(inst.getName()): inst.getMaster().getName() for inst in block.getInsts() if inst.isBlock()}
+    found = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:2] != ["instance", "cell"] or "total_w" not in header:
+            fail(f"{path}: unexpected header")
+        column = header.index("total_w")
+        for line_number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] in macros:
+                found[fields[0]] = number(fields[column], path, line_number) * 1000.0
+    rows = []
+    for name in sorted(macros):
+        master = macros[name]
+        if name not in found:
+            fail(f"no power of macro {name} in {path}")
+        if master not in fixed_mw:
+            fail(f"no fixed power for {master} in {LIMITS}")
+        rows.append([literal(name), f"{found[name]:.3f}", f"{fixed_mw[master]:.1f}", f"{found[name] + fixed_mw[master]:.3f}"])
+    return rows
+
+
+def rail_drop(folder, net):
+    path = os.path.join(folder, "ir", f"{net}.voltage.csv")
+    if not os.path.isfile(path):
+        fail(f"no voltage report {path}")
+    worst = None
+    with open(path) as handle:
+        header = handle.readline().strip().split(",")
+        if header != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+            fail(f"{path}: unexpected header")
+        for line_number, line in enumerate(handle, 2):
+            fields = line.strip().split(",")
+            if len(fields) != 6:
+                fail(f"{path}:{line_number}: row does not parse")
+            volts = number(fields[5], path, line_number)
+            drop = volts if net == "VSS" else SUPPLY_VOLTS - volts
+            if worst is None or drop > worst[0]:
+                worst = (drop, fields[0], number(fields[3], path, line_number), number(fields[4], path, line_number))
+    if worst is None:
+        fail(f"{path} holds no node")
+    return worst
+
+
+def power_rows(block, folder):
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        fail(f"no sign-off report {path}")
+    figures = json.load(open(path)).get("figures", {})
+    rows = []
+    for label, key in (("total power", "power_mw"), ("macros", "macro_power_mw"),
+                       ("clock network", "clock_power_mw"), ("leakage", "leakage_power_mw")):
+        if key not in figures:
+            fail(f"no figure {key} in {path}")
+        rows.append([label, f"{figures[key]:.1f} mW"])
+    for net in ("VSS", "VDD"):
+        drop, instance, x, y = rail_drop(folder, net)
+        master = block.findInst(instance)
+        where = f"``{plain(instance)}`` ({master.getMaster().getName()})" if master else f"``{plain(instance)}``"
+        rows.append([f"drop on {net}", f"{100 * drop / SUPPLY_VOLTS:.2f}% ({1000 * drop:.1f} mV) at ({x:.1f}, {y:.1f}) um, {where}"])
+    return rows
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -578,6 +657,17 @@ def main():
              f"``{run}`` as the scan shift simulation traced them, where an inverted chain delivers at "
              "``scan_out`` the complement of the bit shifted in.",
         "Scan chains", ["Chains", "Clock", "Flip-flops", "Inverted"], scan)
+
+    tables["macro_power.rst"] = document(
+        run, f"The following table gives the power of each SRAM macro in the sign-off of run ``{run}``: what "
+             "its Liberty view gives at the workload's activity, the fixed figure of the sign-off limits, and "
+             "their sum, which the IR analysis places on the macro.",
+        "SRAM power at sign-off", ["Instance", "Liberty (mW)", "Limits (mW)", "Total (mW)"],
+        macro_power_rows(block, signoff))
+    tables["power.rst"] = document(
+        run, f"The following table gives the power and the worst static drop of each rail in the sign-off of "
+             f"run ``{run}``, at TT and {SUPPLY_VOLTS} V.",
+        "Power and static drop", ["Figure", "Value"], power_rows(block, signoff))
 
     # Nothing is written until every table is complete, so a failed run
     # leaves the previous tables in place.
