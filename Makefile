@@ -300,7 +300,10 @@ ci-early: ci-flow
 # inputs changed), runs the project's own checks on the final database and
 # then every check of signoff in both modes and at every corner. Every own
 # check runs even when an earlier one fails, and any failure fails the target.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run. signoff refuses
+# --release together with --record, since a release compares its figures with
+# the record: the release bars need a run of their own, for example
+#   signoff run signoff/saker_irc.toml -D variant=NAME --release --out build/signoff/release
 
 FINAL_ODB := $(RESULTS)/6_final.odb
 
