@@ -236,10 +236,10 @@ tester must leave it time to settle before the next clock edge. No settling
 time has been measured.
 
 ``scan_en`` drives every scan flop and clock gate through a buffer tree of
-586 cells (512 ``BUFx4f`` and 74 ``BUFx12f``) in run ``closure``, with its
+586 cells (512 ``BUFx4f`` and 74 ``BUFx12f``) in run ``release``, with its
 root at its loads' centroid behind a ``BUFx12f`` at the port. Every tree
 input stays within the 0.32 ns slew limit at every corner (sign-off
-``electrical``, run ``closure``).
+``electrical``, run ``release``).
 
 9 Power and IR drop
 ===================
@@ -270,13 +270,17 @@ every path that touches a macro.
 10 Open items
 =============
 
-The items below stand against the block as signed off in run ``closure``.
-The status list of the README carries their current state.
+The items below stand against release 1.0, run ``release``. The status
+list of the README carries their current state.
 
-* The worst hold slack is +5.6 ps at SS, from ``scan_in[10]`` to a scan
-  input in ``u_weights`` (+11.1 ps in run ``full_pass_2``).
+* The worst hold slack is +10.8 ps at FF, on a scan link inside the block
+  (``u_sequencer/present_line_q[297]`` to
+  ``u_weight_buffer/hold_data_q[180]``), 0.3 ps under the +11.1 ps of run
+  ``full_pass_2``. No flat timing of the block inside a parent has been
+  run.
 * The settling time of ``scan_en`` before a clock edge is not measured.
 * The Liberty models carry no OCV derate and only the late clock-to-output,
   so hold at the boundary should be closed on the flat netlist and SPEF or
   with a margin on the models.
-* A release run from a fresh clone of the final commit has not been made.
+* No ECO detailed route has yet converged on a routed database of this
+  block, so a metal change after release has no proven path.

@@ -235,7 +235,11 @@ the margins, which keep the +17.3 ps of setup and +11.1 ps of hold that run
    ================================  ======  =================================
 
 The extra uncertainty exists in the flow only. Sign-off and the hand-off
-views read the constraints as written.
+views read the constraints as written. With these margins run ``release``
+read +22.8 ps of setup at SS and +10.8 ps of hold at FF, on a scan link
+between two leaves of the register tree that the flow's estimate had put
+above 25 ps, so the hold target is missed by 0.3 ps. The paths from input
+ports read at least +16.5 ps.
 
 6 Memories
 ==========
@@ -535,5 +539,6 @@ the following drop.
    VDD     3.37% (23.6 mV)                  2.35% (16.5 mV)
    ======  ===============================  ===============================
 
-The worst point stays at the second channel estimate macro. The drop of
-the closure run at sign-off is given in the README.
+The worst point stays at the second channel estimate macro. At sign-off
+of runs ``closure`` and ``release`` the drop was 1.89% on VSS and 2.22% on
+VDD, at a clock leaf buffer, as the README gives it.

@@ -19,3 +19,8 @@ hold_study,5_1_grt,0.000,0.000,0.020,0,not routed,not recorded,123572
 closure,3_place,-0.105,-3.288,-0.001,not run,not routed,15065,113552
 closure,5_1_grt,0.000,0.000,0.020,0,not routed,not recorded,123830
 closure,6_final,0.016,0.000,0.006,0,0 router; every judged deck item passes on signoff's sample,16317,119644
+eco_demo,5_4_eco_grt,-0.051,-0.138,0.020,not run,not converged: 164 after two iterations then DRT-1231; stopped,not recorded,not recorded
+release,3_place,-0.105,-3.288,-0.001,not run,not routed,15065,113552
+release,4_cts,0.005,0.000,0.017,not run,not routed,not recorded,not recorded
+release,5_1_grt,0.005,0.000,0.025,0,not routed,not recorded,not recorded
+release,6_final,0.023,0.000,0.011,0,0 router; every judged deck item passes on signoff's sample,16631,122713

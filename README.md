@@ -8,23 +8,39 @@ covariance by LDL^H, computes per-subcarrier weights, gain and SINR, and
 re-equalizes each stored tone, which leaves exactly 400 cycles after it
 entered. The AHB-Lite register file runs on its own 250 MHz clock.
 
-![Floorplan by unit](runs/closure_floorplan.png)
+![Floorplan by unit](runs/release_floorplan.png)
 
-The picture shows the placed cells of run `closure` coloured by unit, with
+The picture shows the placed cells of run `release` coloured by unit, with
 the six SRAM macros along the north edge and the three bit-ordered slices
-outlined (`make floorplan-image`); `runs/closure.png` shows its routed
-metal. The design is **signed off**: run `closure`, `make signoff` in a
-fresh clone with an empty `build/`, ended in SIGNOFF PASS with 27 checks
-passed and 7 not applicable, and `signoff/pending` is empty. Setup is met by
-+16.4 ps at SS and hold by +5.6 ps, in both modes at every corner; the
-static drop is 1.89% (VSS) and 2.22% (VDD) against 3%. The run was not one
-uninterrupted `make`: its ECO stage stopped on a check that took hold cells
-at the ports for missing port buffers, and after that fix `make signoff`
-was started again from the stages already built, with three stage stamps
-rewritten by hand (`runs/closure.rst`, section 3). Its scan shift
-simulation first failed for the same kind of reason and passed on the same
-database after its fix. A release run from a fresh clone of the final
-commit has not been made.
+outlined (`make floorplan-image`); `runs/release.png` shows its routed
+metal. The design is **signed off** as release 1.0 (section Release 1.0).
+Setup is met by +22.8 ps at SS and hold by +10.8 ps at FF, in both modes
+at every corner; the static drop is 1.89% (VSS) and 2.22% (VDD) against
+3%. The hold slack is 0.3 ps under the +11.1 ps of an earlier run that
+closure was to keep (section Status).
+
+## Release 1.0
+
+Release 1.0 is commit bf4e3a2. Its layout is run `release`: `make signoff`
+in a fresh clone of commit bc0c112 with an empty `build/`, 12 threads,
+started at 02:56 UTC on 2026-12-26 (`runs/release.rst`). The first
+`make signoff` stopped at `signoff run`, which refuses `--release` together
+with `--record`. The run's views were then committed (7aa55f8) and
+`make signoff SIGNOFF_ARGS=--record` was started again, with every stage up
+to date. Its sign-off ended in SIGNOFF PASS, 29 checks passed and 5 not
+applicable (frozen, antenna, levels, faults, record), with the lock
+compared and `signoff/pending` empty. The release bars had a run of their
+own at bf4e3a2,
+`signoff run signoff/saker_irc.toml -D variant=base --release --out build/signoff/release`,
+which ended in SIGNOFF PASS, 30 checks passed and 4 not applicable (frozen,
+antenna, levels, faults), with `record` comparing every figure with the run
+before. The excerpts are `runs/release_signoff.txt` and
+`runs/release_bars.txt`, the figures `runs/signoff.csv`.
+
+Commits 7aa55f8 and bf4e3a2 add only the committed views and
+`runs/signoff.csv` to bc0c112. The commits on main after the release add
+the ECO tooling, documents and records. With nothing to edit, the ECO stage
+leaves a layout as it is, but no layout has been built from them.
 
 ## RTL freeze
 
@@ -34,47 +50,44 @@ the specification (section 7.3, RTL changes after the freeze) with that
 reason. One change has been made: the inverter's pair writes of `block_q`
 are held to positions 0 to 9. The outline is fixed on the synthesized
 netlist of the frozen RTL: die 263.52 x 133.92 um (35,290.6 um2), core
-259.20 x 129.60 um, twice as wide as tall, at 0.544 starting utilization in
-run `closure`.
+259.20 x 129.60 um, twice as wide as tall, at 0.544 starting utilization.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
 measured, with the run that gave it. Run records are in `runs/`, and
-`runs/runs.csv` lists every run. The layout figures come from run `closure`:
-`make signoff FLOW_VARIANT=closure SIGNOFF_ARGS=--record` in a fresh clone
-with an empty `build/`, 8 threads, started at commit b395dc4 with the later
-flow commits pulled in as `runs/closure.rst` lists; the flow files are those
-of commit b1d61ef.
+`runs/runs.csv` lists every run. The figures come from run `release`
+(section Release 1.0).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, 7 not applicable | `closure`, `runs/closure_signoff.txt` |
-| Core clock, setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | met, worst slack +16.4 ps at SS | `closure`, signoff slack |
-| Hold, extracted, both modes | met at every corner | met, worst +5.6 ps (SS, `scan_in[10]` to a scan input) | `closure`, signoff slack |
-| Shift mode at 100 MHz | met | met (signoff slack, 36 of 36 items in both modes) | `closure`, signoff slack |
-| Routing | no overflow, no DRC | no global-route overflow; detailed route 0 violations after 8 iterations (2 h 21 min), 533,450 um of wire; signoff routing passes | `closure` |
-| Power | reported | 101.8 mW on the workload | `closure`, signoff power |
-| DRC and LVS | clean | DRC passes every judged item on signoff's sample of windows; LVS (connectivity) passes | `closure`, signoff drc, lvs |
-| Static IR drop | 3% per rail | VSS 1.89%, VDD 2.22%, worst at a clock leaf buffer (178.0, 130.7) um | `closure`, signoff ir |
-| Clock tree | clock-pin slew at most 60 ps at TT | every clocks item passes | `closure`, signoff clocks |
-| Electrical | Liberty and SDC limits | every item passes; worst slew 0.279 ns against 0.32 ns | `closure`, signoff electrical |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable | `release`, `runs/release_signoff.txt` |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed, 4 not applicable | `release`, `runs/release_bars.txt` |
+| Core clock, setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | met, worst slack +22.8 ps at SS | `release`, signoff slack |
+| Hold, extracted, both modes | met at every corner | met, worst +10.8 ps (FF, a scan link inside the block) | `release`, signoff slack |
+| Shift mode at 100 MHz | met | met, setup +6.047 ns (SS) and hold +10.8 ps (FF) at the worst corner | `release`, signoff slack |
+| Routing | no overflow, no DRC | no global-route overflow; detailed route 0 violations after 6 iterations (1 h 27 min at 12 threads), 537,503 um of wire; signoff routing passes | `release` |
+| Power | reported | 102.1 mW on the workload | `release`, signoff power |
+| DRC and LVS | clean | DRC passes every judged item on signoff's sample of windows; LVS (connectivity) passes | `release`, signoff drc, lvs |
+| Static IR drop | 3% per rail | VSS 1.89%, VDD 2.22% | `release`, signoff ir |
+| Clock tree | clock-pin slew at most 60 ps at TT | every clocks item passes | `release`, signoff clocks |
+| Electrical | Liberty and SDC limits | every item passes | `release`, signoff electrical |
 | Throughput | at most 3 cycles a tone | 2 cycles a tone (`CPT` = 2) | bench `workload` |
 | Latency | at most 250 tones | 200 tones, 400 cycles for every tone | bench `workload` |
 | Both carriers' 400 RB-slots | at most 112,486 cycles | 58,059 cycles | bench `workload` |
-| Bit-exactness | every output equals the model | 12 of 12 bench runs bit-exact; gate-level bench passes on the synthesized and final netlists | `closure`, signoff bench, gatesim |
-| Coverage | 90% of lines and branches | passed | `closure`, signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | passed | `closure`, signoff mutants |
-| Netlist checks | rtl, equiv, structure, crossings | pass | `closure` |
-| Size | planned 112,000 cells (signoff bars 1.5 times) | 112,727 synthesized cells by signoff's count; 113,552 placed, 119,644 in the final database | `closure`, signoff size |
-| Outline | die 263.52 x 133.92 um, 2:1, 54% starting utilization | as frozen; 0.544 at the floorplan, 0.540 placed | `closure`, signoff goals, `make check-floorplan` |
-| SLVT share | at most 35% of cells | 0.42% on the final database | `closure`, `make vt-share` |
-| Scan | full scan, 16 chains | 16 chains, all 12,726 scan flops; shift simulation passes on the final netlist (after the script fix) | `closure`, `make scan-shift` |
-| Bit-ordered slices | no displaced register after routing | 480 of 480 in place on the final database | `closure`, `make check-slices` |
+| Bit-exactness | every output equals the model | 12 of 12 bench runs bit-exact; gate-level bench passes on the synthesized and final netlists | `release`, signoff bench, gatesim |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.5% of branches | `release`, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 85.0% in control | `release`, signoff mutants |
+| Netlist checks | rtl, equiv, structure, crossings | pass | `release` |
+| Size | planned 112,000 cells (signoff bars 1.5 times) | 112,727 synthesized cells by signoff's count; 113,552 placed, 122,713 in the final database | `release`, signoff size |
+| Outline | die 263.52 x 133.92 um, 2:1, 54% starting utilization | as frozen; 0.544 at the floorplan, 0.540 placed | `release`, signoff goals, `make check-floorplan` |
+| SLVT share | at most 35% of cells | 0.47% on the final database | `release`, `make vt-share` |
+| Scan | full scan, 16 chains | 16 chains, all 12,726 scan flops; shift simulation passes on the final netlist | `release`, `make scan-shift` |
+| Bit-ordered slices | no displaced register after routing | 480 of 480 in place on the final database | `release`, `make check-slices` |
 
 ## Size
 
-Run `closure` synthesized 112,733 cells and placed 113,552 (15,065 um2),
+Run `release` synthesized 112,733 cells and placed 113,552 (15,065 um2),
 against the customer's estimate of about 50,000 placed cells. The gap lies
 in the logic and not in the flow: with their multipliers and pipeline
 registers, six of the eight planned units synthesize to 1.7 to 4.2 times
@@ -83,7 +96,10 @@ generator 37,631 against 9,000 in run `full_pass_2`). The limits take the
 synthesized count of the frozen RTL, 112,000, as the planned size, and the
 specification gives the cells of every unit with their causes (section 7,
 RTL freeze and outline). `CPT` = 3 would save about 10% but does not yet
-work for every allowed input (`runs/cpt_choice.rst`).
+work for every allowed input (`runs/cpt_choice.rst`). The final database
+holds 122,713 cells, of which 11,231 are HB hold cells and 395 hold
+buffers. The hold repair margin of 25 ps (design specification, section 5)
+took 3,068 more hold cells than the 20 ps of run `closure`.
 
 ## Views
 
@@ -91,12 +107,21 @@ work for every allowed input (`runs/cpt_choice.rst`).
 layout to `build/flow/views/NAME/`: the GDS, a LEF abstract, Liberty models
 at SS and FF in the functional mode, netlists with and without physical
 cells, SPEF and the SDC of both modes. `make signoff` builds them before
-`signoff run`. The LEF and both Liberty files of run `closure` are committed
-under `views/`, and sign-off's `rebuilt` check compares them with the
-rebuilt ones. `make views-check` reads them back as integration would
-(OpenROAD places the abstract in a larger die and routes to every pin,
-OpenSTA times the port budgets against each model). The integration notes
-tell how to use them.
+`signoff run`. The LEF and both Liberty files of run `release` are committed
+under `views/`, and sign-off's `rebuilt` check found them equal to the
+rebuilt ones (3 of 3 in both sign-off runs of `release`).
+
+`make views-check` reads the views back as integration would. On the
+release views OpenROAD placed the abstract in a 400 x 250 um die and
+routed its 282 pins with no violation, and OpenSTA met the port budgets on
+both models (worst hold +54.5 ps at SS and +34.5 ps at FF, worst setup
++122.1 ps at SS). `make views-check-fault` failed the check on an abstract
+without `tone_valid`, as it should. The integration notes
+(`doc/integration.rst`) tell how to use the views. Their data tables are
+generated from the release run by `make integration-tables`
+(`scripts/integration_tables.py`), and the slice report of the release run
+is excerpted in `runs/release_slices.txt` (`make check-slices`,
+`scripts/check_slices.py`).
 
 ## Status
 
@@ -111,39 +136,54 @@ Closed:
   listed change since (the inverter's block writes).
 - The self-checking top-level testbench, twelve runs, passing on the RTL
   and on both netlists, with coverage and mutants passing.
-- Closure (run `closure`): SIGNOFF PASS with `signoff/pending` empty. The
-  causes of full pass 2's two failures are fixed before routing: the static
-  drop by dense M5 and M7 straps over every SRAM macro (3.49% to 1.89% on
-  VSS; `runs/grid_study.rst`, specification section 8), the `scan_en` slew
-  by the tree's root at its loads' centroid behind a port buffer (8 pins
-  over the limit to none). Hold repair after the tree uses the HB delay
-  cells: 8,558 hold cells against 12,903 (`runs/hold_study.rst`).
+- Closure: SIGNOFF PASS of run `release`, built by `make signoff` in a fresh
+  clone with `signoff/pending` empty and no stamp touched by hand. Run
+  `closure` had reached SIGNOFF PASS before, from a restarted run with
+  three stamps rewritten (`runs/closure.rst`).
+- Release 1.0 (section Release 1.0), with the release bars in a run of
+  their own.
+- Setup margin: +22.8 ps at SS against +17.3 ps in run `full_pass_2` and
+  +16.4 ps in run `closure`.
 - Own checks on the final database: slice check 480 of 480, scan shift of
-  all 16 chains and 12,726 flops, SLVT share 0.42%, floorplan check (0.544),
+  all 16 chains and 12,726 flops, SLVT share 0.47%, floorplan check (0.544),
   four-state simulation; each seen to fail on a bad input.
-- Hand-off views built by `make views` and compared by sign-off's
-  `rebuilt` check (3 of 3 equal on run `closure`), read back by `make
-  views-check`.
+- Hand-off views built by `make views`, committed from run `release` and
+  equal under sign-off's `rebuilt` check; integration notes with data
+  tables generated from the release run.
 
 Open:
-- Hold margin: the worst hold slack fell from +11.1 ps (run `full_pass_2`)
-  to +5.6 ps on the same port-to-scan path, now at SS. Hold is met, but the
-  margin of full pass 2 is not kept; the cause was not analysed.
-- The closure run was not one uninterrupted `make signoff` (see above). A
-  `make signoff` and `signoff run --release` from a fresh clone of the final
-  commit are still to be run for release 1.0.
-- No ECO detailed route has yet converged on a routed database (runs
-  `full_pass_1_eco` and `full_pass_2_eco`); an ECO route covers the whole
-  die in each iteration, and nothing yet removes routed wires over new
-  cells.
+- Hold margin: the worst hold slack is +10.8 ps (FF, a scan link inside the block), 0.3 ps under
+  the +11.1 ps of run `full_pass_2` that the closure issue asks to keep.
+  Hold is met everywhere. Two attempts were made: the 20 ps repair margin
+  of run `closure` (+5.6 ps, on `scan_in[10]`), and the 25 ps margin with
+  35 ps behind input ports of run `release`, which lifted every port path
+  above +27 ps but left one scan link that the flow's estimate had put
+  above 25 ps. A hold cell on that pin by the ECO stage
+  (`scripts/eco_hold_list.py`, `make eco-copy`) is the next step, and needs
+  the ECO route below.
+- No ECO detailed route has yet converged on a routed database. Run
+  `eco_demo` (`runs/eco_demo.rst`) placed 20 hold cells on the closure
+  layout and removed the wires over them; its route fell from 606 to 164
+  violations in two iterations of 28 minutes each over the whole die, and
+  then stopped on DRT-1231 at a register the edit had not touched. It was
+  stopped for the release run, since two detailed routes do not fit in the
+  machine's memory.
 - Sign-off's `ir` check cannot run on a placed database (its power analysis
   extracts routed nets), so the grid was judged before routing with
   sign-off's IR script of full pass 2 on regridded copies.
 - The `rtl` check rests 78 of its 39,364 compare points on 20,000 random
-  cycles rather than a proof (run `closure`).
+  cycles rather than a proof.
 - The DRC deck runs on the sample of windows that signoff draws.
-- Size: 112,727 synthesized cells against the customer's estimate of about
-  50,000 placed cells (section Size).
+- The Liberty models carry no OCV derate and only the late clock-to-output
+  (integration notes, section 2), and the settling time of `scan_en` before
+  a clock edge is not measured.
+- Mutants: the bars pass (93.3% of all, 85.0% of the control mutants), but
+  five drawn mutants survive and have no better test yet: 7 and 13 of all
+  (`core_reset` at `tone_valid_q`, bit 0 of the SINR's rounding sum) and
+  99, 106 and 107 of the control ones (a synchronizer reset, a term of the
+  covariance unit's clock enable, the inverter's `start` in `enable_q`).
+- Size: 112,727 synthesized cells against the customer's estimate of
+  about 50,000 placed cells (section Size).
 
 ## Tests
 
@@ -161,7 +201,10 @@ that check's fault case (`make inverter-block`), the flow through placement
 with its checks (`make ci-flow`: constraints and supplies, the floorplan
 check and its fault case, the slice check and its fault case, and the
 placement estimate of the `scan_en` tree's slew), and `signoff run --early`
-on the placed database.
+on the placed database. A clean clone of commit 8d81b82 ran `.ci/run` with
+an empty HOME to `ci: 6 passed, 0 failed`; the commits after it change
+documents, records, the committed views and make targets that CI does not
+call.
 
 `make signoff FLOW_VARIANT=NAME` builds the layout to its GDS (each stage
 only where the content of its inputs changed, with the ECO step `make eco`
@@ -169,8 +212,14 @@ after detailed routing), runs the own checks on the final database (slice
 check, scan shift simulation, SLVT share, floorplan check, four-state
 simulation), builds the views and then runs every check of `signoff run` in
 both modes at every corner; `SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`. The stages alone are `make synth floorplan place cts grt
-route eco finish gds`, and `make flow-report`, `make flow-images`, `make
-floorplan-image`, `make congestion-map` and `make scan-enable-slew` give
-the reports and pictures. `make bench` and `make cases` run the bench and
+`runs/signoff.csv`. The release bars need a run of their own:
+`signoff run signoff/saker_irc.toml -D variant=NAME --release --out build/signoff/release`.
+The stages alone are `make synth floorplan place cts grt route eco finish
+gds`. An ECO on a copy of a routed variant is
+`SAKER_ECO_HOLD=LIST make eco-copy ECO_FROM=NAME FLOW_VARIANT=NEW`, where
+`scripts/eco_hold_list.py` writes the list of register pins under a hold
+margin from a sign-off run. `make flow-report`, `make flow-images`,
+`make floorplan-image`, `make congestion-map`, `make scan-enable-slew` and
+`make integration-tables` give the reports, pictures and the tables of the
+integration notes. `make bench` and `make cases` run the bench and
 regenerate its cases.
