@@ -136,10 +136,13 @@ Closed:
   listed change since (the inverter's block writes).
 - The self-checking top-level testbench, twelve runs, passing on the RTL
   and on both netlists, with coverage and mutants passing.
-- Closure: SIGNOFF PASS of run `release`, built by `make signoff` in a fresh
-  clone with `signoff/pending` empty and no stamp touched by hand. Run
-  `closure` had reached SIGNOFF PASS before, from a restarted run with
-  three stamps rewritten (`runs/closure.rst`).
+- Closure: SIGNOFF PASS of run `release`, whose layout, own checks and
+  views came from one `make signoff` in a fresh clone with no stamp touched
+  by hand, and whose sign-off came from a second `make signoff` that
+  rebuilt nothing, after an argument error (section Release 1.0).
+  `signoff/pending` is empty. Run `closure` had reached SIGNOFF PASS
+  before, from a restarted run with three stamps rewritten
+  (`runs/closure.rst`).
 - Release 1.0 (section Release 1.0), with the release bars in a run of
   their own.
 - Setup margin: +22.8 ps at SS against +17.3 ps in run `full_pass_2` and
@@ -152,13 +155,13 @@ Closed:
   tables generated from the release run.
 
 Open:
-- Hold margin: the worst hold slack is +10.8 ps (FF, a scan link inside the block), 0.3 ps under
-  the +11.1 ps of run `full_pass_2` that the closure issue asks to keep.
-  Hold is met everywhere. Two attempts were made: the 20 ps repair margin
-  of run `closure` (+5.6 ps, on `scan_in[10]`), and the 25 ps margin with
-  35 ps behind input ports of run `release`, which lifted every port path
-  above +27 ps but left one scan link that the flow's estimate had put
-  above 25 ps. A hold cell on that pin by the ECO stage
+- Hold margin: the worst hold slack is +10.8 ps (FF, a scan link inside
+  the block), 0.3 ps under the +11.1 ps of run `full_pass_2` that closure
+  was to keep. Hold is met everywhere. Two attempts were made: the 20 ps
+  repair margin of run `closure` (+5.6 ps, on `scan_in[10]`), and the 25 ps
+  margin with 35 ps behind input ports of run `release`, which lifted every
+  path from an input port to +16.5 ps or more but left one scan link that
+  the flow's estimate had put above 25 ps. A hold cell on that pin by the ECO stage
   (`scripts/eco_hold_list.py`, `make eco-copy`) is the next step, and needs
   the ECO route below.
 - No ECO detailed route has yet converged on a routed database. Run
