@@ -164,13 +164,17 @@ Open:
   the flow's estimate had put above 25 ps. A hold cell on that pin by the ECO stage
   (`scripts/eco_hold_list.py`, `make eco-copy`) is the next step, and needs
   the ECO route below.
-- No ECO detailed route has yet converged on a routed database. Run
-  `eco_demo` (`runs/eco_demo.rst`) placed 20 hold cells on the closure
-  layout and removed the wires over them; its route fell from 606 to 164
-  violations in two iterations of 28 minutes each over the whole die, and
-  then stopped on DRT-1231 at a register the edit had not touched. It was
-  stopped for the release run, since two detailed routes do not fit in the
-  machine's memory.
+- No ECO detailed route has yet converged on a routed database
+  (`runs/eco_demo.rst`). Run `eco_demo` placed 20 hold cells on the
+  closure layout and removed the wires over them; its route fell from 606
+  to 164 violations in two whole-die iterations of 28 minutes, then stopped
+  on DRT-1231 at a register the edit had not touched. Run `eco_release`
+  put 2 hold cells on the release layout, the worst hold endpoint among
+  them, and stood at 188 and then 148 violations when it was stopped so
+  that this work could land. In both, about 140 M1 and M2 spacing markers
+  stayed from one iteration to the next, nearly the same number for 20
+  cells and for 2, which points at the routed database as the router reads
+  it back; that was not checked.
 - Sign-off's `ir` check cannot run on a placed database (its power analysis
   extracts routed nets), so the grid was judged before routing with
   sign-off's IR script of full pass 2 on regridded copies.
