@@ -157,5 +157,5 @@ kit has no antenna rules and no macro is a hardened block.
   so the sign-off came from a second ``make signoff`` that rebuilt nothing.
 - The DRC deck ran on signoff's sample of windows. ``rtl`` rests 78 compare
   points on random cycles.
-- Main carries commits after bf4e3a2 (ECO scripts, documents); no layout
-  was built from them.
+- Main carries commits after bf4e3a2 (ECO scripts, documents); no
+  finished layout was built from them.

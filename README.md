@@ -40,7 +40,8 @@ before. The excerpts are `runs/release_signoff.txt` and
 Commits 7aa55f8 and bf4e3a2 add only the committed views and
 `runs/signoff.csv` to bc0c112. The commits on main after the release add
 the ECO tooling, documents and records. With nothing to edit, the ECO stage
-leaves a layout as it is, but no layout has been built from them.
+leaves a layout as it is, but no finished layout has been built from
+them.
 
 ## RTL freeze
 
