@@ -209,10 +209,9 @@ that check's fault case (`make inverter-block`), the flow through placement
 with its checks (`make ci-flow`: constraints and supplies, the floorplan
 check and its fault case, the slice check and its fault case, and the
 placement estimate of the `scan_en` tree's slew), and `signoff run --early`
-on the placed database. A clean clone of commit 8d81b82 ran `.ci/run` with
-an empty HOME to `ci: 6 passed, 0 failed`; the commits after it change
-documents, records, the committed views and make targets that CI does not
-call.
+on the placed database. A clean clone of commit d153b9d ran `.ci/run` with
+an empty HOME to `ci: 6 passed, 0 failed` in 39 minutes; the commits after
+it change documents only.
 
 `make signoff FLOW_VARIANT=NAME` builds the layout to its GDS (each stage
 only where the content of its inputs changed, with the ECO step `make eco`
