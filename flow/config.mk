@@ -139,6 +139,16 @@ export POST_DETAIL_ROUTE_TCL         = $(SAKER_ROOT)/flow/post_detail_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Hold cells that the ECO stage adds to the routed layout, listed from the
+# release sign-off by scripts/eco_hold_list.py (a margin of 15 ps). The list
+# names registers of the layout that this flow builds at its pinned thread
+# count, so a change upstream of routing needs a new list.
+export SAKER_ECO_HOLD ?= $(SAKER_ROOT)/flow/eco_hold.txt
+
+# ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
 

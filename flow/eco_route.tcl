@@ -26,7 +26,7 @@ if { !$edited } {
 set log $::env(LOG_DIR)/5_4_eco_route.log
 set seen {}
 for {set attempt 1} {$edited} {incr attempt} {
-  if { ![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message] } {
+  if { ![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message] } {
     break
   }
   set channel [open $log]
