@@ -1,0 +1,71 @@
+==========================================
+Surviving mutants of the sign-off draw
+==========================================
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 in the
+control logic. Run ``release`` caught 28 of the 30 and 17 of the 20 (both
+bars pass), and five drawn mutants survived. Run ``mut_bench``
+(``signoff run signoff/saker_irc.toml --only design,bench,coverage,mutants -j 3``
+on main at 4793ec5, with the RTL and bench of the release) drew the same
+five and gave the same verdicts.
+
+Each survivor was traced from the mutated expression to the block's
+outputs by reading the RTL, and the cases that the benches reach were
+counted by a monitor on the unmutated design, built in a scratch copy of
+the testbench outside the repository (all twelve runs passed with it). No
+survivor was found to change an output for an input that the interface
+specification allows, so no bench check can catch one, and no test was
+added. These arguments are not proofs: sign-off's own prover left all
+five undecided within its time limit, and the monitor is not committed.
+
+1 Survivors
+===========
+
+The following table gives each survivor and why it changes no output.
+
+.. table:: Surviving mutants of run mut_bench
+
+   ======  ==========================================  ==========================================================
+   Number  Mutant                                      Argument
+   ======  ==========================================  ==========================================================
+   7       ``core_reset`` stuck at 0 in the reset of   In the first cycle after a core reset, ``tone_valid_q``
+           ``tone_valid_q`` (top level)                holds the last ``tone_valid`` of the reset instead of 0.
+                                                       That reaches only the sequencer's ``previous_first_q``.
+                                                       No slot starts before a beat with ``tone_sos``, which
+                                                       counts as a first beat either way, so both designs agree
+                                                       from that beat on. The core_reset and reset_sweep runs
+                                                       reach the case 4 times.
+   13      bit 0 of ``scaled_q`` stuck at 0 in the     The rounded result changes only when the product of
+           SINR's rounding sum                         ``log2_q`` and 3083 leaves 32,769 modulo 65,536, which in
+                                                       the 18-bit range happens for ``log2_q`` = -24,669 and
+                                                       -90,205 alone. Both give SINR codes of about -1,160 and
+                                                       -4,243, which saturate to -128 in both designs. All
+                                                       2^18 values of ``log2_q`` were enumerated, and
+                                                       ``eq_sinr`` never differed.
+   99      the covariance unit's reset stuck at 0 in   Reset also opens the unit's clock gate, and zeros shift
+           the reset of ``first_q``                    through ``first_q`` while it is held, so five cycles of
+                                                       reset clear it. The interface specification holds
+                                                       ``rst_n`` low for at least 32 cycles.
+   106     ``out_valid_q`` left out of the covariance  After the last tone of a slot, ``covariance_out_valid``
+           unit's clock enable                         stays high until the next tone or reset while the rest
+                                                       of the pipeline is empty. Its one load is the inverter's
+                                                       start, which also needs ``accept_line_q``, and the real
+                                                       valid is always high where that bit is (RTL assertion
+                                                       ``handover_on_time``). 11 of 12 runs reach the case 69
+                                                       times.
+   107     ``start`` inverted as the condition of the  ``enable_q`` is read only at program steps 6 to 14, where
+           inverter's ``enable_q``                     the off-diagonal pairs are loaded. The mutant loads
+                                                       ``irc_enable`` at every edge but the start, so it agrees
+                                                       from step 2 on, and ``irc_enable`` changes only at an
+                                                       accept, 10 cycles before a start. A stale value at a
+                                                       start occurs 55 times in the runs, never at a load step.
+   ======  ==========================================  ==========================================================
+
+2 Open
+======
+
+- The five stay survivors in every sign-off run until the prover decides
+  them or the draw changes. The bars pass without them (93.3% of all,
+  85.0% of the control mutants).
+- Mutant 99 would show with a reset shorter than five cycles, which the
+  interface specification does not allow, and no bench drives one.
