@@ -80,7 +80,8 @@ them.
 ========================================
 
 Two classes of violation of the second full pass changed the physical plan,
-and the hold slack of the closure run changed the flow's margins. The
+and the hold slack of the closure run changed the flow's margins and added
+an ECO step. The
 following table lists them.
 
 .. table:: Closure findings
@@ -92,7 +93,7 @@ following table lists them.
           points: 3.49% static drop at a channel estimate macro      every macro (design specification, section 8)
    C2     Hold repair with BUFx2 alone puts about one buffer on      Hold repair after the tree may use the HB delay cells, which the    run hold_study; sign-off slack, run closure             passes
           every second scan link (12,903 hold buffers)               platform's bar on xp cells had kept out
-   C3     Hold slack falls by up to 14.5 ps from the flow's last     Repair margins of 25 ps for hold, 35 ps at registers behind input   sign-off slack, run release (+10.8 ps, +16.5 ps at       open
-          estimate to sign-off, most at input ports (+5.6 ps in      ports and 5 ps for setup (design specification, section 5)          input ports; setup +22.8 ps)
-          run closure)
+   C3     Hold slack falls by up to 14.5 ps from the flow's last     Repair margins of 25 ps for hold, 35 ps at registers behind input   sign-off slack, run release (+10.8 ps, +16.5 ps at       passes
+          estimate to sign-off, most at input ports (+5.6 ps in      ports and 5 ps for setup, and ECO delay cells at endpoints left     input ports); run eco_r3 (+13.3 ps, setup +22.8 ps)
+          run closure)                                               under 15 ps (design specification, section 5)
    =====  =========================================================  ==================================================================  ======================================================  ==========

@@ -238,8 +238,15 @@ The extra uncertainty exists in the flow only. Sign-off and the hand-off
 views read the constraints as written. With these margins run ``release``
 read +22.8 ps of setup at SS and +10.8 ps of hold at FF, on a scan link
 between two leaves of the register tree that the flow's estimate had put
-above 25 ps, so the hold target is missed by 0.3 ps. The paths from input
+above 25 ps, so the hold target was missed by 0.3 ps. The paths from input
 ports read at least +16.5 ps.
+
+Endpoints that the margins leave under 15 ps at sign-off get a delay cell
+(HB1xp67) from the ECO stage on the routed layout, unless they have less
+than 100 ps of setup, which the cell's 17 to 40 ps at SS could use up. The
+list (``flow/eco_hold.txt``) came from the sign-off of run ``release`` and
+names two registers. With it, run ``eco_r3`` read +13.3 ps of hold at FF
+and kept +22.8 ps of setup.
 
 6 Memories
 ==========

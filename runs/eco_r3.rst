@@ -1,6 +1,6 @@
-==========================================
+================================================
 ECO run eco_r3: hold cells on the release layout
-==========================================
+================================================
 
 Run ``eco_r3`` is the ECO stage on a copy of run ``release``'s routed
 database (``5_3_fillcell.odb``),

@@ -8,16 +8,38 @@ covariance by LDL^H, computes per-subcarrier weights, gain and SINR, and
 re-equalizes each stored tone, which leaves exactly 400 cycles after it
 entered. The AHB-Lite register file runs on its own 250 MHz clock.
 
-![Floorplan by unit](runs/release_floorplan.png)
+![Floorplan by unit](runs/eco_r3_floorplan.png)
 
-The picture shows the placed cells of run `release` coloured by unit, with
+The picture shows the placed cells of run `eco_r3` coloured by unit, with
 the six SRAM macros along the north edge and the three bit-ordered slices
-outlined (`make floorplan-image`); `runs/release.png` shows its routed
-metal. The design is **signed off** as release 1.0 (section Release 1.0).
-Setup is met by +22.8 ps at SS and hold by +10.8 ps at FF, in both modes
-at every corner; the static drop is 1.89% (VSS) and 2.22% (VDD) against
-3%. The hold slack is 0.3 ps under the +11.1 ps of an earlier run that
-closure was to keep (section Status).
+outlined (`make floorplan-image`); `runs/eco_r3.png` shows its routed
+metal. Run `eco_r3` is the layout of release 1.0 with two hold cells added
+by the ECO stage, and it is **signed off** (SIGNOFF PASS, section Closure
+layout). Setup is met by +22.8 ps at SS and hold by +13.3 ps at FF, in
+both modes at every corner; the static drop is 1.89% (VSS) and 2.22% (VDD)
+against 3%. The figures in this README come from run `eco_r3` at commit
+1dd8515 unless a row names another run.
+
+## Closure layout
+
+Run `eco_r3` (`runs/eco_r3.rst`) is
+`SAKER_ECO_HOLD=LIST make eco-copy ECO_FROM=release FLOW_VARIANT=eco_r3`
+on the routed database of run `release`, with the list now committed as
+`flow/eco_hold.txt`: an HB1xp67 delay cell in front of the worst hold
+endpoint of the release sign-off (+10.8 ps) and of one more register under
+15 ps. The ECO route converged to 0 violations in four iterations
+(41 min 52 s at 12 threads). The own checks and views passed on its final
+database, the views were committed (2dc8080), and
+`signoff run signoff/saker_irc.toml -D variant=eco_r3 --record` ended in
+SIGNOFF PASS, 29 passed and 5 not applicable (frozen, antenna, levels,
+faults, record), with `signoff/pending` empty (`runs/eco_r3_signoff.txt`,
+`runs/signoff.csv`). The committed views under `views/` are those of
+run `eco_r3`.
+
+The flow applies `flow/eco_hold.txt` in its ECO stage and pins 12 threads
+(commit 9dd92c8), so `make signoff` in a fresh clone builds the release
+layout and then this ECO. That single run has not been carried to the end
+(section Status).
 
 ## Release 1.0
 
@@ -57,34 +79,35 @@ netlist of the frozen RTL: die 263.52 x 133.92 um (35,290.6 um2), core
 
 The table gives each target of the specification against the figure
 measured, with the run that gave it. Run records are in `runs/`, and
-`runs/runs.csv` lists every run. The figures come from run `release`
-(section Release 1.0).
+`runs/runs.csv` lists every run. The figures come from run `eco_r3`
+(section Closure layout), whose layout is that of run `release` with two
+ECO hold cells.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable | `release`, `runs/release_signoff.txt` |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed, 4 not applicable | `release`, `runs/release_bars.txt` |
-| Core clock, setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | met, worst slack +22.8 ps at SS | `release`, signoff slack |
-| Hold, extracted, both modes | met at every corner | met, worst +10.8 ps (FF, a scan link inside the block) | `release`, signoff slack |
-| Shift mode at 100 MHz | met | met, setup +6.047 ns (SS) and hold +10.8 ps (FF) at the worst corner | `release`, signoff slack |
-| Routing | no overflow, no DRC | no global-route overflow; detailed route 0 violations after 6 iterations (1 h 27 min at 12 threads), 537,503 um of wire; signoff routing passes | `release` |
-| Power | reported | 102.1 mW on the workload | `release`, signoff power |
-| DRC and LVS | clean | DRC passes every judged item on signoff's sample of windows; LVS (connectivity) passes | `release`, signoff drc, lvs |
-| Static IR drop | 3% per rail | VSS 1.89%, VDD 2.22% | `release`, signoff ir |
-| Clock tree | clock-pin slew at most 60 ps at TT | every clocks item passes | `release`, signoff clocks |
-| Electrical | Liberty and SDC limits | every item passes | `release`, signoff electrical |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable | `eco_r3`, `runs/eco_r3_signoff.txt` |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed, 4 not applicable, on the release layout | `release`, `runs/release_bars.txt` |
+| Core clock, setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | met, worst slack +22.8 ps at SS | `eco_r3`, signoff slack |
+| Hold, extracted, both modes | met at every corner | met, worst +13.3 ps (FF, `u_weight_buffer/hold_data_q[164]`); +10.8 ps on the release layout | `eco_r3`, signoff slack |
+| Shift mode at 100 MHz | met | met, setup +6.044 ns (SS) and hold +13.3 ps (FF) at the worst corner | `eco_r3`, signoff slack |
+| Routing | no overflow, no DRC | no global-route overflow; detailed route 0 violations after 6 iterations (1 h 27 min at 12 threads, run `release`); ECO route 0 violations after 4 iterations (41 min 52 s); 537,510 um of wire; signoff routing passes | `eco_r3` |
+| Power | reported | 102.1 mW on the workload | `eco_r3`, signoff power |
+| DRC and LVS | clean | DRC passes every judged item on signoff's sample of windows; LVS (connectivity) passes | `eco_r3`, signoff drc, lvs |
+| Static IR drop | 3% per rail | VSS 1.89%, VDD 2.22% | `eco_r3`, signoff ir |
+| Clock tree | clock-pin slew at most 60 ps at TT | every clocks item passes | `eco_r3`, signoff clocks |
+| Electrical | Liberty and SDC limits | every item passes | `eco_r3`, signoff electrical |
 | Throughput | at most 3 cycles a tone | 2 cycles a tone (`CPT` = 2) | bench `workload` |
 | Latency | at most 250 tones | 200 tones, 400 cycles for every tone | bench `workload` |
 | Both carriers' 400 RB-slots | at most 112,486 cycles | 58,059 cycles | bench `workload` |
-| Bit-exactness | every output equals the model | 12 of 12 bench runs bit-exact; gate-level bench passes on the synthesized and final netlists | `release`, signoff bench, gatesim |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.5% of branches | `release`, signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 85.0% in control | `release`, signoff mutants |
-| Netlist checks | rtl, equiv, structure, crossings | pass | `release` |
-| Size | planned 112,000 cells (signoff bars 1.5 times) | 112,727 synthesized cells by signoff's count; 113,552 placed, 122,713 in the final database | `release`, signoff size |
-| Outline | die 263.52 x 133.92 um, 2:1, 54% starting utilization | as frozen; 0.544 at the floorplan, 0.540 placed | `release`, signoff goals, `make check-floorplan` |
-| SLVT share | at most 35% of cells | 0.47% on the final database | `release`, `make vt-share` |
-| Scan | full scan, 16 chains | 16 chains, all 12,726 scan flops; shift simulation passes on the final netlist | `release`, `make scan-shift` |
-| Bit-ordered slices | no displaced register after routing | 480 of 480 in place on the final database | `release`, `make check-slices` |
+| Bit-exactness | every output equals the model | 12 of 12 bench runs bit-exact; gate-level bench passes on the synthesized and final netlists | `eco_r3`, signoff bench, gatesim |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.5% of branches | `eco_r3`, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 85.0% in control; five survivors (`runs/mutants.rst`) | `eco_r3`, signoff mutants |
+| Netlist checks | rtl, equiv, structure, crossings | pass | `eco_r3` |
+| Size | planned 112,000 cells (signoff bars 1.5 times) | 112,727 synthesized cells by signoff's count; 113,552 placed (run `release`), 122,715 in the final database | `eco_r3`, signoff size |
+| Outline | die 263.52 x 133.92 um, 2:1, 54% starting utilization | as frozen; 0.544 at the floorplan, 0.540 placed | `eco_r3`, signoff goals, `make check-floorplan` |
+| SLVT share | at most 35% of cells | 0.47% on the final database | `eco_r3`, `make vt-share` |
+| Scan | full scan, 16 chains | 16 chains, all 12,726 scan flops; shift simulation passes on the final netlist | `eco_r3`, `make scan-shift` |
+| Bit-ordered slices | no displaced register after routing | 480 of 480 in place on the final database | `eco_r3`, `make check-slices` |
 
 ## Size
 
@@ -98,9 +121,10 @@ synthesized count of the frozen RTL, 112,000, as the planned size, and the
 specification gives the cells of every unit with their causes (section 7,
 RTL freeze and outline). `CPT` = 3 would save about 10% but does not yet
 work for every allowed input (`runs/cpt_choice.rst`). The final database
-holds 122,713 cells, of which 11,231 are HB hold cells and 395 hold
-buffers. The hold repair margin of 25 ps (design specification, section 5)
-took 3,068 more hold cells than the 20 ps of run `closure`.
+of run `release` holds 122,713 cells, of which 11,231 are HB hold cells
+and 395 hold buffers, and run `eco_r3` adds two HB1xp67. The hold repair
+margin of 25 ps (design specification, section 5) took 3,068 more hold
+cells than the 20 ps of run `closure`.
 
 ## Views
 
@@ -108,18 +132,18 @@ took 3,068 more hold cells than the 20 ps of run `closure`.
 layout to `build/flow/views/NAME/`: the GDS, a LEF abstract, Liberty models
 at SS and FF in the functional mode, netlists with and without physical
 cells, SPEF and the SDC of both modes. `make signoff` builds them before
-`signoff run`. The LEF and both Liberty files of run `release` are committed
-under `views/`, and sign-off's `rebuilt` check found them equal to the
-rebuilt ones (3 of 3 in both sign-off runs of `release`).
+`signoff run`. The LEF and both Liberty files of run `eco_r3` are committed
+under `views/` (the LEF is unchanged from run `release`), and sign-off's
+`rebuilt` check found them equal to the rebuilt ones (3 of 3).
 
 `make views-check` reads the views back as integration would. On the
-release views OpenROAD placed the abstract in a 400 x 250 um die and
-routed its 282 pins with no violation, and OpenSTA met the port budgets on
-both models (worst hold +54.5 ps at SS and +34.5 ps at FF, worst setup
-+122.1 ps at SS). `make views-check-fault` failed the check on an abstract
-without `tone_valid`, as it should. The integration notes
+views of run `eco_r3` OpenROAD placed the abstract in a 400 x 250 um die
+and routed its 282 pins with no violation, and OpenSTA met the port
+budgets on both models (worst hold +54.2 ps at SS and +34.3 ps at FF,
+worst setup +122.2 ps at SS). `make views-check-fault` failed the check on
+an abstract without `tone_valid`, as it should. The integration notes
 (`doc/integration.rst`) tell how to use the views. Their data tables are
-generated from the release run by `make integration-tables`
+generated from run `eco_r3` by `make integration-tables`
 (`scripts/integration_tables.py`), and the slice report of the release run
 is excerpted in `runs/release_slices.txt` (`make check-slices`,
 `scripts/check_slices.py`).
