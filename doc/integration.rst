@@ -13,9 +13,14 @@ given in the interface specification, the arithmetic and the physical plan
 in the design specification.
 
 Release 1.0 is the layout of run ``release``, ``make signoff`` in a fresh
-clone. Its views are those of that run. The data tables of these notes are
-generated from its final database, its sign-off and its scan shift report by
-``scripts/integration_tables.py`` (``make integration-tables``).
+clone. The committed views and the data tables of these notes are those of
+run ``eco_r3``, the release layout with two ECO hold cells, which passed
+sign-off on its own (README, section Closure layout) but has had no release
+run. Its outline, pins, supply and clocks are those of release 1.0, and
+only the two cells, the Liberty arcs they touch and the slack figures
+differ. The tables are generated from its final database, its sign-off and
+its scan shift report by ``scripts/integration_tables.py``
+(``make integration-tables``).
 
 1 Outline
 =========
@@ -270,17 +275,16 @@ every path that touches a macro.
 10 Open items
 =============
 
-The items below stand against release 1.0, run ``release``. The status
-list of the README carries their current state.
+The items below stand against run ``eco_r3``. The status list of the
+README carries their current state.
 
-* The worst hold slack is +10.8 ps at FF, on a scan link inside the block
-  (``u_sequencer/present_line_q[297]`` to
-  ``u_weight_buffer/hold_data_q[180]``), 0.3 ps under the +11.1 ps of run
-  ``full_pass_2``. No flat timing of the block inside a parent has been
-  run.
+* The worst hold slack is +13.3 ps at FF, at
+  ``u_weight_buffer/hold_data_q[164]`` (+10.8 ps on the release layout). No
+  flat timing of the block inside a parent has been run.
 * The settling time of ``scan_en`` before a clock edge is not measured.
 * The Liberty models carry no OCV derate and only the late clock-to-output,
   so hold at the boundary should be closed on the flat netlist and SPEF or
   with a margin on the models.
-* No ECO detailed route has yet converged on a routed database of this
-  block, so a metal change after release has no proven path.
+* A metal change after release goes through the ECO stage on the routed
+  database (``make eco-copy``). Run ``eco_r3`` showed one such route
+  converge, in 41 min 52 s at 12 threads.

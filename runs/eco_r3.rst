@@ -111,12 +111,9 @@ every mode and corner meets hold. Against run ``full_pass_2``, setup holds
 4 Open
 ======
 
-- The layout came from ``make eco-copy`` on the release layout, not from
-  one ``make signoff`` in a fresh clone. The flow now applies
-  ``flow/eco_hold.txt`` in its ECO stage and pins 12 threads (9dd92c8), so
-  such a run builds the release layout and then this ECO. A fresh clone of
-  9dd92c8 reproduced the release databases checksum for checksum through
-  global placement (``runs/repro.rst``); the rest of it had not ended when
-  this record was written.
+- The layout came from ``make eco-copy`` on the release layout. The flow
+  now applies ``flow/eco_hold.txt`` in its ECO stage and pins 12 threads
+  (9dd92c8), and run ``repro``, one ``make signoff`` in a fresh clone,
+  built the same final database and passed sign-off (``runs/repro.rst``).
 - The next worst hold endpoint, ``hold_data_q[164]`` at +13.3 ps, has
   95.1 ps of setup and takes no ECO cell by the list's rule.

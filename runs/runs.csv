@@ -27,3 +27,4 @@ release,6_final,0.023,0.000,0.011,0,0 router; every judged deck item passes on s
 eco_release,5_4_eco_grt,0.003,0.000,0.019,not run,not converged: 188 then 148 after two iterations; stopped,not recorded,not recorded
 eco_r3,5_4_eco_grt,0.003,0.000,0.019,not run,not routed,not recorded,not recorded
 eco_r3,6_final,0.023,0.000,0.013,0,0 router after 4 iterations; every judged deck item passes on signoff's sample,16631,122715
+repro,6_final,0.023,0.000,0.013,0,0 router; every judged deck item passes on signoff's sample,16631,122715

@@ -17,8 +17,10 @@ metal. Run `eco_r3` is the layout of release 1.0 with two hold cells added
 by the ECO stage, and it is **signed off** (SIGNOFF PASS, section Closure
 layout). Setup is met by +22.8 ps at SS and hold by +13.3 ps at FF, in
 both modes at every corner; the static drop is 1.89% (VSS) and 2.22% (VDD)
-against 3%. The figures in this README come from run `eco_r3` at commit
-1dd8515 unless a row names another run.
+against 3%. The figures in this README come from run `eco_r3`, whose
+sign-off ran at commit 2dc8080, unless a row names another run. Run
+`repro`, one `make signoff` in a fresh clone, rebuilt the same layout and
+gave the same figures.
 
 ## Closure layout
 
@@ -38,8 +40,16 @@ run `eco_r3`.
 
 The flow applies `flow/eco_hold.txt` in its ECO stage and pins 12 threads
 (commit 9dd92c8), so `make signoff` in a fresh clone builds the release
-layout and then this ECO. That single run has not been carried to the end
-(section Status).
+layout and then this ECO. Run `repro` (`runs/repro.rst`) is that
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of 9dd92c8 with an
+empty `build/`, started at 10:32 UTC on 2026-12-26. It built every stage in
+3 h 54 min at 12 threads. Its routed database equals run `release`'s
+checksum for checksum, and its final database, DEF and netlist equal run
+`eco_r3`'s. It ended in SIGNOFF PASS, 29 passed and 5 not applicable, and
+wrote a `runs/signoff.csv` equal to the committed one (`runs/repro_signoff.txt`).
+The clone was fast-forwarded to 12502c6 during its detailed route, which
+added only the views, records and documents of run `eco_r3`, so that
+`rebuilt` compared its views with the committed ones (3 of 3 equal).
 
 ## Release 1.0
 
@@ -61,9 +71,9 @@ before. The excerpts are `runs/release_signoff.txt` and
 
 Commits 7aa55f8 and bf4e3a2 add only the committed views and
 `runs/signoff.csv` to bc0c112. The commits on main after the release add
-the ECO tooling, documents and records. With nothing to edit, the ECO stage
-leaves a layout as it is, but no finished layout has been built from
-them.
+the ECO tooling with its hold list, the views and records of run `eco_r3`,
+and documents, so `make signoff` on main builds the release layout and then
+the ECO of run `eco_r3` (section Closure layout).
 
 ## RTL freeze
 
@@ -161,59 +171,59 @@ Closed:
   listed change since (the inverter's block writes).
 - The self-checking top-level testbench, twelve runs, passing on the RTL
   and on both netlists, with coverage and mutants passing.
-- Closure: SIGNOFF PASS of run `release`, whose layout, own checks and
-  views came from one `make signoff` in a fresh clone with no stamp touched
-  by hand, and whose sign-off came from a second `make signoff` that
-  rebuilt nothing, after an argument error (section Release 1.0).
-  `signoff/pending` is empty. Run `closure` had reached SIGNOFF PASS
-  before, from a restarted run with three stamps rewritten
-  (`runs/closure.rst`).
-- Release 1.0 (section Release 1.0), with the release bars in a run of
-  their own.
-- Setup margin: +22.8 ps at SS against +17.3 ps in run `full_pass_2` and
-  +16.4 ps in run `closure`.
+- Closure: SIGNOFF PASS of runs `eco_r3` and `repro`, the second one
+  `make signoff` in a fresh clone that built the same layout (section
+  Closure layout), with
+  setup +22.8 ps at SS and hold +13.3 ps at FF against the +17.3 ps and
+  +11.1 ps of run `full_pass_2` that closure was to keep, every own check
+  passing and `signoff/pending` empty. The hold target took three
+  attempts: the 20 ps repair margin of run `closure` (+5.6 ps), the 25 ps
+  margin with 35 ps behind input ports of run `release` (+10.8 ps), and
+  the ECO delay cells of run `eco_r3` (+13.3 ps).
+- ECO route: the ECO stage's detailed route converged on a routed database
+  (run `eco_r3`, 0 violations after four iterations, `runs/eco_r3.rst`).
+  It repeated the edit of run `eco_release`, whose markers had stayed from
+  one iteration to the next until it was stopped. They are metal spacing
+  between clock wires and the rails, none on the edit, and the fourth
+  iteration cleared them. The markers of run `eco_demo` were never
+  reported, and its DRT-1231 restart did not occur in run `eco_r3`.
+- Release 1.0 (section Release 1.0): SIGNOFF PASS of run `release`, whose
+  layout, own checks and views came from one `make signoff` in a fresh
+  clone, with the release bars in a run of their own.
 - Own checks on the final database: slice check 480 of 480, scan shift of
   all 16 chains and 12,726 flops, SLVT share 0.47%, floorplan check (0.544),
   four-state simulation; each seen to fail on a bad input.
-- Hand-off views built by `make views`, committed from run `release` and
+- Hand-off views built by `make views`, committed from run `eco_r3` and
   equal under sign-off's `rebuilt` check; integration notes with data
-  tables generated from the release run.
+  tables generated from run `eco_r3`.
 
 Open:
-- Hold margin: the worst hold slack is +10.8 ps (FF, a scan link inside
-  the block), 0.3 ps under the +11.1 ps of run `full_pass_2` that closure
-  was to keep. Hold is met everywhere. Two attempts were made: the 20 ps
-  repair margin of run `closure` (+5.6 ps, on `scan_in[10]`), and the 25 ps
-  margin with 35 ps behind input ports of run `release`, which lifted every
-  path from an input port to +16.5 ps or more but left one scan link that
-  the flow's estimate had put above 25 ps. A hold cell on that pin by the ECO stage
-  (`scripts/eco_hold_list.py`, `make eco-copy`) is the next step, and needs
-  the ECO route below.
-- No ECO detailed route has yet converged on a routed database
-  (`runs/eco_demo.rst`). Run `eco_demo` placed 20 hold cells on the
-  closure layout and removed the wires over them; its route fell from 606
-  to 164 violations in two whole-die iterations of 28 minutes, then stopped
-  on DRT-1231 at a register the edit had not touched. Run `eco_release`
-  put 2 hold cells on the release layout, the worst hold endpoint among
-  them, and stood at 188 and then 148 violations when it was stopped so
-  that this work could land. In both, about 140 M1 and M2 spacing markers
-  stayed from one iteration to the next, nearly the same number for 20
-  cells and for 2, which points at the routed database as the router reads
-  it back; that was not checked.
-- Sign-off's `ir` check cannot run on a placed database (its power analysis
-  extracts routed nets), so the grid was judged before routing with
+- Run `repro` was fast-forwarded during its run to the commit that holds
+  the views of run `eco_r3`, so no single commit has gone from start to
+  end with these views (section Closure layout).
+- Run `eco_r3` has had no release run (`signoff run --release`), so
+  release 1.0 stays the release; its views differ from the committed ones
+  in the Liberty arcs of the two cells and the slack figures.
+- Sign-off's `ir` check cannot run on a placed database: with signoff 1.6d
+  on run `release`'s placement (`--only ir -D stage=3_place`) it stopped
+  again with "extraction found no routed net", since its power analysis
+  extracts the routed nets. The grid was judged before routing with
   sign-off's IR script of full pass 2 on regridded copies.
 - The `rtl` check rests 78 of its 39,364 compare points on 20,000 random
   cycles rather than a proof.
 - The DRC deck runs on the sample of windows that signoff draws.
 - The Liberty models carry no OCV derate and only the late clock-to-output
   (integration notes, section 2), and the settling time of `scan_en` before
-  a clock edge is not measured.
-- Mutants: the bars pass (93.3% of all, 85.0% of the control mutants), but
-  five drawn mutants survive and have no better test yet: 7 and 13 of all
-  (`core_reset` at `tone_valid_q`, bit 0 of the SINR's rounding sum) and
-  99, 106 and 107 of the control ones (a synchronizer reset, a term of the
-  covariance unit's clock enable, the inverter's `start` in `enable_q`).
+  a clock edge is not measured. No flat timing of the block inside a
+  parent has been run.
+- Mutants: the bars pass (93.3% of all, 85.0% of the control mutants), and
+  five drawn mutants survive: 7 and 13 of all (`core_reset` at
+  `tone_valid_q`, bit 0 of the SINR's rounding sum) and 99, 106 and 107 of
+  the control ones (a synchronizer reset, a term of the covariance unit's
+  clock enable, the inverter's `start` in `enable_q`). No input that the
+  interface specification allows was found to make any of them change an
+  output, so no test was added; the arguments are in `runs/mutants.rst`,
+  and sign-off's prover left all five undecided.
 - Size: 112,727 synthesized cells against the customer's estimate of
   about 50,000 placed cells (section Size).
 
@@ -233,9 +243,10 @@ that check's fault case (`make inverter-block`), the flow through placement
 with its checks (`make ci-flow`: constraints and supplies, the floorplan
 check and its fault case, the slice check and its fault case, and the
 placement estimate of the `scan_en` tree's slew), and `signoff run --early`
-on the placed database. A clean clone of commit d153b9d ran `.ci/run` with
-an empty HOME to `ci: 6 passed, 0 failed` in 39 minutes; the commits after
-it change documents only.
+on the placed database. A clean clone of commit 12502c6 ran `.ci/run` with
+an empty HOME to `ci: 6 passed, 0 failed` in 40 minutes, with the flow at
+its pinned 12 threads; the commits after it change documents and records
+only.
 
 `make signoff FLOW_VARIANT=NAME` builds the layout to its GDS (each stage
 only where the content of its inputs changed, with the ECO step `make eco`
@@ -246,7 +257,8 @@ both modes at every corner; `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`. The release bars need a run of their own:
 `signoff run signoff/saker_irc.toml -D variant=NAME --release --out build/signoff/release`.
 The stages alone are `make synth floorplan place cts grt route eco finish
-gds`. An ECO on a copy of a routed variant is
+gds`. The ECO stage adds the hold cells of `flow/eco_hold.txt`, or of the
+list that `SAKER_ECO_HOLD` names, and an ECO on a copy of a routed variant is
 `SAKER_ECO_HOLD=LIST make eco-copy ECO_FROM=NAME FLOW_VARIANT=NEW`, where
 `scripts/eco_hold_list.py` writes the list of register pins under a hold
 margin from a sign-off run. `make flow-report`, `make flow-images`,
