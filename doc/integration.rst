@@ -15,8 +15,8 @@ in the design specification.
 Release 1.0 is the layout of run ``release``, ``make signoff`` in a fresh
 clone. The committed views and the data tables of these notes are those of
 run ``eco_r3``, the release layout with two ECO hold cells, which passed
-sign-off on its own (README, section Closure layout) but has had no release
-run. Its outline, pins, supply and clocks are those of release 1.0, and
+sign-off and its release bars as release 1.1 (README, section Closure
+layout). Its outline, pins, supply and clocks are those of release 1.0, and
 only the two cells, the Liberty arcs they touch and the slack figures
 differ. The tables are generated from its final database, its sign-off and
 its scan shift report by ``scripts/integration_tables.py``

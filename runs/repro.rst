@@ -102,4 +102,5 @@ setup +22.8 ps at SS, hold +13.3 ps at FF, static drop 1.89% and 2.22%,
   file that a stage or check reads except the committed views, records and
   documents. No run has gone from start to end on one commit that holds
   these views.
-- No release run (``--release``) was made on this layout.
+- The release bars of this layout ran on run ``eco_r3``
+  (``runs/eco_r3_bars.txt``), not in this clone.

@@ -15,7 +15,7 @@ the six SRAM macros along the north edge and the three bit-ordered slices
 outlined (`make floorplan-image`); `runs/eco_r3.png` shows its routed
 metal. Run `eco_r3` is the layout of release 1.0 with two hold cells added
 by the ECO stage, and it is **signed off** (SIGNOFF PASS, section Closure
-layout). Setup is met by +22.8 ps at SS and hold by +13.3 ps at FF, in
+layout) and released as release 1.1. Setup is met by +22.8 ps at SS and hold by +13.3 ps at FF, in
 both modes at every corner; the static drop is 1.89% (VSS) and 2.22% (VDD)
 against 3%. The figures in this README come from run `eco_r3`, whose
 sign-off ran at commit 2dc8080, unless a row names another run. Run
@@ -50,6 +50,13 @@ wrote a `runs/signoff.csv` equal to the committed one (`runs/repro_signoff.txt`)
 The clone was fast-forwarded to 12502c6 during its detailed route, which
 added only the views, records and documents of run `eco_r3`, so that
 `rebuilt` compared its views with the committed ones (3 of 3 equal).
+
+Release 1.1 is commit a178176, the views and record of run `eco_r3`. Its
+release bars had a run of their own,
+`signoff run signoff/saker_irc.toml -D variant=eco_r3 --release --out build/signoff/release_eco`,
+which ended in SIGNOFF PASS, 30 passed and 4 not applicable (frozen,
+antenna, levels, faults), with `record` comparing every figure with
+`runs/signoff.csv` (`runs/eco_r3_bars.txt`).
 
 ## Release 1.0
 
@@ -96,7 +103,7 @@ ECO hold cells.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable | `eco_r3`, `runs/eco_r3_signoff.txt` |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed, 4 not applicable, on the release layout | `release`, `runs/release_bars.txt` |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed, 4 not applicable (release 1.1; release 1.0 also passed) | `eco_r3`, `runs/eco_r3_bars.txt` |
 | Core clock, setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | met, worst slack +22.8 ps at SS | `eco_r3`, signoff slack |
 | Hold, extracted, both modes | met at every corner | met, worst +13.3 ps (FF, `u_weight_buffer/hold_data_q[164]`); +10.8 ps on the release layout | `eco_r3`, signoff slack |
 | Shift mode at 100 MHz | met | met, setup +6.044 ns (SS) and hold +13.3 ps (FF) at the worst corner | `eco_r3`, signoff slack |
@@ -187,6 +194,8 @@ Closed:
   between clock wires and the rails, none on the edit, and the fourth
   iteration cleared them. The markers of run `eco_demo` were never
   reported, and its DRT-1231 restart did not occur in run `eco_r3`.
+- Release 1.1, the layout of run `eco_r3`, with its release bars passing
+  in a run of their own (section Closure layout).
 - Release 1.0 (section Release 1.0): SIGNOFF PASS of run `release`, whose
   layout, own checks and views came from one `make signoff` in a fresh
   clone, with the release bars in a run of their own.
@@ -201,9 +210,6 @@ Open:
 - Run `repro` was fast-forwarded during its run to the commit that holds
   the views of run `eco_r3`, so no single commit has gone from start to
   end with these views (section Closure layout).
-- Run `eco_r3` has had no release run (`signoff run --release`), so
-  release 1.0 stays the release; its views differ from the committed ones
-  in the Liberty arcs of the two cells and the slack figures.
 - Sign-off's `ir` check cannot run on a placed database: with signoff 1.6d
   on run `release`'s placement (`--only ir -D stage=3_place`) it stopped
   again with "extraction found no routed net", since its power analysis
