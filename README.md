@@ -14,9 +14,9 @@ The picture shows the placed cells of run `eco_r3` coloured by unit, with
 the six SRAM macros along the north edge and the three bit-ordered slices
 outlined (`make floorplan-image`); `runs/eco_r3.png` shows its routed
 metal. Run `eco_r3` is the layout of release 1.0 with two hold cells added
-by the ECO stage, and it is **signed off** (SIGNOFF PASS, section Closure
-layout) and released as release 1.1. Setup is met by +22.8 ps at SS and hold by +13.3 ps at FF, in
-both modes at every corner; the static drop is 1.89% (VSS) and 2.22% (VDD)
+by the ECO stage. It is **signed off** (SIGNOFF PASS) and released as
+release 1.1 (section Closure layout). Setup is met by +22.8 ps at SS and
+hold by +13.3 ps at FF, in both modes at every corner; the static drop is 1.89% (VSS) and 2.22% (VDD)
 against 3%. The figures in this README come from run `eco_r3`, whose
 sign-off ran at commit 2dc8080, unless a row names another run. Run
 `repro`, one `make signoff` in a fresh clone, rebuilt the same layout and
