@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : electrical and clock-slew fixes on the routed database
+# eco.tcl : hold repair and fixes on the routed database
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -13,11 +13,25 @@ set_propagated_clock [all_clocks]
 # without its tree, a clock leaf driver far from its registers.
 source $::env(SAKER_ROOT)/flow/edits.tcl
 
+# Extracted parasitics at each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+set hold_margin $::env(SAKER_ECO_HOLD_MARGIN)
+set hold_short [expr {[sta::worst_slack -min] < $hold_margin}]
+
 set port_count 0
 set tree_buffers 0
 set moved 0
 set hold_cells 0
-set need [saker_needs_edit]
+set hold_repair 0
+set need [expr {[saker_needs_edit] || $hold_short}]
 if { $need } {
   remove_fillers
   global_route -start_incremental
@@ -26,7 +40,38 @@ if { $need } {
   set moved [saker_clock_leaves]
   set hold_cells [saker_hold_cells]
 }
-utl::info FLW 124 "eco: $port_count port buffers, $tree_buffers scan_en buffers, $moved clock drivers moved, $hold_cells hold cells"
+
+# Hold repair
+if { $hold_short } {
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+  set masters [dict create]
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(SAKER_ECO_SETUP_MARGIN) -verbose
+
+  # Repair's new and resized cells, and every net on their pins
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+      continue
+    }
+    incr hold_repair
+    lappend ::new_insts $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        lappend ::touched_nets $net
+      }
+    }
+  }
+
+  # Changed nets lose their extracted values, so this is an estimate.
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+}
+utl::info FLW 124 "eco: $port_count port buffers, $tree_buffers scan_en buffers, $moved clock drivers moved, $hold_cells hold cells listed, $hold_repair cells from hold repair"
 if { !$need } {
   utl::info FLW 131 "eco: nothing to edit; the routed database goes on unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

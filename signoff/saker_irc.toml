@@ -122,3 +122,25 @@ built     = "build/flow/views/$variant/saker_irc_ss.lib"
 [[rebuilt]]
 committed = "views/saker_irc_ff.lib"
 built     = "build/flow/views/$variant/saker_irc_ff.lib"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.2
+# ----------------------------------------------------------------------------
+
+# Area recovered from the hold repair, with release 1.1's setup and power
+# held (release 1.1: 16,631 um2, +22.8 ps, 102.1 mW, hold +13.3 ps)
+[[goal]]
+figure = "cell_area_um2"
+max    = 15900
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0173
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "power_mw"
+max    = 102.1
