@@ -38,24 +38,27 @@ The six macros are the kit's fake SRAMs.
 =======
 
 ``make views`` writes every view from the final database of a flow variant
-into ``build/flow/views/VARIANT``. The LEF abstract and the two Liberty
+into ``build/flow/views/VARIANT``. The LEF abstract and the four Liberty
 models are also committed under ``views/``. The following table lists the
 views.
 
 .. table:: Views
 
-   ===============================  ===============================  ==========================================
-   View                             Committed file                   Corner and mode
-   ===============================  ===============================  ==========================================
-   GDS of the final layout          none                             \-
-   LEF abstract                     ``views/saker_irc.lef``          \-
-   Liberty model, slow              ``views/saker_irc_ss.lib``       SS, 0.63 V, 100 C, functional mode
-   Liberty model, fast              ``views/saker_irc_ff.lib``       FF, 0.77 V, 0 C, functional mode
-   netlist without physical cells   none                             \-
-   netlist with physical cells      none                             \-
-   SPEF                             none                             SS and FF, one file each
-   SDC                              none                             functional and scan shift, one file each
-   ===============================  ===============================  ==========================================
+   ===============================  =================================  ==============================================
+   View                             Committed file                     Corner, mode and use
+   ===============================  =================================  ==============================================
+   GDS of the final layout          none                               \-
+   LEF abstract                     ``views/saker_irc.lef``            \-
+   Liberty model, slow, late        ``views/saker_irc_ss.lib``         SS, 0.63 V, 100 C, functional mode, max
+   Liberty model, slow, early       ``views/saker_irc_ss_early.lib``   SS, 0.63 V, 100 C, functional mode, min
+   Liberty model, fast, late        ``views/saker_irc_ff.lib``         FF, 0.77 V, 0 C, functional mode, max
+   Liberty model, fast, early       ``views/saker_irc_ff_early.lib``   FF, 0.77 V, 0 C, functional mode, min
+   netlist without physical cells   none                               \-
+   netlist with physical cells      none                               \-
+   SPEF                             none                               SS and FF, one file each
+   SDC                              none                               functional and scan shift at SS and FF,
+                                                                       one file each (``saker_irc_func_ss.sdc``)
+   ===============================  =================================  ==============================================
 
 The views are read as follows.
 
@@ -70,15 +73,61 @@ The views are read as follows.
   the ``clk`` and ``hclk`` ports. Every core-clock port meets a flip-flop
   directly (interface specification, section 2), and the SRAMs sit in the
   core domain, so no arc of a model passes through an SRAM macro.
+* Each corner has a late model for max analysis and an early model for min
+  analysis, and both are read together (``read_liberty -max`` and
+  ``-min`` in OpenSTA). The pair is written in a session that loads that
+  corner alone, because with both corners loaded the fast model would get
+  the slow clock-to-output.
+* The late model is OpenSTA's ``write_timing_model`` output. That command
+  sets the session's ``set_timing_derate`` aside while it writes, and it
+  keeps only the late arrival at each output, so the late model holds no
+  OCV derate and a derate in the SDC changes none of its arcs.
+* The early model is the late one with each clock-to-output arc moved to
+  the early arrival at its output, measured in the same session under the
+  SDC's early derate of 0.95, and with the arc's load slope scaled by the
+  same factor. Its setup, hold and clock tree arcs are those of the late
+  model.
 * The netlist without physical cells serves simulation and timing. The one
   with physical cells adds the tap, end and filler cells and the supply pins
   of every cell, for LVS and layout comparison.
 * The kit gives one set of RC rules, so both SPEF files carry the same
   parasitics.
-* The SDC files are the block's own constraints of both modes. They source
-  the port budget helper of the installed ``signoff`` command
-  (``/opt/signoff/sdc.tcl``), which measures the mean clock arrival at the
-  block's registers on the loaded netlist and parasitics (section 7).
+* The SDC files are the block's own constraints of one mode at one corner,
+  written as plain SDC. The block's constraints measure the mean clock
+  arrival at its registers with the port budget helper of the sign-off
+  command (section 7), which a chip team does not have. In the views that
+  arrival is a number from the final layout, added to each input delay and
+  taken from each output delay, so every port delay counts from the clock
+  edge at the block's clock pins and the files need no helper.
+* Each SDC file ends by setting the early derate of the ``saker_irc`` cell
+  to 1.0, because the early model already holds it. The late model takes
+  the file's late derate of 1.05 like any other cell.
+
+``make views-check`` places the abstract in a larger die and routes to its
+pins, and then reads each SDC file in OpenSTA with no port budget helper in
+the session and times it against the corner's two models. It fails on an
+SDC file that names ``/opt/signoff`` or calls any command other than an SDC
+command, or when an early model is not at least the early derate under the
+late one at the east outputs. ``make views-check-fault`` shows it failing on
+a functional SDC file at SS that still sources the helper and on an early
+model at SS that is the late one renamed. The following table gives the
+clock-to-output arcs of the east outputs (``eq_*``) at the 10 fF load of
+section 7, and the worst hold slack there, from the views of run ``eco_r3``.
+
+.. table:: East outputs on the models, run ``eco_r3``
+
+   ======  ===================  ===================  ===========================
+   Corner  Early arc (ps)       Late arc (ps)        Worst hold slack (ps)
+   ======  ===================  ===================  ===========================
+   SS      401.9 to 458.8       449.6 to 506.6       +96.1 at ``eq_sinr[7]``
+   FF      249.5 to 274.4       277.0 to 302.6       +40.1 at ``eq_sinr[7]``
+   ======  ===================  ===================  ===========================
+
+In the model sessions of ``make views``, the early arrival at each east
+output lies 9 to 11% under the late one. That is about twice the early
+derate, because the early arrival also takes the early clock tree and the
+shortest path to the output. A parent that times hold on the late models
+alone is optimistic by that much.
 
 3 Signal pins
 =============
@@ -192,8 +241,9 @@ Every input and output delay counts from the mean clock arrival at the
 block's registers (section 5), not from the clock port. Against a Liberty
 model, whose arcs count from the clock port, the mean arrival of the
 model's corner is therefore added to each input delay and taken from each
-output delay. The following table gives the budgets of the functional mode,
-as the constraints and the sign-off configuration's port entries set them.
+output delay, as the SDC files of the views already do (section 2). The
+following table gives the budgets of the functional mode, as the
+constraints and the sign-off configuration's port entries set them.
 
 .. table:: Port budgets, functional mode
 
@@ -282,9 +332,11 @@ README carries their current state.
   ``u_weight_buffer/hold_data_q[164]`` (+10.8 ps on the release layout). No
   flat timing of the block inside a parent has been run.
 * The settling time of ``scan_en`` before a clock edge is not measured.
-* The Liberty models carry no OCV derate and only the late clock-to-output,
-  so hold at the boundary should be closed on the flat netlist and SPEF or
-  with a margin on the models.
+* The setup and hold arcs of the Liberty models hold no OCV derate, so hold
+  at the inputs on the models is optimistic by up to 5% of the clock
+  latency and data delay inside the block. Hold at the inputs should be
+  closed on the flat netlist and SPEF or with that margin. Hold at the
+  outputs is timed on the early models (section 2).
 * A metal change after release goes through the ECO stage on the routed
   database (``make eco-copy``). Run ``eco_r3`` showed one such route
   converge, in 41 min 52 s at 12 threads.

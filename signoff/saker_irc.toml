@@ -123,6 +123,14 @@ built     = "build/flow/views/$variant/saker_irc_ss.lib"
 committed = "views/saker_irc_ff.lib"
 built     = "build/flow/views/$variant/saker_irc_ff.lib"
 
+[[rebuilt]]
+committed = "views/saker_irc_ss_early.lib"
+built     = "build/flow/views/$variant/saker_irc_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/saker_irc_ff_early.lib"
+built     = "build/flow/views/$variant/saker_irc_ff_early.lib"
+
 # ----------------------------------------------------------------------------
 # Goals of release 1.2
 # ----------------------------------------------------------------------------

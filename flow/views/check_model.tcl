@@ -1,74 +1,151 @@
 # ============================================================================
-# check_model.tcl : port budgets timed against one Liberty model
+# check_model.tcl : port budgets timed against one corner's Liberty models
 # ============================================================================
 # Run by make views-check in sta, after check_lef.tcl has written the top,
-# with VIEWS_CHECK_DIR, VIEWS_TAG (ss, ff) and VIEWS_LIBS, the cell and SRAM
-# libraries of the corner.
+# with VIEWS_CHECK_DIR, VIEWS_TAG (ss, ff), VIEWS_MODE (func, shift) and
+# VIEWS_LIBS, the cell and SRAM libraries of the corner.
 
 set views $::env(VIEWS_CHECK_DIR)
 set tag   $::env(VIEWS_TAG)
-
-suppress_msg 1212
-foreach lib $::env(VIEWS_LIBS) {
-  read_liberty $lib
-}
-read_liberty $views/saker_irc_$tag.lib
-read_verilog $views/check/saker_irc_top.v
-link_design saker_irc_top
+set mode  $::env(VIEWS_MODE)
+set sdc   $views/saker_irc_${mode}_$tag.sdc
+set check "[string toupper $tag] $mode"
 
 set failures 0
 proc fail {message} {
   incr ::failures
   puts "check_model: FAIL $message"
 }
+proc stop_on_failures {} {
+  if { $::failures } {
+    puts "check_model: $::failures failures"
+    exit 1
+  }
+}
 
 # ----------------------------------------------------------------------------
-# Model and ports
+# Plain SDC
 # ----------------------------------------------------------------------------
 
-set cell [get_lib_cells saker_irc_$tag/saker_irc]
-if { ![llength $cell] } {
-  puts "check_model: FAIL saker_irc_$tag.lib holds no cell saker_irc"
+# The port budget helper is installed on this machine, so an SDC that sources
+# it would read without an error here and fail at a chip team's top. The text
+# is checked first, and every command in it must be an SDC command.
+set plain_commands {
+  create_clock create_generated_clock set_clock_uncertainty set_clock_latency
+  set_clock_transition set_clock_groups set_propagated_clock set_case_analysis
+  set_timing_derate set_load set_driving_cell set_input_transition
+  set_max_transition set_max_fanout set_max_capacitance set_disable_timing
+  set_input_delay set_output_delay set_max_delay set_min_delay set_false_path
+  set_multicycle_path
+}
+
+if { ![file exists $sdc] } {
+  puts "check_model: FAIL no [file tail $sdc]"
   exit 1
 }
+set file [open $sdc]
+set text [read $file]
+close $file
+if { [string first /opt/signoff $text] >= 0 } {
+  fail "[file tail $sdc] names /opt/signoff"
+}
+set number 0
+foreach line [split $text \n] {
+  incr number
+  if { [regexp {^\s*([^#\s]\S*)} $line -> command] && $command ni $plain_commands } {
+    fail "[file tail $sdc] line $number calls $command, which is no SDC command"
+  }
+}
+foreach side {early late} {
+  if { ![regexp -line "^set_timing_derate -$side (\[0-9.\]+)\$" $text -> derate($side)] } {
+    fail "[file tail $sdc] sets no global $side derate"
+  }
+}
+stop_on_failures
+
+# ----------------------------------------------------------------------------
+# Libraries and top
+# ----------------------------------------------------------------------------
+
+suppress_msg 1212
+foreach lib $::env(VIEWS_LIBS) {
+  read_liberty $lib
+}
+
+# The late model serves max analysis and the early one min analysis.
+read_liberty -max $views/saker_irc_$tag.lib
+read_liberty -min $views/saker_irc_${tag}_early.lib
+read_verilog $views/check/saker_irc_top.v
+link_design saker_irc_top
+
+foreach library [list saker_irc_$tag saker_irc_${tag}_early] {
+  if { ![llength [get_lib_cells $library/saker_irc]] } {
+    fail "$library.lib holds no cell saker_irc"
+  }
+}
+stop_on_failures
+
+set cell  [get_lib_cells saker_irc_$tag/saker_irc]
 set ports [llength [get_ports *]]
 set pins  [llength [get_pins u_irc/*]]
-puts "check_model: saker_irc_$tag/saker_irc, area [get_property $cell area], $pins pins, $ports top ports"
+puts "check_model: $check, models saker_irc_$tag and saker_irc_${tag}_early, area [get_property $cell area], $pins pins, $ports top ports"
 if { $pins < $ports } {
   fail "the model has $pins pins for $ports ports"
 }
 
 # ----------------------------------------------------------------------------
-# Budgets
+# Boundary SDC
 # ----------------------------------------------------------------------------
 
-# The budgets count from the mean clock arrival at the block's registers,
-# and the model's arcs from its clock pins, so each input delay of the SDC
-# gains that arrival and each output delay loses it.
-source $views/clock_arrival_$tag.tcl
-foreach {command sign} {set_input_delay 1 set_output_delay -1} {
-  rename $command ::views::$command
-  proc $command {args} [string map [list COMMAND $command SIGN $sign] {
-    set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
-    set index [lsearch -regexp $args {^-?[0-9.]+$}]
-    if { [info exists ::clock_arrival($clock)] && $index >= 0 } {
-      lset args $index [expr {[lindex $args $index] + SIGN * $::clock_arrival($clock)}]
-    }
-    uplevel 1 [list ::views::COMMAND {*}$args]
-  }]
+if { [catch {read_sdc $sdc} message] } {
+  fail "read_sdc [file tail $sdc]: $message"
 }
-foreach clock {clk hclk} {
-  puts "check_model: $clock reaches the registers $clock_arrival($clock) ps after the pin"
+foreach command {at_mean_arrival mean_clock_arrival} {
+  if { [llength [info commands $command]] } {
+    fail "the helper's $command is defined after read_sdc"
+  }
 }
-
-# The boundary SDC of the functional mode, as integration applies it. At the
-# top the clocks reach no register, so its port delays count from the clock
-# edge at the ports.
-read_sdc $views/saker_irc_func.sdc
+stop_on_failures
+puts "check_model: [file tail $sdc] read without the port budget helper"
 
 # With ideal clocks OpenSTA would take the model's clock tree delay off each
 # check once more, since the setup and hold values already hold it.
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Clock-to-output of the east outputs
+# ----------------------------------------------------------------------------
+
+# Arc delays at the top's load, before derating. With the early model in min
+# analysis, each early arc lies at least the early derate below its late one.
+set early_delays {}
+set late_delays  {}
+foreach pin [get_pins u_irc/eq_*] {
+  set edge [get_timing_edges -from [get_pins u_irc/clk] -to $pin]
+  if { ![llength $edge] } {
+    fail "no clock-to-output arc to [get_full_name $pin]"
+    continue
+  }
+  foreach transition {rise fall} {
+    set early_delay [get_property $edge delay_min_$transition]
+    set late_delay  [get_property $edge delay_max_$transition]
+    lappend early_delays $early_delay
+    lappend late_delays  $late_delay
+    if { $early_delay > $derate(early) * $late_delay + 0.01 } {
+      fail [format "%s %s, early clock-to-output %.2f ps against late %.2f ps, the early model is not in use" \
+        [get_full_name $pin] $transition $early_delay $late_delay]
+    }
+  }
+}
+if { ![llength $early_delays] } {
+  fail "no east output eq_* on the model"
+} else {
+  set early_delays [lsort -real $early_delays]
+  set late_delays  [lsort -real $late_delays]
+  puts [format "check_model: east outputs eq_* at %s, clock-to-output early %.2f to %.2f ps, late %.2f to %.2f ps" \
+    [string toupper $tag] [lindex $early_delays 0] [lindex $early_delays end] \
+    [lindex $late_delays 0] [lindex $late_delays end]]
+}
 
 # ----------------------------------------------------------------------------
 # Timing
@@ -80,18 +157,18 @@ foreach side {max min} {
 }
 report_checks -path_delay max -fields {slew cap input_pins}
 report_checks -path_delay min -fields {slew cap input_pins}
+report_checks -path_delay min -to [get_ports eq_*] -fields {slew cap input_pins}
 
-foreach {side check} {-max setup -min hold} {
+set east_hold [get_property [find_timing_paths -path_delay min -to [get_ports eq_*]] slack]
+puts [format "check_model: worst hold slack %.2f ps at the east outputs, %s" $east_hold $check]
+foreach {side type} {-max setup -min hold} {
   set slack [worst_slack $side]
-  puts [format "check_model: worst %s slack %.2f ps at %s" $check $slack [string toupper $tag]]
+  puts [format "check_model: worst %s slack %.2f ps, %s" $type $slack $check]
   if { $slack < 0 } {
-    fail [format "%s slack %.2f ps" $check $slack]
+    fail [format "%s slack %.2f ps" $type $slack]
   }
 }
 report_check_types -max_delay -min_delay -violators
 
-if { $failures } {
-  puts "check_model: $failures failures"
-  exit 1
-}
+stop_on_failures
 puts "check_model: passed"

@@ -1,5 +1,5 @@
 # ============================================================================
-# model.tcl : Liberty timing model of saker_irc at one corner
+# model.tcl : late and early Liberty models of saker_irc at one corner
 # ============================================================================
 # Run by make views in the flow environment, once for each corner, with
 # VIEWS_TAG (ss, ff), VIEWS_CORNER (slow, fast) and VIEWS_SDC.
@@ -47,7 +47,7 @@ foreach side {max min} {
 }
 
 # ----------------------------------------------------------------------------
-# Model
+# Late model
 # ----------------------------------------------------------------------------
 
 write_timing_model -library_name saker_irc_$tag -cell_name saker_irc $views/saker_irc_$tag.lib.raw
@@ -64,4 +64,122 @@ puts $lib ""
 fcopy $raw $lib
 close $raw
 close $lib
+
+# ----------------------------------------------------------------------------
+# Clock-to-output arrivals
+# ----------------------------------------------------------------------------
+
+# write_timing_model sets the SDC's derates aside and keeps only the late
+# arrival at each output, so the early model is derived from the late one.
+# Its clock-to-output arcs move from the late arrival without derate to the
+# early arrival under the SDC's early derate, both measured here.
+proc output_arrivals {side} {
+  set arrivals {}
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      set path [find_timing_paths -path_delay $side -${edge}_to $port]
+      if { [llength $path] } {
+        set arrival [get_property [lindex [get_property $path points] end] arrival]
+        dict set arrivals [get_full_name $port] $edge $arrival
+      }
+    }
+  }
+  return $arrivals
+}
+
+set sdc_file [open $::env(VIEWS_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if { ![regexp -line {^\s*set_timing_derate\s+-early\s+([0-9.]+)\s*$} $sdc_text -> early_derate] } {
+  puts "model: FAIL no global early derate in $::env(VIEWS_SDC)"
+  exit 1
+}
+
+set early [output_arrivals min]
+set_timing_derate -late 1.0
+set late [output_arrivals max]
+
+set east {}
+dict for {port edges} $early {
+  dict for {edge arrival} $edges {
+    if { ![dict exists $late $port $edge] || $arrival >= [dict get $late $port $edge] } {
+      puts "model: FAIL $port $edge, early arrival $arrival ps is not below the late one"
+      exit 1
+    }
+    if { [string match eq_* $port] } {
+      lappend east [list $arrival [dict get $late $port $edge]]
+    }
+  }
+  puts [format "model: %-14s early %7.2f %7.2f ps, late %7.2f %7.2f ps (rise, fall)" $port \
+    [dict get $edges rise] [dict get $edges fall] [dict get $late $port rise] [dict get $late $port fall]]
+}
+set east_early [lsort -real [lmap pair $east {lindex $pair 0}]]
+set east_late  [lsort -real [lmap pair $east {lindex $pair 1}]]
+puts [format "model: east outputs eq_* at %s, clock-to-output early %.2f to %.2f ps, late %.2f to %.2f ps" \
+  [string toupper $tag] [lindex $east_early 0] [lindex $east_early end] [lindex $east_late 0] [lindex $east_late end]]
+
+# ----------------------------------------------------------------------------
+# Early model
+# ----------------------------------------------------------------------------
+
+# Each clock-to-output table keeps its load slope, scaled by the derate.
+set raw [open $views/saker_irc_$tag.lib.raw]
+set text [read $raw]
+close $raw
+
+set pin ""
+set clocked 0
+set edge ""
+set arcs 0
+set lines {}
+foreach line [split [string trimright $text \n] \n] {
+  regsub {^library \(saker_irc_(\w+)\)} $line {library (saker_irc_\1_early)} line
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  if { [regexp {^\s*timing\(\) \{} $line] } {
+    set clocked 0
+    set edge ""
+  }
+  if { [regexp {^\s*timing_type : (\w+);} $line -> type] } {
+    if { $type ni {rising_edge setup_rising hold_rising min_clock_tree_path max_clock_tree_path} } {
+      puts "model: FAIL pin $pin has a $type arc, which the early model does not move"
+      exit 1
+    }
+    set clocked [expr {$type == "rising_edge"}]
+  }
+  if { $clocked && [regexp {^\s*cell_(rise|fall)\(} $line -> edge] } {
+    if { ![dict exists $early $pin $edge] } {
+      puts "model: FAIL no early arrival at $pin ($edge)"
+      exit 1
+    }
+  }
+  if { $edge != "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail] } {
+    set early_arrival [dict get $early $pin $edge]
+    set late_arrival  [dict get $late $pin $edge]
+    set values [lmap value [split $values ,] {
+      format %.5f [expr {$early_arrival + $early_derate * ([string trim $value] - $late_arrival)}]
+    }]
+    set line "$head[join $values ,]$tail"
+    set edge ""
+    incr arcs
+  }
+  lappend lines $line
+}
+if { $arcs != 2 * [dict size $early] } {
+  puts "model: FAIL $arcs clock-to-output tables moved for [dict size $early] outputs"
+  exit 1
+}
+
+set lib [open $views/saker_irc_${tag}_early.lib w]
+puts $lib "/* [string repeat = 76]"
+puts $lib "   saker_irc_${tag}_early.lib : early timing model of saker_irc at [string toupper $tag]"
+puts $lib "   [string repeat = 76]"
+puts $lib "   Generated by flow/views/model.tcl (make views). Do not edit."
+puts $lib "   The late model saker_irc_$tag.lib with each clock-to-output arc at the"
+puts $lib "   early arrival of the same session, under the early derate of $early_derate."
+puts $lib "   The setup, hold and clock tree arcs are those of the late model. It is"
+puts $lib "   read for min analysis (read_liberty -min) beside the late model. */"
+puts $lib ""
+puts $lib [join $lines \n]
+close $lib
 file delete $views/saker_irc_$tag.lib.raw
+puts "model: saker_irc_${tag}_early.lib, $arcs clock-to-output tables at the early arrival"
