@@ -10,7 +10,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 .PHONY: help
 help:
-	@echo "flow:   synth floorplan place cts grt route eco eco-copy finish ci-flow check-flow check-floorplan check-slices scan-enable-slew flow-report flow-images floorplan-image views views-check views-update integration-tables clean-synth clean-flow"
+	@echo "flow:   synth floorplan place cts grt route eco eco-copy finish ci-flow check-flow check-floorplan check-slices scan-enable-slew hold-cells flow-report flow-images floorplan-image views views-check views-update integration-tables clean-synth clean-flow"
 
 # ============================================================================
 # Flow
@@ -313,6 +313,7 @@ signoff: $(RESULTS)/6_final.gds
 	for check in "check-slices CHECK_ODB=$(FINAL_ODB)" \
 	             "scan-shift CHECK_ODB=$(FINAL_ODB)" \
 	             "vt-share CHECK_ODB=$(FINAL_ODB)" \
+	             "hold-cells CHECK_ODB=$(FINAL_ODB)" \
 	             "check-floorplan CHECK_ODB=$(RESULTS)/3_place.odb" \
 	             "four-state"; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
@@ -344,6 +345,18 @@ vt-share:
 
 vt-share-fault:
 	tests/vt_share/fault.sh $(CHECK_ODB)
+
+# Hold repair cells by kind and role, held to the release's limit
+HOLD_CELLS_MAX ?= 4000
+
+.PHONY: hold-cells hold-cells-fault
+hold-cells:
+	mkdir -p $(REPORTS)/saker
+	$(OPENROAD_CHECK) $(ROOT)/scripts/hold_cells.py $(CHECK_ODB) --max $(HOLD_CELLS_MAX) \
+	  --report $(REPORTS)/saker/hold_cells.txt
+
+hold-cells-fault:
+	tests/hold_cells/fault.sh $(CHECK_ODB)
 
 # Data tables of the integration notes (doc/tables), from the final database,
 # the sign-off run in build/signoff/full and the scan shift report
