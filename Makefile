@@ -202,18 +202,6 @@ check-flow:
 scan-enable-slew:
 	SAKER_ODB=$(CHECK_ODB) $(call ORFS_RUN,scan_enable_slew.tcl)
 
-# The flow through global and detailed placement, held to the constraints
-# and the plan. Stages rerun only where their inputs changed.
-.PHONY: ci-flow
-ci-flow:
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-flow
-	$(MAKE) --no-print-directory check-floorplan
-	tests/floorplan/fault.sh
-	$(MAKE) --no-print-directory check-slices
-	tests/slices/fault.sh $(RESULTS)/3_place.odb build/slices/fault
-	$(MAKE) --no-print-directory scan-enable-slew
-
 # ----------------------------------------------------------------------------
 # Pictures and cleaning
 # ----------------------------------------------------------------------------
@@ -273,10 +261,7 @@ include $(ROOT)/tests/bench.mk
 SIGNOFF_CONFIG := signoff/saker_irc.toml
 SIGNOFF_CORES  := 8
 
-.PHONY: ci ci-signoff ci-early four-state elaboration
-ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
-
+.PHONY: four-state elaboration
 four-state:
 	tests/four_state/run.sh
 	tests/four_state/fault.sh
@@ -290,8 +275,84 @@ inverter-block:
 	$(MAKE) --no-print-directory -C tests/unit/irc_inverter test
 	tests/unit/irc_inverter/fault.sh
 
-ci-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The flow in CI stops at global placement (3_3_place_gp) in a variant of
+# its own, so that no result of a release variant is rebuilt at another
+# thread count.
+CI_VARIANT := ci
+CI_RESULTS := $(FLOW_BUILD)/results/asap7/saker_irc/$(CI_VARIANT)
+CI_PLACED  := $(CI_RESULTS)/3_3_place_gp.odb
+CI_LEGAL   := $(CI_RESULTS)/3_3_place_gp_legal.odb
+
+# Threads of each part, for 15 cores. The simulations run beside synthesis
+# and placement (6 + 1 + 1 + 2 + 5), and the checks of the placed database
+# beside the early run (6 + 2 + 1 + 1 + 1 + 1 + 2). In a clean checkout the
+# simulations end long before global placement does.
+CI_JOBS           := 8
+CI_SIGNOFF_CORES  := 6
+CI_FLOW_THREADS   := 5
+CI_EARLY_CORES    := 6
+CI_STA_THREADS    := 2
+CI_SCRIPT_THREADS := 1
+
+CI_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(CI_VARIANT)
+
+.PHONY: ci ci-signoff ci-place ci-legal ci-legalize ci-flow ci-early \
+        ci-check-flow ci-check-floorplan ci-floorplan-fault ci-check-slices ci-slices-fault ci-scan-enable-slew
+
+ci:
+	$(MAKE) --no-print-directory --keep-going --output-sync=target -j $(CI_JOBS) \
+	  ci-signoff four-state elaboration inverter-block ci-flow ci-early
+	@echo "ci: 6 passed, 0 failed"
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out build/signoff/ci
+
+# Synthesis, floorplan and global placement, each stage only where its
+# inputs changed. The flow's steps are independent phony goals of one make,
+# so its make runs with -j1 to keep them in order.
+ci-place:
+	$(CI_MAKE) -j1 NUM_CORES=$(CI_FLOW_THREADS) $(CI_PLACED)
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Global placement leaves the cells off the rows, across the macro
+# keep-outs, and the cells it adds without supply connections. The flow and
+# floorplan checks therefore read a copy that is legalized and connected as
+# detailed placement does, without resizing.
+ci-legal: ci-place
+	$(CI_MAKE) NUM_CORES=$(CI_SCRIPT_THREADS) ci-legalize
+
+ci-legalize:
+	SAKER_ODB=$(CI_PLACED) SAKER_LEGAL_ODB=$(CI_LEGAL) \
+	  $(ORFS) run RUN_LOG_NAME_STEM=legalize RUN_SCRIPT=$(ROOT)/tests/flow/legalize.tcl
+
+ci-check-flow: ci-legal
+	$(CI_MAKE) NUM_CORES=$(CI_STA_THREADS) CHECK_ODB=$(CI_LEGAL) check-flow
+
+ci-check-floorplan: ci-legal
+	$(CI_MAKE) NUM_CORES=$(CI_SCRIPT_THREADS) CHECK_ODB=$(CI_LEGAL) check-floorplan
+
+ci-floorplan-fault: ci-legal
+	tests/floorplan/fault.sh $(CI_LEGAL) $(CI_VARIANT) $(CI_SCRIPT_THREADS)
+
+ci-check-slices: ci-place
+	$(CI_MAKE) NUM_CORES=$(CI_SCRIPT_THREADS) CHECK_ODB=$(CI_PLACED) check-slices
+
+ci-slices-fault: ci-place
+	tests/slices/fault.sh $(CI_PLACED) build/slices/fault $(CI_SCRIPT_THREADS)
+
+ci-scan-enable-slew: ci-place
+	$(CI_MAKE) NUM_CORES=$(CI_STA_THREADS) CHECK_ODB=$(CI_PLACED) scan-enable-slew
+
+ci-flow: ci-check-flow ci-check-floorplan ci-floorplan-fault ci-check-slices ci-slices-fault ci-scan-enable-slew
+
+ci-early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED) -j $(CI_EARLY_CORES) --out build/signoff/early
 
 # ----------------------------------------------------------------------------
 # Full sign-off
@@ -321,9 +382,6 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views || { echo "views failed"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
-
-ci: ci-signoff four-state elaboration inverter-block ci-flow ci-early
-	@echo "ci: 6 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Scan shift and threshold voltage share

@@ -2,12 +2,13 @@
 # ============================================================================
 # fault.sh : floorplan check on a database with M7 covered by supply
 # ============================================================================
-# Usage: tests/floorplan/fault.sh [ODB] [VARIANT]; the plan of VARIANT is read.
+# Usage: tests/floorplan/fault.sh [ODB] [VARIANT] [THREADS]; the plan of VARIANT is read.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 variant=${2:-base}
 odb=${1:-build/flow/results/asap7/saker_irc/$variant/3_place.odb}
+threads=${3:-4}
 out=build/floorplan/fault
 rm -rf "$out"
 mkdir -p "$out"
@@ -30,10 +31,10 @@ odb.dbSBox_create(swire, layer, core.xMin(), core.yMin(), core.xMax(),
 design.writeDb(sys.argv[2])
 print("added an M7 strap over a fifth of the core")
 PYTHON
-openroad -no_splash -exit -threads 4 -python "$out/strap.py" "$odb" "$out/strap.odb" > "$out/strap.log" 2>&1
+openroad -no_splash -exit -threads "$threads" -python "$out/strap.py" "$odb" "$out/strap.odb" > "$out/strap.log" 2>&1
 grep "added" "$out/strap.log"
 
-if make --no-print-directory check-floorplan FLOW_VARIANT="$variant" CHECK_ODB="$(pwd)/$out/strap.odb" > "$out/check.log" 2>&1; then
+if make --no-print-directory check-floorplan FLOW_VARIANT="$variant" NUM_CORES="$threads" CHECK_ODB="$(pwd)/$out/strap.odb" > "$out/check.log" 2>&1; then
   grep check_floorplan: "$out/check.log"
   echo "FLOORPLAN FAULT FAIL: the database with the strap passed"
   exit 1

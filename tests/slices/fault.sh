@@ -2,12 +2,13 @@
 # ============================================================================
 # fault.sh : slice check on a database with a register moved away
 # ============================================================================
-# Usage: tests/slices/fault.sh [ODB] [OUT_DIR]
+# Usage: tests/slices/fault.sh [ODB] [OUT_DIR] [THREADS]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 odb=${1:-build/flow/results/asap7/saker_irc/base/3_place.odb}
 out=${2:-build/slices/fault}
+threads=${3:-4}
 rm -rf "$out"
 mkdir -p "$out"
 [ -f "$odb" ] || { echo "SLICES FAULT FAIL: no database $odb"; exit 1; }
@@ -30,10 +31,10 @@ with open(sys.argv[3], "w") as moved:
     moved.write(slices.plain_name(inst) + "\n")
 print(f"moved {slices.plain_name(inst)}")
 PYTHON
-openroad -no_splash -exit -threads 4 -python "$out/move.py" "$odb" "$out/moved.odb" "$out/moved.txt" > "$out/move.log" 2>&1
+openroad -no_splash -exit -threads "$threads" -python "$out/move.py" "$odb" "$out/moved.odb" "$out/moved.txt" > "$out/move.log" 2>&1
 grep "^moved" "$out/move.log"
 
-if openroad -no_splash -exit -threads 4 -python scripts/check_slices.py "$out/moved.odb" "$out/slices.txt" > "$out/check.log" 2>&1; then
+if openroad -no_splash -exit -threads "$threads" -python scripts/check_slices.py "$out/moved.odb" "$out/slices.txt" > "$out/check.log" 2>&1; then
   grep check_slices: "$out/check.log"
   echo "SLICES FAULT FAIL: the database with the moved register passed"
   exit 1
