@@ -242,17 +242,34 @@ through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/saker_irc.toml --only lock,design,bench,coverage,mutants`,
-the four-state simulation and its fault case, the elaboration check of the
-multiplier counts, the inverter's unit bench with its block-write check and
-that check's fault case (`make inverter-block`), the flow through placement
-with its checks (`make ci-flow`: constraints and supplies, the floorplan
-check and its fault case, the slice check and its fault case, and the
-placement estimate of the `scan_en` tree's slew), and `signoff run --early`
-on the placed database. A clean clone of commit 12502c6 ran `.ci/run` with
-an empty HOME to `ci: 6 passed, 0 failed` in 40 minutes, with the flow at
-its pinned 12 threads; the commits after it change documents and records
-only.
+Its six parts run side by side, each with a fixed number of threads, and
+the parts that run at the same time need at most 15 cores. They are listed
+in the following table.
+
+| Target | Checks | Threads |
+|---|---|---|
+| `ci-signoff` | `signoff run signoff/saker_irc.toml --only lock,design,bench,coverage,mutants` | 6 |
+| `four-state` | four-state simulation and its fault case | 1 |
+| `elaboration` | elaboration check of the multiplier counts | 1 |
+| `inverter-block` | inverter unit bench, its block-write check and that check's fault case | 2 |
+| `ci-flow` | synthesis, floorplan and global placement, then the constraint, macro and supply check, the floorplan check and its fault case, the slice check and its fault case, and the placement estimate of the `scan_en` tree's slew | 5 for the flow, 1 or 2 a check |
+| `ci-early` | `signoff run --early` on the global placement | 6 |
+
+The flow in CI stops at global placement (`3_3_place_gp`), before resizing
+and detailed placement, and writes the flow variant `ci`. The release
+variants, their stage results and their pinned 12 threads are never touched
+by CI. Global placement leaves cells off the rows and inside the macro
+keep-outs, and the buffers that it adds get their supply pins only in
+detailed placement (`flow/post_detail_place.tcl`). For this reason the
+constraint, macro and supply check and the floorplan check with its fault
+case read a copy that `tests/flow/legalize.tcl` legalizes and connects as
+detailed placement does, without resizing. The slice check, its fault case,
+the slew estimate and `signoff run --early` read the global placement
+itself.
+
+A clean clone ran `.ci/run` with an empty HOME to `ci: 6 passed, 0 failed`
+in 25 minutes, where the serial run through detailed placement took 40.
+Synthesis (8 minutes) and global placement (10 minutes) take most of it.
 
 `make signoff FLOW_VARIANT=NAME` builds the layout to its GDS (each stage
 only where the content of its inputs changed, with the ECO step `make eco`
