@@ -10,7 +10,7 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-puts "legalize: placement violations [check_placement -verbose]"
+check_placement -verbose
 
 # Supply pins of the cells added after the grid
 source $::env(POST_DETAIL_PLACE_TCL)
