@@ -51,6 +51,46 @@ if { $hold_short } {
   }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(SAKER_ECO_SETUP_MARGIN) -verbose
 
+  # repair_timing leaves some endpoints under the margin (RSZ-0064), input
+  # port paths among them. Each gets an HB1 delay cell in front of its pin,
+  # one more a round, unless its setup slack could not absorb the cell's
+  # 17 to 40 ps at SS.
+  set setup_floor [expr {$::env(SAKER_ECO_SETUP_MARGIN) + 40}]
+  for {set round 1} {$round <= 4} {incr round} {
+    # A pin's setup slack query ends the paths' lifetime, so the endpoints
+    # are read first.
+    set short {}
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
+                    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      lappend short [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    set pins {}
+    foreach end $short {
+      lassign $end pin slack
+      set name [get_full_name $pin]
+      if { [$pin is_top_level_port] } {
+        utl::warn FLW 156 "eco: hold at output $name left at [format %.1f $slack] ps"
+        continue
+      }
+      if { [get_property $pin slack_max] < $setup_floor } {
+        utl::warn FLW 157 "eco: hold at $name left at [format %.1f $slack] ps for its setup slack"
+        continue
+      }
+      lappend pins $pin
+    }
+    utl::info FLW 158 "eco: round $round, [llength $pins] endpoints under $hold_margin ps take a delay cell"
+    if { ![llength $pins] } {
+      break
+    }
+    foreach pin $pins {
+      lassign [center [pin_iterm [get_full_name $pin]]] x y
+      set label eco_hold_${round}_
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
+        -location [list [expr {double($x) / $::micron}] [expr {double($y) / $::micron}]] \
+        -buffer_name $label -net_name ${label}net
+    }
+  }
+
   # Repair's new and resized cells, and every net on their pins
   foreach inst [$::block getInsts] {
     set name [$inst getName]

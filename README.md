@@ -274,17 +274,22 @@ Synthesis (8 minutes) and global placement (10 minutes) take most of it.
 `make signoff FLOW_VARIANT=NAME` builds the layout to its GDS (each stage
 only where the content of its inputs changed, with the ECO step `make eco`
 after detailed routing), runs the own checks on the final database (slice
-check, scan shift simulation, SLVT share, floorplan check, four-state
-simulation), builds the views and then runs every check of `signoff run` in
-both modes at every corner; `SIGNOFF_ARGS=--record` renews
+check, scan shift simulation, SLVT share, hold cell count, floorplan check,
+four-state simulation), builds the views and then runs every check of
+`signoff run` in both modes at every corner; `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`. The release bars need a run of their own:
 `signoff run signoff/saker_irc.toml -D variant=NAME --release --out build/signoff/release`.
 The stages alone are `make synth floorplan place cts grt route eco finish
-gds`. The ECO stage adds the hold cells of `flow/eco_hold.txt`, or of the
-list that `SAKER_ECO_HOLD` names, and an ECO on a copy of a routed variant is
+gds`. The ECO stage extracts the routed layout, repairs hold on it and
+routes the changed nets again. It can also put a delay cell in front of
+each register pin of a list that `SAKER_ECO_HOLD` names, and an ECO on a
+copy of a routed variant is
 `SAKER_ECO_HOLD=LIST make eco-copy ECO_FROM=NAME FLOW_VARIANT=NEW`, where
 `scripts/eco_hold_list.py` writes the list of register pins under a hold
-margin from a sign-off run. `make flow-report`, `make flow-images`,
+margin from a sign-off run. `make hold-cells CHECK_ODB=DB` counts the hold
+cells of a database by kind and role and fails above 4,000
+(`scripts/hold_cells.py`, fault case `make hold-cells-fault`).
+`make flow-report`, `make flow-images`,
 `make floorplan-image`, `make congestion-map`, `make scan-enable-slew` and
 `make integration-tables` give the reports, pictures and the tables of the
 integration notes. `make bench` and `make cases` run the bench and
