@@ -24,7 +24,8 @@ RESULTS    := $(FLOW_BUILD)/results/asap7/saker_irc/$(FLOW_VARIANT)
 REPORTS    := $(FLOW_BUILD)/reports/asap7/saker_irc/$(FLOW_VARIANT)
 LOGS       := $(FLOW_BUILD)/logs/asap7/saker_irc/$(FLOW_VARIANT)
 
-# Runs are repeatable only at a fixed thread count.
+# Runs are repeatable only at a fixed thread count, and the ECO's hold list
+# names registers of the layout built at this one.
 NUM_CORES := 12
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
@@ -76,7 +77,7 @@ $(eval $(call stamp,cts,$(ROOT)/flow/pre_cts.tcl $(ROOT)/flow/post_cts.tcl $(ROO
 $(eval $(call stamp,grt,$(ROOT)/flow/pre_global_route.tcl))
 $(eval $(call stamp,route,$(ROOT)/flow/post_detail_route.tcl))
 $(eval $(call stamp,eco,$(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_clear.py $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/edits.tcl \
-        $(ROOT)/flow/pre_global_route.tcl))
+        $(ROOT)/flow/pre_global_route.tcl $(ROOT)/flow/eco_hold.txt))
 $(eval $(call stamp,finish,$(ROOT)/flow/pre_final_report.tcl))
 
 # ----------------------------------------------------------------------------
@@ -150,8 +151,8 @@ $(RESULTS)/5_4_eco_grt.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_grt.odb
 	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_route RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl
 
-# An ECO on a copy of a routed variant, for example a list of hold cells on
-# the released layout:
+# An ECO on a copy of a routed variant, for example the hold cells of
+# flow/eco_hold.txt, or of another list, on the released layout:
 #   SAKER_ECO_HOLD=list make eco-copy ECO_FROM=base FLOW_VARIANT=eco_1
 # The copy runs the ECO, final and GDS stages of this tree without stamps.
 ECO_FROM ?= base

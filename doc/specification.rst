@@ -210,49 +210,64 @@ case analysis in ``func`` and at 1 in ``shift``. Setup uncertainty is 27 ps and
 hold uncertainty 8 ps on every clock. Setup is closed at SS (0.63 V, 100 C)
 and hold at SS and FF, both with 5% OCV.
 
-The flow repairs setup on estimated parasitics after the clock tree and
+The flow repairs timing on estimated parasitics after the clock tree and
 again after global routing, and sign-off then reads the extracted layout.
-Setup came out 16.4 ps (``closure``) and 16.5 ps (``full_pass_2``) above the
-flow's last estimate, so a setup margin of 5 ps keeps the +17.3 ps of setup
-that run ``full_pass_2`` reached.
-
-Hold is repaired on the routed layout. Run ``hold_spread`` compared the
-flow's hold slack at each step with sign-off's on every endpoint of
-release 1.1 at FF. After the tree and at global route the estimate puts the
-clock 12 to 32 ps later than the extracted tree, by a different amount on
-each gated branch. Between two registers on one leaf the error cancels, but
-across branches it becomes skew error. After the tree, 1% of the scan
-links between two leaves lost more than 7.6 ps to sign-off and 1% of the
-internal paths more than 11 ps, and one endpoint under 30 ps of slack lost
-35 ps. A margin
-that covers this error puts a delay cell on most scan links (release 1.1
-repaired to 25 ps and held 11,628 hold cells). After detailed routing, the
-flow's timing on parasitics extracted with the kit's rules, read for each
-corner, equals sign-off's within 0.0005 ps. Before routing, hold is
-therefore repaired only where the estimate shows a violation.
-
-The ECO stage extracts the routed layout, repairs hold to sign-off's target
-of 10 ps plus 3 ps, and routes the changed nets again. The 3 ps cover the
-nets that this route changes, whose delays the repair can only estimate
-from placement: the new cells' nets and the nets whose wires are cleared
-over the new cells. The same repair keeps 20 ps of setup, the setup target
-and the same allowance. The following table gives the margins.
+The repair margins therefore stand above the constraints by what that step
+was seen to change. Hold lost up to 12.85 ps on the 200 worst endpoints in
+run ``full_pass_2`` and 10.6 ps inside the block in run ``closure``, where
+the paths from input ports lost up to 14.5 ps (``scan_in[10]``, repaired to
+20 ps, read +5.6 ps at SS). Those paths have a minimum input delay of 0 at
+the mean clock arrival, so the capture register's place in the tree and the
+port wire decide them. Setup came out 16.4 ps (``closure``) and 16.5 ps
+(``full_pass_2``) above the flow's last estimate. The following table gives
+the margins, which keep the +17.3 ps of setup and +11.1 ps of hold that run
+``full_pass_2`` reached.
 
 .. table:: Repair margins of the flow
 
-   ======================================  ======  ============================
-   Check                                   Margin  Set by
-   ======================================  ======  ============================
-   setup, after the tree and global route  5 ps    ``SETUP_SLACK_MARGIN``
-   hold, after the tree and global route   0 ps    ``HOLD_SLACK_MARGIN``
-   hold, on the routed layout              13 ps   ``SAKER_ECO_HOLD_MARGIN``
-   setup kept by that hold repair          20 ps   ``SAKER_ECO_SETUP_MARGIN``
-   ======================================  ======  ============================
+   ================================  ======  =================================
+   Check                             Margin  Set by
+   ================================  ======  =================================
+   setup                             5 ps    ``SETUP_SLACK_MARGIN``
+   hold                              25 ps   ``HOLD_SLACK_MARGIN``
+   hold at registers behind inputs   35 ps   10 ps more hold uncertainty on
+                                             their clock pins after the tree
+   ================================  ======  =================================
 
-The margins exist in the flow only. Sign-off and the hand-off views read the
-constraints as written. A list of register pins (``SAKER_ECO_HOLD``) can
-still put an HB1xp67 in front of each named pin in the ECO stage, as
-release 1.1 did for two registers (run ``eco_r3``). The flow names none.
+The extra uncertainty exists in the flow only. Sign-off and the hand-off
+views read the constraints as written. With these margins run ``release``
+read +22.8 ps of setup at SS and +10.8 ps of hold at FF, on a scan link
+between two leaves of the register tree that the flow's estimate had put
+above 25 ps, so the hold target was missed by 0.3 ps. The paths from input
+ports read at least +16.5 ps.
+
+Endpoints that the margins leave under 15 ps at sign-off get a delay cell
+(HB1xp67) from the ECO stage on the routed layout, unless they have less
+than 100 ps of setup, which the cell's 17 to 40 ps at SS could use up. The
+list (``flow/eco_hold.txt``) came from the sign-off of run ``release`` and
+names two registers. With it, run ``eco_r3`` read +13.3 ps of hold at FF
+and kept +22.8 ps of setup.
+
+Run ``hold_spread`` compared the flow's hold slack at each step with
+sign-off's on every endpoint of release 1.1 at FF. After the tree and at
+global route the estimate puts the clock 12 to 32 ps later than the
+extracted tree, by a different amount on each gated branch. Between two
+registers on one leaf the error cancels, but across branches it becomes
+skew error. After the tree, 1% of the scan links between two leaves lost
+more than 7.6 ps to sign-off and 1% of the internal paths more than 11 ps,
+and one endpoint under 30 ps of slack lost 35 ps. After detailed routing,
+the flow's timing on parasitics extracted with the kit's rules, read for
+each corner, equals sign-off's within 0.0005 ps. The hold margin of 25 ps
+before routing covers the estimate's error and puts a delay cell on most
+scan links (11,628 hold cells in release 1.1).
+
+The ECO stage can therefore repair hold on the extracted layout
+(``SAKER_ECO_HOLD_MARGIN``, with ``SAKER_ECO_SETUP_MARGIN`` of setup kept),
+which needs no margin for the parasitics of unchanged nets. Run
+``hold_eco`` repaired before routing at 0 ps and on the routed layout at
+13 ps (the 10 ps target and 3 ps for the nets that the ECO routes again),
+and held 2,864 hold cells, but its ECO route did not finish. The repair is
+therefore left out by default, and the margins above stand.
 
 6 Memories
 ==========

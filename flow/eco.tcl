@@ -13,18 +13,21 @@ set_propagated_clock [all_clocks]
 # without its tree, a clock leaf driver far from its registers.
 source $::env(SAKER_ROOT)/flow/edits.tcl
 
-# Extracted parasitics at each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+# Extracted parasitics at each corner, for the hold repair below
+set hold_margin [expr {[info exists ::env(SAKER_ECO_HOLD_MARGIN)] ? $::env(SAKER_ECO_HOLD_MARGIN) : ""}]
+set hold_short 0
+if { $hold_margin ne "" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+  set hold_short [expr {[sta::worst_slack -min] < $hold_margin}]
 }
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
-set hold_margin $::env(SAKER_ECO_HOLD_MARGIN)
-set hold_short [expr {[sta::worst_slack -min] < $hold_margin}]
 
 set port_count 0
 set tree_buffers 0

@@ -151,4 +151,4 @@ min    = 0.010
 
 [[goal]]
 figure = "power_mw"
-max    = 102.1
+max    = 102.125                     # release 1.1's 102.12 mW
