@@ -96,4 +96,32 @@ following table lists them.
    C3     Hold slack falls by up to 14.5 ps from the flow's last     Repair margins of 25 ps for hold, 35 ps at registers behind input   sign-off slack, run release (+10.8 ps, +16.5 ps at       passes
           estimate to sign-off, most at input ports (+5.6 ps in      ports and 5 ps for setup, and ECO delay cells at endpoints left     input ports); run eco_r3 (+13.3 ps, setup +22.8 ps)
           run closure)                                               under 15 ps (design specification, section 5)
+   C4     Hold repaired to 25 ps before routing puts a delay         The ECO stage can repair hold on the extracted layout (13 ps, with  run hold_spread; run hold_eco (2,864 hold cells, ECO    open
+          cell on most scan links (11,628 hold cells), because       20 ps of setup kept) after a repair at 0 ps before routing. It is   route crashed)
+          the estimate puts the clock 12 to 32 ps late, by a         off by default until its ECO route works (design specification,
+          different amount on each gated branch                      section 5)
+   =====  =========================================================  ==================================================================  ======================================================  ==========
+
+
+4 Findings of the release 1.1 review
+====================================
+
+A review of release 1.1 against its hand-off found four faults in the
+views and the records. The following table lists them.
+
+.. table:: Release 1.1 review
+
+   =====  =========================================================  ==================================================================  ======================================================  ==========
+   ID     Finding                                                    Fix                                                                 Test or run                                             Status
+   =====  =========================================================  ==================================================================  ======================================================  ==========
+   H1     The views' SDC sources the sign-off command's port         One plain SDC file for each mode and corner, with the layout's      ``make views-check`` reads them with no helper in the   passes
+          budget helper by an absolute path, so a chip team          mean clock arrival written into each port delay                     session; ``make views-check-fault`` fails on a file
+          cannot read it                                                                                                                 that sources the helper
+   H2     The Liberty models carry only the late clock-to-output,    An early model for each corner, used for min analysis               ``make views-check`` times hold at the outputs on the   passes
+          so hold at the east outputs is optimistic in a parent                                                                          early models; its fault case fails on a late model
+                                                                                                                                         renamed as early
+   H3     CI takes 40 minutes against the aim of 20                  The flow in CI stops at global placement, and independent parts     ``.ci/run`` in a clean clone with an empty HOME         open
+                                                                     run side by side on fixed thread counts
+   H4     The README lists as open that no single commit went from   The release run and its record name the commits that built each     release 1.2 run                                         open
+          start to end with the committed views                      stage
    =====  =========================================================  ==================================================================  ======================================================  ==========
