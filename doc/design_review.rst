@@ -122,6 +122,6 @@ views and the records. The following table lists them.
                                                                                                                                          renamed as early
    H3     CI takes 40 minutes against the aim of 20                  The flow in CI stops at global placement, and independent parts     ``.ci/run`` in a clean clone with an empty HOME         open
                                                                      run side by side on fixed thread counts
-   H4     The README lists as open that no single commit went from   The release run and its record name the commits that built each     release 1.2 run                                         open
-          start to end with the committed views                      stage
+   H4     The README lists as open that no single commit went from   Each release layout comes from one make signoff in a fresh clone    next release run; run hold_eco did not finish           open
+          start to end with the committed views                      of one commit, and its record says so
    =====  =========================================================  ==================================================================  ======================================================  ==========
