@@ -28,3 +28,7 @@ eco_release,5_4_eco_grt,0.003,0.000,0.019,not run,not converged: 188 then 148 af
 eco_r3,5_4_eco_grt,0.003,0.000,0.019,not run,not routed,not recorded,not recorded
 eco_r3,6_final,0.023,0.000,0.013,0,0 router after 4 iterations; every judged deck item passes on signoff's sample,16631,122715
 repro,6_final,0.023,0.000,0.013,0,0 router; every judged deck item passes on signoff's sample,16631,122715
+hold_eco,4_cts,0.005,not recorded,0.008,not run,not routed,not recorded,not recorded
+hold_eco,5_1_grt,0.005,not recorded,0.021,0,not routed,not recorded,not recorded
+hold_eco,5_2_route,not recorded,not recorded,not recorded,0,0 router after 7 iterations,not recorded,not recorded
+hold_eco,5_4_eco_grt,0.023,not recorded,0.013,not run,ECO route crashed (1773081 at 90% of its first iteration),15866 without fill (estimate),118122 without fill

@@ -20,7 +20,36 @@ hold by +13.3 ps at FF, in both modes at every corner; the static drop is 1.89% 
 against 3%. The figures in this README come from run `eco_r3`, whose
 sign-off ran at commit 2dc8080, unless a row names another run. Run
 `repro`, one `make signoff` in a fresh clone, rebuilt the same layout and
-gave the same figures.
+gave the same figures. Release 1.2, which is to recover the area of the
+hold repair, is open: its first run did not finish (section Release 1.2).
+
+## Release 1.2 (open)
+
+Release 1.2 is to keep release 1.1's sign-off with at most 4,000 hold
+cells and 15,900 um2 of cells, against 11,628 and 16,631 um2. Run
+`hold_spread` (`runs/hold_spread.rst`) timed every hold endpoint of release
+1.1 at each step of the flow against sign-off. Before routing the estimate
+puts the clock 12 to 32 ps later than the extracted tree, by a different
+amount on each gated branch, so 1% of the scan links between two leaves
+lose more than 7.6 ps to sign-off, and the flow keeps a margin of 25 ps. After detailed routing the flow's own
+extraction, read for each corner, equals sign-off within 0.0005 ps.
+
+Run `hold_eco` (`runs/hold_eco.rst`), `make signoff` in a fresh clone of
+dfb8525, therefore repaired hold at 0 ps before routing and at 13 ps on
+the extracted layout in the ECO stage. It reached 2,864 hold cells and
+about 15,740 um2 before the ECO route, but that route had to reroute 9,849
+nets, reported 1.77 million violations in its first iteration and crashed.
+The repair on the routed layout is now an option of the ECO stage
+(`SAKER_ECO_HOLD_MARGIN`), off by default, and the flow builds release 1.1
+again. Both release 1.2 targets that release 1.1 misses stand in
+`signoff/pending`, and the goals of setup, hold and power hold release
+1.1's figures (`signoff/saker_irc.toml`).
+
+The hand-off findings of the release 1.1 review are fixed on main. The
+views' SDC is plain SDC, one file for each mode and corner, with the mean
+clock arrival written in, and each corner has an early Liberty model
+beside the late one (section Views). CI runs its parts side by side and
+stops the flow at global placement (section Tests).
 
 ## Closure layout
 
@@ -125,6 +154,9 @@ ECO hold cells.
 | SLVT share | at most 35% of cells | 0.47% on the final database | `eco_r3`, `make vt-share` |
 | Scan | full scan, 16 chains | 16 chains, all 12,726 scan flops; shift simulation passes on the final netlist | `eco_r3`, `make scan-shift` |
 | Bit-ordered slices | no displaced register after routing | 480 of 480 in place on the final database | `eco_r3`, `make check-slices` |
+| Hold cells (release 1.2) | at most 4,000 in the final database | 11,628 (pending); 2,864 in run `hold_eco` before its ECO route crashed | `eco_r3`, `hold_eco`, `make hold-cells` |
+| Cell area (release 1.2) | at most 15,900 um2 | 16,631 um2 (pending); about 15,740 um2 in run `hold_eco` before its ECO route, an estimate from the cell outlines | `eco_r3`, signoff goals; `runs/hold_eco.rst` |
+| Setup, hold and power (release 1.2) | setup +17.3 ps, hold +10.0 ps, at most release 1.1's 102.12 mW | +22.8 ps, +13.3 ps, 102.12 mW | `eco_r3`, signoff goals |
 
 ## Size
 
@@ -146,19 +178,26 @@ cells than the 20 ps of run `closure`.
 ## Views
 
 `make views FLOW_VARIANT=NAME` writes the hand-off views of a finished
-layout to `build/flow/views/NAME/`: the GDS, a LEF abstract, Liberty models
-at SS and FF in the functional mode, netlists with and without physical
-cells, SPEF and the SDC of both modes. `make signoff` builds them before
-`signoff run`. The LEF and both Liberty files of run `eco_r3` are committed
-under `views/` (the LEF is unchanged from run `release`), and sign-off's
-`rebuilt` check found them equal to the rebuilt ones (3 of 3).
+layout to `build/flow/views/NAME/`: the GDS, a LEF abstract, late and early
+Liberty models at SS and FF in the functional mode, netlists with and
+without physical cells, SPEF, and plain SDC for each mode and corner with
+the layout's mean clock arrival written into the port delays. `make
+signoff` builds them before `signoff run`. The LEF and the four Liberty
+files of run `eco_r3` are committed under `views/` (the LEF is unchanged
+from run `release`), and sign-off's `rebuilt` check found them equal to
+the rebuilt ones (5 of 5, `--only rebuilt -D variant=eco_r3`). The early
+models hold the early clock-to-output, 9 to 11% under the late one at the
+east outputs.
 
 `make views-check` reads the views back as integration would. On the
 views of run `eco_r3` OpenROAD placed the abstract in a 400 x 250 um die
 and routed its 282 pins with no violation, and OpenSTA met the port
-budgets on both models (worst hold +54.2 ps at SS and +34.3 ps at FF,
-worst setup +122.2 ps at SS). `make views-check-fault` failed the check on
-an abstract without `tone_valid`, as it should. The integration notes
+budgets on each corner's pair of models with the plain SDC and no sign-off
+helper in the session (worst hold +54.2 ps at SS and +34.3 ps at FF,
+worst setup +122.2 ps at SS; hold at the east outputs on the early models
++96.1 ps at SS and +40.1 ps at FF). `make views-check-fault` failed the
+check on an abstract without `tone_valid`, on an SDC file that sources the
+helper and on an early model that is the late one renamed, as it should. The integration notes
 (`doc/integration.rst`) tell how to use the views. Their data tables are
 generated from run `eco_r3` by `make integration-tables`
 (`scripts/integration_tables.py`), and the slice report of the release run
@@ -178,7 +217,9 @@ Closed:
   listed change since (the inverter's block writes).
 - The self-checking top-level testbench, twelve runs, passing on the RTL
   and on both netlists, with coverage and mutants passing.
-- Closure: SIGNOFF PASS of runs `eco_r3` and `repro`, the second one
+- Closure: SIGNOFF PASS of runs `eco_r3` and `repro` (before the goals of
+  release 1.2 were added; its cell area misses the area goal, which is in
+  `signoff/pending`, and no sign-off has been run since), the second one
   `make signoff` in a fresh clone that built the same layout (section
   Closure layout), with
   setup +22.8 ps at SS and hold +13.3 ps at FF against the +17.3 ps and
@@ -204,12 +245,26 @@ Closed:
   four-state simulation; each seen to fail on a bad input.
 - Hand-off views built by `make views`, committed from run `eco_r3` and
   equal under sign-off's `rebuilt` check; integration notes with data
-  tables generated from run `eco_r3`.
+  tables generated from run `eco_r3`. The views' SDC is plain SDC, one file
+  for each mode and corner, and reads without the sign-off helper; each
+  corner has an early and a late Liberty model, and `make views-check`
+  times hold at the outputs on the early one (design review H1, H2).
+- The spread of the flow's hold estimate against sign-off, by stage and
+  class of path (run `hold_spread`), and the own check `make hold-cells`
+  that counts hold cells by kind and role, with its fault case.
 
 Open:
+- Release 1.2 (section Release 1.2): 11,628 hold cells against 4,000 and
+  16,631 um2 of cells against 15,900, both in `signoff/pending`. Run
+  `hold_eco` reached 2,864 hold cells with hold repaired on the routed
+  layout, but its ECO route crashed after 1.77 million violations in its
+  first iteration, and why was not found. Why `repair_timing` left two
+  endpoints under 0 ps there was not found either.
 - Run `repro` was fast-forwarded during its run to the commit that holds
   the views of run `eco_r3`, so no single commit has gone from start to
-  end with these views (section Closure layout).
+  end with these views (section Closure layout, design review H4).
+- CI takes about 25 minutes against the aim of 20 (section Tests, design
+  review H3).
 - Sign-off's `ir` check cannot run on a placed database: with signoff 1.6d
   on run `release`'s placement (`--only ir -D stage=3_place`) it stopped
   again with "extraction found no routed net", since its power analysis
@@ -218,10 +273,10 @@ Open:
 - The `rtl` check rests 78 of its 39,364 compare points on 20,000 random
   cycles rather than a proof.
 - The DRC deck runs on the sample of windows that signoff draws.
-- The Liberty models carry no OCV derate and only the late clock-to-output
-  (integration notes, section 2), and the settling time of `scan_en` before
-  a clock edge is not measured. No flat timing of the block inside a
-  parent has been run.
+- The input setup and hold arcs of the Liberty models carry no OCV
+  derate (integration notes, section 10), and the settling time of
+  `scan_en` before a clock edge is not measured. No flat timing of the
+  block inside a parent has been run.
 - Mutants: the bars pass (93.3% of all, 85.0% of the control mutants), and
   five drawn mutants survive: 7 and 13 of all (`core_reset` at
   `tone_valid_q`, bit 0 of the SINR's rounding sum) and 99, 106 and 107 of
