@@ -339,4 +339,6 @@ README carries their current state.
   outputs is timed on the early models (section 2).
 * A metal change after release goes through the ECO stage on the routed
   database (``make eco-copy``). Run ``eco_r3`` showed one such route
-  converge, in 41 min 52 s at 12 threads.
+  converge, in 41 min 52 s at 12 threads, for two new cells. The route of
+  run ``hold_eco``, with 1,837 new cells and 9,849 nets to route again,
+  crashed in its first iteration, so a large change needs a new layout.
