@@ -40,8 +40,9 @@ the extracted layout in the ECO stage. It reached 2,864 hold cells and
 about 15,740 um2 before the ECO route, but that route had to reroute 9,849
 nets, reported 1.77 million violations in its first iteration and crashed.
 The repair on the routed layout is now an option of the ECO stage
-(`SAKER_ECO_HOLD_MARGIN`), off by default, and the flow builds release 1.1
-again. Both release 1.2 targets that release 1.1 misses stand in
+(`SAKER_ECO_HOLD_MARGIN`), off by default, and the flow's margins and ECO
+list are those of release 1.1 again. The flow has not been run end to end
+since that change. Both release 1.2 targets that release 1.1 misses stand in
 `signoff/pending`, and the goals of setup, hold and power hold release
 1.1's figures (`signoff/saker_irc.toml`).
 
