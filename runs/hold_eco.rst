@@ -72,7 +72,35 @@ and 12 cleared nets, had started at 188 violations. On the ECO database
 every new cell lies on a row in the row's orientation and overlaps no
 other cell. The cause of the crash was not found.
 
-3 Figures against release 1.1
+3 Full route of the repaired netlist
+===================================
+
+To tell the ECO route's fault from the netlist's, the ECO database was
+copied to variant ``hold_eco_full``, every signal wire was removed with
+the guides kept, and ``detailed_route`` ran on the whole design at 12
+threads. It converged in nine iterations (30,250, 3,670, 2,301, 82, 10, 7,
+3, 3, 0 violations) in 1 h 12 min, at 35.1 GB and 528,711 um of wire, as
+the flow's own detailed route had. The repaired netlist therefore routes,
+and the crash belongs to the incremental ECO route.
+
+A session with the layout extracted as sign-off extracts it, read for
+each corner, then gave the following, in ps.
+
+::
+
+   worst slack min 3.56      (u_sequencer/sos_line_q[145] D)
+   worst slack max 22.14     (u_inverter/u_fma/magnitude5_q_q[35] D)
+   endpoints under 0 ps: 0
+   endpoints under 10 ps: 4
+   endpoints under 13 ps: 130
+
+A full route moves the wires of every net, so hold on four endpoints fell
+below the 10 ps target, which the 3 ps allowance for an incremental route
+does not cover. Such a layout would need a second, small ECO of a few
+cells, of the size that run ``eco_r3`` routed. Sign-off, the fill, the own
+checks and the views were not run on it.
+
+4 Figures against release 1.1
 =============================
 
 The following table compares the ECO database of run ``hold_eco`` with
@@ -97,18 +125,22 @@ on release 1.1's final database gives 16,752.9 um2 against sign-off's
    wire after detailed route (um)    537,503               527,269
    ================================  ====================  ====================
 
-4 Commands
+5 Commands
 ==========
 
 ::
 
    make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record     # fresh clone of dfb8525, then of efbb36b
    make hold-cells CHECK_ODB=build/flow/results/asap7/saker_irc/base/5_4_eco_grt.odb
+   # variant hold_eco_full: dbWire_destroy on every signal net, then
+   detailed_route -drc_report_iter_step 1 -verbose 1 -droute_end_iter 64
 
-5 Not done
+6 Not done
 ==========
 
 - No sign-off, own checks or views, since the ECO route did not finish.
+  The full route of section 3 was timed by the flow only, and its script
+  is not part of the flow.
 - The cause of the route's crash, and why ``repair_timing`` left two
   endpoints, were not found.
 - The layout did not come from one commit: the ECO stage ran at efbb36b,

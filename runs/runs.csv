@@ -32,3 +32,4 @@ hold_eco,4_cts,0.005,not recorded,0.008,not run,not routed,not recorded,not reco
 hold_eco,5_1_grt,0.005,not recorded,0.021,0,not routed,not recorded,not recorded
 hold_eco,5_2_route,not recorded,not recorded,not recorded,0,0 router after 7 iterations,not recorded,not recorded
 hold_eco,5_4_eco_grt,0.023,not recorded,0.013,not run,ECO route crashed (1773081 at 90% of its first iteration),15866 without fill (estimate),118122 without fill
+hold_eco_full,5_route,0.022,not recorded,0.004,not run,0 router after 9 iterations (full route of the repaired netlist),15866 without fill (estimate),118122 without fill

@@ -39,6 +39,10 @@ dfb8525, therefore repaired hold at 0 ps before routing and at 13 ps on
 the extracted layout in the ECO stage. It reached 2,864 hold cells and
 about 15,740 um2 before the ECO route, but that route had to reroute 9,849
 nets, reported 1.77 million violations in its first iteration and crashed.
+A full detailed route of the same repaired netlist converged in nine
+iterations, and on it the flow read hold +3.6 ps, with four endpoints
+under the 10 ps target, and setup +22.1 ps, so that way needs a second
+small ECO (variant `hold_eco_full`, not signed off).
 The repair on the routed layout is now an option of the ECO stage
 (`SAKER_ECO_HOLD_MARGIN`), off by default, and the flow's margins and ECO
 list are those of release 1.1 again. The flow has not been run end to end
