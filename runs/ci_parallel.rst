@@ -72,7 +72,16 @@ pin, ``check-flow`` failed with seven problems. On a copy built with an
 empty hook it failed with ten supply-pin problems. Neither case is
 committed.
 
-4 Not done
+4 Replay on main
+================
+
+A clean clone of main at 1cd634b ran ``.ci/run`` with an empty HOME and
+only PATH set, from 23:20:16 to 23:44:47 UTC on 2026-12-26: 1,471 s, exit
+0, ``ci: 6 passed, 0 failed``. For its first seven minutes the last
+iterations of a 12-thread detailed route (variant ``hold_eco_full``) ran
+beside it, and a 4-thread timing session for the next seven.
+
+5 Not done
 ==========
 
 - The machine was shared during both runs, so the times are not those of

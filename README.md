@@ -327,9 +327,13 @@ detailed placement does, without resizing. The slice check, its fault case,
 the slew estimate and `signoff run --early` read the global placement
 itself.
 
-A clean clone ran `.ci/run` with an empty HOME to `ci: 6 passed, 0 failed`
-in 25 minutes, where the serial run through detailed placement took 40.
-Synthesis (8 minutes) and global placement (10 minutes) take most of it.
+A clean clone of 1cd634b ran `.ci/run` with an empty HOME to
+`ci: 6 passed, 0 failed` in 1,471 s (24 min 31 s), where the serial run
+through detailed placement had taken 2,432 s (`runs/ci_parallel.rst`). A
+12-thread detailed route of another variant ran beside it for its first
+seven minutes. Synthesis (8 minutes) and global placement (10 minutes) take
+most of it, so CI stays above the aim of 20 minutes. The commits after
+1cd634b change records, documents and `signoff/pending` only.
 
 `make signoff FLOW_VARIANT=NAME` builds the layout to its GDS (each stage
 only where the content of its inputs changed, with the ECO step `make eco`
