@@ -76,8 +76,8 @@ $(eval $(call stamp,place,$(ROOT)/flow/post_global_place.tcl $(ROOT)/flow/post_d
 $(eval $(call stamp,cts,$(ROOT)/flow/pre_cts.tcl $(ROOT)/flow/post_cts.tcl $(ROOT)/flow/edits.tcl))
 $(eval $(call stamp,grt,$(ROOT)/flow/pre_global_route.tcl))
 $(eval $(call stamp,route,$(ROOT)/flow/post_detail_route.tcl))
-$(eval $(call stamp,eco,$(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_clear.py $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/edits.tcl \
-        $(ROOT)/flow/pre_global_route.tcl $(ROOT)/flow/eco_hold.txt))
+$(eval $(call stamp,eco,$(ROOT)/flow/extract.tcl $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_clear.py $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/edits.tcl \
+        $(ROOT)/flow/hold_repair.tcl $(ROOT)/flow/pre_global_route.tcl))
 $(eval $(call stamp,finish,$(ROOT)/flow/pre_final_report.tcl))
 
 # ----------------------------------------------------------------------------
@@ -144,16 +144,19 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
+# The extraction for the ECO's hold repair runs in a session of its own
+# (flow/extract.tcl).
 $(RESULTS)/5_4_eco_grt.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
+	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_extract RUN_SCRIPT=$(ROOT)/flow/extract.tcl
 	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl
 	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_clear RUN_SCRIPT=$(ROOT)/flow/eco_clear.py
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_grt.odb
 	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_route RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl
 
-# An ECO on a copy of a routed variant, for example the hold cells of
-# flow/eco_hold.txt, or of another list, on the released layout:
-#   SAKER_ECO_HOLD=list make eco-copy ECO_FROM=base FLOW_VARIANT=eco_1
+# The ECO on a copy of a routed variant, for example with the hold cells of a
+# list (scripts/eco_hold_list.py) and no hold repair:
+#   make eco-copy ECO_FROM=base FLOW_VARIANT=eco_1 SAKER_ECO_HOLD=list SAKER_ECO_HOLD_MARGIN=
 # The copy runs the ECO, final and GDS stages of this tree without stamps.
 ECO_FROM ?= base
 ECO_SOURCE = $(FLOW_BUILD)/results/asap7/saker_irc/$(ECO_FROM)
@@ -167,6 +170,7 @@ eco-copy:
 	cp -a $(ECO_SOURCE)/. $(RESULTS)/
 	rm -f $(RESULTS)/5_4_eco* $(RESULTS)/5_route.odb $(RESULTS)/6_*
 	cp -a $(FLOW_BUILD)/plan/$(ECO_FROM) $(FLOW_PLAN)
+	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_extract RUN_SCRIPT=$(ROOT)/flow/extract.tcl
 	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl
 	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_clear RUN_SCRIPT=$(ROOT)/flow/eco_clear.py
 	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_route RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl

@@ -339,6 +339,9 @@ README carries their current state.
   outputs is timed on the early models (section 2).
 * A metal change after release goes through the ECO stage on the routed
   database (``make eco-copy``). Run ``eco_r3`` showed one such route
-  converge, in 41 min 52 s at 12 threads, for two new cells. The route of
-  run ``hold_eco``, with 1,837 new cells and 9,849 nets to route again,
-  crashed in its first iteration, so a large change needs a new layout.
+  converge, in 41 min 52 s at 12 threads, for two new cells. The routes of
+  runs ``hold_eco`` and ``r12_eco2`` crashed because their sessions had run
+  ``extract_parasitics``, which rewrites every wire, before writing the
+  database (run ``eco_extract``); the ECO stage now extracts in a session
+  of its own. Any script that edits a routed database for a new route
+  must not extract in the same session.

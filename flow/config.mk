@@ -98,16 +98,17 @@ export POST_DETAIL_PLACE_TCL     = $(SAKER_ROOT)/flow/post_detail_place.tcl
 export PLACE_DENSITY             = 0.62
 export GPL_TIMING_DRIVEN         = 1
 export GPL_ROUTABILITY_DRIVEN    = 1
-# Repair margins. Run closure, repaired to 20 ps of hold at the flow's
-# estimate, read +5.6 ps at sign-off (scan_in[10], SS) and +9.4 ps on an
-# internal path (FF): up to 14.5 ps was lost from the global-route estimate to
-# the extracted layout, and full pass 2 lost up to 12.85 ps on its 200 worst
-# endpoints (run hold_study). 25 ps keeps the +11.1 ps of full pass 2 at
-# sign-off on internal paths; input ports get 10 ps more after the tree
-# (flow/post_cts.tcl). Setup: sign-off read 16.4 ps (closure) and 16.5 ps
-# (full pass 2) above the flow's last estimate, which repair had left at
-# +0.0 and +0.8 ps; 5 ps of margin keeps sign-off above full pass 2's +17.3.
-export HOLD_SLACK_MARGIN         = 25
+# Repair margins (design specification, section 5). Hold is repaired on
+# extracted parasitics after detailed routing (ECO section below),
+# where the flow's timing equals sign-off's (run hold_spread, section 4).
+# Before routing, hold is repaired only where the estimate misses outright:
+# the estimate puts the clock 15 to 25 ps late by a different amount on each
+# gated branch, and a margin to cover that put a delay cell on nine scan
+# links of ten (release 1.1: 25 ps, 11,628 hold cells). Setup: sign-off read
+# 16.4 ps (closure) and 16.5 ps (full pass 2) above the flow's last estimate,
+# which repair had left at +0.0 and +0.8 ps; 5 ps of margin keeps sign-off
+# above full pass 2's +17.3.
+export HOLD_SLACK_MARGIN         = 0
 export SETUP_SLACK_MARGIN        = 5
 export TNS_END_PERCENT           = 100
 
@@ -142,18 +143,18 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # ECO
 # ----------------------------------------------------------------------------
 
-# Hold cells that the ECO stage adds to the routed layout, listed from the
-# release sign-off by scripts/eco_hold_list.py (a margin of 15 ps). The list
-# names registers of the layout that this flow builds at its pinned thread
-# count, so a change upstream of routing needs a new list.
-export SAKER_ECO_HOLD ?= $(SAKER_ROOT)/flow/eco_hold.txt
-
-# Hold repair on the routed database, with parasitics extracted as sign-off
-# extracts them, to SAKER_ECO_HOLD_MARGIN ps while keeping
-# SAKER_ECO_SETUP_MARGIN ps of setup. Empty leaves it out. Run hold_eco
-# repaired to 13 ps there, and its ECO route crashed.
-export SAKER_ECO_HOLD_MARGIN  ?=
+# Hold repair on the routed database, on parasitics extracted as sign-off
+# extracts them (flow/extract.tcl), to SAKER_ECO_HOLD_MARGIN ps while
+# keeping SAKER_ECO_SETUP_MARGIN ps of setup. The 13 ps margin is sign-off's
+# 10 ps target and 3 ps for the nets that the ECO routes again; setup keeps
+# 20 ps, the target's 17.3 ps and the same allowance. Empty leaves it out.
+export SAKER_ECO_HOLD_MARGIN  ?= 13
 export SAKER_ECO_SETUP_MARGIN ?= 20
+
+# Register pins that the ECO stage puts an HB1 delay cell in front of, one a
+# line (scripts/eco_hold_list.py writes such a list from a sign-off run).
+# None by default: a list names registers of one layout only.
+export SAKER_ECO_HOLD ?=
 
 # ----------------------------------------------------------------------------
 # Final report

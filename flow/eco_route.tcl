@@ -7,6 +7,8 @@ load_design 5_4_eco_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source $::env(SAKER_ROOT)/flow/edits.tcl
+source $::env(SAKER_ROOT)/flow/hold_repair.tcl
+saker_clear_parasitics
 
 # With nothing edited, every net is still routed and the route is skipped.
 set edited [expr {![design_is_routed]}]
