@@ -210,64 +210,63 @@ case analysis in ``func`` and at 1 in ``shift``. Setup uncertainty is 27 ps and
 hold uncertainty 8 ps on every clock. Setup is closed at SS (0.63 V, 100 C)
 and hold at SS and FF, both with 5% OCV.
 
-The flow repairs timing on estimated parasitics after the clock tree and
+The flow repairs setup on estimated parasitics after the clock tree and
 again after global routing, and sign-off then reads the extracted layout.
-The repair margins therefore stand above the constraints by what that step
-was seen to change. Hold lost up to 12.85 ps on the 200 worst endpoints in
-run ``full_pass_2`` and 10.6 ps inside the block in run ``closure``, where
-the paths from input ports lost up to 14.5 ps (``scan_in[10]``, repaired to
-20 ps, read +5.6 ps at SS). Those paths have a minimum input delay of 0 at
-the mean clock arrival, so the capture register's place in the tree and the
-port wire decide them. Setup came out 16.4 ps (``closure``) and 16.5 ps
-(``full_pass_2``) above the flow's last estimate. The following table gives
-the margins, which keep the +17.3 ps of setup and +11.1 ps of hold that run
-``full_pass_2`` reached.
+Setup came out 16.4 ps (run ``closure``) and 16.5 ps (run ``full_pass_2``)
+above the flow's last estimate, so a setup margin of 5 ps keeps the +17.3 ps
+that run ``full_pass_2`` reached.
+
+Hold is repaired where the flow's timing equals sign-off's. Run
+``hold_spread`` compared the flow's hold slack at each step with sign-off's
+on every endpoint of release 1.1 at FF. After the tree and at global route
+the estimate puts the clock 12 to 32 ps later than the extracted tree, by a
+different amount on each gated branch. Between two registers on one leaf
+the error cancels, but across branches it becomes skew error: after the
+tree, 1% of the scan links between two leaves lost more than 7.6 ps to
+sign-off and 1% of the internal paths more than 11 ps, and one endpoint
+under 30 ps of slack lost 35 ps. A margin before routing that covers this
+puts a delay cell on most scan links (release 1.1: 25 ps, 35 ps behind
+input ports, 11,628 hold cells). After detailed routing, the flow's timing
+on parasitics extracted with the kit's rules, read for each corner, equals
+sign-off's within 0.0005 ps.
+
+Hold is therefore repaired before routing only where the estimate misses
+outright (a margin of 0 ps), and to its real margin in the ECO stage, on
+the extracted routed layout. That repair needs no margin for the
+parasitics of unchanged nets, only for the nets that it changes itself,
+whose parasitics are estimated until the layout is extracted again, and
+for the nets that the ECO routes again around its new cells. The ECO
+stage extracts in a session of its own, since a database written after
+``extract_parasitics`` broke each ECO route that read it (run
+``eco_extract``). The following table gives the margins.
 
 .. table:: Repair margins of the flow
 
    ================================  ======  =================================
    Check                             Margin  Set by
    ================================  ======  =================================
-   setup                             5 ps    ``SETUP_SLACK_MARGIN``
-   hold                              25 ps   ``HOLD_SLACK_MARGIN``
-   hold at registers behind inputs   35 ps   10 ps more hold uncertainty on
-                                             their clock pins after the tree
+   setup before routing              5 ps    ``SETUP_SLACK_MARGIN``
+   hold before routing               0 ps    ``HOLD_SLACK_MARGIN``
+   hold on the routed layout         13 ps   ``SAKER_ECO_HOLD_MARGIN``
+   setup kept by that repair         20 ps   ``SAKER_ECO_SETUP_MARGIN``
    ================================  ======  =================================
 
-The extra uncertainty exists in the flow only. Sign-off and the hand-off
-views read the constraints as written. With these margins run ``release``
-read +22.8 ps of setup at SS and +10.8 ps of hold at FF, on a scan link
-between two leaves of the register tree that the flow's estimate had put
-above 25 ps, so the hold target was missed by 0.3 ps. The paths from input
-ports read at least +16.5 ps.
-
-Endpoints that the margins leave under 15 ps at sign-off get a delay cell
-(HB1xp67) from the ECO stage on the routed layout, unless they have less
-than 100 ps of setup, which the cell's 17 to 40 ps at SS could use up. The
-list (``flow/eco_hold.txt``) came from the sign-off of run ``release`` and
-names two registers. With it, run ``eco_r3`` read +13.3 ps of hold at FF
-and kept +22.8 ps of setup.
-
-Run ``hold_spread`` compared the flow's hold slack at each step with
-sign-off's on every endpoint of release 1.1 at FF. After the tree and at
-global route the estimate puts the clock 12 to 32 ps later than the
-extracted tree, by a different amount on each gated branch. Between two
-registers on one leaf the error cancels, but across branches it becomes
-skew error. After the tree, 1% of the scan links between two leaves lost
-more than 7.6 ps to sign-off and 1% of the internal paths more than 11 ps,
-and one endpoint under 30 ps of slack lost 35 ps. After detailed routing,
-the flow's timing on parasitics extracted with the kit's rules, read for
-each corner, equals sign-off's within 0.0005 ps. The hold margin of 25 ps
-before routing covers the estimate's error and puts a delay cell on most
-scan links (11,628 hold cells in release 1.1).
-
-The ECO stage can therefore repair hold on the extracted layout
-(``SAKER_ECO_HOLD_MARGIN``, with ``SAKER_ECO_SETUP_MARGIN`` of setup kept),
-which needs no margin for the parasitics of unchanged nets. Run
-``hold_eco`` repaired before routing at 0 ps and on the routed layout at
-13 ps (the 10 ps target and 3 ps for the nets that the ECO routes again),
-and held 2,864 hold cells, but its ECO route did not finish. The repair is
-therefore left out by default, and the margins above stand.
+The 13 ps are sign-off's 10 ps target and 3 ps for the changed and
+rerouted nets; the 20 ps of setup are the target's 17.3 ps and the same
+allowance. Endpoints that ``repair_timing`` leaves under the margin
+(RSZ-0064), input port paths among them, get an HB1xp67 delay cell in front
+of their pin, one more a round for four rounds, unless less than 60 ps of
+setup would remain. Run ``hold_eco`` repaired at 0 ps before routing (910
+HB cells after the tree, 117 BUFx2 at global route) and at 13 ps on the
+routed layout (1,837 new or resized cells, 11 of them HB1 fallback cells).
+Run ``eco_extract`` routed that repair incrementally (variant
+``r12_single``, 2,864 hold cells, 15,744 um2). Sign-off read +4.4 ps of
+hold at FF, with two endpoints under the 10 ps target and 145 under
+13 ps, since the ECO route had rerouted 390 of the 946 clock nets over
+the new cells and moved whole branches of the tree. The 3 ps for rerouted
+nets therefore do not cover rerouted clock nets, and keeping their wires
+left the ECO route stuck at 701 violations (variant ``r12_clk``). The
+hold target is pending (``signoff/pending``).
 
 6 Memories
 ==========

@@ -33,3 +33,7 @@ hold_eco,5_1_grt,0.005,not recorded,0.021,0,not routed,not recorded,not recorded
 hold_eco,5_2_route,not recorded,not recorded,not recorded,0,0 router after 7 iterations,not recorded,not recorded
 hold_eco,5_4_eco_grt,0.023,not recorded,0.013,not run,ECO route crashed (1773081 at 90% of its first iteration),15866 without fill (estimate),118122 without fill
 hold_eco_full,5_route,0.022,not recorded,0.004,not run,0 router after 9 iterations (full route of the repaired netlist),15866 without fill (estimate),118122 without fill
+r12_eco2,5_4_eco_grt,0.022,not recorded,0.012,not run,ECO route crashed (2588381 after its first iteration; extraction in the ECO session),not recorded,not recorded
+r12_single,5_4_eco_grt,0.023,not recorded,0.013,not run,not routed,not recorded,118128
+r12_single,6_final,0.023,0.000,0.004,0,0 router after 5 iterations; every judged deck item passes on signoff's sample,15744,118128
+r12_clk,5_4_eco_route,not recorded,not recorded,not recorded,not run,ECO route stuck at 701 violations after a DRT-1231 restart (clock nets kept),not recorded,118128

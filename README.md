@@ -21,7 +21,11 @@ against 3%. The figures in this README come from run `eco_r3`, whose
 sign-off ran at commit 2dc8080, unless a row names another run. Run
 `repro`, one `make signoff` in a fresh clone, rebuilt the same layout and
 gave the same figures. Release 1.2, which is to recover the area of the
-hold repair, is open: its first run did not finish (section Release 1.2).
+hold repair, is open: the flow on main now repairs hold on the extracted
+routed layout, and the layout that its ECO stage builds (run
+`eco_extract`, variant `r12_single`) meets the area and hold-cell targets
+but misses hold at sign-off, +4.4 ps against +10.0 ps (section Release
+1.2).
 
 ## Release 1.2 (open)
 
@@ -31,24 +35,41 @@ cells and 15,900 um2 of cells, against 11,628 and 16,631 um2. Run
 1.1 at each step of the flow against sign-off. Before routing the estimate
 puts the clock 12 to 32 ps later than the extracted tree, by a different
 amount on each gated branch, so 1% of the scan links between two leaves
-lose more than 7.6 ps to sign-off, and the flow keeps a margin of 25 ps. After detailed routing the flow's own
-extraction, read for each corner, equals sign-off within 0.0005 ps.
+lose more than 7.6 ps to sign-off, and release 1.1 kept a margin of 25 ps.
+After detailed routing the flow's own extraction, read for each corner,
+equals sign-off within 0.0005 ps.
 
-Run `hold_eco` (`runs/hold_eco.rst`), `make signoff` in a fresh clone of
-dfb8525, therefore repaired hold at 0 ps before routing and at 13 ps on
-the extracted layout in the ECO stage. It reached 2,864 hold cells and
-about 15,740 um2 before the ECO route, but that route had to reroute 9,849
-nets, reported 1.77 million violations in its first iteration and crashed.
-A full detailed route of the same repaired netlist converged in nine
-iterations, and on it the flow read hold +3.6 ps, with four endpoints
-under the 10 ps target, and setup +22.1 ps, so that way needs a second
-small ECO (variant `hold_eco_full`, not signed off).
-The repair on the routed layout is now an option of the ECO stage
-(`SAKER_ECO_HOLD_MARGIN`), off by default, and the flow's margins and ECO
-list are those of release 1.1 again. The flow has not been run end to end
-since that change. Both release 1.2 targets that release 1.1 misses stand in
-`signoff/pending`, and the goals of setup, hold and power hold release
-1.1's figures (`signoff/saker_irc.toml`).
+The flow on main therefore repairs hold at 0 ps before routing and at
+13 ps on the extracted routed layout in the ECO stage, which routes the
+repair incrementally (design specification, section 5). Run `hold_eco`
+(`runs/hold_eco.rst`) did so and its ECO route crashed after 1.77 million
+violations. Run `eco_extract` (`runs/eco_extract.rst`) found why:
+`extract_parasitics` rewrites every routed wire in place (224 of 224
+sampled nets), and the ECO session had written that database for the
+route; an ECO of 27 cells crashed the same way. The ECO stage now extracts
+in a session of its own (`flow/extract.tcl`). On copies of run
+`hold_eco`'s first route, which a fresh clone of main rebuilds byte for
+byte up to the clock tree (run `r13`), the same 1,837-cell repair then
+routed to 0 violations in five iterations (variant `r12_single`, 49 min
+37 s at 12 threads). Its sign-off failed on hold alone (+4.4 ps at FF,
+two endpoints under 10 ps): `flow/eco_clear.py` had removed the wires of
+390 of the 946 clock nets over the new cells, and their new routes moved
+whole branches of the tree. Its sign-off, `signoff run
+signoff/saker_irc.toml -D variant=r12_single`, ended in SIGNOFF FAIL with
+28 checks passed: `goals` failed on hold and on the pending row of cell
+area, which nothing failed under any more, and `record` on the cell area
+against release 1.1's recorded figure. It read 2,864 hold cells (2,747 HB,
+117 BUFx2; 1,444 on scan links only), 15,744 um2 of cells, setup
++23.4 ps at SS, 101.23 mW and 528,570 um of wire, and its own checks and
+`make views-check` passed. With the clock nets' wires kept (variant
+`r12_clk`) the ECO route stuck at 701 violations, so that change was
+taken back. Hold at sign-off is listed in `signoff/pending`; the next
+step is a second ECO round on the extracted ECO route. No layout of main
+has been signed off since release 1.1, and no run of one commit from start
+to end has built release 1.2 (design review H4). Run `r13`, a fresh clone
+of 6d97882 stopped at detailed routing, rebuilt run `hold_eco`'s placement
+and clock tree byte for byte and its global route with the same cells,
+nets and guides, though 60 KB of that database differ.
 
 The hand-off findings of the release 1.1 review are fixed on main. The
 views' SDC is plain SDC, one file for each mode and corner, with the mean
@@ -72,9 +93,11 @@ faults, record), with `signoff/pending` empty (`runs/eco_r3_signoff.txt`,
 `runs/signoff.csv`). The committed views under `views/` are those of
 run `eco_r3`.
 
-The flow applies `flow/eco_hold.txt` in its ECO stage and pins 12 threads
-(commit 9dd92c8), so `make signoff` in a fresh clone builds the release
-layout and then this ECO. Run `repro` (`runs/repro.rst`) is that
+At release 1.1's commit the flow applies `flow/eco_hold.txt` in its ECO
+stage and pins 12 threads (commit 9dd92c8), so `make signoff` in a fresh
+clone of that commit builds the release layout and then this ECO. Main
+has since dropped that list and the 25 ps margin for release 1.2's
+repair on the routed layout (section Release 1.2). Run `repro` (`runs/repro.rst`) is that
 `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 9dd92c8 with an
 empty `build/`, started at 10:32 UTC on 2026-12-26. It built every stage in
 3 h 54 min at 12 threads. Its routed database equals run `release`'s
@@ -159,9 +182,9 @@ ECO hold cells.
 | SLVT share | at most 35% of cells | 0.47% on the final database | `eco_r3`, `make vt-share` |
 | Scan | full scan, 16 chains | 16 chains, all 12,726 scan flops; shift simulation passes on the final netlist | `eco_r3`, `make scan-shift` |
 | Bit-ordered slices | no displaced register after routing | 480 of 480 in place on the final database | `eco_r3`, `make check-slices` |
-| Hold cells (release 1.2) | at most 4,000 in the final database | 11,628 (pending); 2,864 in run `hold_eco` before its ECO route crashed | `eco_r3`, `hold_eco`, `make hold-cells` |
-| Cell area (release 1.2) | at most 15,900 um2 | 16,631 um2 (pending); about 15,740 um2 in run `hold_eco` before its ECO route, an estimate from the cell outlines | `eco_r3`, signoff goals; `runs/hold_eco.rst` |
-| Setup, hold and power (release 1.2) | setup +17.3 ps, hold +10.0 ps, at most release 1.1's 102.12 mW | +22.8 ps, +13.3 ps, 102.12 mW | `eco_r3`, signoff goals |
+| Hold cells (release 1.2) | at most 4,000 in the final database | 11,628 in release 1.1; 2,864 in variant `r12_single` (not signed off) | `eco_r3`, `eco_extract`, `make hold-cells` |
+| Cell area (release 1.2) | at most 15,900 um2 | 16,631 um2 in release 1.1; 15,744 um2 in variant `r12_single` | `eco_r3`, `eco_extract`, signoff goals |
+| Setup, hold and power (release 1.2) | setup +17.3 ps, hold +10.0 ps, at most release 1.1's 102.12 mW | release 1.1: +22.8 ps, +13.3 ps, 102.12 mW; variant `r12_single`: +23.4 ps, +4.4 ps (pending), 101.23 mW | `eco_r3`, `eco_extract`, signoff goals |
 
 ## Size
 
@@ -223,8 +246,7 @@ Closed:
 - The self-checking top-level testbench, twelve runs, passing on the RTL
   and on both netlists, with coverage and mutants passing.
 - Closure: SIGNOFF PASS of runs `eco_r3` and `repro` (before the goals of
-  release 1.2 were added; its cell area misses the area goal, which is in
-  `signoff/pending`, and no sign-off has been run since), the second one
+  release 1.2 were added, which its cell area and hold cells miss), the second one
   `make signoff` in a fresh clone that built the same layout (section
   Closure layout), with
   setup +22.8 ps at SS and hold +13.3 ps at FF against the +17.3 ps and
@@ -257,14 +279,21 @@ Closed:
 - The spread of the flow's hold estimate against sign-off, by stage and
   class of path (run `hold_spread`), and the own check `make hold-cells`
   that counts hold cells by kind and role, with its fault case.
+- The crash of the ECO route after a hold repair (run `eco_extract`):
+  `extract_parasitics` rewrites every routed wire, so the ECO stage now
+  extracts in a session of its own, and the 1,837-cell repair of run
+  `hold_eco` routed incrementally to 0 violations in five iterations.
 
 Open:
-- Release 1.2 (section Release 1.2): 11,628 hold cells against 4,000 and
-  16,631 um2 of cells against 15,900, both in `signoff/pending`. Run
-  `hold_eco` reached 2,864 hold cells with hold repaired on the routed
-  layout, but its ECO route crashed after 1.77 million violations in its
-  first iteration, and why was not found. Why `repair_timing` left two
-  endpoints under 0 ps there was not found either.
+- Release 1.2 (section Release 1.2): the flow's layout (variant
+  `r12_single`) holds 2,864 hold cells and 15,744 um2 of cells, but its
+  sign-off reads hold +4.4 ps against +10.0 ps (in `signoff/pending`),
+  because the ECO route reroutes clock nets over its new cells; keeping
+  their wires left the route stuck (variant `r12_clk`). No release run of
+  one commit has been made. Why `repair_timing` leaves two endpoints under
+  0 ps (RSZ-0064) is not known; four rounds of HB1 cells mend them. Why
+  the global-route database of run `r13` differs from run `hold_eco`'s in
+  60 KB was not found.
 - Run `repro` was fast-forwarded during its run to the commit that holds
   the views of run `eco_r3`, so no single commit has gone from start to
   end with these views (section Closure layout, design review H4).
