@@ -51,8 +51,8 @@ in a session of its own (`flow/extract.tcl`). On copies of run
 `hold_eco`'s first route, which a fresh clone of main rebuilds byte for
 byte up to the clock tree (run `r13`), the same 1,837-cell repair then
 routed to 0 violations in five iterations (variant `r12_single`, 49 min
-37 s at 12 threads). Its sign-off failed on hold alone (+4.4 ps at FF,
-two endpoints under 10 ps): `flow/eco_clear.py` had removed the wires of
+37 s at 12 threads). Of release 1.2's targets it missed only hold
+(+4.4 ps at FF, two endpoints under 10 ps): `flow/eco_clear.py` had removed the wires of
 390 of the 946 clock nets over the new cells, and their new routes moved
 whole branches of the tree. Its sign-off, `signoff run
 signoff/saker_irc.toml -D variant=r12_single`, ended in SIGNOFF FAIL with
