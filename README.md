@@ -296,7 +296,10 @@ Open:
   60 KB was not found.
 - Run `repro` was fast-forwarded during its run to the commit that holds
   the views of run `eco_r3`, so no single commit has gone from start to
-  end with these views (section Closure layout, design review H4).
+  end with these views (section Closure layout, design review H4). The
+  committed views are still release 1.1's while main's flow builds
+  release 1.2's layout, so `make signoff` on main fails `rebuilt` (and
+  `goals` on hold) until a release run commits its views.
 - CI takes about 25 minutes against the aim of 20 (section Tests, design
   review H3).
 - Sign-off's `ir` check cannot run on a placed database: with signoff 1.6d
