@@ -115,7 +115,7 @@ through one inverter, no hold cell) and ``u_tone_buffer/g_macro[2].u_macro/we_in
 ``clknet_1_0_0_clk_regs`` among them, since they ran on M1 or M2 over new
 cells, and their new routes moved whole branches of the tree.
 
-7 Clock nets kept
+5 Clock nets kept
 =================
 
 Variant ``r12_clk`` ran the same ECO with ``flow/eco_clear.py`` leaving
@@ -130,10 +130,25 @@ spacing, 200 end-of-line keep-out, 190 recheck, 55 shorts and 44 others,
 (FLW-0126) and no sign-off ran. The change to ``flow/eco_clear.py`` was
 taken back, so the flow on main is that of ``r12_single``, whose sign-off
 misses hold by 5.6 ps; the hold target is listed in ``signoff/pending``.
-A second ECO round on the extracted ECO route, or a margin that covers
-the rerouted clock nets, is the next step; neither was tried.
+A second ECO round on the extracted ECO route was started (section 6); a
+margin that covers the rerouted clock nets was not tried.
 
-5 Fresh clone and variants left unfinished
+6 A second ECO round (unfinished)
+=================================
+
+Variant ``r12_round2b`` ran the ECO stage of main once more on the final
+route of ``r12_single`` (``make eco-copy ECO_FROM=r12_round2
+FLOW_VARIANT=r12_round2b SAKER_ECO_HOLD_MARGIN=13 SAKER_ECO_HOLD=``, where
+``r12_round2`` holds that route as ``5_3_fillcell.odb``). Its session read
+the worst hold as +4.4 ps, sign-off's figure, found 147 endpoints under
+13 ps in its two-corner session (sign-off had 145 at FF) and repaired them
+all with 143 cells; ``flow/eco_clear.py`` removed the wires of 704
+nets, 66 of them clock nets (against 390 in the first round). The route
+read 2,417 violations after its first iteration and 1,190 at 60% of its
+second (05:37 UTC); it ended unfinished with the session, so whether it
+converges and what hold sign-off then reads are not known.
+
+7 Fresh clone and variants left unfinished
 ==========================================
 
 - Run ``r13``, ``make eco`` in a fresh clone of 6d97882 (the flow with
@@ -158,7 +173,7 @@ the rerouted clock nets, is the next step; neither was tried.
   with each route's own SPEF, one corner), so rerouting the clock nets
   alone moves hold by several ps.
 
-6 Commands
+8 Commands
 ==========
 
 The variants ran from a copy of the working tree (``build/`` linked to

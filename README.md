@@ -63,8 +63,10 @@ against release 1.1's recorded figure. It read 2,864 hold cells (2,747 HB,
 +23.4 ps at SS, 101.23 mW and 528,570 um of wire, and its own checks and
 `make views-check` passed. With the clock nets' wires kept (variant
 `r12_clk`) the ECO route stuck at 701 violations, so that change was
-taken back. Hold at sign-off is listed in `signoff/pending`; the next
-step is a second ECO round on the extracted ECO route. No layout of main
+taken back. Hold at sign-off is listed in `signoff/pending`. A second
+ECO round on the extracted ECO route (variant `r12_round2b`) repaired the
+147 endpoints under 13 ps with 143 cells and cleared 66 clock nets
+against 390, but its route did not finish within the session. No layout of main
 has been signed off since release 1.1, and no run of one commit from start
 to end has built release 1.2 (design review H4). Run `r13`, a fresh clone
 of 6d97882 stopped at detailed routing, rebuilt run `hold_eco`'s placement
