@@ -133,8 +133,8 @@ misses hold by 5.6 ps; the hold target is listed in ``signoff/pending``.
 A second ECO round on the extracted ECO route was started (section 6); a
 margin that covers the rerouted clock nets was not tried.
 
-6 A second ECO round (unfinished)
-=================================
+6 A second ECO round, routed but not signed off
+==============================================
 
 Variant ``r12_round2b`` ran the ECO stage of main once more on the final
 route of ``r12_single`` (``make eco-copy ECO_FROM=r12_round2
@@ -144,9 +144,10 @@ the worst hold as +4.4 ps, sign-off's figure, found 147 endpoints under
 13 ps in its two-corner session (sign-off had 145 at FF) and repaired them
 all with 143 cells; ``flow/eco_clear.py`` removed the wires of 704
 nets, 66 of them clock nets (against 390 in the first round). The route
-read 2,417 violations after its first iteration and 1,190 at 60% of its
-second (05:37 UTC); it ended unfinished with the session, so whether it
-converges and what hold sign-off then reads are not known.
+converged in four iterations (2,417, 166, 135, 0 violations; 36 min 50 s
+at 12 threads). The final stage was still running when the session ended,
+so the layout was not extracted or signed off, and what hold it reads is
+not known.
 
 7 Fresh clone and variants left unfinished
 ==========================================

@@ -37,4 +37,4 @@ r12_eco2,5_4_eco_grt,0.022,not recorded,0.012,not run,ECO route crashed (2588381
 r12_single,5_4_eco_grt,0.023,not recorded,0.013,not run,not routed,not recorded,118128
 r12_single,6_final,0.023,0.000,0.004,0,0 router after 5 iterations; every judged deck item passes on signoff's sample,15744,118128
 r12_clk,5_4_eco_route,not recorded,not recorded,not recorded,not run,ECO route stuck at 701 violations after a DRT-1231 restart (clock nets kept),not recorded,118128
-r12_round2b,5_4_eco_grt,0.023,not recorded,0.013,not run,ECO route unfinished (2417 after its first iteration),not recorded,not recorded
+r12_round2b,5_4_eco_grt,0.023,not recorded,0.013,not run,ECO route 0 after 4 iterations (not signed off),not recorded,not recorded

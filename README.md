@@ -66,7 +66,8 @@ against release 1.1's recorded figure. It read 2,864 hold cells (2,747 HB,
 taken back. Hold at sign-off is listed in `signoff/pending`. A second
 ECO round on the extracted ECO route (variant `r12_round2b`) repaired the
 147 endpoints under 13 ps with 143 cells and cleared 66 clock nets
-against 390, but its route did not finish within the session. No layout of main
+against 390; its route converged in four iterations (36 min 50 s), but it
+was not extracted or signed off within the session. No layout of main
 has been signed off since release 1.1, and no run of one commit from start
 to end has built release 1.2 (design review H4). Run `r13`, a fresh clone
 of 6d97882 stopped at detailed routing, rebuilt run `hold_eco`'s placement
