@@ -76,7 +76,7 @@ $(eval $(call stamp,place,$(ROOT)/flow/post_global_place.tcl $(ROOT)/flow/post_d
 $(eval $(call stamp,cts,$(ROOT)/flow/pre_cts.tcl $(ROOT)/flow/post_cts.tcl $(ROOT)/flow/edits.tcl))
 $(eval $(call stamp,grt,$(ROOT)/flow/pre_global_route.tcl))
 $(eval $(call stamp,route,$(ROOT)/flow/post_detail_route.tcl))
-$(eval $(call stamp,eco,$(ROOT)/flow/extract.tcl $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_clear.py $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/edits.tcl \
+$(eval $(call stamp,eco,$(ROOT)/flow/eco_round.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_clear.py $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/edits.tcl \
         $(ROOT)/flow/hold_repair.tcl $(ROOT)/flow/pre_global_route.tcl))
 $(eval $(call stamp,finish,$(ROOT)/flow/pre_final_report.tcl))
 
@@ -144,18 +144,40 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
-# The extraction for the ECO's hold repair runs in a session of its own
-# (flow/extract.tcl).
+# The ECO runs in two rounds (design specification, section 5). Each round
+# extracts its routed input in a session of its own (flow/extract.tcl),
+# repairs hold on those parasitics and makes the flow's edits
+# (flow/eco.tcl), clears the wires over its new cells (flow/eco_clear.py)
+# and routes incrementally (flow/eco_route.tcl). The second round repairs
+# what the first round's route moved, mostly clock nets rerouted over its
+# new cells; with nothing under the margin it leaves the database as it is.
+# A round is a list of four words: its routed input, the stem of its files
+# and logs, its routed output and the name prefix of its fallback hold cells.
+# $(call eco_prepare,ROUND) and $(call eco_route,ROUND)
+ECO_ROUND1 := 5_3_fillcell.odb 5_4_eco 5_4_eco_route.odb eco_hold_
+ECO_ROUND2 := 5_4_eco_route.odb 5_5_eco 5_route.odb eco_hold_r2_
+eco_env = SAKER_ECO_IN=$(word 1,$(1)) SAKER_ECO_STEM=$(word 2,$(1)) \
+          SAKER_ECO_OUT=$(word 3,$(1)) SAKER_ECO_PREFIX=$(word 4,$(1))
+eco_prepare = \
+	$(call eco_env,$(1)) $(ORFS) run RUN_LOG_NAME_STEM=$(word 2,$(1))_extract RUN_SCRIPT=$(ROOT)/flow/extract.tcl && \
+	$(call eco_env,$(1)) $(ORFS) run RUN_LOG_NAME_STEM=$(word 2,$(1)) RUN_SCRIPT=$(ROOT)/flow/eco.tcl && \
+	$(call eco_env,$(1)) $(ORFS) run RUN_LOG_NAME_STEM=$(word 2,$(1))_clear RUN_SCRIPT=$(ROOT)/flow/eco_clear.py
+eco_route = $(call eco_env,$(1)) $(ORFS) run RUN_LOG_NAME_STEM=$(word 2,$(1))_route RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl
+
 $(RESULTS)/5_4_eco_grt.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
-	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_extract RUN_SCRIPT=$(ROOT)/flow/extract.tcl
-	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl
-	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_clear RUN_SCRIPT=$(ROOT)/flow/eco_clear.py
+	$(call eco_prepare,$(ECO_ROUND1))
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_grt.odb
-	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_route RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl
+$(RESULTS)/5_4_eco_route.odb: $(RESULTS)/5_4_eco_grt.odb
+	$(call eco_route,$(ECO_ROUND1))
 
-# The ECO on a copy of a routed variant, for example with the hold cells of a
-# list (scripts/eco_hold_list.py) and no hold repair:
+$(RESULTS)/5_5_eco_grt.odb: $(RESULTS)/5_4_eco_route.odb
+	$(call eco_prepare,$(ECO_ROUND2))
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_5_eco_grt.odb
+	$(call eco_route,$(ECO_ROUND2))
+
+# Both ECO rounds on a copy of a routed variant, for example with the hold
+# cells of a list (scripts/eco_hold_list.py) and no hold repair:
 #   make eco-copy ECO_FROM=base FLOW_VARIANT=eco_1 SAKER_ECO_HOLD=list SAKER_ECO_HOLD_MARGIN=
 # The copy runs the ECO, final and GDS stages of this tree without stamps.
 ECO_FROM ?= base
@@ -168,12 +190,12 @@ eco-copy:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(FLOW_PLAN)
 	mkdir -p $(RESULTS)
 	cp -a $(ECO_SOURCE)/. $(RESULTS)/
-	rm -f $(RESULTS)/5_4_eco* $(RESULTS)/5_route.odb $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_4_eco* $(RESULTS)/5_5_eco* $(RESULTS)/5_route.odb $(RESULTS)/6_*
 	cp -a $(FLOW_BUILD)/plan/$(ECO_FROM) $(FLOW_PLAN)
-	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_extract RUN_SCRIPT=$(ROOT)/flow/extract.tcl
-	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl
-	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_clear RUN_SCRIPT=$(ROOT)/flow/eco_clear.py
-	$(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_route RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl
+	$(call eco_prepare,$(ECO_ROUND1))
+	$(call eco_route,$(ECO_ROUND1))
+	$(call eco_prepare,$(ECO_ROUND2))
+	$(call eco_route,$(ECO_ROUND2))
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
@@ -366,7 +388,10 @@ ci-early: ci-place
 # inputs changed), runs the project's own checks on the final database and
 # then every check of signoff in both modes and at every corner. Every own
 # check runs even when an earlier one fails, and any failure fails the target.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run. signoff refuses
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run. When a rebuilt
+# view differs from the committed one under views/, signoff's rebuilt check
+# would fail, so the target fails there without the half-hour sign-off run
+# (SIGNOFF_STALE_VIEWS=run runs it anyway). signoff refuses
 # --release together with --record, since a release compares its figures with
 # the record: the release bars need a run of their own, for example
 #   signoff run signoff/saker_irc.toml -D variant=NAME --release --out build/signoff/release
@@ -385,7 +410,16 @@ signoff: $(RESULTS)/6_final.gds
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory views || { echo "views failed"; status=1; }; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	stale=0; \
+	for file in $(VIEWS_COMMITTED); do \
+	  cmp -s $(ROOT)/views/$$file $(VIEWS_DIR)/$$file || { echo "views: views/$$file differs from the rebuilt view"; stale=1; }; \
+	done; \
+	if [ $$stale = 1 ] && [ "$(SIGNOFF_STALE_VIEWS)" != run ]; then \
+	  echo "signoff not run: rebuilt would fail; make views-update, commit, and make signoff again (SIGNOFF_STALE_VIEWS=run runs it anyway)"; \
+	  status=1; \
+	else \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -3,7 +3,8 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $::env(SAKER_ROOT)/flow/eco_round.tcl
+load_design $::eco_in 5_1_grt.sdc
 source $::env(SAKER_ROOT)/flow/pre_global_route.tcl
 set_propagated_clock [all_clocks]
 
@@ -20,7 +21,7 @@ saker_clear_parasitics
 set hold_margin [expr {[info exists ::env(SAKER_ECO_HOLD_MARGIN)] ? $::env(SAKER_ECO_HOLD_MARGIN) : ""}]
 set hold_short 0
 if { $hold_margin ne "" } {
-  set worst [saker_read_spef $::env(RESULTS_DIR)/5_4_eco.spef]
+  set worst [saker_read_spef $::env(RESULTS_DIR)/$::eco_stem.spef]
   set hold_short [expr {$worst < $hold_margin}]
 }
 
@@ -41,13 +42,13 @@ if { $need } {
 
 # Hold repair
 if { $hold_short } {
-  set hold_repair [saker_repair_hold $hold_margin $::env(SAKER_ECO_SETUP_MARGIN) eco_hold_]
+  set hold_repair [saker_repair_hold $hold_margin $::env(SAKER_ECO_SETUP_MARGIN) $::eco_prefix]
 }
 utl::info FLW 124 "eco: $port_count port buffers, $tree_buffers scan_en buffers, $moved clock drivers moved, $hold_cells hold cells listed, $hold_repair cells from hold repair"
 if { !$need } {
   utl::info FLW 131 "eco: nothing to edit; the routed database goes on unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
-  close [open $::env(RESULTS_DIR)/5_4_eco_cells.txt w]
+  orfs_write_db $::env(RESULTS_DIR)/${::eco_stem}_grt.odb
+  close [open $::env(RESULTS_DIR)/${::eco_stem}_cells.txt w]
 } else {
   set block $::block
 
@@ -64,12 +65,12 @@ if { !$need } {
   set destroyed [saker_destroy_touched]
   utl::info FLW 132 "eco: $destroyed wires removed"
 
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${::eco_stem}.rpt
+  orfs_write_db $::env(RESULTS_DIR)/${::eco_stem}_grt.odb
 
   # The new and moved cells, for flow/eco_clear.py, which removes the wires
   # of other nets over them before the detailed route
-  set channel [open $::env(RESULTS_DIR)/5_4_eco_cells.txt w]
+  set channel [open $::env(RESULTS_DIR)/${::eco_stem}_cells.txt w]
   foreach inst [lsort -unique $::new_insts] {
     puts $channel [$inst getName]
   }

@@ -2,7 +2,8 @@
 # eco_clear.py : remove the routed wires over the ECO's new and moved cells
 # ============================================================================
 # Run in the flow environment (make eco), between flow/eco.tcl and
-# flow/eco_route.tcl, on 5_4_eco_grt.odb in place.
+# flow/eco_route.tcl, on the round's SAKER_ECO_STEM_grt.odb (5_4_eco_grt.odb
+# in the first round) in place.
 #
 # The ECO legalizes its new and moved cells into a routed database. Wires of
 # untouched nets then run over the new cells' pins on M1 to M3, and the
@@ -15,7 +16,7 @@
 # and is routed again from its global-route guides. Supply nets keep theirs.
 #
 # flow/eco.tcl writes the new and moved cells, one name a line, to
-# 5_4_eco_cells.txt; an empty file means nothing was edited, and the database
+# SAKER_ECO_STEM_cells.txt; an empty file means nothing was edited, and the database
 # is left as it is.
 
 import os
@@ -30,8 +31,9 @@ LAYERS = {"M1", "M2", "V1"}
 
 def main():
     results = os.environ["RESULTS_DIR"]
-    path = os.path.join(results, "5_4_eco_grt.odb")
-    listing = os.path.join(results, "5_4_eco_cells.txt")
+    stem = os.environ.get("SAKER_ECO_STEM", "5_4_eco")
+    path = os.path.join(results, f"{stem}_grt.odb")
+    listing = os.path.join(results, f"{stem}_cells.txt")
     with open(listing) as handle:
         names = [line.strip() for line in handle if line.strip()]
     if not names:

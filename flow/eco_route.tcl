@@ -3,7 +3,8 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_grt.odb 5_1_grt.sdc
+source $::env(SAKER_ROOT)/flow/eco_round.tcl
+load_design ${::eco_stem}_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source $::env(SAKER_ROOT)/flow/edits.tcl
@@ -25,10 +26,10 @@ if { !$edited } {
 # A detailed route on a routed database can stop with DRT-1231 on a pin
 # whose net it did not touch. The pins are read back from the log, their
 # nets' wires removed, and the route run again, three times at most.
-set log $::env(LOG_DIR)/5_4_eco_route.log
+set log $::env(LOG_DIR)/${::eco_stem}_route.log
 set seen {}
 for {set attempt 1} {$edited} {incr attempt} {
-  if { ![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message] } {
+  if { ![catch {detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_stem}_drc.rpt -drc_report_iter_step 1 -verbose 1} message] } {
     break
   }
   set channel [open $log]
@@ -58,17 +59,17 @@ for {set attempt 1} {$edited} {incr attempt} {
 }
 
 if { ![design_is_routed] } {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+  orfs_write_db $::env(RESULTS_DIR)/${::eco_stem}_failed.odb
   utl::error FLW 125 "eco: the design has unrouted nets"
 }
 if { $edited } {
   set violations [detailed_route_num_drvs]
   if { $violations } {
-    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+    orfs_write_db $::env(RESULTS_DIR)/${::eco_stem}_failed.odb
     utl::error FLW 126 "eco: detailed route left $violations violations"
   }
   filler_placement $::env(FILL_CELLS)
 }
 check_placement
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::eco_out
