@@ -42,7 +42,8 @@ if { $need } {
 
 # Hold repair
 if { $hold_short } {
-  set hold_repair [saker_repair_hold $hold_margin $::env(SAKER_ECO_SETUP_MARGIN) $::eco_prefix]
+  set hold_repair [saker_repair_hold $hold_margin $::env(SAKER_ECO_SETUP_MARGIN) $::eco_prefix \
+    $::env(RESULTS_DIR)/$::eco_stem.spef]
 }
 utl::info FLW 124 "eco: $port_count port buffers, $tree_buffers scan_en buffers, $moved clock drivers moved, $hold_cells hold cells listed, $hold_repair cells from hold repair"
 if { !$need } {

@@ -50,7 +50,19 @@ proc saker_clear_parasitics {} {
 # its setup slack could not absorb the cell's 17 to 40 ps at SS. The fallback
 # cells are named prefix<round>_N. New and resized cells join ::new_insts and
 # every net on their pins ::touched_nets. Returns the number of those cells.
-proc saker_repair_hold {margin setup_margin prefix} {
+#
+# Every net that repair_timing touches, even one whose change it takes back,
+# loses its extracted parasitics for the placement estimate, which can read
+# several ps more delay than the routed wire. In variant r12_round2b the
+# path to u_tone_buffer/g_macro[2].u_macro/we_in kept its cells, but its
+# first net was estimated after the repair: the session read +17.8 ps where
+# the extraction gave +7.2, and sign-off read +6.7 after the route. Each
+# fallback round therefore reads the extraction (spef) again first: nets
+# that the repair left as they were get their extracted values back, and a
+# changed net keeps the extracted part of its wire without the moved pins
+# (STA-1651), so that its delay to the new pins is read low, which errs on
+# the safe side for hold.
+proc saker_repair_hold {margin setup_margin prefix spef} {
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
   set masters [dict create]
@@ -61,6 +73,9 @@ proc saker_repair_hold {margin setup_margin prefix} {
 
   set setup_floor [expr {$setup_margin + 40}]
   for {set round 1} {$round <= 4} {incr round} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
     # A pin's setup slack query ends the paths' lifetime, so the endpoints
     # are read first.
     set short {}
