@@ -256,17 +256,29 @@ rerouted nets; the 20 ps of setup are the target's 17.3 ps and the same
 allowance. Endpoints that ``repair_timing`` leaves under the margin
 (RSZ-0064), input port paths among them, get an HB1xp67 delay cell in front
 of their pin, one more a round for four rounds, unless less than 60 ps of
-setup would remain. Run ``hold_eco`` repaired at 0 ps before routing (910
-HB cells after the tree, 117 BUFx2 at global route) and at 13 ps on the
-routed layout (1,837 new or resized cells, 11 of them HB1 fallback cells).
-Run ``eco_extract`` routed that repair incrementally (variant
-``r12_single``, 2,864 hold cells, 15,744 um2). Sign-off read +4.4 ps of
-hold at FF, with two endpoints under the 10 ps target and 145 under
-13 ps, since the ECO route had rerouted 390 of the 946 clock nets over
-the new cells and moved whole branches of the tree. The 3 ps for rerouted
-nets therefore do not cover rerouted clock nets, and keeping their wires
-left the ECO route stuck at 701 violations (variant ``r12_clk``). The
-hold target is pending (``signoff/pending``).
+setup would remain. ``repair_timing`` puts every net that it touches on
+the placement estimate, even where it takes the change back, and the
+estimate can read several ps more delay than the routed wire: in variant
+``r12_round2b`` a tone buffer macro's write enable read +17.8 ps after the
+repair with its cells unchanged, against +7.2 ps extracted (run
+``eco_extract``, section 6). Each fallback round therefore reads the
+round's extraction again first, so that only the nets that the repair
+really changed are estimated.
+
+The ECO route rebuilds the wires over the new cells, clock nets among
+them, and so moves the tree's branches by a few ps: with one round, run
+``hold_eco``'s repair (1,837 new or resized cells, variant ``r12_single``)
+rerouted 390 of the 946 clock nets, and sign-off read +4.4 ps of hold at
+FF with 145 endpoints under 13 ps. Keeping the clock nets' wires left the
+ECO route stuck at 701 violations (variant ``r12_clk``). The ECO stage
+therefore runs in two rounds: the second extracts the first round's
+route, repairs to the same margin what that route moved, and routes
+again. In variant ``r12_round2b`` the second round needed 143 cells,
+rerouted 66 clock nets, and left every register endpoint above 11.3 ps
+at sign-off; the one endpoint under 10 ps was the macro pin above, which
+the fallback rounds now see. The release 1.2 run is the first layout
+with both changes (``runs/release_1_2.rst``). With nothing under the
+margin, a round leaves the database as it is.
 
 6 Memories
 ==========

@@ -133,8 +133,8 @@ misses hold by 5.6 ps; the hold target is listed in ``signoff/pending``.
 A second ECO round on the extracted ECO route was started (section 6); a
 margin that covers the rerouted clock nets was not tried.
 
-6 A second ECO round, routed but not signed off
-==============================================
+6 A second ECO round, and the nets that the repair leaves estimated
+===================================================================
 
 Variant ``r12_round2b`` ran the ECO stage of main once more on the final
 route of ``r12_single`` (``make eco-copy ECO_FROM=r12_round2
@@ -142,12 +142,67 @@ FLOW_VARIANT=r12_round2b SAKER_ECO_HOLD_MARGIN=13 SAKER_ECO_HOLD=``, where
 ``r12_round2`` holds that route as ``5_3_fillcell.odb``). Its session read
 the worst hold as +4.4 ps, sign-off's figure, found 147 endpoints under
 13 ps in its two-corner session (sign-off had 145 at FF) and repaired them
-all with 143 cells; ``flow/eco_clear.py`` removed the wires of 704
-nets, 66 of them clock nets (against 390 in the first round). The route
+with 143 new or resized cells; ``flow/eco_clear.py`` removed the wires of
+704 nets, 66 of them clock nets (against 390 in the first round). The route
 converged in four iterations (2,417, 166, 135, 0 violations; 36 min 50 s
-at 12 threads). The final stage was still running when the session ended,
-so the layout was not extracted or signed off, and what hold it reads is
-not known.
+at 12 threads). The final stage and the GDS then ran in a later session
+from the routed database (``make do-finish do-gds`` of the flow for that
+variant).
+
+``signoff run signoff/saker_irc.toml -D variant=r12_round2b -j 6 --out
+build/signoff/r12_round2b`` (3,057 s, at 2fbc31b's configuration) ended
+in SIGNOFF FAIL, 26 passed: ``rebuilt`` failed since no views were built
+for the variant, ``record`` on the cell area (15,758 against the record's
+16,631 um2) and ``goals`` on hold alone. The following table gives its
+figures beside those of ``r12_single``.
+
+.. table:: Variants r12_single and r12_round2b at sign-off
+
+   ==============================  ===================  ===================
+   Figure                          ``r12_single``       ``r12_round2b``
+   ==============================  ===================  ===================
+   hold, func FF                   +4.4 ps              +6.7 ps
+   hold, shift FF                  +4.4 ps              +11.6 ps
+   hold, SS and TT                 +25.8, +19.0 ps      +27.4, +19.4 ps
+   endpoints under 10 ps at FF     2                    1
+   setup, SS                       +23.4 ps             +23.6 ps
+   cell area                       15,744 um2           15,758 um2
+   hold cells                      2,864                3,007
+   power                           101.23 mW            101.24 mW
+   wire length                     528,570 um           528,700 um
+   ==============================  ===================  ===================
+
+The hold cells are 2,890 HB and 117 BUFx2: 1,543 on scan links only, 83 on
+scan links and logic, 1,381 functional (``make hold-cells``). Every
+register endpoint now meets 10 ps; the one endpoint under it is the write
+enable of a tone buffer macro, ``u_tone_buffer/g_macro[2].u_macro/we_in``,
+at +6.7 ps (+7.2 ps in ``r12_single``), and the next is at +11.3 ps. Its
+path, from ``u_sequencer/tone_pending_q`` through ``hold14603``,
+``_3892_`` and ``_960_``, has the same cells in both variants, so neither
+round put a cell on it.
+
+Cause, from sessions on the round's input (``5_3_fillcell.odb`` of
+``r12_round2b`` with its ``5_4_eco.spef``, 2 threads): before the repair
+the endpoint read +7.15 ps at the fast corner, sign-off's figure, and was
+one of the 147 under 13 ps; after ``repair_timing -hold`` it read
++17.8 ps with the same cells, its data arriving 10.6 ps later. The repair
+had touched the first net of the path, ``u_sequencer/_0054_``, whose other
+sink is ``sos_line_q[147]``, and every net that ``repair_timing`` touches
+loses its extracted parasitics for the placement estimate, even where the
+change is taken back. The fallback rounds then saw no endpoint under
+13 ps. Read again after the repair (``read_spef -corner`` at each corner),
+the extraction gave the endpoint back its +7.15 ps, and five endpoints
+stood under 13 ps: ``we_in`` and ``ce_in`` of that macro and three scan
+or data inputs of registers (12.4 to 13.0 ps). The STA-1651 warnings of
+that reading name the pins that the repair moved to new cells.
+
+Fix (63fcb43): each fallback round of ``saker_repair_hold`` reads the
+round's extraction again before it looks for endpoints under the margin.
+On the same input (variant ``fixprobe``, ``flow/eco.tcl`` alone at
+4 threads) the first fallback round put an HB1 cell in front of those five
+pins (two in ``u_tone_buffer``), the second found none, and the repair
+came to 148 cells. It was not routed or signed off as a variant: the
+release run carries it (``runs/release_1_2.rst``).
 
 7 Fresh clone and variants left unfinished
 ==========================================
