@@ -96,10 +96,11 @@ following table lists them.
    C3     Hold slack falls by up to 14.5 ps from the flow's last     Repair margins of 25 ps for hold, 35 ps at registers behind input   sign-off slack, run release (+10.8 ps, +16.5 ps at       passes
           estimate to sign-off, most at input ports (+5.6 ps in      ports and 5 ps for setup, and ECO delay cells at endpoints left     input ports); run eco_r3 (+13.3 ps, setup +22.8 ps)
           run closure)                                               under 15 ps (design specification, section 5)
-   C4     Hold repaired to 25 ps before routing puts a delay         Hold is repaired at 0 ps before routing and at 13 ps on the         run hold_spread; run eco_extract (variant r12_single) open     
-          cell on most scan links (11,628 hold cells), because       extracted routed layout in the ECO stage, with 20 ps of setup
-          the estimate puts the clock 12 to 32 ps late, by a         kept; extraction runs in a session of its own. Sign-off hold of
-          different amount on each gated branch                      variant r12_single +4.4 ps (design specification, section 5)
+   C4     Hold repaired to 25 ps before routing puts a delay         Hold is repaired at 0 ps before routing and at 13 ps on the         run hold_spread; run release_1_2: 3,016 hold            passes
+          cell on most scan links (11,628 hold cells), because       extracted routed layout, keeping 20 ps of setup, in an ECO stage    cells, 15,758 um2, hold +11.5 ps, setup +23.6 ps
+          the estimate puts the clock 12 to 32 ps late, by a         of two rounds; each round extracts in a session of its own, and
+          different amount on each gated branch                      each fallback round reads the extraction again (design
+                                                                     specification, section 5)
    =====  =========================================================  ==================================================================  ======================================================  ==========
 
 
@@ -122,6 +123,6 @@ views and the records. The following table lists them.
                                                                                                                                          renamed as early
    H3     CI takes 40 minutes against the aim of 20                  The flow in CI stops at global placement, and independent parts     ``.ci/run`` in a clean clone with an empty HOME         open
                                                                      run side by side on fixed thread counts
-   H4     The README lists as open that no single commit went from   Each release layout comes from one make signoff in a fresh clone    next release run                                        open
-          start to end with the committed views                      of one commit, and its record says so
+   H4     The README lists as open that no single commit went from   Each release layout comes from one make signoff in a fresh clone    run release_1_2: one make signoff in a fresh            passes
+          start to end with the committed views                      of one commit, and its record says so                               clone of 63fcb43, SIGNOFF PASS at 52171ca
    =====  =========================================================  ==================================================================  ======================================================  ==========

@@ -12,14 +12,14 @@ needs to place, feed, time and test the block. Behaviour at the ports is
 given in the interface specification, the arithmetic and the physical plan
 in the design specification.
 
-Release 1.0 is the layout of run ``release``, ``make signoff`` in a fresh
-clone. The committed views and the data tables of these notes are those of
-run ``eco_r3``, the release layout with two ECO hold cells, which passed
-sign-off and its release bars as release 1.1 (README, section Closure
-layout). Its outline, pins, supply and clocks are those of release 1.0, and
-only the two cells, the Liberty arcs they touch and the slack figures
-differ. The tables are generated from its final database, its sign-off and
-its scan shift report by ``scripts/integration_tables.py``
+Release 1.2 is the layout of run ``release_1_2``, ``make signoff`` in a
+fresh clone of one commit, which passed sign-off with its own checks
+(README, section Release 1.2). The committed views and the data tables of
+these notes are those of run ``release_1_2``. Its outline, pins, supply and
+clocks are those of releases 1.0 and 1.1 (runs ``release`` and
+``eco_r3``); its hold repair, and so its cells, wiring, Liberty arcs and
+slack figures, differ. The tables are generated from its final database,
+its sign-off and its scan shift report by ``scripts/integration_tables.py``
 (``make integration-tables``).
 
 1 Outline
@@ -112,15 +112,16 @@ late one at the east outputs. ``make views-check-fault`` shows it failing on
 a functional SDC file at SS that still sources the helper and on an early
 model at SS that is the late one renamed. The following table gives the
 clock-to-output arcs of the east outputs (``eq_*``) at the 10 fF load of
-section 7, and the worst hold slack there, from the views of run ``eco_r3``.
+section 7, and the worst hold slack there, from the views of run
+``release_1_2`` (``make views-check``).
 
-.. table:: East outputs on the models, run ``eco_r3``
+.. table:: East outputs on the models, run ``release_1_2``
 
    ======  ===================  ===================  ===========================
    Corner  Early arc (ps)       Late arc (ps)        Worst hold slack (ps)
    ======  ===================  ===================  ===========================
-   SS      401.9 to 458.8       449.6 to 506.6       +96.1 at ``eq_sinr[7]``
-   FF      249.5 to 274.4       277.0 to 302.6       +40.1 at ``eq_sinr[7]``
+   SS      402.6 to 460.8       450.6 to 510.2       +96.4 at ``eq_sinr[6]``
+   FF      250.9 to 279.5       278.0 to 308.0       +41.2 at ``eq_sinr[6]``
    ======  ===================  ===================  ===========================
 
 In the model sessions of ``make views``, the early arrival at each east
@@ -325,12 +326,12 @@ every path that touches a macro.
 10 Open items
 =============
 
-The items below stand against run ``eco_r3``. The status list of the
+The items below stand against run ``release_1_2``. The status list of the
 README carries their current state.
 
-* The worst hold slack is +13.3 ps at FF, at
-  ``u_weight_buffer/hold_data_q[164]`` (+10.8 ps on the release layout). No
-  flat timing of the block inside a parent has been run.
+* The worst hold slack is +11.5 ps at FF, at
+  ``u_weights/g_lane[5].u_lane/product_sum_q[29]`` (release 1.1: +13.3 ps).
+  No flat timing of the block inside a parent has been run.
 * The settling time of ``scan_en`` before a clock edge is not measured.
 * The setup and hold arcs of the Liberty models hold no OCV derate, so hold
   at the inputs on the models is optimistic by up to 5% of the clock

@@ -37,4 +37,9 @@ r12_eco2,5_4_eco_grt,0.022,not recorded,0.012,not run,ECO route crashed (2588381
 r12_single,5_4_eco_grt,0.023,not recorded,0.013,not run,not routed,not recorded,118128
 r12_single,6_final,0.023,0.000,0.004,0,0 router after 5 iterations; every judged deck item passes on signoff's sample,15744,118128
 r12_clk,5_4_eco_route,not recorded,not recorded,not recorded,not run,ECO route stuck at 701 violations after a DRT-1231 restart (clock nets kept),not recorded,118128
-r12_round2b,5_4_eco_grt,0.023,not recorded,0.013,not run,ECO route 0 after 4 iterations (not signed off),not recorded,not recorded
+r12_round2b,5_4_eco_grt,0.023,not recorded,0.013,not run,ECO route 0 violations after 4 iterations,not recorded,not recorded
+r12_round2b,6_final,0.024,0.000,0.007,0,0 router after 4 iterations; every judged deck item passes on signoff's sample,15758,not recorded
+fixprobe,5_4_eco_grt,0.023,not recorded,0.013,not run,not routed (ECO session alone),not recorded,not recorded
+release_1_2,5_4_eco_grt,not recorded,not recorded,-0.011,not run,not routed,not recorded,not recorded
+release_1_2,5_5_eco_grt,not recorded,not recorded,0.009,not run,ECO route 1: 0 violations after 5 iterations,not recorded,not recorded
+release_1_2,6_final,0.024,0.000,0.011,0,0 router after 4 ECO iterations; every judged deck item passes on signoff's sample,15758,114100

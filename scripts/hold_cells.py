@@ -12,9 +12,11 @@ KINDS = ("HB", "BUF", "other")
 ROLES = ("scan link", "scan and logic", "functional")
 
 # repair_timing names its cells hold<N> under the module's path, and the ECO
-# stage names its own eco_hold_<pin>.
+# stage names its fallback cells eco_hold_<round>_<N>, also under the path of
+# the module whose pin they drive (two in u_tone_buffer in the release 1.2
+# run, which the check of that run's commit left out).
 REPAIR_NAME = re.compile(r"(^|/)hold[0-9]+$")
-ECO_NAME = re.compile(r"^eco_hold_")
+ECO_NAME = re.compile(r"(^|/)eco_hold_")
 
 
 def fail(message):
