@@ -187,7 +187,23 @@ Release 1.1's hold cells by role were not counted at its release; its
 HB1 cells. The slack per mode and corner is the worst ``slack`` line of
 each ``timing/MODE/CORNER`` report of the sign-off folders.
 
-5 Views
+5 Release bars
+==============
+
+With the committed views and the recorded figures in 4740e90,
+``signoff run signoff/saker_irc.toml -D variant=base -j 14 --release --out
+build/signoff/release`` ran in the clone from 12:32 to 13:03 UTC (1,830 s)
+and ended in SIGNOFF PASS under the release bars::
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS saker_irc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The excerpt is ``runs/release_1_2_bars.txt``.
+
+6 Views
 =======
 
 ``make views-check`` on the release views (in the clone, after the
@@ -197,15 +213,18 @@ budgets of both modes on each corner's pair of models with the plain SDC
 and no helper in the session: worst hold +56.9 ps at SS and +24.6 ps at
 FF, worst setup +124.8 ps at SS, and hold at the east outputs on the early
 models +96.4 ps at SS and +41.2 ps at FF (early clock-to-output 250.9 to
-279.5 ps at FF, late 278.0 to 308.0 ps).
+279.5 ps at FF, late 278.0 to 308.0 ps). ``make views-check-fault`` then
+failed the check on all three of its faults (the abstract without
+``tone_valid``, the SDC that sources the helper, the late model renamed as
+early), as it should.
 
-6 Pictures
+7 Pictures
 ==========
 
 ``runs/release_1_2_floorplan.png`` (``make floorplan-image`` on the final
 database) and ``runs/release_1_2.png`` (``make gds-image``).
 
-7 Commands
+8 Commands
 ==========
 
 ::
@@ -213,7 +232,10 @@ database) and ``runs/release_1_2.png`` (``make gds-image``).
    git clone main rel12 && cd rel12 && ln -s CACHE/rel12_build build
    make signoff SIGNOFF_ARGS=--record
    make views-update          # then: signoff/pending emptied, commit 52171ca
+   # after the record run: runs/signoff.csv committed, 4740e90
    signoff run signoff/saker_irc.toml -D variant=base -j 14 --out build/signoff/full --record
+   signoff run signoff/saker_irc.toml -D variant=base -j 14 --release --out build/signoff/release
    make views-check
+   make views-check-fault
    make floorplan-image CHECK_ODB=build/flow/results/asap7/saker_irc/base/6_final.odb
    make gds-image

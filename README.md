@@ -8,77 +8,77 @@ covariance by LDL^H, computes per-subcarrier weights, gain and SINR, and
 re-equalizes each stored tone, which leaves exactly 400 cycles after it
 entered. The AHB-Lite register file runs on its own 250 MHz clock.
 
-![Floorplan by unit](runs/eco_r3_floorplan.png)
+![Floorplan by unit](runs/release_1_2_floorplan.png)
 
-The picture shows the placed cells of run `eco_r3` coloured by unit, with
-the six SRAM macros along the north edge and the three bit-ordered slices
-outlined (`make floorplan-image`); `runs/eco_r3.png` shows its routed
-metal. Run `eco_r3` is the layout of release 1.0 with two hold cells added
-by the ECO stage. It is **signed off** (SIGNOFF PASS) and released as
-release 1.1 (section Closure layout). Setup is met by +22.8 ps at SS and
-hold by +13.3 ps at FF, in both modes at every corner; the static drop is 1.89% (VSS) and 2.22% (VDD)
-against 3%. The figures in this README come from run `eco_r3`, whose
-sign-off ran at commit 2dc8080, unless a row names another run. Run
-`repro`, one `make signoff` in a fresh clone, rebuilt the same layout and
-gave the same figures. Release 1.2, which is to recover the area of the
-hold repair, is open: the flow on main now repairs hold on the extracted
-routed layout, and the layout that its ECO stage builds (run
-`eco_extract`, variant `r12_single`) meets the area and hold-cell targets
-but misses hold at sign-off, +4.4 ps against +10.0 ps (section Release
-1.2).
+The picture shows the placed cells of run `release_1_2` coloured by unit,
+with the six SRAM macros along the north edge and the three bit-ordered
+slices outlined (`make floorplan-image`); `runs/release_1_2.png` shows its
+routed metal. Run `release_1_2` is release 1.2: one `make signoff` in a
+fresh clone of commit 63fcb43, whose views and record were then committed
+in the clone (52171ca, 4740e90). It is **signed off** (SIGNOFF PASS, 29
+passed, with `signoff/pending` empty): setup is met by +23.6 ps at SS and
+hold by +11.5 ps at FF, in both modes at every corner, with 3,016 hold
+cells and 15,758 um2 of cells; the static drop is 1.89% (VSS) and 2.22%
+(VDD) against 3%. Its release bars passed in a run of their own (section
+Release 1.2).
+The figures in this README come
+from run `release_1_2`, whose sign-off ran at commit 52171ca, unless a row
+names another run.
 
-## Release 1.2 (open)
+## Release 1.2
 
-Release 1.2 is to keep release 1.1's sign-off with at most 4,000 hold
-cells and 15,900 um2 of cells, against 11,628 and 16,631 um2. Run
-`hold_spread` (`runs/hold_spread.rst`) timed every hold endpoint of release
-1.1 at each step of the flow against sign-off. Before routing the estimate
-puts the clock 12 to 32 ps later than the extracted tree, by a different
-amount on each gated branch, so 1% of the scan links between two leaves
-lose more than 7.6 ps to sign-off, and release 1.1 kept a margin of 25 ps.
-After detailed routing the flow's own extraction, read for each corner,
-equals sign-off within 0.0005 ps.
+Release 1.2 keeps release 1.1's sign-off with at most 4,000 hold cells and
+15,900 um2 of cells, against 11,628 and 16,631 um2. Run `hold_spread`
+(`runs/hold_spread.rst`) timed every hold endpoint of release 1.1 at each
+step of the flow against sign-off: before routing the estimate puts the
+clock 12 to 32 ps later than the extracted tree, by a different amount on
+each gated branch, while after detailed routing the flow's own extraction,
+read for each corner, equals sign-off within 0.0005 ps. The flow therefore
+repairs hold at 0 ps before routing and at 13 ps on the extracted routed
+layout, keeping 20 ps of setup, in an ECO stage of two rounds (design
+specification, section 5):
 
-The flow on main therefore repairs hold at 0 ps before routing and at
-13 ps on the extracted routed layout in the ECO stage, which routes the
-repair incrementally (design specification, section 5). Run `hold_eco`
-(`runs/hold_eco.rst`) did so and its ECO route crashed after 1.77 million
-violations. Run `eco_extract` (`runs/eco_extract.rst`) found why:
-`extract_parasitics` rewrites every routed wire in place (224 of 224
-sampled nets), and the ECO session had written that database for the
-route; an ECO of 27 cells crashed the same way. The ECO stage now extracts
-in a session of its own (`flow/extract.tcl`). On copies of run
-`hold_eco`'s first route, which a fresh clone of main rebuilds byte for
-byte up to the clock tree (run `r13`), the same 1,837-cell repair then
-routed to 0 violations in five iterations (variant `r12_single`, 49 min
-37 s at 12 threads). Of release 1.2's targets it missed only hold
-(+4.4 ps at FF, two endpoints under 10 ps): `flow/eco_clear.py` had removed the wires of
-390 of the 946 clock nets over the new cells, and their new routes moved
-whole branches of the tree. Its sign-off, `signoff run
-signoff/saker_irc.toml -D variant=r12_single`, ended in SIGNOFF FAIL with
-28 checks passed: `goals` failed on hold and on the pending row of cell
-area, which nothing failed under any more, and `record` on the cell area
-against release 1.1's recorded figure. It read 2,864 hold cells (2,747 HB,
-117 BUFx2; 1,444 on scan links only), 15,744 um2 of cells, setup
-+23.4 ps at SS, 101.23 mW and 528,570 um of wire, and its own checks and
-`make views-check` passed. With the clock nets' wires kept (variant
-`r12_clk`) the ECO route stuck at 701 violations, so that change was
-taken back. Hold at sign-off is listed in `signoff/pending`. A second
-ECO round on the extracted ECO route (variant `r12_round2b`) repaired the
-147 endpoints under 13 ps with 143 cells and cleared 66 clock nets
-against 390; its route converged in four iterations (36 min 50 s), but it
-was not extracted or signed off within the session. No layout of main
-has been signed off since release 1.1, and no run of one commit from start
-to end has built release 1.2 (design review H4). Run `r13`, a fresh clone
-of 6d97882 stopped at detailed routing, rebuilt run `hold_eco`'s placement
-and clock tree byte for byte and its global route with the same cells,
-nets and guides, though 60 KB of that database differ.
+- Each round extracts its routed input in a session of its own
+  (`flow/extract.tcl`): `extract_parasitics` rewrites every routed wire in
+  place, and the ECO routes of databases written after it crashed (run
+  `eco_extract`, `runs/eco_extract.rst`).
+- The ECO route rebuilds the wires over the new cells, clock nets among
+  them, and moved hold at sign-off to +4.4 ps with one round (variant
+  `r12_single`); a second round repairs what the first round's route moved.
+- `repair_timing` leaves every net that it touched on the placement
+  estimate, which hid a macro pin at +7.2 ps behind an estimated +17.8 ps
+  (variant `r12_round2b`, signed off at +6.7 ps); each fallback round of
+  HB1 cells now reads the extraction again (63fcb43).
 
-The hand-off findings of the release 1.1 review are fixed on main. The
-views' SDC is plain SDC, one file for each mode and corner, with the mean
-clock arrival written in, and each corner has an early Liberty model
-beside the late one (section Views). CI runs its parts side by side and
-stops the flow at global placement (section Tests).
+Run `release_1_2` (`runs/release_1_2.rst`) built the same databases as run
+`hold_eco` up to the first detailed route, byte for byte. Its first ECO
+round put 1,851 new or resized cells on 1,893 endpoints under 13 ps and
+routed them to 0 violations in five iterations (66 min); the second read
++9.0 ps on that route, repaired 138 endpoints with 138 cells and routed in
+four iterations (54 min). Its own checks passed on the final database
+(slices 480 of 480, scan shift of 16 chains and 12,726 flops, SLVT 0.49%,
+floorplan, four-state), and `signoff run -D variant=base --record` at
+52171ca ended in SIGNOFF PASS, 29 passed, with `goals` 9 of 9
+(`runs/release_1_2_signoff.txt`, `runs/signoff.csv` of 4740e90). Against
+release 1.1: hold cells 3,016 against 11,628 (2,899 HB, 117 BUFx2; 1,549 on
+scan links only), cell area 15,758 against 16,631 um2, setup +23.6 against
++22.8 ps, hold +11.5 against +13.3 ps, power 101.24 against 102.12 mW
+(hold cells 0.29 against 1.23 mW), wire 528,760 against 537,510 um.
+`make views-check` passed on the committed views. The release bars had a
+run of their own at 4740e90, `signoff run signoff/saker_irc.toml -D
+variant=base --release --out build/signoff/release`, which ended in
+SIGNOFF PASS, 30 passed and 4 not applicable (frozen, antenna, levels,
+faults), with `record` 19 of 19 against `runs/signoff.csv`
+(`runs/release_1_2_bars.txt`).
+
+The hand-off findings of the release 1.1 review are fixed. The views' SDC
+is plain SDC, one file for each mode and corner, with the mean clock
+arrival written in, and each corner has an early Liberty model beside the
+late one (section Views). CI runs its parts side by side and stops the
+flow at global placement (section Tests). `make signoff` stops before
+`signoff run` when a rebuilt view differs from the committed one, which it
+did once in the release run, as it should, before the views were
+committed.
 
 ## Closure layout
 
@@ -156,38 +156,37 @@ netlist of the frozen RTL: die 263.52 x 133.92 um (35,290.6 um2), core
 
 The table gives each target of the specification against the figure
 measured, with the run that gave it. Run records are in `runs/`, and
-`runs/runs.csv` lists every run. The figures come from run `eco_r3`
-(section Closure layout), whose layout is that of run `release` with two
-ECO hold cells.
+`runs/runs.csv` lists every run. The figures come from run `release_1_2`
+(section Release 1.2), release 1.2.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable | `eco_r3`, `runs/eco_r3_signoff.txt` |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed, 4 not applicable (release 1.1; release 1.0 also passed) | `eco_r3`, `runs/eco_r3_bars.txt` |
-| Core clock, setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | met, worst slack +22.8 ps at SS | `eco_r3`, signoff slack |
-| Hold, extracted, both modes | met at every corner | met, worst +13.3 ps (FF, `u_weight_buffer/hold_data_q[164]`); +10.8 ps on the release layout | `eco_r3`, signoff slack |
-| Shift mode at 100 MHz | met | met, setup +6.044 ns (SS) and hold +13.3 ps (FF) at the worst corner | `eco_r3`, signoff slack |
-| Routing | no overflow, no DRC | no global-route overflow; detailed route 0 violations after 6 iterations (1 h 27 min at 12 threads, run `release`); ECO route 0 violations after 4 iterations (41 min 52 s); 537,510 um of wire; signoff routing passes | `eco_r3` |
-| Power | reported | 102.1 mW on the workload | `eco_r3`, signoff power |
-| DRC and LVS | clean | DRC passes every judged item on signoff's sample of windows; LVS (connectivity) passes | `eco_r3`, signoff drc, lvs |
-| Static IR drop | 3% per rail | VSS 1.89%, VDD 2.22% | `eco_r3`, signoff ir |
-| Clock tree | clock-pin slew at most 60 ps at TT | every clocks item passes | `eco_r3`, signoff clocks |
-| Electrical | Liberty and SDC limits | every item passes | `eco_r3`, signoff electrical |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable | `release_1_2`, `runs/release_1_2_signoff.txt` |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed, 4 not applicable, record 19 of 19 (release 1.2; releases 1.0 and 1.1 also passed) | `release_1_2`, `runs/release_1_2_bars.txt` |
+| Core clock, setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | met, worst slack +23.6 ps at SS | `release_1_2`, signoff slack |
+| Hold, extracted, both modes | met at every corner | met, worst +11.5 ps (FF, `u_weights/g_lane[5].u_lane/product_sum_q[29]`) | `release_1_2`, signoff slack |
+| Shift mode at 100 MHz | met | met, setup +6.059 ns (SS) and hold +11.9 ps (FF) at the worst corner | `release_1_2`, signoff slack |
+| Routing | no overflow, no DRC | no global-route overflow; detailed route 0 violations after 7 iterations (1 h 13 min at 12 threads); ECO routes 0 violations after 5 and 4 iterations (66 and 54 min); 528,760 um of wire; signoff routing passes | `release_1_2` |
+| Power | reported | 101.24 mW on the workload | `release_1_2`, signoff power |
+| DRC and LVS | clean | DRC passes every judged item on signoff's sample of windows; LVS (connectivity) passes | `release_1_2`, signoff drc, lvs |
+| Static IR drop | 3% per rail | VSS 1.89%, VDD 2.22% | `release_1_2`, signoff ir |
+| Clock tree | clock-pin slew at most 60 ps at TT | every clocks item passes | `release_1_2`, signoff clocks |
+| Electrical | Liberty and SDC limits | every item passes | `release_1_2`, signoff electrical |
 | Throughput | at most 3 cycles a tone | 2 cycles a tone (`CPT` = 2) | bench `workload` |
 | Latency | at most 250 tones | 200 tones, 400 cycles for every tone | bench `workload` |
 | Both carriers' 400 RB-slots | at most 112,486 cycles | 58,059 cycles | bench `workload` |
-| Bit-exactness | every output equals the model | 12 of 12 bench runs bit-exact; gate-level bench passes on the synthesized and final netlists | `eco_r3`, signoff bench, gatesim |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.5% of branches | `eco_r3`, signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 85.0% in control; five survivors (`runs/mutants.rst`) | `eco_r3`, signoff mutants |
-| Netlist checks | rtl, equiv, structure, crossings | pass | `eco_r3` |
-| Size | planned 112,000 cells (signoff bars 1.5 times) | 112,727 synthesized cells by signoff's count; 113,552 placed (run `release`), 122,715 in the final database | `eco_r3`, signoff size |
-| Outline | die 263.52 x 133.92 um, 2:1, 54% starting utilization | as frozen; 0.544 at the floorplan, 0.540 placed | `eco_r3`, signoff goals, `make check-floorplan` |
-| SLVT share | at most 35% of cells | 0.47% on the final database | `eco_r3`, `make vt-share` |
-| Scan | full scan, 16 chains | 16 chains, all 12,726 scan flops; shift simulation passes on the final netlist | `eco_r3`, `make scan-shift` |
-| Bit-ordered slices | no displaced register after routing | 480 of 480 in place on the final database | `eco_r3`, `make check-slices` |
-| Hold cells (release 1.2) | at most 4,000 in the final database | 11,628 in release 1.1; 2,864 in variant `r12_single` (not signed off) | `eco_r3`, `eco_extract`, `make hold-cells` |
-| Cell area (release 1.2) | at most 15,900 um2 | 16,631 um2 in release 1.1; 15,744 um2 in variant `r12_single` | `eco_r3`, `eco_extract`, signoff goals |
-| Setup, hold and power (release 1.2) | setup +17.3 ps, hold +10.0 ps, at most release 1.1's 102.12 mW | release 1.1: +22.8 ps, +13.3 ps, 102.12 mW; variant `r12_single`: +23.4 ps, +4.4 ps (pending), 101.23 mW | `eco_r3`, `eco_extract`, signoff goals |
+| Bit-exactness | every output equals the model | 12 of 12 bench runs bit-exact; gate-level bench passes on the synthesized and final netlists | `release_1_2`, signoff bench, gatesim |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.5% of branches | `eco_r3`, signoff coverage (passes in `release_1_2`) |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 85.0% in control; five survivors (`runs/mutants.rst`) | `eco_r3`, signoff mutants (passes in `release_1_2`) |
+| Netlist checks | rtl, equiv, structure, crossings | pass | `release_1_2` |
+| Size | planned 112,000 cells (signoff bars 1.5 times) | 112,727 synthesized cells by signoff's count; 114,100 logic cells in the final database by `scripts/power_groups.py`'s groups | `release_1_2`, signoff size |
+| Outline | die 263.52 x 133.92 um, 2:1, 54% starting utilization | as frozen; 0.544 at the floorplan, 0.540 placed | `release_1_2`, signoff goals, `make check-floorplan` |
+| SLVT share | at most 35% of cells | 0.49% on the final database | `release_1_2`, `make vt-share` |
+| Scan | full scan, 16 chains | 16 chains, all 12,726 scan flops; shift simulation passes on the final netlist | `release_1_2`, `make scan-shift` |
+| Bit-ordered slices | no displaced register after routing | 480 of 480 in place on the final database | `release_1_2`, `make check-slices` |
+| Hold cells (release 1.2) | at most 4,000 in the final database | 3,016 (2,899 HB, 117 BUFx2; 1,549 scan link only, 83 scan link and logic, 1,384 functional), against 11,628 in release 1.1; the check at 63fcb43 printed 3,014, missing two cells named under `u_tone_buffer` | `release_1_2`, `make hold-cells` |
+| Cell area (release 1.2) | at most 15,900 um2 | 15,758 um2 (release 1.1: 16,631 um2) | `release_1_2`, signoff goals |
+| Setup, hold and power (release 1.2) | setup +17.3 ps, hold +10.0 ps, at most release 1.1's 102.12 mW | +23.65 ps, +11.47 ps, 101.24 mW (release 1.1: +22.8 ps, +13.3 ps, 102.12 mW) | `release_1_2`, signoff goals |
 
 ## Size
 
@@ -204,7 +203,9 @@ work for every allowed input (`runs/cpt_choice.rst`). The final database
 of run `release` holds 122,713 cells, of which 11,231 are HB hold cells
 and 395 hold buffers, and run `eco_r3` adds two HB1xp67. The hold repair
 margin of 25 ps (design specification, section 5) took 3,068 more hold
-cells than the 20 ps of run `closure`.
+cells than the 20 ps of run `closure`. Release 1.2 repairs hold on the
+routed layout instead, and its final database holds 114,100 logic cells,
+3,016 of them hold cells (run `release_1_2`).
 
 ## Views
 
@@ -213,24 +214,25 @@ layout to `build/flow/views/NAME/`: the GDS, a LEF abstract, late and early
 Liberty models at SS and FF in the functional mode, netlists with and
 without physical cells, SPEF, and plain SDC for each mode and corner with
 the layout's mean clock arrival written into the port delays. `make
-signoff` builds them before `signoff run`. The LEF and the four Liberty
-files of run `eco_r3` are committed under `views/` (the LEF is unchanged
-from run `release`), and sign-off's `rebuilt` check found them equal to
-the rebuilt ones (5 of 5, `--only rebuilt -D variant=eco_r3`). The early
-models hold the early clock-to-output, 9 to 11% under the late one at the
-east outputs.
+signoff` builds them before `signoff run`, and stops before it when a
+rebuilt view differs from the committed one. The LEF and the four Liberty
+files of run `release_1_2` are committed under `views/`, and sign-off's
+`rebuilt` check found them equal to the rebuilt ones (5 of 5, in the
+record run at 52171ca). The early models hold the early clock-to-output,
+251 to 279 ps at FF against 278 to 308 ps late at the east outputs.
 
 `make views-check` reads the views back as integration would. On the
-views of run `eco_r3` OpenROAD placed the abstract in a 400 x 250 um die
-and routed its 282 pins with no violation, and OpenSTA met the port
+views of run `release_1_2` OpenROAD placed the abstract in a 400 x 250 um
+die and routed its 282 nets with no violation, and OpenSTA met the port
 budgets on each corner's pair of models with the plain SDC and no sign-off
-helper in the session (worst hold +54.2 ps at SS and +34.3 ps at FF,
-worst setup +122.2 ps at SS; hold at the east outputs on the early models
-+96.1 ps at SS and +40.1 ps at FF). `make views-check-fault` failed the
+helper in the session (worst hold +56.9 ps at SS and +24.6 ps at FF,
+worst setup +124.8 ps at SS; hold at the east outputs on the early models
++96.4 ps at SS and +41.2 ps at FF). `make views-check-fault` failed the
 check on an abstract without `tone_valid`, on an SDC file that sources the
-helper and on an early model that is the late one renamed, as it should. The integration notes
+helper and on an early model that is the late one renamed, as it should
+(on the views of runs `eco_r3` and `release_1_2`). The integration notes
 (`doc/integration.rst`) tell how to use the views. Their data tables are
-generated from run `eco_r3` by `make integration-tables`
+generated from run `release_1_2` by `make integration-tables`
 (`scripts/integration_tables.py`), and the slice report of the release run
 is excerpted in `runs/release_slices.txt` (`make check-slices`,
 `scripts/check_slices.py`).
@@ -273,9 +275,9 @@ Closed:
 - Own checks on the final database: slice check 480 of 480, scan shift of
   all 16 chains and 12,726 flops, SLVT share 0.47%, floorplan check (0.544),
   four-state simulation; each seen to fail on a bad input.
-- Hand-off views built by `make views`, committed from run `eco_r3` and
-  equal under sign-off's `rebuilt` check; integration notes with data
-  tables generated from run `eco_r3`. The views' SDC is plain SDC, one file
+- Hand-off views built by `make views`, committed from run `release_1_2`
+  and equal under sign-off's `rebuilt` check; integration notes with data
+  tables generated from run `release_1_2`. The views' SDC is plain SDC, one file
   for each mode and corner, and reads without the sign-off helper; each
   corner has an early and a late Liberty model, and `make views-check`
   times hold at the outputs on the early one (design review H1, H2).
@@ -283,26 +285,31 @@ Closed:
   class of path (run `hold_spread`), and the own check `make hold-cells`
   that counts hold cells by kind and role, with its fault case.
 - The crash of the ECO route after a hold repair (run `eco_extract`):
-  `extract_parasitics` rewrites every routed wire, so the ECO stage now
-  extracts in a session of its own, and the 1,837-cell repair of run
-  `hold_eco` routed incrementally to 0 violations in five iterations.
+  `extract_parasitics` rewrites every routed wire, so the ECO stage
+  extracts in a session of its own.
+- Release 1.2 (section Release 1.2): run `release_1_2`, one `make signoff`
+  in a fresh clone of 63fcb43, SIGNOFF PASS with every goal met and
+  `signoff/pending` empty: 3,016 hold cells, 15,758 um2, setup +23.6 ps,
+  hold +11.5 ps, 101.24 mW. Hold is repaired on the extracted routed
+  layout in two ECO rounds, and each fallback round reads the extraction
+  again; the views of the run are committed and equal under `rebuilt`
+  (design review C4, H4).
 
 Open:
-- Release 1.2 (section Release 1.2): the flow's layout (variant
-  `r12_single`) holds 2,864 hold cells and 15,744 um2 of cells, but its
-  sign-off reads hold +4.4 ps against +10.0 ps (in `signoff/pending`),
-  because the ECO route reroutes clock nets over its new cells; keeping
-  their wires left the route stuck (variant `r12_clk`). No release run of
-  one commit has been made. Why `repair_timing` leaves two endpoints under
-  0 ps (RSZ-0064) is not known; four rounds of HB1 cells mend them. Why
-  the global-route database of run `r13` differs from run `hold_eco`'s in
-  60 KB was not found.
-- Run `repro` was fast-forwarded during its run to the commit that holds
-  the views of run `eco_r3`, so no single commit has gone from start to
-  end with these views (section Closure layout, design review H4). The
-  committed views are still release 1.1's while main's flow builds
-  release 1.2's layout, so `make signoff` on main fails `rebuilt` (and
-  `goals` on hold) until a release run commits its views.
+- No CI replay ran after the release 1.2 commits; the last replay was of
+  e605089 (`ci: 6 passed`). The later commits change the flow's ECO and
+  sign-off targets, flow scripts, `scripts/hold_cells.py`, the views and
+  documents, none of which `make ci` runs.
+- Sign-off's record of release 1.2 was written at 52171ca, the commit
+  after the layout's (63fcb43) that holds its views; the layout itself
+  came from one commit start to end. The global-route database of the
+  current flow (runs `r13` and `release_1_2`, equal) differs from run
+  `hold_eco`'s in 60 KB, and the detailed route built from either is the
+  same file; which table differs was not found.
+- `repair_timing -hold` ends with RSZ-0064 and leaves endpoints under the
+  margin; the HB1 fallback rounds mend them. In run `release_1_2` five
+  scan input paths took four HB1 cells each, because the second reading of
+  the extraction puts the nets to new cells low (20 cells, about 2 um2).
 - CI takes about 25 minutes against the aim of 20 (section Tests, design
   review H3).
 - Sign-off's `ir` check cannot run on a placed database: with signoff 1.6d
