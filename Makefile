@@ -279,6 +279,12 @@ clean-flow:
 
 include $(ROOT)/flow/views.mk
 
+# ----------------------------------------------------------------------------
+# Release 1.3, an ECO on release 1.2
+# ----------------------------------------------------------------------------
+
+include $(ROOT)/eco/rejection_causes/eco.mk
+
 # ============================================================================
 # Verification and continuous integration
 # ============================================================================
@@ -324,10 +330,11 @@ CI_FLOW_THREADS   := 5
 CI_EARLY_CORES    := 6
 CI_STA_THREADS    := 2
 CI_SCRIPT_THREADS := 1
+CI_ECO_CORES      := 2
 
 CI_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(CI_VARIANT)
 
-.PHONY: ci ci-signoff ci-place ci-legal ci-legalize ci-flow ci-early \
+.PHONY: ci ci-signoff ci-eco ci-place ci-legal ci-legalize ci-flow ci-early \
         ci-check-flow ci-check-floorplan ci-floorplan-fault ci-check-slices ci-slices-fault ci-scan-enable-slew
 
 ci:
@@ -337,6 +344,12 @@ ci:
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out build/signoff/ci
+
+# Release 1.3's patches applied to a copy, and its design and testbench
+ci-eco:
+	tests/eco/fault.sh
+	$(MAKE) --no-print-directory eco-tree
+	signoff run signoff/saker_irc_eco.toml --only design,bench -j $(CI_ECO_CORES) --out build/signoff/ci_eco
 
 # Synthesis, floorplan and global placement, each stage only where its
 # inputs changed. The flow's steps are independent phony goals of one make,
@@ -398,29 +411,48 @@ ci-early: ci-place
 
 FINAL_ODB := $(RESULTS)/6_final.odb
 
-.PHONY: signoff
-signoff: $(RESULTS)/6_final.gds
+.PHONY: signoff signoff-release signoff-eco
+signoff: signoff-release signoff-eco
+
+# Own checks, views and sign-off of one layout
+# $(call signoff_layout,VARIANT,FINAL_ODB,PLACED_ODB,FOUR_STATE_DESIGN,CONFIG,OUT)
+define signoff_layout
 	status=0; \
-	for check in "check-slices CHECK_ODB=$(FINAL_ODB)" \
-	             "scan-shift CHECK_ODB=$(FINAL_ODB)" \
-	             "vt-share CHECK_ODB=$(FINAL_ODB)" \
-	             "hold-cells CHECK_ODB=$(FINAL_ODB)" \
-	             "check-floorplan CHECK_ODB=$(RESULTS)/3_place.odb" \
-	             "four-state"; do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	for check in "check-slices CHECK_ODB=$(2)" \
+	             "scan-shift CHECK_ODB=$(2) SCAN_OUT=build/scan/$(1)" \
+	             "vt-share CHECK_ODB=$(2)" \
+	             "hold-cells CHECK_ODB=$(2)" \
+	             "check-floorplan CHECK_ODB=$(3)" \
+	             "four-state FOUR_STATE_DESIGN=$(4)"; do \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$(1) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory views || { echo "views failed"; status=1; }; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(1) views || { echo "views failed"; status=1; }; \
+	commit_dir=$$($(MAKE) --no-print-directory -s FLOW_VARIANT=$(1) print-views-commit-dir); \
 	stale=0; \
 	for file in $(VIEWS_COMMITTED); do \
-	  cmp -s $(ROOT)/views/$$file $(VIEWS_DIR)/$$file || { echo "views: views/$$file differs from the rebuilt view"; stale=1; }; \
+	  cmp -s $$commit_dir/$$file $(FLOW_BUILD)/views/$(1)/$$file || { echo "views: $$commit_dir/$$file differs from the rebuilt view"; stale=1; }; \
 	done; \
 	if [ $$stale = 1 ] && [ "$(SIGNOFF_STALE_VIEWS)" != run ]; then \
-	  echo "signoff not run: rebuilt would fail; make views-update, commit, and make signoff again (SIGNOFF_STALE_VIEWS=run runs it anyway)"; \
+	  echo "signoff not run: rebuilt would fail; make views-update FLOW_VARIANT=$(1), commit, and make signoff again (SIGNOFF_STALE_VIEWS=run runs it anyway)"; \
 	  status=1; \
 	else \
-	  signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	  signoff run $(5) -D variant=$(1) -j $(SIGNOFF_CORES) --out $(6) $(SIGNOFF_ARGS) || status=1; \
 	fi; \
 	exit $$status
+endef
+
+signoff-release: $(RESULTS)/6_final.gds
+	$(call signoff_layout,$(FLOW_VARIANT),$(FINAL_ODB),$(RESULTS)/3_place.odb,design.json,$(SIGNOFF_CONFIG),build/signoff/full)
+
+# Release 1.3: the ECO on release 1.2's layout, with its patched sources.
+# The floorplan check reads the final database, since the ECO has no
+# placed stage of its own.
+signoff-eco: $(ECO_RESULTS)/6_final.gds
+	$(call signoff_layout,$(ECO_VARIANT),$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.odb,$(patsubst $(ROOT)/%,%,$(ECO_TREE))/design.json,signoff/saker_irc_eco.toml,build/signoff/eco)
+
+.PHONY: print-views-commit-dir
+print-views-commit-dir:
+	@echo $(VIEWS_COMMIT_DIR)
 
 # ----------------------------------------------------------------------------
 # Scan shift and threshold voltage share
@@ -431,8 +463,10 @@ signoff: $(RESULTS)/6_final.gds
 OPENROAD_CHECK = openroad -no_splash -exit -python -threads 4
 
 .PHONY: scan-shift scan-shift-fault vt-share vt-share-fault
+SCAN_OUT ?= build/scan
+
 scan-shift:
-	$(OPENROAD_CHECK) $(ROOT)/scripts/scan_shift.py $(CHECK_ODB)
+	$(OPENROAD_CHECK) $(ROOT)/scripts/scan_shift.py $(CHECK_ODB) --out $(SCAN_OUT)
 
 scan-shift-fault:
 	tests/scan/fault.sh $(CHECK_ODB)
@@ -458,7 +492,7 @@ hold-cells-fault:
 # Data tables of the integration notes (doc/tables), from the final database,
 # the sign-off run in build/signoff/full and the scan shift report
 TABLES_RUN      ?= $(FLOW_VARIANT)
-TABLES_SCAN_LOG ?= build/scan/report.txt
+TABLES_SCAN_LOG ?= build/scan/$(FLOW_VARIANT)/report.txt
 
 .PHONY: integration-tables
 integration-tables:

@@ -126,3 +126,32 @@ views and the records. The following table lists them.
    H4     The README lists as open that no single commit went from   Each release layout comes from one make signoff in a fresh clone    run release_1_2: one make signoff in a fresh            passes
           start to end with the committed views                      of one commit, and its record says so                               clone of 63fcb43, SIGNOFF PASS at 52171ca
    =====  =========================================================  ==================================================================  ======================================================  ==========
+
+5 Findings of the release 1.3 review
+====================================
+
+The plan of release 1.3 (design specification, section 9) was reviewed by
+working cases through it before the patch was written. The following table
+lists the findings and the finding on the README of release 1.2.
+
+.. table:: Release 1.3 review
+
+   =====  =========================================================  ========  ==================================================================  ======================================================  ==========
+   ID     Failing case                                               Severity  Fix                                                                 Test or run                                             Status
+   =====  =========================================================  ========  ==================================================================  ======================================================  ==========
+   E1     A rejection caused by tone timing leaves REJECT_CAUSE at   high      Bits 0 to 2 take the gathered causes together with those of the     bench cases of the early close, the early close while   open
+          zero: a tone_sos at T0 + 82, one at T0 + 100 while ENABLE            rejection cycle. The closing beat's own causes go to the next RB-   disabled and the 73rd tone, with the snapshot rule
+          = 0, or a 73rd first beat at T0 + 144                                slot, and a clear in the same cycle wins                            checked on every read
+   E2     An RB-slot bound to a dropped estimate set is rejected     medium    NO_SET means "started with no stored ready set"                     bench case of sets sent far enough ahead to fill five   open
+          with no cause                                                                                                                            entries, then SET_DROPPED and NO_SET with ERRORS
+   E3     A new flip-flop on the nearest clock leaf takes the wrong  high      Each new flip-flop joins a leaf of its own clock net in the         equiv and crossings of the ECO's sign-off; scan shift   open
+          gated clock, so REJECT_CAUSE and ERRORS come from                    patched netlist and is stitched beside a flip-flop of that leaf     of the ECO's final database
+          different snapshots
+   E4     The 300-cell ceiling cannot hold with release 1.2's        medium    Repair only the endpoints that the change reaches and any under     the ECO's record, counting functional and hold cells;   open
+          repair rounds, which add about 280 hold cells at 13 ps               the 10 ps goal                                                      the goal on cells added
+   E5     A resized start cell that no longer fits is moved by       low       Start cells keep their masters in the ECO's setup repair, and a     the ECO's frozen check                                  open
+          legalization, and removed buffers fail the keep list                 removed start cell is listed under except with its reason
+   H5     The README of release 1.2 is 26,011 characters long        low       The README keeps the design, the picture, the targets, the          length of the README                                    open
+          against the short README that the requirements ask for               releases, what is open and how to build. Release narratives move
+                                                                               into their run records
+   =====  =========================================================  ========  ==================================================================  ======================================================  ==========

@@ -14,7 +14,7 @@ in the design specification.
 
 Release 1.2 is the layout of run ``release_1_2``, ``make signoff`` in a
 fresh clone of one commit, which passed sign-off with its own checks
-(README, section Release 1.2). The committed views and the data tables of
+(README, section 2, and its run record). The committed views and the data tables of
 these notes are those of run ``release_1_2``. Its outline, pins, supply and
 clocks are those of releases 1.0 and 1.1 (runs ``release`` and
 ``eco_r3``); its hold repair, and so its cells, wiring, Liberty arcs and

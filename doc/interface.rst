@@ -6,7 +6,9 @@ Saker-IRC re-equalizes the uplink tones of one small cell with four receive
 antennas. It takes channel estimates, received tones and regenerated soft
 symbols on its west edge and returns one equalized tone and its SINR on its
 east edge, exactly L core cycles after each tone entered. This document gives
-everything that is visible at the ports and registers. Cycle numbers count
+everything that is visible at the ports and registers of release 1.3.
+Release 1.2 differs only in the register ``REJECT_CAUSE``, which it does not
+have (the address reads zero there), and in its ``ID``. Cycle numbers count
 rising edges of ``clk``. A signal is "sampled in cycle n" when it is captured
 by the rising edge that ends cycle n.
 
@@ -195,11 +197,12 @@ A write completes with no wait state. A read inserts one wait state
    ========  ===============  ======  ============  ================================================
    Address   Name             Access  Reset         Fields
    ========  ===============  ======  ============  ================================================
-   0x000     ``ID``           RO      0x49524301    identification
+   0x000     ``ID``           RO      0x49524302    identification (0x49524301 in release 1.2)
    0x004     ``CTRL``         RW      0x00000002    [0] ``ENABLE``, [1] ``IRC_EN``, [2] ``CLEAR`` (W1, reads 0)
    0x008     ``RESID_SHIFT``  RW      0x00000006    [3:0] residual requantization shift
    0x00C     ``LOAD_FLOOR``   RW      0x00000010    [15:0] diagonal loading floor
    0x010     ``STATUS``       RO      0x00000001    [0] configuration transfer busy, [1] counter clear busy
+   0x014     ``REJECT_CAUSE`` RO      0             causes of rejected RB-slots, new in release 1.3 (section 5.4)
    0x020     ``SLOTS``        RO      0             RB-slots accepted and inverted
    0x024     ``TONES``        RO      0             tones that belong to an RB-slot
    0x028     ``ERRORS``       RO      0             rejected RB-slots
@@ -229,7 +232,8 @@ write, when no other transfer is under way.
 5.2 Counter clear
 -----------------
 
-A write of 1 to ``CTRL.CLEAR`` requests a clear of all six counters. The
+A write of 1 to ``CTRL.CLEAR`` requests a clear of all six counters and of
+``REJECT_CAUSE``. The
 request stays pending (``STATUS[1]``) until the core has cleared its counters,
 and a second request while one is pending is merged with it. The clear takes
 effect in the core when it arrives, without waiting for ``tone_sos``.
@@ -237,10 +241,64 @@ effect in the core when it arrives, without waiting for ``tone_sos``.
 5.3 Counter snapshots
 ---------------------
 
-The core sends all six counters as one snapshot per handshake round trip,
-about every 6 ``hclk`` cycles. A read returns the latest snapshot, so it lags
-the core by at most two round trips, and the six values of one snapshot were
-taken in the same core cycle.
+The core sends all six counters and ``REJECT_CAUSE`` as one snapshot per
+handshake round trip, about every 6 ``hclk`` cycles. A read returns the latest
+snapshot, so it lags the core by at most two round trips, and the values of
+one snapshot were taken in the same core cycle.
+
+5.4 Rejection causes
+--------------------
+
+``REJECT_CAUSE`` tells why RB-slots were rejected since the counters were
+last cleared. It is new in release 1.3. Each bit is sticky: it is set by the
+event in the table and stays set until the counters are cleared.
+
+.. table:: REJECT_CAUSE fields
+
+   =====  ===============  ===================================================================
+   Bit    Name             Set when
+   =====  ===============  ===================================================================
+   0      ``NO_SET``       a rejected RB-slot started with no stored ready estimate set
+   1      ``NO_SOFT``      a rejected RB-slot had a first beat without ``soft_valid``
+   2      ``TIMING``       a rejected RB-slot broke one of the timing rules of section 4.2
+   3      ``SET_DROPPED``  an estimate set was not stored because all five entries were in use
+   31:4   \-               reserved, read as zero
+   =====  ===============  ===================================================================
+
+Bits 0 to 2 describe the RB-slots that ``ERRORS`` counts. The causes of an
+RB-slot are gathered from the cycle in which it starts, T0, and are added to
+the register in the cycle in which it is rejected, which is the cycle in which
+``ERRORS`` counts it. An accepted RB-slot sets none of them, and every
+rejected RB-slot sets at least one, so in any one snapshot ``ERRORS`` is
+non-zero exactly when one of bits 0 to 2 is set. The causes of one RB-slot
+are:
+
+* ``NO_SET``, when no estimate set was ready at T0, or when the ready set was
+  one that was not stored (section 4.3),
+* ``NO_SOFT``, when ``soft_valid`` is low with the first beat at T0, or with
+  the first beat of a later tone that is in its place,
+* ``TIMING``, when a beat is missing from its place or arrives outside it
+  before T0 + 72 x ``CPT``, when a ``tone_sos`` closes the RB-slot before
+  cycle T0 + 72 x ``CPT`` (whether processing is enabled or not), or when a
+  first beat without ``tone_sos`` arrives in cycle T0 + 72 x ``CPT``.
+
+An RB-slot is rejected in the cycle of the ``tone_sos`` that closes it early,
+or in cycle T0 + 72 x ``CPT``. Its causes are gathered over every cycle from
+T0 up to and including that cycle, so one RB-slot can set several bits. The
+beat with ``tone_sos`` that closes one RB-slot is the first beat of the next
+one, so its own soft symbol and estimate set count for the next RB-slot only.
+
+``SET_DROPPED`` is set in the cycle of the ``chest_sos`` of a set that finds
+all five entries in use. A ``chest_sos`` that restarts an unfinished set in
+its own entry drops nothing. An RB-slot that is bound to a dropped set is
+rejected and sets ``NO_SET`` as well.
+
+``REJECT_CAUSE`` is cleared with the counters: by ``CTRL.CLEAR``, whose clear
+takes effect in the same core cycle as that of the counters, and by
+``rst_n``. A clear in the same core cycle as a rejection or a dropped set
+wins, so that bit is clear afterwards. ``hresetn`` alone clears only the
+``hclk`` copy, which reads zero until the next snapshot arrives, as the
+counters do.
 
 6 Resets
 ========

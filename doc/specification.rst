@@ -581,3 +581,76 @@ the following drop.
 The worst point stays at the second channel estimate macro. At sign-off
 of runs ``closure`` and ``release`` the drop was 1.89% on VSS and 2.22% on
 VDD, at a clock leaf buffer, as the README gives it.
+
+9 Release 1.3: rejection causes
+===============================
+
+Release 1.3 adds the register ``REJECT_CAUSE`` (interface specification,
+section 5.4) as a functional change on release 1.2's routed database. The
+frozen RTL, testbench and scripts still build release 1.2, and the changes
+of release 1.3 are patches under ``eco/rejection_causes``, which ``make
+eco-tree`` applies to a copy under ``build/eco`` and refuses when one does
+not apply exactly (``tests/eco/fault.sh``).
+
+9.1 Logic
+---------
+
+The causes are gathered in a unit of their own, ``irc_sequencer_causes``,
+inside the sequencer and on its ungated clock, so that the sequencer's own
+logic keeps its form. Three flip-flops hold the causes of the open RB-slot.
+Each is loaded at the slot's start and gains a cause in every counting cycle
+in which the slot's good flag would fall, so that the flag is low exactly
+when one of them is set. Four sticky flip-flops take them, and the causes of
+the rejection cycle itself, in the cycle in which ``ERRORS`` counts. The
+snapshot grows from 192 to 196 bits, so the holding register in ``clk`` and
+the snapshot register behind ``u_snapshot_gate`` in ``hclk`` gain four bits
+each. The read multiplexer decodes address 0x014 and ``ID`` reads
+0x49524302. The following table lists the new flip-flops.
+
+.. table:: Flip-flops of release 1.3
+
+   ================================================  =====  =========================
+   Register                                          Bits   Clock
+   ================================================  =====  =========================
+   ``u_sequencer/u_causes/slot_*_q``                 3      ``clk``
+   ``u_sequencer/u_causes/causes``                   4      ``clk``
+   ``u_regs/snapshot_hold_q[195:192]``               4      ``clk``
+   ``u_regs/snapshot_q[195:192]``                    4      ``hclk``, behind ``u_snapshot_gate``
+   ================================================  =====  =========================
+
+9.2 Layout
+----------
+
+No tool computes a functional patch, so ``flow/eco_function.py`` finds and
+copies it. Every net of release 1.2's synthesized netlist, of the patched
+one (synthesized with the flow's own settings) and of the routed database
+gets a signature of 65,536 random patterns, driven by the flip-flops,
+clock gates, macro outputs and ports, which carry the same names in all
+three. An endpoint whose signature differs between the two netlists, or
+that only the patched one has, has changed. Synthesis maps the changed
+modules afresh, so structure alone would have marked 2,291 endpoints,
+nearly all behind the sequencer's outputs. The signatures mark the four
+read-data bits ``hrdata[3:0]`` and the fifteen new flip-flops. Their new
+cones are copied into the database. A net is reused where the layout has
+one with the same signature and the same support, and a constant signature
+is never reused, because a counter's carry out has one too. The gates that
+drove the old cones and now drive nothing are removed.
+
+Each new flip-flop is a scan flip-flop on a leaf of the clock net that
+drives it in the patched netlist, found through the tree's buffers to the
+same port or clock gate, next to the nearest flip-flop of that leaf, and it
+is stitched into that flip-flop's chain in front of it. Chain 15 is the
+``hclk`` chain, so the snapshot bits go there, and the others join chains
+of ``clk``.
+
+The first round (``flow/eco_function_repair.tcl``) legalizes only the new
+cells, reads the parasitics extracted from the start database with the
+placement estimate on the new nets, and puts HB1 delay cells in front of
+every endpoint that the new cells reach and that is under 15 ps of hold,
+and of any other endpoint under the goal of 10 ps. Setup repair runs only
+where the change leaves less than 20 ps, with the start cells held to their
+masters, so that no start cell changes its footprint. The round then routes
+as release 1.2's rounds do. The second round extracts the routed result
+and repairs any endpoint under 10 ps with release 1.2's own script
+(``flow/eco.tcl``). The 140 or so endpoints of release 1.2 that lie between
+10 and 13 ps get no cell.

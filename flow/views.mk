@@ -33,6 +33,10 @@ VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,saker_irc.gds saker_irc.lef \
                 saker_irc_func_ss.sdc saker_irc_func_ff.sdc saker_irc_shift_ss.sdc saker_irc_shift_ff.sdc)
 VIEWS_COMMITTED = saker_irc.lef saker_irc_ss.lib saker_irc_ff.lib saker_irc_ss_early.lib saker_irc_ff_early.lib
 
+# Release 1.2's views are under views/, those of the ECO variant under
+# views/rejection_causes/.
+VIEWS_COMMIT_DIR ?= $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),$(ROOT)/views/$(ECO_VARIANT),$(ROOT)/views)
+
 .PHONY: views views-check views-check-fault views-update
 .NOTPARALLEL: views views-check views-check-fault
 
@@ -109,8 +113,8 @@ views: $(VIEWS_FILES)
 	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_FILES))
 
 views-update: $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED))
-	mkdir -p $(ROOT)/views
-	cp $^ $(ROOT)/views/
+	mkdir -p $(VIEWS_COMMIT_DIR)
+	cp $^ $(VIEWS_COMMIT_DIR)/
 
 # Reads the views of VIEWS_CHECK_DIR as integration does: OpenROAD places the
 # abstract in a larger die and routes to its pins, and OpenSTA times the port

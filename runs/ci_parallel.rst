@@ -88,3 +88,30 @@ beside it, and a 4-thread timing session for the next seven.
   an idle machine.
 - The global placement of variant ``ci`` at 5 threads had the checksum
   prefix of the 12-thread one once. That was not repeated.
+
+6 Parts of make ci
+==================
+
+The following table gives what each part of ``make ci`` checks. The parts
+that run at the same time need at most 15 cores.
+
+.. table:: Checks of make ci
+
+   ==================  ==========================================================  ===========================
+   Target              Checks                                                      Threads
+   ==================  ==========================================================  ===========================
+   ``ci-signoff``      ``signoff run --only lock,design,bench,coverage,mutants``   6
+   ``four-state``      four-state simulation and its fault case                    1
+   ``elaboration``     elaboration check of the multiplier counts                  1
+   ``inverter-block``  inverter unit bench, its block-write check and that         2
+                       check's fault case
+   ``ci-flow``         synthesis, floorplan and global placement, the constraint,  5 for the flow, 1 or 2 a
+                       macro and supply check, the floorplan check and the slice   check
+                       check with their fault cases, the ``scan_en`` slew
+                       estimate
+   ``ci-early``        ``signoff run --early`` on the global placement             6
+   ==================  ==========================================================  ===========================
+
+The flow in CI stops at ``3_3_place_gp`` and writes the flow variant
+``ci``, so CI never touches the release variants, their stage results or
+their pinned 12 threads.

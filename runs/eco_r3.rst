@@ -117,3 +117,22 @@ every mode and corner meets hold. Against run ``full_pass_2``, setup holds
   built the same final database and passed sign-off (``runs/repro.rst``).
 - The next worst hold endpoint, ``hold_data_q[164]`` at +13.3 ps, has
   95.1 ps of setup and takes no ECO cell by the list's rule.
+
+5 Release notes
+===============
+
+Release 1.1 is commit a178176, which holds the views and record of this
+run. Its release bars had a run of their own,
+``signoff run signoff/saker_irc.toml -D variant=eco_r3 --release --out build/signoff/release_eco``,
+which ended in SIGNOFF PASS with ``record`` comparing every figure with
+``runs/signoff.csv`` (excerpt ``runs/eco_r3_bars.txt``)::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS saker_irc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+After the release 1.1 review, ``make views-check-fault`` failed the check
+on all three of its faults on the views of this run, as it should. The
+layout's cell area and 11,628 hold cells miss the goals that release 1.2
+added later (15,900 um2 and 4,000 hold cells). The flow has since dropped
+``flow/eco_hold.txt`` and the 25 ps hold margin in favour of the repair on
+the routed layout of release 1.2 (``runs/release_1_2.rst``).

@@ -159,3 +159,16 @@ kit has no antenna rules and no macro is a hardened block.
   points on random cycles.
 - Main carries commits after bf4e3a2 (ECO scripts, documents); no
   finished layout was built from them.
+
+6 Release notes
+===============
+
+Release 1.0 is commit bf4e3a2, and the run started on 2026-12-26. Commits
+7aa55f8 and bf4e3a2 add only the committed views and ``runs/signoff.csv``
+to bc0c112, so the released layout is the one that bc0c112 builds.
+
+The 25 ps hold margin took 3,068 more hold cells than the 20 ps of run
+``closure`` (11,626 HB cells and global-route buffers against 8,558), and
+the layout carries 11,628 hold cells once run ``eco_r3`` has added its two
+HB1xp67 cells for release 1.1. The slice report of the final database is
+excerpted in ``runs/release_slices.txt`` (``make check-slices``).

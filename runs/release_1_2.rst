@@ -239,3 +239,23 @@ database) and ``runs/release_1_2.png`` (``make gds-image``).
    make views-check-fault
    make floorplan-image CHECK_ODB=build/flow/results/asap7/saker_irc/base/6_final.odb
    make gds-image
+
+9 Release notes
+===============
+
+Release 1.2 keeps the sign-off of release 1.1 and adds two goals, at most
+4,000 hold cells and 15,900 um2 of cells, against 11,628 hold cells and
+16,631 um2 in release 1.1. The design specification, section 5, derives
+the repair on the extracted routed layout from run ``hold_spread``. One
+ECO round was not enough, because its route rebuilds clock nets over the
+new cells (variant ``r12_single``, +4.4 ps). The second round then missed
+a macro pin, because ``repair_timing`` leaves the nets that it touched on
+the placement estimate (variant ``r12_round2b``, +6.7 ps), which 63fcb43
+fixes (``runs/eco_extract.rst``, sections 4 and 6).
+
+Release 1.2 also answers the release 1.1 review (design review, section
+4). H1, H2 and H4 pass with the plain SDC of each mode and corner, the
+early Liberty models and this run. For H3, CI runs its parts side by side
+and stops the flow at global placement (``runs/ci_parallel.rst``), but it
+still takes about 25 minutes. The data tables of the integration notes are
+generated from this run by ``make integration-tables``.

@@ -5,6 +5,7 @@
 BENCH_DIR     ?= build/bench
 BENCH_TOP     := saker_irc_tb
 BENCH_PERIOD  ?= 0.889
+BENCH_ARGS    ?=
 BENCH_RUNS    := workload gaps lengths interferer sinr protocol config saturation \
                  core_reset fabric_reset reset_sweep registers
 BENCH_SOURCES := tb/saker_irc_tb.sv
@@ -51,7 +52,7 @@ bench: $(BENCH_DIR)/V$(BENCH_TOP) $(CASE_FILES)
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s%N); \
-	  $(BENCH_DIR)/V$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(BENCH_DIR)/V$(BENCH_TOP) +test=$$run $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
 	    passed=$$((passed + 1)); printf "%-14s PASS %7d ms\n" $$run $$milliseconds; \

@@ -5,9 +5,15 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
+# FOUR_STATE_DESIGN names another design description, such as that of the
+# ECO's patched sources.
+design=${FOUR_STATE_DESIGN:-design.json}
 out=build/four_state
+if [ "$design" != design.json ]; then
+  out=build/four_state/$(basename "$(dirname "$design")")
+fi
 mkdir -p "$out"
-sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+sources=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 
 # Icarus cannot parse every construct of the RTL, so Yosys elaborates it into
 # plain Verilog first. Flip-flops stay behavioural, so unknown values still

@@ -1,0 +1,170 @@
+# ============================================================================
+# eco_function_repair.tcl : legalize and repair the functional ECO
+# ============================================================================
+# Reads the database that flow/eco_function.py wrote (SAKER_ECO_IN) and its
+# lists, legalizes the new cells only, repairs hold and setup where the
+# change reaches, and routes globally, for flow/eco_clear.py and
+# flow/eco_route.tcl. The parasitics are those extracted from the start
+# database (SAKER_ECO_SPEF), with the placement estimate on the new nets.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SAKER_ROOT)/flow/eco_round.tcl
+load_design $::eco_in 5_1_grt.sdc
+source $::env(SAKER_ROOT)/flow/pre_global_route.tcl
+set_propagated_clock [all_clocks]
+source $::env(SAKER_ROOT)/flow/edits.tcl
+source $::env(SAKER_ROOT)/flow/hold_repair.tcl
+saker_clear_parasitics
+
+# ----------------------------------------------------------------------------
+# Cells and nets of the edit
+# ----------------------------------------------------------------------------
+
+set function_stem $::env(RESULTS_DIR)/$::env(SAKER_ECO_FUNCTION)
+set channel [open ${function_stem}_cells.txt]
+set function_cells [split [string trim [read $channel]] "\n"]
+close $channel
+foreach name $function_cells {
+  set inst [$::block findInst $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 182 "eco: no cell $name"
+  }
+  lappend ::new_insts $inst
+}
+set channel [open ${function_stem}_nets.txt]
+foreach name [split [string trim [read $channel]] "\n"] {
+  set net [$::block findNet $name]
+  if { $net != "NULL" } {
+    lappend ::touched_nets $net
+  }
+}
+close $channel
+utl::info FLW 183 "eco: [llength $::new_insts] new cells, [llength $::touched_nets] touched nets"
+
+remove_fillers
+global_route -start_incremental
+saker_legalize_new
+
+set new_names [dict create]
+foreach inst $::new_insts {
+  dict set new_names [$inst getName] 1
+}
+
+# ----------------------------------------------------------------------------
+# Timing of the edit
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+saker_read_spef $::env(RESULTS_DIR)/$::env(SAKER_ECO_SPEF)
+
+# Endpoints that the new cells reach
+set reached {}
+foreach inst $::new_insts {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      foreach pin [all_fanout -from [get_pins [$inst getName]/[[$iterm getMTerm] getName]] -endpoints_only] {
+        dict set reached [get_full_name $pin] 1
+      }
+    }
+  }
+}
+utl::info FLW 184 "eco: the new cells reach [dict size $reached] endpoints"
+
+# Hold: each reached endpoint under the ECO's margin and any other under the
+# goal gets an HB1 delay cell in front of its pin, one more a round, unless
+# its setup slack could not absorb it.
+set touched_margin $::env(SAKER_ECO_HOLD_MARGIN)
+set goal_margin $::env(SAKER_ECO_HOLD_GOAL)
+set setup_floor [expr {$::env(SAKER_ECO_SETUP_MARGIN) + 40}]
+set masters [dict create]
+foreach inst [$::block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+for {set round 1} {$round <= 4} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $touched_margin \
+                  -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set name [get_full_name $pin]
+    if { ![dict exists $reached $name] && $slack >= $goal_margin } {
+      continue
+    }
+    if { [$pin is_top_level_port] } {
+      utl::warn FLW 185 "eco: hold at output $name left at [format %.1f $slack] ps"
+      continue
+    }
+    if { [get_property $pin slack_max] < $setup_floor } {
+      utl::warn FLW 186 "eco: hold at $name left at [format %.1f $slack] ps for its setup slack"
+      continue
+    }
+    lappend pins $pin
+  }
+  utl::info FLW 187 "eco: hold round $round, [llength $pins] endpoints take a delay cell"
+  if { ![llength $pins] } {
+    break
+  }
+  foreach pin $pins {
+    lassign [center [pin_iterm [get_full_name $pin]]] x y
+    set label ${::eco_prefix}${round}_
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {double($x) / $::micron}] [expr {double($y) / $::micron}]] \
+      -buffer_name $label -net_name ${label}net
+  }
+}
+
+# Setup, on the new cells and buffers only: start cells keep their masters,
+# so that none changes its footprint.
+set setup_worst [sta::worst_slack -max]
+utl::info FLW 188 "eco: worst setup slack [format %.1f $setup_worst] ps"
+if { $setup_worst < $::env(SAKER_ECO_SETUP_MARGIN) } {
+  set start_cells {}
+  foreach inst [$::block getInsts] {
+    if { [dict exists $masters [$inst getName]] && ![dict exists $new_names [$inst getName]] } {
+      $inst setDoNotTouch 1
+      lappend start_cells $inst
+    }
+  }
+  repair_timing -setup -setup_margin $::env(SAKER_ECO_SETUP_MARGIN) -verbose
+  foreach inst $start_cells {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Repair's cells and every net on their pins
+foreach inst [$::block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    continue
+  }
+  if { [dict exists $new_names $name] } {
+    continue
+  }
+  lappend ::new_insts $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      lappend ::touched_nets $net
+    }
+  }
+}
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+
+# ----------------------------------------------------------------------------
+# Legalization and global route
+# ----------------------------------------------------------------------------
+
+saker_legalize_new
+set destroyed [saker_destroy_touched]
+utl::info FLW 189 "eco: [llength [lsort -unique $::new_insts]] new cells, $destroyed wires removed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${::eco_stem}.rpt
+orfs_write_db $::env(RESULTS_DIR)/${::eco_stem}_grt.odb
+
+set channel [open $::env(RESULTS_DIR)/${::eco_stem}_cells.txt w]
+foreach inst [lsort -unique $::new_insts] {
+  puts $channel [$inst getName]
+}
+close $channel

@@ -1,0 +1,167 @@
+# ============================================================================
+# saker_irc_eco.toml : sign-off of release 1.3, the rejection-cause ECO
+# ============================================================================
+
+include  = "signoff/saker_irc.limits.toml"
+design   = "build/eco/rejection_causes/design.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Views of the implementation
+# ----------------------------------------------------------------------------
+
+# The ECO's layout (make eco-layout) and its patched sources (make eco-tree)
+[vars]
+variant = "rejection_causes"
+stage   = "6_final"
+
+[files]
+synth = "build/flow/results/asap7/saker_irc/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/saker_irc/$variant/$stage.odb"
+gds   = "build/flow/results/asap7/saker_irc/$variant/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and their models
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched into chains after synthesis"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings (interface specification, clocks and resets)
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage1_q"]
+modes  = ["func"]
+reason = "rst_n is asserted and released asynchronously to clk and reaches only the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.config_wanted_q", "u_regs.u_clear_handshake.acknowledge_q", "u_regs.u_clear_handshake.source_busy", "u_regs.u_config_handshake.acknowledge_q", "u_regs.u_config_handshake.source_busy", "u_regs.u_snapshot_handshake.acknowledge_q", "u_regs.u_snapshot_handshake.source_busy"]
+reason = "request and acknowledge levels of the four-phase handshakes between clk and hclk, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.config_hold_q"]
+to     = ["u_regs.config_word"]
+reason = "configuration word held stable in hclk while the handshake request is up, captured in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.snapshot_hold_q"]
+to     = ["u_regs.snapshot_q"]
+reason = "counter snapshot held stable in clk while the handshake request is up, captured in hclk on the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Allowed structure (interface specification, register file)
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["hresp"]
+reason = "the register file answers every transfer with OKAY, so hresp is tied low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "hsize[0]", "hsize[1]", "hsize[2]", "htrans[0]"]
+reason = "only word transfers are supported: hsize and the low two address bits are ignored, and htrans[1] alone tells an active transfer"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every writable register field lies in the low 16 bits of its word"
+
+# ----------------------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/rejection_causes/saker_irc.lef"
+built     = "build/flow/views/$variant/saker_irc.lef"
+
+[[rebuilt]]
+committed = "views/rejection_causes/saker_irc_ss.lib"
+built     = "build/flow/views/$variant/saker_irc_ss.lib"
+
+[[rebuilt]]
+committed = "views/rejection_causes/saker_irc_ff.lib"
+built     = "build/flow/views/$variant/saker_irc_ff.lib"
+
+[[rebuilt]]
+committed = "views/rejection_causes/saker_irc_ss_early.lib"
+built     = "build/flow/views/$variant/saker_irc_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/rejection_causes/saker_irc_ff_early.lib"
+built     = "build/flow/views/$variant/saker_irc_ff_early.lib"
+
+# ----------------------------------------------------------------------------
+# Frozen layout of release 1.2
+# ----------------------------------------------------------------------------
+
+# The ECO starts from release 1.2's final database. New cells are placed in
+# free sites only, and the new flip-flops join existing clock leaves.
+[frozen]
+start  = "build/flow/results/asap7/saker_irc/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "the new flip-flops are new sinks of existing clock leaves, and the gates of the old read-data cones of hrdata[0] to hrdata[3] drive nothing after the edit and are removed"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.3
+# ----------------------------------------------------------------------------
+
+# Release 1.2's goals, with at most 300 cells added by the ECO
+[[goal]]
+figure = "cell_area_um2"
+max    = 15900
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0173
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "power_mw"
+max    = 102.12
+
+[[goal]]
+figure = "cells_added"
+max    = 300
