@@ -339,8 +339,8 @@ CI_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(CI_VARIANT)
 
 ci:
 	$(MAKE) --no-print-directory --keep-going --output-sync=target -j $(CI_JOBS) \
-	  ci-signoff four-state elaboration inverter-block ci-flow ci-early
-	@echo "ci: 6 passed, 0 failed"
+	  ci-signoff four-state elaboration inverter-block ci-flow ci-early ci-eco
+	@echo "ci: 7 passed, 0 failed"
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out build/signoff/ci

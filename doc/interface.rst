@@ -122,7 +122,12 @@ A tone or an estimate is two beats on consecutive cycles. A cycle with
 ``tone_valid`` high is a first beat if ``tone_sos`` is high in it, or if the
 cycle before it was not a first beat. Otherwise it is a second beat.
 ``tone_sos`` and ``chest_sos`` are ignored in a cycle whose valid is low.
-Estimate beats are counted as section 4.3 gives.
+Estimate beats are counted as section 4.3 gives. The source sends at most
+one tone every ``CPT`` cycles, so two first beats are always at least
+``CPT`` cycles apart, also where a ``tone_sos`` follows a tone whose second
+beat is missing. Closer first beats are outside the protocol: the block
+cannot return their outputs ``CPT`` cycles apart, and the RTL stops on an
+assertion in the apply unit.
 
 The soft symbol of a tone is sampled in the cycle of the tone's first beat
 and is present when ``soft_valid`` is high in that cycle. ``soft_valid`` in

@@ -57,13 +57,49 @@ foreach inst $::new_insts {
 estimate_parasitics -placement
 saker_read_spef $::env(RESULTS_DIR)/$::env(SAKER_ECO_SPEF)
 
-# Endpoints that the new cells reach
-set reached {}
+# Endpoints that the new cells reach, through combinational cells to the
+# inputs of flip-flops, clock gates and macros and to output ports
+set reached [dict create]
+set seen [dict create]
+set queue {}
 foreach inst $::new_insts {
+  lappend queue $inst
+}
+while { [llength $queue] } {
+  set inst [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if { [dict exists $seen [$inst getName]] } {
+    continue
+  }
+  dict set seen [$inst getName] 1
   foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
-      foreach pin [all_fanout -from [get_pins [$inst getName]/[[$iterm getMTerm] getName]] -endpoints_only] {
-        dict set reached [get_full_name $pin] 1
+    if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      dict set reached [string map {\\ ""} [$bterm getName]] 1
+    }
+    foreach sink [$net getITerms] {
+      if { ![$sink isInputSignal] } {
+        continue
+      }
+      set sink_inst [$sink getInst]
+      set sink_master [$sink_inst getMaster]
+      if { [$sink_master isBlock] || [regexp {^(SDF|DFF|ICG|DLL|DHL)} [$sink_master getName]] } {
+        dict set reached [string map {\\ ""} [$sink_inst getName]/[[$sink getMTerm] getName]] 1
+      } else {
+        lappend queue $sink_inst
+      }
+    }
+  }
+}
+# The new flip-flops' own inputs, their scan input among them
+foreach inst $::new_insts {
+  if { [regexp {^SDF} [[$inst getMaster] getName]] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        dict set reached [string map {\\ ""} [$inst getName]/[[$iterm getMTerm] getName]] 1
       }
     }
   }
@@ -83,13 +119,18 @@ foreach inst [$::block getInsts] {
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 for {set round 1} {$round <= 4} {incr round} {
-  set pins {}
+  # A pin's setup slack query ends the paths' lifetime, so the endpoints are
+  # read first.
+  set short {}
   foreach path [find_timing_paths -path_delay min -slack_max $touched_margin \
                   -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [get_property $path endpoint]
-    set slack [get_property $path slack]
+    lappend short [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  set pins {}
+  foreach end $short {
+    lassign $end pin slack
     set name [get_full_name $pin]
-    if { ![dict exists $reached $name] && $slack >= $goal_margin } {
+    if { ![dict exists $reached [string map {\\ ""} $name]] && $slack >= $goal_margin } {
       continue
     }
     if { [$pin is_top_level_port] } {

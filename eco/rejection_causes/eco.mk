@@ -47,6 +47,12 @@ eco-bench: $(ECO_TREE)/design.json
 	  BENCH_RTL="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_TREE)/design.json'))['files']))")" \
 	  CASE_FILES= BENCH_ARGS="+cases=$(patsubst $(ROOT)/%,%,$(ECO_TREE))/tests/cases/"
 
+# The layout rules below name the ECO variant's files, which the flow's own
+# rules also name when FLOW_VARIANT is the ECO variant (in the own checks of
+# make signoff-eco). Those runs only read the files, so the rules are left
+# out there.
+ifneq ($(FLOW_VARIANT),$(ECO_VARIANT))
+
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL, with the flow's own settings
 # ----------------------------------------------------------------------------
@@ -122,3 +128,5 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
 
 eco-layout: $(ECO_RESULTS)/6_final.gds
+
+endif
