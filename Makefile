@@ -445,10 +445,11 @@ signoff-release: $(RESULTS)/6_final.gds
 	$(call signoff_layout,$(FLOW_VARIANT),$(FINAL_ODB),$(RESULTS)/3_place.odb,design.json,$(SIGNOFF_CONFIG),build/signoff/full)
 
 # Release 1.3: the ECO on release 1.2's layout, with its patched sources.
-# The floorplan check reads the final database, since the ECO has no
-# placed stage of its own.
+# The ECO has no placed stage and keeps release 1.2's floorplan, which its
+# frozen check holds (pins, pin order, outline, placement), so the floorplan
+# check reads release 1.2's placed database.
 signoff-eco: $(ECO_RESULTS)/6_final.gds
-	$(call signoff_layout,$(ECO_VARIANT),$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.odb,$(patsubst $(ROOT)/%,%,$(ECO_TREE))/design.json,signoff/saker_irc_eco.toml,build/signoff/eco)
+	$(call signoff_layout,$(ECO_VARIANT),$(ECO_RESULTS)/6_final.odb,$(ECO_START)/3_place.odb,$(patsubst $(ROOT)/%,%,$(ECO_TREE))/design.json,signoff/saker_irc_eco.toml,build/signoff/eco)
 
 .PHONY: print-views-commit-dir
 print-views-commit-dir:

@@ -138,7 +138,90 @@ built     = "build/flow/views/$variant/saker_irc_ff_early.lib"
 [frozen]
 start  = "build/flow/results/asap7/saker_irc/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+except = [
+  "u_regs.snapshot_hold_q[192]$_DFFE_PP_",
+  "u_regs.snapshot_hold_q[193]$_DFFE_PP_",
+  "u_regs.snapshot_hold_q[194]$_DFFE_PP_",
+  "u_regs.snapshot_hold_q[195]$_DFFE_PP_",
+  "u_regs.snapshot_q[192]$_SDFF_PP0_",
+  "u_regs.snapshot_q[193]$_SDFF_PP0_",
+  "u_regs.snapshot_q[194]$_SDFF_PP0_",
+  "u_regs.snapshot_q[195]$_SDFF_PP0_",
+  "u_sequencer.u_causes.causes[0]$_SDFF_PP0_",
+  "u_sequencer.u_causes.causes[1]$_SDFF_PP0_",
+  "u_sequencer.u_causes.causes[2]$_SDFF_PP0_",
+  "u_sequencer.u_causes.causes[3]$_SDFF_PP0_",
+  "u_sequencer.u_causes.slot_no_set_q$_DFFE_PP_",
+  "u_sequencer.u_causes.slot_no_soft_q$_DFFE_PP_",
+  "u_sequencer.u_causes.slot_timing_q$_SDFFE_PP0P_",
+  "u_regs._3077_",
+  "u_regs._3078_",
+  "u_regs._3079_",
+  "u_regs._3080_",
+  "u_regs._3081_",
+  "u_regs._3082_",
+  "u_regs._3083_",
+  "u_regs._3084_",
+  "u_regs._3085_",
+  "u_regs._3086_",
+  "u_regs._3087_",
+  "u_regs._3088_",
+  "u_regs._3089_",
+  "u_regs._3090_",
+  "u_regs._3091_",
+  "u_regs._3094_",
+  "u_regs._3095_",
+  "u_regs._3096_",
+  "u_regs._3097_",
+  "u_regs._3098_",
+  "u_regs._3099_",
+  "u_regs._3100_",
+  "u_regs._3101_",
+  "u_regs._3103_",
+  "u_regs._3104_",
+  "u_regs._3105_",
+  "u_regs._3106_",
+  "u_regs._3107_",
+  "u_regs._3108_",
+  "u_regs._3109_",
+  "u_regs._3110_",
+  "u_regs._3111_",
+  "u_regs._3112_",
+  "u_regs._3113_",
+  "u_regs._3114_",
+  "u_regs._3115_",
+  "u_regs._3116_",
+  "u_regs._3117_",
+  "u_regs._3120_",
+  "u_regs._3121_",
+  "u_regs._3122_",
+  "u_regs._3123_",
+  "u_regs._3124_",
+  "u_regs._3126_",
+  "u_regs._3127_",
+  "u_regs._3128_",
+  "u_regs._3129_",
+  "u_regs._3130_",
+  "u_regs._3131_",
+  "u_regs._3132_",
+  "u_regs._3133_",
+  "u_regs._3134_",
+  "u_regs._3135_",
+  "u_regs._3137_",
+  "u_regs._3138_",
+  "u_regs._3139_",
+  "u_regs._3140_",
+  "u_regs._3141_",
+  "u_regs._3142_",
+  "u_regs._3143_",
+  "u_regs._3144_",
+  "u_regs._3145_",
+  "u_regs._3146_",
+  "u_regs._3147_",
+  "u_regs._3148_",
+  "u_regs._3149_",
+  "u_regs._3150_",
+]
 reason = "the new flip-flops are new sinks of existing clock leaves, and the gates of the old read-data cones of hrdata[0] to hrdata[3] drive nothing after the edit and are removed"
 
 # ----------------------------------------------------------------------------

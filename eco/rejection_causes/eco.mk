@@ -102,8 +102,9 @@ ECO_FUNCTION_ENV = $(call eco_round_env,5_6_function.odb,5_6_eco,5_6_eco_route.o
                    SAKER_ECO_HOLD_MARGIN=15 SAKER_ECO_HOLD_GOAL=10
 
 $(ECO_RESULTS)/5_6_eco_grt.odb: $(ECO_RESULTS)/5_6_function.odb $(ECO_RESULTS)/5_6_start.spef \
-    $(ROOT)/flow/eco_function_repair.tcl
+    $(ROOT)/flow/eco_function_repair.tcl $(ROOT)/flow/eco_guides.py
 	$(ECO_FUNCTION_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_6_eco RUN_SCRIPT=$(ROOT)/flow/eco_function_repair.tcl
+	$(ECO_FUNCTION_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_6_eco_guides RUN_SCRIPT=$(ROOT)/flow/eco_guides.py
 	$(ECO_FUNCTION_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_6_eco_clear RUN_SCRIPT=$(ROOT)/flow/eco_clear.py
 
 $(ECO_RESULTS)/5_6_eco_route.odb: $(ECO_RESULTS)/5_6_eco_grt.odb
@@ -116,6 +117,7 @@ ECO_HOLD_ENV = $(call eco_round_env,5_6_eco_route.odb,5_7_eco,5_route.odb,eco_ho
 $(ECO_RESULTS)/5_7_eco_grt.odb: $(ECO_RESULTS)/5_6_eco_route.odb
 	$(ECO_HOLD_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_7_eco_extract RUN_SCRIPT=$(ROOT)/flow/extract.tcl
 	$(ECO_HOLD_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_7_eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl
+	$(ECO_HOLD_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_7_eco_guides RUN_SCRIPT=$(ROOT)/flow/eco_guides.py
 	$(ECO_HOLD_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_7_eco_clear RUN_SCRIPT=$(ROOT)/flow/eco_clear.py
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_7_eco_grt.odb

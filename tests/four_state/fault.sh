@@ -7,6 +7,9 @@ cd "$(dirname "$0")/../.."
 
 # Deliberate test bug: the reset of the output delay line is removed in a copy
 # of the project, and the four-state run must then fail.
+# The fault goes into the frozen RTL also when the check itself ran on the
+# ECO's patched sources.
+unset FOUR_STATE_DESIGN
 copy=build/four_state_fault
 rm -rf "$copy"
 mkdir -p "$copy"
