@@ -632,9 +632,11 @@ modules afresh, so structure alone would have marked 2,291 endpoints,
 nearly all behind the sequencer's outputs. The signatures mark the four
 read-data bits ``hrdata[3:0]`` and the fifteen new flip-flops. Their new
 cones are copied into the database. A net is reused where the layout has
-one with the same signature and the same support, and a constant signature
-is never reused, because a counter's carry out has one too. The gates that
-drove the old cones and now drive nothing are removed.
+one with the same signature and the same support, computed in the module of
+the new gate or in one that contains it, so that no new gate loads a far
+unit's wire. A constant signature is never reused, because a counter's
+carry out has one too. The gates that drove the old cones and now drive
+nothing are removed.
 
 Each new flip-flop is a scan flip-flop on a leaf of the clock net that
 drives it in the patched netlist, found through the tree's buffers to the
@@ -650,7 +652,10 @@ every endpoint that the new cells reach and that is under 15 ps of hold,
 and of any other endpoint under the goal of 10 ps. Setup repair runs only
 where the change leaves less than 20 ps, with the start cells held to their
 masters, so that no start cell changes its footprint. The round then routes
-as release 1.2's rounds do. The second round extracts the routed result
-and repairs any endpoint under 10 ps with release 1.2's own script
-(``flow/eco.tcl``). The 140 or so endpoints of release 1.2 that lie between
-10 and 13 ps get no cell.
+as release 1.2's rounds do. The incremental global route writes no guide
+for a net whose pins lie in one global-route cell, so
+``flow/eco_guides.py`` writes the guides that a full global route gives
+such a net before the detailed route. The second round extracts the routed
+result and, with the same script, repairs any endpoint under 10 ps of hold
+or 20 ps of setup, and routes again only if it changed anything. The 140 or
+so endpoints of release 1.2 that lie between 10 and 13 ps get no cell.

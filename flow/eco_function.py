@@ -250,6 +250,33 @@ def point_net(point):
 # Main
 # ----------------------------------------------------------------------------
 
+def module_of(inst):
+    name = inst.getName() if inst is not None else ""
+    return name.rsplit("/", 1)[0] if "/" in name else ""
+
+
+# The cell that computes a net, through buffers and delay cells
+def logic_driver(net):
+    for _ in range(64):
+        iterm = Signatures.driver(net)
+        if iterm is None:
+            return None
+        inst = iterm.getInst()
+        inputs = [i for i in inst.getITerms() if i.isInputSignal()]
+        if function_of(inst.getMaster()) not in BUFFERS or len(inputs) != 1 or inputs[0].getNet() is None:
+            return inst
+        net = inputs[0].getNet()
+    return None
+
+
+# A layout net is reused only where its logic lies in the module of the new
+# gate or in one that contains it. An equal signal of another unit is far
+# away: the reset of a counter in u_clamps, reused by u_causes, read -108 ps
+# of setup at global route in the first attempt.
+def nearby(layout_module, new_module):
+    return layout_module == new_module or layout_module == "" or new_module.startswith(layout_module + "/")
+
+
 def mean(points):
     return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
 
@@ -374,13 +401,14 @@ def main():
                 fail(f"no layout net for port {leaf[1]}")
             mapped[net.getName()] = found[1]
             return found[1]
-        if not new_keys.constant(net):
+        driver = new_keys.driver(net)
+        if not new_keys.constant(net) and driver is not None:
             found = layout_nets.get(new_keys.key(net))
-            if found is not None and layout_keys.support(found[1]) == new_keys.support(net):
+            if found is not None and layout_keys.support(found[1]) == new_keys.support(net) \
+                    and nearby(module_of(logic_driver(found[1])), module_of(driver.getInst())):
                 mapped[net.getName()] = found[1]
                 reused[0] += 1
                 return found[1]
-        driver = new_keys.driver(net)
         if driver is None:
             fail(f"net {net.getName()} of the new netlist has no driver and no layout twin")
         source = driver.getInst()

@@ -1,11 +1,16 @@
 # ============================================================================
-# eco_function_repair.tcl : legalize and repair the functional ECO
+# eco_function_repair.tcl : legalize and repair a round of the functional ECO
 # ============================================================================
-# Reads the database that flow/eco_function.py wrote (SAKER_ECO_IN) and its
-# lists, legalizes the new cells only, repairs hold and setup where the
-# change reaches, and routes globally, for flow/eco_clear.py and
-# flow/eco_route.tcl. The parasitics are those extracted from the start
-# database (SAKER_ECO_SPEF), with the placement estimate on the new nets.
+# Reads the round's database (SAKER_ECO_IN) with the parasitics extracted
+# from its routed wires (SAKER_ECO_SPEF). In the first round, the database
+# is the one that flow/eco_function.py wrote, whose new cells and touched
+# nets SAKER_ECO_FUNCTION names: they are legalized alone, their nets take
+# the placement estimate, and the endpoints that they reach are repaired to
+# SAKER_ECO_HOLD_MARGIN ps of hold. Every other endpoint is repaired only
+# under the goal, SAKER_ECO_HOLD_GOAL ps, and setup where it is under
+# SAKER_ECO_SETUP_MARGIN ps. The round routes globally, for flow/eco_guides.py,
+# flow/eco_clear.py and flow/eco_route.tcl. With nothing to repair, the
+# database goes on as it is.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SAKER_ROOT)/flow/eco_round.tcl
@@ -16,34 +21,40 @@ source $::env(SAKER_ROOT)/flow/edits.tcl
 source $::env(SAKER_ROOT)/flow/hold_repair.tcl
 saker_clear_parasitics
 
+set function [expr {[info exists ::env(SAKER_ECO_FUNCTION)] ? $::env(SAKER_ECO_FUNCTION) : ""}]
+set started 0
+
 # ----------------------------------------------------------------------------
 # Cells and nets of the edit
 # ----------------------------------------------------------------------------
 
-set function_stem $::env(RESULTS_DIR)/$::env(SAKER_ECO_FUNCTION)
-set channel [open ${function_stem}_cells.txt]
-set function_cells [split [string trim [read $channel]] "\n"]
-close $channel
-foreach name $function_cells {
-  set inst [$::block findInst $name]
-  if { $inst == "NULL" } {
-    utl::error FLW 182 "eco: no cell $name"
+if { $function ne "" } {
+  set function_stem $::env(RESULTS_DIR)/$function
+  set channel [open ${function_stem}_cells.txt]
+  set function_cells [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach name $function_cells {
+    set inst [$::block findInst $name]
+    if { $inst == "NULL" } {
+      utl::error FLW 182 "eco: no cell $name"
+    }
+    lappend ::new_insts $inst
   }
-  lappend ::new_insts $inst
-}
-set channel [open ${function_stem}_nets.txt]
-foreach name [split [string trim [read $channel]] "\n"] {
-  set net [$::block findNet $name]
-  if { $net != "NULL" } {
-    lappend ::touched_nets $net
+  set channel [open ${function_stem}_nets.txt]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    set net [$::block findNet $name]
+    if { $net != "NULL" } {
+      lappend ::touched_nets $net
+    }
   }
-}
-close $channel
-utl::info FLW 183 "eco: [llength $::new_insts] new cells, [llength $::touched_nets] touched nets"
+  close $channel
+  utl::info FLW 183 "eco: [llength $::new_insts] new cells, [llength $::touched_nets] touched nets"
 
-remove_fillers
-global_route -start_incremental
-saker_legalize_new
+  remove_fillers
+  global_route -start_incremental
+  set started 1
+  saker_legalize_new
+}
 
 set new_names [dict create]
 foreach inst $::new_insts {
@@ -51,7 +62,7 @@ foreach inst $::new_insts {
 }
 
 # ----------------------------------------------------------------------------
-# Timing of the edit
+# Timing
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
@@ -94,6 +105,7 @@ while { [llength $queue] } {
     }
   }
 }
+
 # The new flip-flops' own inputs, their scan input among them
 foreach inst $::new_insts {
   if { [regexp {^SDF} [[$inst getMaster] getName]] } {
@@ -106,9 +118,13 @@ foreach inst $::new_insts {
 }
 utl::info FLW 184 "eco: the new cells reach [dict size $reached] endpoints"
 
-# Hold: each reached endpoint under the ECO's margin and any other under the
-# goal gets an HB1 delay cell in front of its pin, one more a round, unless
-# its setup slack could not absorb it.
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# Each reached endpoint under the ECO's margin and any other under the goal
+# gets an HB1 delay cell in front of its pin, one more a round, unless its
+# setup slack could not absorb it.
 set touched_margin $::env(SAKER_ECO_HOLD_MARGIN)
 set goal_margin $::env(SAKER_ECO_HOLD_GOAL)
 set setup_floor [expr {$::env(SAKER_ECO_SETUP_MARGIN) + 40}]
@@ -118,11 +134,12 @@ foreach inst [$::block getInsts] {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+set hold_cells 0
 for {set round 1} {$round <= 4} {incr round} {
   # A pin's setup slack query ends the paths' lifetime, so the endpoints are
   # read first.
   set short {}
-  foreach path [find_timing_paths -path_delay min -slack_max $touched_margin \
+  foreach path [find_timing_paths -path_delay min -slack_max [expr {max($touched_margin, $goal_margin)}] \
                   -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     lappend short [list [get_property $path endpoint] [get_property $path slack]]
   }
@@ -130,7 +147,8 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach end $short {
     lassign $end pin slack
     set name [get_full_name $pin]
-    if { ![dict exists $reached [string map {\\ ""} $name]] && $slack >= $goal_margin } {
+    set margin [expr {[dict exists $reached [string map {\\ ""} $name]] ? $touched_margin : $goal_margin}]
+    if { $slack >= $margin } {
       continue
     }
     if { [$pin is_top_level_port] } {
@@ -147,20 +165,35 @@ for {set round 1} {$round <= 4} {incr round} {
   if { ![llength $pins] } {
     break
   }
+  if { !$started } {
+    remove_fillers
+    global_route -start_incremental
+    set started 1
+  }
   foreach pin $pins {
     lassign [center [pin_iterm [get_full_name $pin]]] x y
     set label ${::eco_prefix}${round}_
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
       -location [list [expr {double($x) / $::micron}] [expr {double($y) / $::micron}]] \
       -buffer_name $label -net_name ${label}net
+    incr hold_cells
   }
 }
 
-# Setup, on the new cells and buffers only: start cells keep their masters,
-# so that none changes its footprint.
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+# Only new cells and buffers change: start cells keep their masters, so that
+# none changes its footprint.
 set setup_worst [sta::worst_slack -max]
-utl::info FLW 188 "eco: worst setup slack [format %.1f $setup_worst] ps"
+utl::info FLW 188 "eco: worst setup slack [format %.1f $setup_worst] ps, $hold_cells hold cells"
 if { $setup_worst < $::env(SAKER_ECO_SETUP_MARGIN) } {
+  if { !$started } {
+    remove_fillers
+    global_route -start_incremental
+    set started 1
+  }
   set start_cells {}
   foreach inst [$::block getInsts] {
     if { [dict exists $masters [$inst getName]] && ![dict exists $new_names [$inst getName]] } {
@@ -172,6 +205,13 @@ if { $setup_worst < $::env(SAKER_ECO_SETUP_MARGIN) } {
   foreach inst $start_cells {
     $inst setDoNotTouch 0
   }
+}
+
+if { !$started } {
+  utl::info FLW 192 "eco: nothing to repair; the routed database goes on unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/${::eco_stem}_grt.odb
+  close [open $::env(RESULTS_DIR)/${::eco_stem}_cells.txt w]
+  exit
 }
 
 # Repair's cells and every net on their pins

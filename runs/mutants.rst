@@ -69,3 +69,30 @@ The following table gives each survivor and why it changes no output.
   85.0% of the control mutants).
 - Mutant 99 would show with a reset shorter than five cycles, which the
   interface specification does not allow, and no bench drives one.
+
+Release 1.3: mutant 113
+=======================
+
+The mutant draw over release 1.3's patched RTL (``signoff run
+signoff/saker_irc_eco.toml --only design,bench,coverage,mutants``, folder
+``build/signoff/eco_function``) passed, with survivors 7, 13, 97, 104 and
+105, which are release 1.2's 7, 13, 99, 106 and 107 under new numbers, and
+a new one, 113.
+
+Mutant 113 (``combined[5]`` stuck at 1 as the condition of ``leading = 35 -
+bit_index`` in the inverter's multiply-add) changes an output. A sum below
+32 in the 36-bit frame is then left unnormalized, with a mantissa below
+2^16 and an exponent up to 5 higher, and a zero sum keeps exponent top - 11
+instead of -128. The value is exact, so the pivot reciprocal and the block
+conversion are not affected. As the accumulator of the next multiply-add,
+however, it makes the alignment of the product up to 5 bits coarser. A real
+slot in which antenna 2 equals antenna 0 except for one tone (``LOAD_FLOOR``
+0, soft symbols 0) leaves a sum of 1 in D2_0. D2 then rounds to 93,932
+instead of 93,933 x 2^-47, and three entries of R^-1 move by 1 LSB. The slot,
+sent twice, now ends the ``saturation`` run of the patched testbench. With
+the mutant planted by hand in a copy of the RTL and assertions off, that run
+fails with 26 output cycles of mismatches (first at cycle 3305), and it
+passes on the unmutated RTL. In RTL simulation with assertions on, the
+assertion ``exponent_range`` stops the mutant at its first zero sum, but the
+netlists carry no assertions. Sign-off's draw has not been run again on the
+new testbench.

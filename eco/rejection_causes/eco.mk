@@ -96,7 +96,7 @@ $(ECO_RESULTS)/5_6_function.odb: $(ECO_RESULTS)/5_6_start.odb $(ECO_RESULTS)/1_s
 	  $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_6_function RUN_SCRIPT=$(ROOT)/flow/eco_function.py
 
 # Round 1: the new cells legalized, hold repaired where they reach
-# (15 ps there, the goal's 10 ps elsewhere), routed
+# (15 ps there, the goal's 10 ps elsewhere), setup under 20 ps, routed
 ECO_FUNCTION_ENV = $(call eco_round_env,5_6_function.odb,5_6_eco,5_6_eco_route.odb,eco_hold_f) \
                    SAKER_ECO_FUNCTION=5_6_function SAKER_ECO_SPEF=5_6_start.spef \
                    SAKER_ECO_HOLD_MARGIN=15 SAKER_ECO_HOLD_GOAL=10
@@ -111,12 +111,14 @@ $(ECO_RESULTS)/5_6_eco_route.odb: $(ECO_RESULTS)/5_6_eco_grt.odb
 	$(ECO_FUNCTION_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_6_eco_route RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl
 
 # Round 2: the routed edit extracted, and any endpoint under the goal's
-# 10 ps repaired and routed; with none, the database goes on as it is
-ECO_HOLD_ENV = $(call eco_round_env,5_6_eco_route.odb,5_7_eco,5_route.odb,eco_hold_g) SAKER_ECO_HOLD_MARGIN=10
+# 10 ps of hold or 20 ps of setup repaired and routed; with none, the
+# database goes on as it is
+ECO_HOLD_ENV = $(call eco_round_env,5_6_eco_route.odb,5_7_eco,5_route.odb,eco_hold_g) \
+               SAKER_ECO_FUNCTION= SAKER_ECO_SPEF=5_7_eco.spef SAKER_ECO_HOLD_MARGIN=10 SAKER_ECO_HOLD_GOAL=10
 
 $(ECO_RESULTS)/5_7_eco_grt.odb: $(ECO_RESULTS)/5_6_eco_route.odb
 	$(ECO_HOLD_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_7_eco_extract RUN_SCRIPT=$(ROOT)/flow/extract.tcl
-	$(ECO_HOLD_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_7_eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl
+	$(ECO_HOLD_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_7_eco RUN_SCRIPT=$(ROOT)/flow/eco_function_repair.tcl
 	$(ECO_HOLD_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_7_eco_guides RUN_SCRIPT=$(ROOT)/flow/eco_guides.py
 	$(ECO_HOLD_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_7_eco_clear RUN_SCRIPT=$(ROOT)/flow/eco_clear.py
 
