@@ -139,19 +139,21 @@ lists the findings and the finding on the README of release 1.2.
    =====  =========================================================  ========  ==================================================================  ======================================================  ==========
    ID     Failing case                                               Severity  Fix                                                                 Test or run                                             Status
    =====  =========================================================  ========  ==================================================================  ======================================================  ==========
-   E1     A rejection caused by tone timing leaves REJECT_CAUSE at   high      Bits 0 to 2 take the gathered causes together with those of the     bench cases of the early close, the early close while   open
-          zero: a tone_sos at T0 + 82, one at T0 + 100 while ENABLE            rejection cycle. The closing beat's own causes go to the next RB-   disabled and the 73rd tone, with the snapshot rule
-          = 0, or a 73rd first beat at T0 + 144                                slot, and a clear in the same cycle wins                            checked on every read
-   E2     An RB-slot bound to a dropped estimate set is rejected     medium    NO_SET means "started with no stored ready set"                     bench case of sets sent far enough ahead to fill five   open
-          with no cause                                                                                                                            entries, then SET_DROPPED and NO_SET with ERRORS
-   E3     A new flip-flop on the nearest clock leaf takes the wrong  high      Each new flip-flop joins a leaf of its own clock net in the         equiv and crossings of the ECO's sign-off; scan shift   open
-          gated clock, so REJECT_CAUSE and ERRORS come from                    patched netlist and is stitched beside a flip-flop of that leaf     of the ECO's final database
+   E1     A rejection caused by tone timing leaves REJECT_CAUSE at   high      Bits 0 to 2 take the gathered causes together with those of the     protocol run of the patched testbench: early close at   passes
+          zero: a tone_sos at T0 + 82, one at T0 + 100 while ENABLE            rejection cycle. The closing beat's own causes go to the next RB-   T0 + 82, early close while disabled at T0 + 100, 73rd
+          = 0, or a 73rd first beat at T0 + 144                                slot, and a clear in the same cycle wins                            tone at T0 + 144, each read paired with ERRORS; run
+                                                                                                                                                   rejection_causes, bench 16 of 16
+   E2     An RB-slot bound to a dropped estimate set is rejected     medium    NO_SET means "started with no stored ready set"                     protocol run: a set dropped with five entries busy,     passes
+          with no cause                                                                                                                            then SET_DROPPED and NO_SET with ERRORS; run
+                                                                                                                                                   rejection_causes
+   E3     A new flip-flop on the nearest clock leaf takes the wrong  high      Each new flip-flop joins a leaf of its own clock net in the         run rejection_causes: equiv and crossings pass, scan    passes
+          gated clock, so REJECT_CAUSE and ERRORS come from                    patched netlist and is stitched beside a flip-flop of that leaf     shift of 16 chains and 12,741 flops
           different snapshots
-   E4     The 300-cell ceiling cannot hold with release 1.2's        medium    Repair only the endpoints that the change reaches and any under     the ECO's record, counting functional and hold cells;   open
-          repair rounds, which add about 280 hold cells at 13 ps               the 10 ps goal                                                      the goal on cells added
-   E5     A resized start cell that no longer fits is moved by       low       Start cells keep their masters in the ECO's setup repair, and a     the ECO's frozen check                                  open
-          legalization, and removed buffers fail the keep list                 removed start cell is listed under except with its reason
-   H5     The README of release 1.2 is 26,011 characters long        low       The README keeps the design, the picture, the targets, the          length of the README                                    open
+   E4     The 300-cell ceiling cannot hold with release 1.2's        medium    Repair only the endpoints that the change reaches and any under     run rejection_causes: 179 cells added, 173 functional   passes
+          repair rounds, which add about 280 hold cells at 13 ps               the 10 ps goal                                                      and 6 hold, goal of 300 met
+   E5     A resized start cell that no longer fits is moved by       low       Start cells keep their masters in the ECO's setup repair, and a     run rejection_causes: frozen passes, 0 cells resized    passes
+          legalization, and removed buffers fail the keep list                 removed start cell is listed under except with its reason           or moved, 67 removed gates listed
+   H5     The README of release 1.2 is 26,011 characters long        low       The README keeps the design, the picture, the targets, the          README of 11,276 characters at release 1.3              passes
           against the short README that the requirements ask for               releases, what is open and how to build. Release narratives move
                                                                                into their run records
    =====  =========================================================  ========  ==================================================================  ======================================================  ==========

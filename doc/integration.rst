@@ -22,6 +22,17 @@ slack figures, differ. The tables are generated from its final database,
 its sign-off and its scan shift report by ``scripts/integration_tables.py``
 (``make integration-tables``).
 
+Release 1.3 (run ``rejection_causes``) is release 1.2's layout with the
+register ``REJECT_CAUSE`` added by a functional ECO (design specification,
+section 9). Its outline, pins, pin order, supply and clock trees are release
+1.2's, which its sign-off's ``frozen`` check holds, and its views are
+committed under ``views/rejection_causes``. Against release 1.2's slow
+model, every arc moves by less than 2 ps, since the new sinks move the mean
+clock arrival that the models' port budgets hold, except those of
+``hrdata[0]`` to ``hrdata[3]``, ``hrdata[14]``, ``hrdata[31]``,
+``hreadyout``, ``hresetn``, ``scan_in[10]`` and ``scan_out[1]``, up to
+29.7 ps. The data tables below are still those of release 1.2.
+
 1 Outline
 =========
 

@@ -199,22 +199,22 @@ A write completes with no wait state. A read inserts one wait state
 
 .. table:: Register map
 
-   ========  ===============  ======  ============  ================================================
-   Address   Name             Access  Reset         Fields
-   ========  ===============  ======  ============  ================================================
-   0x000     ``ID``           RO      0x49524302    identification (0x49524301 in release 1.2)
-   0x004     ``CTRL``         RW      0x00000002    [0] ``ENABLE``, [1] ``IRC_EN``, [2] ``CLEAR`` (W1, reads 0)
-   0x008     ``RESID_SHIFT``  RW      0x00000006    [3:0] residual requantization shift
-   0x00C     ``LOAD_FLOOR``   RW      0x00000010    [15:0] diagonal loading floor
-   0x010     ``STATUS``       RO      0x00000001    [0] configuration transfer busy, [1] counter clear busy
-   0x014     ``REJECT_CAUSE`` RO      0             causes of rejected RB-slots, new in release 1.3 (section 5.4)
-   0x020     ``SLOTS``        RO      0             RB-slots accepted and inverted
-   0x024     ``TONES``        RO      0             tones that belong to an RB-slot
-   0x028     ``ERRORS``       RO      0             rejected RB-slots
-   0x02C     ``RESID_SAT``    RO      0             tones with a saturated residual sample
-   0x030     ``OUT_SAT``      RO      0             tones with a saturated output sample
-   0x034     ``CLAMPS``       RO      0             pivots clamped to the smallest positive value
-   ========  ===============  ======  ============  ================================================
+   ========  ================  ======  ============  ================================================================
+   Address   Name              Access  Reset         Fields
+   ========  ================  ======  ============  ================================================================
+   0x000     ``ID``            RO      0x49524302    identification (0x49524301 in release 1.2)
+   0x004     ``CTRL``          RW      0x00000002    [0] ``ENABLE``, [1] ``IRC_EN``, [2] ``CLEAR`` (W1, reads 0)
+   0x008     ``RESID_SHIFT``   RW      0x00000006    [3:0] residual requantization shift
+   0x00C     ``LOAD_FLOOR``    RW      0x00000010    [15:0] diagonal loading floor
+   0x010     ``STATUS``        RO      0x00000001    [0] configuration transfer busy, [1] counter clear busy
+   0x014     ``REJECT_CAUSE``  RO      0             causes of rejected RB-slots, new in release 1.3 (section 5.4)
+   0x020     ``SLOTS``         RO      0             RB-slots accepted and inverted
+   0x024     ``TONES``         RO      0             tones that belong to an RB-slot
+   0x028     ``ERRORS``        RO      0             rejected RB-slots
+   0x02C     ``RESID_SAT``     RO      0             tones with a saturated residual sample
+   0x030     ``OUT_SAT``       RO      0             tones with a saturated output sample
+   0x034     ``CLAMPS``        RO      0             pivots clamped to the smallest positive value
+   ========  ================  ======  ============  ================================================================
 
 Every counter is 32 bits and saturates at 0xFFFFFFFF. ``ENABLE`` = 0 makes
 the core ignore every ``tone_sos``, so no RB-slot starts and nothing leaves.

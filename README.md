@@ -8,60 +8,69 @@ covariance by LDL^H, computes the weights, gain and SINR of each subcarrier,
 and re-equalizes each stored tone exactly 400 cycles after it entered. The
 AHB-Lite register file runs on its own 250 MHz clock.
 
-![Floorplan by unit](runs/release_1_2_floorplan.png)
+Release 1.3 adds the register `REJECT_CAUSE`, which tells why RB-slots
+were rejected, as a functional ECO on release 1.2's routed database. The
+RTL, testbench and scripts of release 1.2 stay frozen, and the changes of
+release 1.3 are patches under `eco/rejection_causes`.
 
-The picture shows the placed cells of run `release_1_2` coloured by unit,
-with the SRAM macros along the north edge and the three bit-ordered slices
-outlined (`make floorplan-image`). Its routed metal is in
-`runs/release_1_2.png`.
+![Floorplan by unit](runs/rejection_causes_floorplan.png)
 
-The figures below come from run `release_1_2` ([record](runs/release_1_2.rst)),
-which is release 1.2. It is one `make signoff` in a fresh clone of commit
-63fcb43, and its sign-off ran at commit 52171ca.
+The picture shows the placed cells of release 1.3 (run `rejection_causes`)
+coloured by unit, with the SRAM macros along the north edge and the three
+bit-ordered slices outlined (`make floorplan-image`). The layout is release
+1.2's with 179 cells added and 67 removed, so the routed metal of
+`runs/release_1_2.png` still shows it.
+
+The figures below come from run `rejection_causes`
+([record](runs/rejection_causes.rst)), release 1.3, which is `make
+eco-layout` on the stages of run `release_1_2` with the flow scripts of
+commit 4aea900. Its views were committed at a9b8fd9, and its sign-off with
+`--record` ran at that commit with the documents of the next one.
 
 ## 1 Targets and results
 
-The following table gives each target of the design specification against
-the figure measured on release 1.2, in run `release_1_2` unless a row names
-another run or bench. Coverage and mutants also pass in `release_1_2`.
+The following table gives each target of the design specification and of
+release 1.3 against the figure measured on release 1.3, in run
+`rejection_causes` unless a row names another run or bench.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, `signoff/pending` empty |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed, record 19 of 19 |
-| Setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | +23.6 ps at SS |
-| Hold, extracted, both modes | met at every corner | +11.5 ps at FF |
-| Shift mode at 100 MHz | met | setup +6.059 ns at SS, hold +11.9 ps at FF |
-| Routing | no overflow, no DRC | no overflow, 0 violations after every route, 528,760 um of wire |
-| Power | reported | 101.24 mW (workload) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 31 passed, `signoff/pending` empty |
+| Release bars | SIGNOFF PASS with `--release` | not run for release 1.3 (release 1.2: SIGNOFF PASS, record 19 of 19) |
+| Setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | +23.5 ps at SS |
+| Hold, extracted, both modes | met at every corner | +10.5 ps at FF |
+| Shift mode at 100 MHz | met | setup +6.030 ns at SS, hold +10.5 ps at FF |
+| Routing | no overflow, no DRC | 0 violations after the ECO route, 532,482 um of wire |
+| Power | reported | 101.27 mW (workload) |
 | DRC and LVS | clean | DRC passes on signoff's sample of windows, LVS (connectivity) passes |
 | Static IR drop | 3% per rail | VSS 1.89%, VDD 2.22% |
 | Clock tree and electrical | clock-pin slew at most 60 ps at TT, Liberty and SDC limits | every item passes |
 | Throughput and latency | at most 3 cycles a tone, at most 250 tones | 2 cycles a tone (`CPT` = 2), 200 tones (bench `workload`) |
 | Both carriers' 400 RB-slots | at most 112,486 cycles | 58,059 cycles (bench `workload`) |
 | Bit-exactness | every output equals the model | 12 of 12 bench runs, gate-level bench passes on both netlists |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.5% of branches (run `eco_r3`) |
-| Mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 85.0% in control (run `eco_r3`) |
-| Netlist checks | rtl, equiv, structure, crossings | pass |
-| Size | planned 112,000 cells, bar 1.5 times | 112,727 synthesized, 114,100 logic cells in the final database |
-| Outline | die 263.52 x 133.92 um, 2:1, 54% starting utilization | as frozen, 0.544 at the floorplan, 0.540 placed |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.5% of branches |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 85.0% in control |
+| Netlist checks | rtl, equiv, structure, crossings, frozen | pass; equiv against the patched synthesized netlist |
+| Size | planned 112,000 cells, bar 1.5 times | 112,783 synthesized, 114,206 cells placed |
+| Outline | die 263.52 x 133.92 um, 2:1, 54% starting utilization | as frozen |
 | SLVT share | at most 35% of cells | 0.49% |
-| Scan | full scan, 16 chains | 16 chains, 12,726 flops, shift passes on the final netlist |
+| Scan | full scan, 16 chains | 16 chains, 12,741 flops, shift passes on the final netlist |
 | Bit-ordered slices | no displaced register after routing | 480 of 480 in place |
-| Hold cells | at most 4,000 | 3,016 (2,899 HB, 117 BUFx2), 11,628 in release 1.1 |
-| Cell area | at most 15,900 um2 | 15,758 um2, 16,631 um2 in release 1.1 |
-| Release 1.2 goals | setup +17.3 ps, hold +10.0 ps, at most 102.12 mW | +23.65 ps, +11.47 ps, 101.24 mW |
+| Hold cells | at most 4,000 | 3,022 (6 added by the ECO) |
+| Release 1.3 goals | setup +17.3 ps, hold +10.0 ps, 15,900 um2, 102.12 mW, 300 cells added | +23.5 ps, +10.5 ps, 15,772 um2, 101.27 mW, 179 cells (173 functional, 6 hold) |
 
 ## 2 Releases
 
 Every release is listed in the following table. Each release layout passed
-`signoff run --record`, and its release bars passed in a run of their own.
+`signoff run --record`. The release bars of releases 1.0 to 1.2 passed in a
+run of their own.
 
 | Release | Commit | Run | What changed | Verdict |
 |---|---|---|---|---|
 | 1.0 | bf4e3a2, layout from bc0c112 | [`release`](runs/release.rst) | Hold margin 25 ps (35 ps behind input ports) and setup margin 5 ps | SIGNOFF PASS, bars pass, hold +10.8 ps under full pass 2's +11.1 ps |
 | 1.1 | a178176 | [`eco_r3`](runs/eco_r3.rst), [`repro`](runs/repro.rst) | Two ECO delay cells (`flow/eco_hold.txt`) on the routed layout of release 1.0 | SIGNOFF PASS, bars pass, setup +22.8 ps, hold +13.3 ps |
 | 1.2 | 4740e90, layout from 63fcb43, views 52171ca | [`release_1_2`](runs/release_1_2.rst) | Hold repaired on the extracted routed layout in two ECO rounds | SIGNOFF PASS, goals 9 of 9, bars pass |
+| 1.3 | layout from 4aea900, views a9b8fd9 | [`rejection_causes`](runs/rejection_causes.rst) | `REJECT_CAUSE` at 0x014 and `ID` 0x49524302, a functional ECO on release 1.2 | SIGNOFF PASS of the ECO's configuration, goals 10 of 10; release run and bars not run |
 
 Run `repro`, one `make signoff` in a fresh clone of 9dd92c8, rebuilt the
 layout of release 1.1 checksum for checksum. Release 1.2's hold repair is
@@ -82,12 +91,27 @@ The following items are closed:
   cells, floorplan, four-state), each seen to fail on a bad input.
 - Hand-off views of run `release_1_2`, committed and equal under `rebuilt`,
   with plain SDC and early and late Liberty models (design review H1, H2).
+- Release 1.3 (`REJECT_CAUSE`): RTL, model and testbench patches, the
+  functional ECO on release 1.2's database, its own checks and views, and
+  SIGNOFF PASS of its configuration (design review E1 to E5).
+- Surviving mutant 113 of release 1.3's draw, now caught by a slot of the
+  `saturation` run ([record](runs/mutants.rst)).
+- The README is cut to what the requirements ask for (design review H5).
 - The ECO route crash after a hold repair (run `eco_extract`).
 
 The following items are open:
 
-- No CI replay has run since the release 1.2 commits, which change only
-  parts that `make ci` does not run. The last replay, of e605089, passed.
+- Release 1.3 has no release run yet (one `make signoff` in a fresh clone
+  of one commit) and its release bars have not run. Its figures come from
+  `make eco-layout` on the saved stages of run `release_1_2`.
+- No CI replay has run since the release 1.3 commits, which add `ci-eco`
+  to `make ci`. The last replay, of e605089, passed.
+- The flow's own timing sessions cannot place the new cells of
+  `u_sequencer/u_causes`, a module that release 1.2's database lacks, so
+  they read those nets without parasitics. Sign-off reads the layout flat
+  and finds every net annotated.
+- A hand-planted mutant of the new logic (the cause bits taken outside the
+  snapshot) survives the patched testbench.
 - The record of release 1.2 was written at 52171ca, one commit after the
   layout's 63fcb43. The flow's global-route database differs from run
   `hold_eco`'s in 60 KB for a reason not found, though the detailed routes
@@ -105,13 +129,12 @@ The following items are open:
 - The input arcs of the Liberty models carry no OCV derate (integration
   notes, section 10), the settling time of `scan_en` is not measured, and
   no flat timing of the block inside a parent has been run.
-- Five drawn mutants survive (7, 13, 99, 106, 107). No allowed input was
-  found to make one change an output, and sign-off's prover left all five
+- Five drawn mutants survive (7, 13, 99, 106, 107 of release 1.2, drawn
+  again as 7, 13, 97, 104, 105 in release 1.3). No allowed input was found
+  to make one change an output, and sign-off's prover left all five
   undecided ([record](runs/mutants.rst)).
 - The design synthesizes to 112,727 cells against the customer's estimate
   of about 50,000 placed cells (design specification, section 7.1).
-- Release 1.3 (REJECT_CAUSE register, a functional ECO on release 1.2) is
-  in progress and not signed off.
 
 ## 4 Tools
 
@@ -126,12 +149,16 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-Its six parts (`ci-signoff`, `four-state`, `elaboration`, `inverter-block`,
-`ci-flow`, `ci-early`) run side by side on at most 15 cores. The flow in CI
+Its seven parts (`ci-signoff`, `four-state`, `elaboration`,
+`inverter-block`, `ci-flow`, `ci-early`, `ci-eco`) run side by side on at
+most 15 cores. `ci-eco` applies release 1.3's patches to a copy and runs
+that copy's design and bench checks. The flow in CI
 stops at global placement in its own variant `ci`. A replay in a clean
 clone of 1cd634b took 1,471 s ([run `ci_parallel`](runs/ci_parallel.rst)).
 
-`make signoff FLOW_VARIANT=NAME` builds the layout to its GDS, rebuilding
+`make signoff` signs off release 1.2 (`make signoff-release`) and then
+release 1.3 (`make signoff-eco`). `make signoff-release FLOW_VARIANT=NAME`
+builds the layout to its GDS, rebuilding
 only the stages whose inputs changed, runs the own checks on the final
 database, builds the views and runs every check of `signoff run` in both
 modes at every corner. It stops before `signoff run` when a rebuilt view
@@ -146,6 +173,13 @@ hold on it and routes the changed nets again.
 `make eco-copy ECO_FROM=NAME FLOW_VARIANT=NEW` runs it on a copy of a
 routed variant, and `SAKER_ECO_HOLD=LIST` adds a delay cell in front of
 each register pin of a list written by `scripts/eco_hold_list.py`.
+
+Release 1.3 has its own targets: `make eco-tree` applies the patches of
+`eco/rejection_causes` to a copy under `build/eco` and fails on one that
+does not apply exactly, `make eco-bench` runs the patched testbench, and
+`make eco-layout` synthesizes the patched RTL, copies the changed cones
+into release 1.2's final database and repairs and routes them in two
+rounds (design specification, section 9).
 
 The own checks are also make targets (`check-slices`, `scan-shift`,
 `vt-share`, `hold-cells`, `check-floorplan`, `four-state`).
