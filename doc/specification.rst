@@ -659,3 +659,22 @@ such a net before the detailed route. The second round extracts the routed
 result and, with the same script, repairs any endpoint under 10 ps of hold
 or 20 ps of setup, and routes again only if it changed anything. The 140 or
 so endpoints of release 1.2 that lie between 10 and 13 ps get no cell.
+
+9.3 Result
+----------
+
+Run ``rejection_causes`` added 179 cells (173 of the function, 15 of them
+flip-flops, and 6 HB1 hold cells on the new scan links) and removed 67. The
+following table gives its figures against the goals of release 1.3.
+
+.. table:: Goals of release 1.3
+
+   ========================  ==============  ==============
+   Figure                    Goal            Run
+   ========================  ==============  ==============
+   setup, SS                 +17.3 ps        +23.5 ps
+   hold, every corner        +10.0 ps        +10.5 ps (FF)
+   cell area                 15,900 um2      15,772 um2
+   power, workload           102.12 mW       101.27 mW
+   cells added               300             179
+   ========================  ==============  ==============
