@@ -35,7 +35,7 @@ release 1.3 against the figure measured on release 1.3, in run
 
 | Target | Specification | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 31 passed, `signoff/pending` empty |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 30 passed, `signoff/pending` empty |
 | Release bars | SIGNOFF PASS with `--release` | not run for release 1.3 (release 1.2: SIGNOFF PASS, record 19 of 19) |
 | Setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | +23.5 ps at SS |
 | Hold, extracted, both modes | met at every corner | +10.5 ps at FF |
@@ -104,8 +104,9 @@ The following items are open:
 - Release 1.3 has no release run yet (one `make signoff` in a fresh clone
   of one commit) and its release bars have not run. Its figures come from
   `make eco-layout` on the saved stages of run `release_1_2`.
-- No CI replay has run since the release 1.3 commits, which add `ci-eco`
-  to `make ci`. The last replay, of e605089, passed.
+- CI takes 25 to 27 minutes against the aim of 20 (design review H3). A
+  replay of 880a00e in a clean clone with an empty HOME passed its seven
+  parts in 1,598 s, beside a sign-off run on 10 threads.
 - The flow's own timing sessions cannot place the new cells of
   `u_sequencer/u_causes`, a module that release 1.2's database lacks, so
   they read those nets without parasitics. Sign-off reads the layout flat
@@ -119,7 +120,6 @@ The following items are open:
 - `repair_timing -hold` ends with RSZ-0064 and leaves endpoints under the
   margin for the HB1 fallback rounds, which put four cells on each of five
   scan input paths (20 cells, about 2 um2).
-- CI takes about 25 minutes against the aim of 20 (design review H3).
 - Sign-off's `ir` check cannot run on a placed database, because its power
   analysis extracts the routed nets (signoff 1.6d). The grid was judged
   before routing with sign-off's IR script of full pass 2.
@@ -154,7 +154,8 @@ Its seven parts (`ci-signoff`, `four-state`, `elaboration`,
 most 15 cores. `ci-eco` applies release 1.3's patches to a copy and runs
 that copy's design and bench checks. The flow in CI
 stops at global placement in its own variant `ci`. A replay in a clean
-clone of 1cd634b took 1,471 s ([run `ci_parallel`](runs/ci_parallel.rst)).
+clone of 1cd634b took 1,471 s ([run `ci_parallel`](runs/ci_parallel.rst)),
+one of 880a00e with `ci-eco` 1,598 s beside a sign-off run.
 
 `make signoff` signs off release 1.2 (`make signoff-release`) and then
 release 1.3 (`make signoff-eco`). `make signoff-release FLOW_VARIANT=NAME`
