@@ -97,7 +97,9 @@ annotated.
 ``levels`` and ``faults`` not applicable, and failed ``rebuilt``, because
 the views were not committed yet, and ``record``, which had no row of the
 configuration. The views were then committed (a9b8fd9) and the run was
-repeated with ``--record`` (section 6). ``equiv`` proved the final netlist
+repeated with ``--record`` at that commit (excerpt
+``runs/rejection_causes_signoff.txt``): SIGNOFF PASS, 30 passed, with
+``record`` not applicable while it writes ``runs/signoff.csv``. ``equiv`` proved the final netlist
 against the patched synthesized netlist, ``crossings`` found the four new
 snapshot bits behind the snapshot handshake, and ``frozen`` passed with 67
 removed gates and 15 new clock sinks under ``except``::
@@ -111,6 +113,13 @@ The worst hold endpoint is now ``u_sequencer/sos_line_q[145]`` at FF
 (+10.455 ps), on the leaf that two of the new flip-flops joined. Its path
 was above +11.47 ps in release 1.2, so the new sinks moved it, and it stays
 above the goal of 10 ps.
+
+The release bars ran on their own at d461a68 (``signoff run
+signoff/saker_irc_eco.toml -D variant=rejection_causes --release``, folder
+``build/signoff/eco_release``, excerpt ``runs/rejection_causes_bars.txt``)::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS saker_irc_eco: 31 passed; not applicable: antenna, levels, faults
 
 5 Before and after
 ==================

@@ -36,7 +36,7 @@ release 1.3 against the figure measured on release 1.3, in run
 | Target | Specification | Measured |
 |---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 30 passed, `signoff/pending` empty |
-| Release bars | SIGNOFF PASS with `--release` | not run for release 1.3 (release 1.2: SIGNOFF PASS, record 19 of 19) |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, record 19 of 19 (at d461a68) |
 | Setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | +23.5 ps at SS |
 | Hold, extracted, both modes | met at every corner | +10.5 ps at FF |
 | Shift mode at 100 MHz | met | setup +6.030 ns at SS, hold +10.5 ps at FF |
@@ -62,15 +62,14 @@ release 1.3 against the figure measured on release 1.3, in run
 ## 2 Releases
 
 Every release is listed in the following table. Each release layout passed
-`signoff run --record`. The release bars of releases 1.0 to 1.2 passed in a
-run of their own.
+`signoff run --record`, and its release bars passed in a run of their own.
 
 | Release | Commit | Run | What changed | Verdict |
 |---|---|---|---|---|
 | 1.0 | bf4e3a2, layout from bc0c112 | [`release`](runs/release.rst) | Hold margin 25 ps (35 ps behind input ports) and setup margin 5 ps | SIGNOFF PASS, bars pass, hold +10.8 ps under full pass 2's +11.1 ps |
 | 1.1 | a178176 | [`eco_r3`](runs/eco_r3.rst), [`repro`](runs/repro.rst) | Two ECO delay cells (`flow/eco_hold.txt`) on the routed layout of release 1.0 | SIGNOFF PASS, bars pass, setup +22.8 ps, hold +13.3 ps |
 | 1.2 | 4740e90, layout from 63fcb43, views 52171ca | [`release_1_2`](runs/release_1_2.rst) | Hold repaired on the extracted routed layout in two ECO rounds | SIGNOFF PASS, goals 9 of 9, bars pass |
-| 1.3 | layout from 4aea900, views a9b8fd9 | [`rejection_causes`](runs/rejection_causes.rst) | `REJECT_CAUSE` at 0x014 and `ID` 0x49524302, a functional ECO on release 1.2 | SIGNOFF PASS of the ECO's configuration, goals 10 of 10; release run and bars not run |
+| 1.3 | layout from 4aea900, views a9b8fd9 | [`rejection_causes`](runs/rejection_causes.rst) | `REJECT_CAUSE` at 0x014 and `ID` 0x49524302, a functional ECO on release 1.2 | SIGNOFF PASS of the ECO's configuration, goals 10 of 10, bars pass; no release run yet |
 
 Run `repro`, one `make signoff` in a fresh clone of 9dd92c8, rebuilt the
 layout of release 1.1 checksum for checksum. Release 1.2's hold repair is
@@ -102,8 +101,8 @@ The following items are closed:
 The following items are open:
 
 - Release 1.3 has no release run yet (one `make signoff` in a fresh clone
-  of one commit) and its release bars have not run. Its figures come from
-  `make eco-layout` on the saved stages of run `release_1_2`.
+  of one commit). Its figures come from `make eco-layout` on the saved
+  stages of run `release_1_2`, and its release bars passed at d461a68.
 - CI takes 25 to 27 minutes against the aim of 20 (design review H3). A
   replay of 880a00e in a clean clone with an empty HOME passed its seven
   parts in 1,598 s, beside a sign-off run on 10 threads.
