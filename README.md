@@ -103,9 +103,9 @@ The following items are open:
 - Release 1.3 has no release run yet (one `make signoff` in a fresh clone
   of one commit). Its figures come from `make eco-layout` on the saved
   stages of run `release_1_2`, and its release bars passed at d461a68.
-- CI takes 25 to 27 minutes against the aim of 20 (design review H3). A
-  replay of 880a00e in a clean clone with an empty HOME passed its seven
-  parts in 1,598 s, beside a sign-off run on 10 threads.
+- CI takes about 25 minutes against the aim of 20 (design review H3). A
+  replay of f31986e in a clean clone with an empty HOME passed its seven
+  parts in 1,475 s on an otherwise idle machine.
 - The flow's own timing sessions cannot place the new cells of
   `u_sequencer/u_causes`, a module that release 1.2's database lacks, so
   they read those nets without parasitics. Sign-off reads the layout flat
@@ -154,7 +154,7 @@ most 15 cores. `ci-eco` applies release 1.3's patches to a copy and runs
 that copy's design and bench checks. The flow in CI
 stops at global placement in its own variant `ci`. A replay in a clean
 clone of 1cd634b took 1,471 s ([run `ci_parallel`](runs/ci_parallel.rst)),
-one of 880a00e with `ci-eco` 1,598 s beside a sign-off run.
+one of f31986e with `ci-eco` 1,475 s.
 
 `make signoff` signs off release 1.2 (`make signoff-release`) and then
 release 1.3 (`make signoff-eco`). `make signoff-release FLOW_VARIANT=NAME`
