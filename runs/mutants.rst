@@ -94,5 +94,68 @@ the mutant planted by hand in a copy of the RTL and assertions off, that run
 fails with 26 output cycles of mismatches (first at cycle 3305), and it
 passes on the unmutated RTL. In RTL simulation with assertions on, the
 assertion ``exponent_range`` stops the mutant at its first zero sum, but the
-netlists carry no assertions. Sign-off's draw has not been run again on the
-new testbench.
+netlists carry no assertions. Sign-off's draw on the testbench with that
+slot (run ``rejection_causes``) caught mutant 113 and left the other five.
+
+Release 1.3: planted mutants of the new logic
+=============================================
+
+Besides sign-off's draw, 19 mutants of the new logic were planted by hand
+in a scratch copy of the patched RTL, each selected by a ``+mutant``
+plusarg, and every run of the patched testbench was run on each. The
+planting script is not part of the repository. Mutant 19 keeps loading
+the cause bits of ``snapshot_hold_q`` from the core in every cycle, so
+that a snapshot can show a cause before its ``ERRORS`` count. It survived
+the testbench of 4a1ab72, whose reads never fell in that window, which
+is about 10 core cycles after each snapshot load.
+
+The ``protocol`` run now ends with the first rejection after a clear swept
+over the snapshot handshake. The handshake runs freely (one round trip
+every 6 ``hclk`` cycles), so rejections 1,243 core cycles apart land 1,027
+ps later against it from step to step, and 28 steps cover 1.2 round trips.
+Each step polls 12 ``REJECT_CAUSE`` reads, each between two ``ERRORS``
+reads, from 60 cycles before the rejection. A read may go unpaired only
+where ``ERRORS`` rose by one between the reads on either side. The run
+grows from 148,958 to 183,806 cycles (about 0.15 s). The spacing is
+derived from the bench's clock periods and must be derived again if they
+change.
+
+The following table gives the runs that fail with each planted mutant, on
+the testbench of 4a1ab72 and on that of 0495997. The unmutated RTL passes
+every run of both.
+
+.. table:: Planted mutants of release 1.3
+
+   ======================  ==========================================  ==========================================
+   Mutant                  Testbench of 4a1ab72                        Testbench of 0495997
+   ======================  ==========================================  ==========================================
+   1, 2, 3, 4, 7, 13, 17   protocol                                    protocol
+   5                       protocol (4 mismatches)                     protocol (2 mismatches)
+   6, 8, 10                protocol, core_reset, fabric_reset          protocol, core_reset, fabric_reset
+   9                       protocol, core_reset                        protocol, core_reset
+   12                      11 runs                                     11 runs
+   14, 15                  5 runs                                      5 runs
+   16                      4 runs                                      4 runs
+   18                      fabric_reset                                fabric_reset
+   11                      survives                                    survives
+   19                      survives                                    protocol (14 mismatches)
+   ======================  ==========================================  ==========================================
+
+With mutant 19 the first message is ``MISMATCH cycle 149558 REJECT_CAUSE
+0x00000005 read between two ERRORS reads of 0: causes and errors
+disagree``. Steps 0 to 8 and 23 to 27 catch it, which are the rejections
+from 2 cycles before to about 9 cycles after a snapshot load.
+
+Mutant 11 keeps ``update`` of ``irc_sequencer_causes`` on in the cycle
+that closes an RB-slot. It changes only ``slot_no_soft_q`` and
+``slot_timing_q`` after that cycle, and both are read only under
+``reject`` of an open RB-slot. Every RB-slot opens with ``start``, which
+loads both registers before any later read, so no output was found to
+change. This argument was made by reading the RTL and is not a proof, so
+mutant 11 stays a survivor.
+
+Sign-off's draw on the testbench of 0495997 (``signoff run
+signoff/saker_irc_eco.toml --only lock,design,bench,coverage,mutants -j 6``
+in a clone of that commit) caught 28 of 30 and 17 of 20 (93.3% and
+85.0%), with survivors 7, 13, 97, 104 and 105 as before. Coverage stayed at
+99.1% of lines and 98.5% of branches.

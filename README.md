@@ -94,7 +94,9 @@ The following items are closed:
   functional ECO on release 1.2's database, its own checks and views, and
   SIGNOFF PASS of its configuration (design review E1 to E5).
 - Surviving mutant 113 of release 1.3's draw, now caught by a slot of the
-  `saturation` run ([record](runs/mutants.rst)).
+  `saturation` run, and planted mutant 19 (the cause bits taken outside the
+  snapshot), caught by a sweep over the snapshot handshake in the
+  `protocol` run since 0495997 ([record](runs/mutants.rst)).
 - The README is cut to what the requirements ask for (design review H5).
 - The ECO route crash after a hold repair (run `eco_extract`).
 
@@ -110,8 +112,9 @@ The following items are open:
   `u_sequencer/u_causes`, a module that release 1.2's database lacks, so
   they read those nets without parasitics. Sign-off reads the layout flat
   and finds every net annotated.
-- A hand-planted mutant of the new logic (the cause bits taken outside the
-  snapshot) survives the patched testbench.
+- Mutant 11 of the 19 planted by hand in the new logic (`update` left on
+  in the cycle that closes an RB-slot) survives the patched testbench. It
+  is argued to change no output, without proof.
 - The record of release 1.2 was written at 52171ca, one commit after the
   layout's 63fcb43. The flow's global-route database differs from run
   `hold_eco`'s in 60 KB for a reason not found, though the detailed routes
