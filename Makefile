@@ -345,10 +345,12 @@ ci:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out build/signoff/ci
 
-# Release 1.3's patches applied to a copy, and its design and testbench
+# Release 1.3's patches applied to a copy, the proof of its planted
+# mutant 11, and its design and testbench
 ci-eco:
 	tests/eco/fault.sh
 	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory eco-proof
 	signoff run signoff/saker_irc_eco.toml --only design,bench -j $(CI_ECO_CORES) --out build/signoff/ci_eco
 
 # Synthesis, floorplan and global placement, each stage only where its

@@ -150,9 +150,14 @@ Mutant 11 keeps ``update`` of ``irc_sequencer_causes`` on in the cycle
 that closes an RB-slot. It changes only ``slot_no_soft_q`` and
 ``slot_timing_q`` after that cycle, and both are read only under
 ``reject`` of an open RB-slot. Every RB-slot opens with ``start``, which
-loads both registers before any later read, so no output was found to
-change. This argument was made by reading the RTL and is not a proof, so
-mutant 11 stays a survivor.
+loads both registers before any later read. ``make eco-proof``
+(``tests/eco/update_proof.py``) proves this on the whole patched sequencer
+with SymbiYosys: shadow registers that gather as the mutant does equal the
+real ones whenever an RB-slot is open, and give the same new causes in
+every cycle after a reset (k-induction, passed at step 4 in about 3 s). A
+shadow loaded with the wrong polarity fails the same proof
+(``--fault``). Mutant 11 is therefore equivalent after the first reset, and
+no test can catch it. CI runs both.
 
 Sign-off's draw on the testbench of 0495997 (``signoff run
 signoff/saker_irc_eco.toml --only lock,design,bench,coverage,mutants -j 6``

@@ -161,9 +161,9 @@ ECO, both from sign-off.
 - The new cells of ``u_sequencer/u_causes`` stand in the top module of the
   database under hierarchical names (section 3), so the flow's own timing
   reads their nets without parasitics.
-- Mutant 11 of a hand-planted set for the new logic (``update`` left on in
-  the closing cycle) survives the patched testbench. It is argued to change
-  no output, without proof. Mutant 19 of that set (the cause bits taken
-  outside the snapshot) survived the testbench of this run and is caught by
-  the handshake sweep of 0495997 (Surviving mutants of the sign-off draw,
-  section on the planted mutants of release 1.3).
+- Two mutants of a hand-planted set for the new logic survived the
+  testbench of this run. Mutant 19 (the cause bits taken outside the
+  snapshot) is caught by the handshake sweep of 0495997, and mutant 11
+  (``update`` left on in the closing cycle) is proved equivalent by ``make
+  eco-proof`` (Surviving mutants of the sign-off draw, section on the
+  planted mutants of release 1.3).

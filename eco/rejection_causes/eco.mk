@@ -47,6 +47,13 @@ eco-bench: $(ECO_TREE)/design.json
 	  BENCH_RTL="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_TREE)/design.json'))['files']))")" \
 	  CASE_FILES= BENCH_ARGS="+cases=$(patsubst $(ROOT)/%,%,$(ECO_TREE))/tests/cases/"
 
+# The update in the closing cycle of an RB-slot changes no cause
+# (planted mutant 11), proved on the patched sequencer
+.PHONY: eco-proof
+eco-proof: $(ECO_TREE)/design.json
+	python3 $(ROOT)/tests/eco/update_proof.py
+	python3 $(ROOT)/tests/eco/update_proof.py --fault
+
 # The layout rules below name the ECO variant's files, which the flow's own
 # rules also name when FLOW_VARIANT is the ECO variant (in the own checks of
 # make signoff-eco). Those runs only read the files, so the rules are left

@@ -96,7 +96,8 @@ The following items are closed:
 - Surviving mutant 113 of release 1.3's draw, now caught by a slot of the
   `saturation` run, and planted mutant 19 (the cause bits taken outside the
   snapshot), caught by a sweep over the snapshot handshake in the
-  `protocol` run since 0495997 ([record](runs/mutants.rst)).
+  `protocol` run since 0495997. Planted mutant 11 is proved equivalent by
+  `make eco-proof` ([record](runs/mutants.rst)).
 - The README is cut to what the requirements ask for (design review H5).
 - The ECO route crash after a hold repair (run `eco_extract`).
 
@@ -112,9 +113,6 @@ The following items are open:
   `u_sequencer/u_causes`, a module that release 1.2's database lacks, so
   they read those nets without parasitics. Sign-off reads the layout flat
   and finds every net annotated.
-- Mutant 11 of the 19 planted by hand in the new logic (`update` left on
-  in the cycle that closes an RB-slot) survives the patched testbench. It
-  is argued to change no output, without proof.
 - The record of release 1.2 was written at 52171ca, one commit after the
   layout's 63fcb43. The flow's global-route database differs from run
   `hold_eco`'s in 60 KB for a reason not found, though the detailed routes
@@ -141,9 +139,9 @@ The following items are open:
 ## 4 Tools
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts,
-Yosys, Verilator, Icarus Verilog and KLayout. The machine's `signoff`
-command is the project's sign-off, and only its SIGNOFF PASS signs the
-design off.
+Yosys with SymbiYosys and Yices, Verilator, Icarus Verilog and KLayout. The
+machine's `signoff` command is the project's sign-off, and only its SIGNOFF
+PASS signs the design off.
 
 ## 5 Build and test
 
@@ -179,7 +177,8 @@ each register pin of a list written by `scripts/eco_hold_list.py`.
 
 Release 1.3 has its own targets: `make eco-tree` applies the patches of
 `eco/rejection_causes` to a copy under `build/eco` and fails on one that
-does not apply exactly, `make eco-bench` runs the patched testbench, and
+does not apply exactly, `make eco-bench` runs the patched testbench,
+`make eco-proof` proves planted mutant 11 equivalent, and
 `make eco-layout` synthesizes the patched RTL, copies the changed cones
 into release 1.2's final database and repairs and routes them in two
 rounds (design specification, section 9).
