@@ -229,6 +229,22 @@ check-flow:
 scan-enable-slew:
 	SAKER_ODB=$(CHECK_ODB) $(call ORFS_RUN,scan_enable_slew.tcl)
 
+# Setup and hold of scan_en at its port, from the extracted views of the
+# variant, one session a corner
+SETTLE_DIR = $(FLOW_BUILD)/scan_settle/$(FLOW_VARIANT)
+
+.PHONY: scan-enable-settle
+scan-enable-settle:
+	mkdir -p $(SETTLE_DIR)
+	for corner in ss:slow ff:fast; do \
+	  SAKER_ODB=$(CHECK_ODB) SAKER_SPEF=$(FLOW_BUILD)/views/$(FLOW_VARIANT)/saker_irc_$${corner%%:*}.spef \
+	    SAKER_CORNER=$${corner#*:} SAKER_SETTLE_SDC=$(ROOT)/constraints/shift.sdc \
+	    SAKER_REPORT=$(SETTLE_DIR)/$${corner%%:*}.txt \
+	    $(ORFS) run RUN_LOG_NAME_STEM=scan_enable_settle_$${corner%%:*} RUN_SCRIPT=$(ROOT)/scripts/scan_enable_settle.tcl \
+	    || exit 1; \
+	done
+	cat $(SETTLE_DIR)/ss.txt $(SETTLE_DIR)/ff.txt
+
 # ----------------------------------------------------------------------------
 # Pictures and cleaning
 # ----------------------------------------------------------------------------

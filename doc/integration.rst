@@ -299,8 +299,28 @@ every scan flop takes its scan input, every clock gate is open and the
 SRAMs' clock and write enables are held low, so the memory contents are
 not part of any chain. Sign-off holds ``scan_en`` by case analysis in each
 mode, so the change of ``scan_en`` itself is not a timed path, and the
-tester must leave it time to settle before the next clock edge. No settling
-time has been measured.
+tester must leave it time to settle before the next clock edge.
+
+The following table gives the setup and hold times of ``scan_en`` at its
+pin, against the clock edge at the ``clk`` and ``hclk`` pins, on the
+extracted layout of release 1.3 with the shift mode's derates and
+uncertainty (``make scan-enable-settle``, run ``rejection_causes``). A
+negative hold time means that ``scan_en`` may change that long before the
+edge.
+
+.. table:: scan_en at its pin
+
+   ======  =====  ==========  =========  ========================================
+   Corner  Clock  Setup (ps)  Hold (ps)  Worst setup endpoint
+   ======  =====  ==========  =========  ========================================
+   SS      clk    605.1       148.0      ``u_chest_buffer/u_second/wen_in``
+   SS      hclk   360.5       -41.5      ``u_regs/u_snapshot_gate/u_icg/SE``
+   FF      clk    406.0       82.6       ``u_chest_buffer/u_second/wen_in``
+   FF      hclk   252.9       -46.8      ``u_regs/u_snapshot_gate/u_icg/SE``
+   ======  =====  ==========  =========  ========================================
+
+The hold time at ``clk`` comes from the clock's insertion delay, which
+``scan_en`` does not see (worst at ``u_inverter/u_fma/kept7_i_q[15]``).
 
 ``scan_en`` drives every scan flop and clock gate through a buffer tree of
 586 cells (512 ``BUFx4f`` and 74 ``BUFx12f``) in run ``release``, with its
@@ -343,7 +363,6 @@ README carries their current state.
 * The worst hold slack is +11.5 ps at FF, at
   ``u_weights/g_lane[5].u_lane/product_sum_q[29]`` (release 1.1: +13.3 ps).
   No flat timing of the block inside a parent has been run.
-* The settling time of ``scan_en`` before a clock edge is not measured.
 * The setup and hold arcs of the Liberty models hold no OCV derate, so hold
   at the inputs on the models is optimistic by up to 5% of the clock
   latency and data delay inside the block. Hold at the inputs should be

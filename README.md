@@ -127,8 +127,8 @@ The following items are open:
   cycles, not on a proof.
 - The DRC deck runs only on the sample of windows that signoff draws.
 - The input arcs of the Liberty models carry no OCV derate (integration
-  notes, section 10), the settling time of `scan_en` is not measured, and
-  no flat timing of the block inside a parent has been run.
+  notes, section 10), and no flat timing of the block inside a parent has
+  been run.
 - Five drawn mutants survive (7, 13, 99, 106, 107 of release 1.2, drawn
   again as 7, 13, 97, 104, 105 in release 1.3). No allowed input was found
   to make one change an output, and sign-off's prover left all five
@@ -186,7 +186,8 @@ rounds (design specification, section 9).
 The own checks are also make targets (`check-slices`, `scan-shift`,
 `vt-share`, `hold-cells`, `check-floorplan`, `four-state`).
 `make views-check` reads the views back as integration would.
-`make flow-report`, `flow-images`, `floorplan-image` and
-`integration-tables` give the reports, pictures and tables of the
+`make flow-report`, `flow-images`, `floorplan-image`,
+`integration-tables` and `scan-enable-settle` (the setup and hold of
+`scan_en` at its pin) give the reports, pictures and tables of the
 integration notes. `make bench` runs the
 testbench, and `make cases` regenerates its cases.
