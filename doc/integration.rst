@@ -321,6 +321,8 @@ edge.
 
 The hold time at ``clk`` comes from the clock's insertion delay, which
 ``scan_en`` does not see (worst at ``u_inverter/u_fma/kept7_i_q[15]``).
+The measurement fails when a clock has no path from ``scan_en``, as it did
+on a copy of the constraints without ``hclk``.
 
 ``scan_en`` drives every scan flop and clock gate through a buffer tree of
 586 cells (512 ``BUFx4f`` and 74 ``BUFx12f``) in run ``release``, with its

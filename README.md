@@ -108,7 +108,10 @@ The following items are open:
   stages of run `release_1_2`, and its release bars passed at d461a68.
 - CI takes about 25 minutes against the aim of 20 (design review H3). A
   replay of f31986e in a clean clone with an empty HOME passed its seven
-  parts in 1,475 s on an otherwise idle machine.
+  parts in 1,475 s on an otherwise idle machine. Synthesis (8 min, of
+  which ABC takes 389 s, one module at a time) and global placement
+  (471 s at 5 threads in CI, 501 s at 12 in run `release_1_2`, so more
+  threads do not shorten it) lie on its critical path.
 - The flow's own timing sessions cannot place the new cells of
   `u_sequencer/u_causes`, a module that release 1.2's database lacks, so
   they read those nets without parasitics. Sign-off reads the layout flat
