@@ -152,12 +152,66 @@ ECO, both from sign-off.
    ECO route                           \-                  37 min 50 s, 4 iterations
    ==================================  ==================  ==================
 
-6 Not done or not checked
+6 Release run
+=============
+
+Run ``release_1_3`` is the release run of release 1.3: one ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone of 4a1ab72, at the flow's 12
+threads, from 19:00:25 to 22:21:20 UTC (3 h 21 min, excerpt
+``runs/release_1_3_signoff.txt``). Its ``build/`` started as a copy of run
+``release_1_2``'s ``flow`` folder (results, logs, reports, objects, plan,
+stamps and views of variant ``base``), with nothing of variant
+``rejection_causes``.
+
+Content checksums of the build folder before and after the run show what
+was rebuilt. No stage of variant ``base`` was rebuilt. Its views were
+written again, because the clone's scripts are newer than the copied
+files, and every committed view equalled the rebuilt one (only the SPEF
+headers' dates changed). Every stage of variant ``rejection_causes`` was
+built: the patched tree, synthesis (9 min 5 s), the start, its
+extraction, the edit, both repair rounds and routes, finish and GDS
+(20:04 to 21:30), then its own checks and views. The ECO route again met
+2,617, 136, 111 and 0 violations, in 41 min 17 s, with 532,482 um of
+wire.
+
+.. table:: Results of run release_1_3
+
+   ============================  ============================================
+   Step                          Result
+   ============================  ============================================
+   own checks, base              slices, scan shift (12,726 flops), SLVT, hold
+                                 cells (3,016), floorplan, four-state pass
+   signoff-release               SIGNOFF PASS, 29 passed
+   own checks, ECO               slices, scan shift (12,741 flops), SLVT, hold
+                                 cells (3,022), floorplan, four-state pass
+   signoff-eco                   SIGNOFF PASS, 30 passed, goals 10 of 10
+   ``runs/signoff.csv``          rewritten by both runs, unchanged
+   ============================  ============================================
+
+Every figure of section 5 came out the same. The synthesized netlist
+differs from run ``rejection_causes``'s only in the source paths of its
+attributes, and ``1_synth.odb``, ``5_6_start.odb`` and ``5_6_function.odb``
+are equal byte for byte. From the first repair round on the databases
+differ in their bytes but not in their content: a dump of every instance
+(master, place, orientation, status) and every net (connections, guides
+and a hash of its wire) is equal at ``5_6_eco_grt.odb`` and at
+``5_route.odb``. The repair scripts remove the wires of ``lsort -unique``
+over OpenROAD object handles, whose order follows memory addresses, so
+the database's internal order changes from run to run. The views are equal
+to the committed ones and to run ``rejection_causes``'s, except the SPEF
+headers' dates and the GDS, which differs in 1,128 bytes while KLayout's
+layout comparison (``LayoutDiff`` with smart cell mapping) finds the two
+layouts equal.
+
+The release bars ran on their own in the same clone and build
+(``signoff run signoff/saker_irc_eco.toml -D variant=rejection_causes
+--release -j 12``, excerpt ``runs/release_1_3_bars.txt``).
+
+7 Not done or not checked
 =========================
 
-- The release run of release 1.3, one ``make signoff`` in a fresh clone,
-  has not run. The figures above come from ``make eco-layout`` in a copy of
-  the working tree whose release 1.2 stages came from run ``release_1_2``.
+- The repair rounds of the ECO give a database equal in content but not
+  in bytes from run to run (section 6).
 - The new cells of ``u_sequencer/u_causes`` stand in the top module of the
   database under hierarchical names (section 3), so the flow's own timing
   reads their nets without parasitics.

@@ -21,21 +21,24 @@ bit-ordered slices outlined (`make floorplan-image`). The layout is release
 1.2's with 179 cells added and 67 removed, so the routed metal of
 `runs/release_1_2.png` still shows it.
 
-The figures below come from run `rejection_causes`
-([record](runs/rejection_causes.rst)), release 1.3, which is `make
-eco-layout` on the stages of run `release_1_2` with the flow scripts of
-commit 4aea900. Its views were committed at a9b8fd9, and its sign-off with
-`--record` ran at that commit with the documents of the next one.
+The figures below come from run `release_1_3`, the release run of release
+1.3: one `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 4a1ab72,
+whose build folder started from run `release_1_2`'s saved stages
+([record](runs/rejection_causes.rst), section 6). It rebuilt no stage of
+release 1.2, signed release 1.2 off again, built the ECO from release
+1.2's final database and signed it off, and every figure equals that of
+run `rejection_causes`, the ECO's first run. The later commits add tests,
+checks and documents, and change no layout script.
 
 ## 1 Targets and results
 
 The following table gives each target of the design specification and of
 release 1.3 against the figure measured on release 1.3, in run
-`rejection_causes` unless a row names another run or bench.
+`release_1_3` unless a row names another run or bench.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 30 passed, `signoff/pending` empty |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 30 passed, and of `signoff/saker_irc.toml` (release 1.2), 29 passed, `signoff/pending` empty |
 | Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, record 19 of 19 (at d461a68) |
 | Setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | +23.5 ps at SS |
 | Hold, extracted, both modes | met at every corner | +10.5 ps at FF |
@@ -69,7 +72,7 @@ Every release is listed in the following table. Each release layout passed
 | 1.0 | bf4e3a2, layout from bc0c112 | [`release`](runs/release.rst) | Hold margin 25 ps (35 ps behind input ports) and setup margin 5 ps | SIGNOFF PASS, bars pass, hold +10.8 ps under full pass 2's +11.1 ps |
 | 1.1 | a178176 | [`eco_r3`](runs/eco_r3.rst), [`repro`](runs/repro.rst) | Two ECO delay cells (`flow/eco_hold.txt`) on the routed layout of release 1.0 | SIGNOFF PASS, bars pass, setup +22.8 ps, hold +13.3 ps |
 | 1.2 | 4740e90, layout from 63fcb43, views 52171ca | [`release_1_2`](runs/release_1_2.rst) | Hold repaired on the extracted routed layout in two ECO rounds | SIGNOFF PASS, goals 9 of 9, bars pass |
-| 1.3 | layout from 4aea900, views a9b8fd9 | [`rejection_causes`](runs/rejection_causes.rst) | `REJECT_CAUSE` at 0x014 and `ID` 0x49524302, a functional ECO on release 1.2 | SIGNOFF PASS of the ECO's configuration, goals 10 of 10, bars pass; no release run yet |
+| 1.3 | 4a1ab72, layout from 4aea900, views a9b8fd9 | [`release_1_3`, `rejection_causes`](runs/rejection_causes.rst) | `REJECT_CAUSE` at 0x014 and `ID` 0x49524302, a functional ECO on release 1.2 | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, BARS |
 
 Run `repro`, one `make signoff` in a fresh clone of 9dd92c8, rebuilt the
 layout of release 1.1 checksum for checksum. Release 1.2's hold repair is
@@ -85,7 +88,9 @@ The following items are closed:
 - RTL of every unit at `CPT` = 2, bit-exact in its unit test and frozen at
   2c648b8 with one listed change (design specification, section 7.3).
 - Top-level testbench of twelve runs, passing on the RTL and both netlists.
-- Releases 1.0, 1.1 and 1.2, each signed off with its release bars.
+- Releases 1.0 to 1.3, each signed off with its release bars. Release
+  1.3's release run (run `release_1_3`) is one `make signoff` in a fresh
+  clone of 4a1ab72.
 - Own checks on the final database (slices, scan shift, SLVT share, hold
   cells, floorplan, four-state), each seen to fail on a bad input.
 - Hand-off views of run `release_1_2`, committed and equal under `rebuilt`,
@@ -103,9 +108,9 @@ The following items are closed:
 
 The following items are open:
 
-- Release 1.3 has no release run yet (one `make signoff` in a fresh clone
-  of one commit). Its figures come from `make eco-layout` on the saved
-  stages of run `release_1_2`, and its release bars passed at d461a68.
+- The ECO's repair rounds give databases that are equal in content but not
+  in bytes from run to run, because they remove wires in the order of
+  OpenROAD's object handles (run record of release 1.3, section 6).
 - CI takes about 25 minutes against the aim of 20 (design review H3). A
   replay of f31986e in a clean clone with an empty HOME passed its seven
   parts in 1,475 s on an otherwise idle machine. Synthesis (8 min, of
@@ -119,7 +124,8 @@ The following items are open:
 - The record of release 1.2 was written at 52171ca, one commit after the
   layout's 63fcb43. The flow's global-route database differs from run
   `hold_eco`'s in 60 KB for a reason not found, though the detailed routes
-  built from both are equal.
+  built from both are equal. Whether the order of object handles, which
+  explains the ECO's byte differences, also explains this was not checked.
 - `repair_timing -hold` ends with RSZ-0064 and leaves endpoints under the
   margin for the HB1 fallback rounds, which put four cells on each of five
   scan input paths (20 cells, about 2 um2).
