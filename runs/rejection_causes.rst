@@ -205,7 +205,11 @@ layouts equal.
 
 The release bars ran on their own in the same clone and build
 (``signoff run signoff/saker_irc_eco.toml -D variant=rejection_causes
---release -j 12``, excerpt ``runs/release_1_3_bars.txt``).
+--release -j 12``, excerpt ``runs/release_1_3_bars.txt``), from 22:23:18
+to 22:51:25 UTC::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS saker_irc_eco: 31 passed; not applicable: antenna, levels, faults
 
 7 Not done or not checked
 =========================

@@ -39,7 +39,7 @@ release 1.3 against the figure measured on release 1.3, in run
 | Target | Specification | Measured |
 |---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 30 passed, and of `signoff/saker_irc.toml` (release 1.2), 29 passed, `signoff/pending` empty |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, record 19 of 19 (at d461a68) |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, record 19 of 19 (run `release_1_3`, in its clone of 4a1ab72) |
 | Setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | +23.5 ps at SS |
 | Hold, extracted, both modes | met at every corner | +10.5 ps at FF |
 | Shift mode at 100 MHz | met | setup +6.030 ns at SS, hold +10.5 ps at FF |
@@ -72,7 +72,7 @@ Every release is listed in the following table. Each release layout passed
 | 1.0 | bf4e3a2, layout from bc0c112 | [`release`](runs/release.rst) | Hold margin 25 ps (35 ps behind input ports) and setup margin 5 ps | SIGNOFF PASS, bars pass, hold +10.8 ps under full pass 2's +11.1 ps |
 | 1.1 | a178176 | [`eco_r3`](runs/eco_r3.rst), [`repro`](runs/repro.rst) | Two ECO delay cells (`flow/eco_hold.txt`) on the routed layout of release 1.0 | SIGNOFF PASS, bars pass, setup +22.8 ps, hold +13.3 ps |
 | 1.2 | 4740e90, layout from 63fcb43, views 52171ca | [`release_1_2`](runs/release_1_2.rst) | Hold repaired on the extracted routed layout in two ECO rounds | SIGNOFF PASS, goals 9 of 9, bars pass |
-| 1.3 | 4a1ab72, layout from 4aea900, views a9b8fd9 | [`release_1_3`, `rejection_causes`](runs/rejection_causes.rst) | `REJECT_CAUSE` at 0x014 and `ID` 0x49524302, a functional ECO on release 1.2 | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, BARS |
+| 1.3 | 4a1ab72, layout from 4aea900, views a9b8fd9 | [`release_1_3`, `rejection_causes`](runs/rejection_causes.rst) | `REJECT_CAUSE` at 0x014 and `ID` 0x49524302, a functional ECO on release 1.2 | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass |
 
 Run `repro`, one `make signoff` in a fresh clone of 9dd92c8, rebuilt the
 layout of release 1.1 checksum for checksum. Release 1.2's hold repair is
