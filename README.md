@@ -111,9 +111,9 @@ The following items are open:
 - The ECO's repair rounds give databases that are equal in content but not
   in bytes from run to run, because they remove wires in the order of
   OpenROAD's object handles (run record of release 1.3, section 6).
-- CI takes about 25 minutes against the aim of 20 (design review H3). A
-  replay of f31986e in a clean clone with an empty HOME passed its seven
-  parts in 1,475 s on an otherwise idle machine. Synthesis (8 min, of
+- CI takes 23 to 25 minutes against the aim of 20 (design review H3). A
+  replay of d57c0c6 in a clean clone with an empty HOME passed its seven
+  parts in 1,361 s on an otherwise idle machine (f31986e: 1,475 s). Synthesis (8 min, of
   which ABC takes 389 s, one module at a time) and global placement
   (471 s at 5 threads in CI, 501 s at 12 in run `release_1_2`, so more
   threads do not shorten it) lie on its critical path.
@@ -164,7 +164,8 @@ most 15 cores. `ci-eco` applies release 1.3's patches to a copy and runs
 that copy's design and bench checks. The flow in CI
 stops at global placement in its own variant `ci`. A replay in a clean
 clone of 1cd634b took 1,471 s ([run `ci_parallel`](runs/ci_parallel.rst)),
-one of f31986e with `ci-eco` 1,475 s.
+one of f31986e with `ci-eco` 1,475 s, and one of d57c0c6 with the proof of
+`ci-eco` 1,361 s.
 
 `make signoff` signs off release 1.2 (`make signoff-release`) and then
 release 1.3 (`make signoff-eco`). `make signoff-release FLOW_VARIANT=NAME`
