@@ -294,6 +294,7 @@ clean-flow:
 # ----------------------------------------------------------------------------
 
 include $(ROOT)/flow/views.mk
+include $(ROOT)/flow/parent.mk
 
 # ----------------------------------------------------------------------------
 # Release 1.3, an ECO on release 1.2
@@ -350,16 +351,21 @@ CI_ECO_CORES      := 2
 
 CI_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(CI_VARIANT)
 
-.PHONY: ci ci-signoff ci-eco ci-place ci-legal ci-legalize ci-flow ci-early \
+.PHONY: ci ci-signoff ci-eco ci-parent ci-place ci-legal ci-legalize ci-flow ci-early \
         ci-check-flow ci-check-floorplan ci-floorplan-fault ci-check-slices ci-slices-fault ci-scan-enable-slew
 
 ci:
 	$(MAKE) --no-print-directory --keep-going --output-sync=target -j $(CI_JOBS) \
-	  ci-signoff four-state elaboration inverter-block ci-flow ci-early ci-eco
-	@echo "ci: 7 passed, 0 failed"
+	  ci-signoff four-state elaboration inverter-block ci-flow ci-early ci-eco ci-parent
+	@echo "ci: 8 passed, 0 failed"
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out build/signoff/ci
+
+# The parent timing needs a layout, so CI runs only the self-test of its
+# comparison.
+ci-parent:
+	python3 flow/parent/test_compare.py
 
 # Release 1.3's patches applied to a copy, the proof of its planted
 # mutant 11, and its design and testbench
@@ -429,22 +435,45 @@ ci-early: ci-place
 
 FINAL_ODB := $(RESULTS)/6_final.odb
 
-.PHONY: signoff signoff-release signoff-eco
-signoff: signoff-release signoff-eco
+.PHONY: signoff signoff-release signoff-eco signoff-checks signoff-checks-release signoff-checks-eco
 
-# Own checks, views and sign-off of one layout
-# $(call signoff_layout,VARIANT,FINAL_ODB,PLACED_ODB,FOUR_STATE_DESIGN,CONFIG,OUT)
-define signoff_layout
+# The own checks, views and parent timing of both layouts run side by side.
+# The two sign-off runs follow one at a time, since each holds up to about
+# 28 GB at its peak.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -j 2 signoff-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-run-release || status=1; \
+	$(MAKE) --no-print-directory signoff-run-eco || status=1; \
+	exit $$status
+
+signoff-checks: signoff-checks-release signoff-checks-eco
+signoff-release: signoff-checks-release
+	$(MAKE) --no-print-directory signoff-run-release
+signoff-eco: signoff-checks-eco
+	$(MAKE) --no-print-directory signoff-run-eco
+
+# Own checks, views and parent timing of one layout
+# $(call signoff_checks,VARIANT,FINAL_ODB,PLACED_ODB,FOUR_STATE_DESIGN)
+define signoff_checks
 	status=0; \
 	for check in "check-slices CHECK_ODB=$(2)" \
 	             "scan-shift CHECK_ODB=$(2) SCAN_OUT=build/scan/$(1)" \
 	             "vt-share CHECK_ODB=$(2)" \
 	             "hold-cells CHECK_ODB=$(2)" \
 	             "check-floorplan CHECK_ODB=$(3)" \
-	             "four-state FOUR_STATE_DESIGN=$(4)"; do \
+	             "four-state FOUR_STATE_DESIGN=$(4)" \
+	             "views" \
+	             "parent-timing" \
+	             "parent-timing-fault"; do \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(1) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(1) views || { echo "views failed"; status=1; }; \
+	exit $$status
+endef
+
+# Sign-off of one layout, unless a rebuilt view differs from the committed one
+# $(call signoff_layout,VARIANT,CONFIG,OUT)
+define signoff_layout
 	commit_dir=$$($(MAKE) --no-print-directory -s FLOW_VARIANT=$(1) print-views-commit-dir); \
 	stale=0; \
 	for file in $(VIEWS_COMMITTED); do \
@@ -452,22 +481,26 @@ define signoff_layout
 	done; \
 	if [ $$stale = 1 ] && [ "$(SIGNOFF_STALE_VIEWS)" != run ]; then \
 	  echo "signoff not run: rebuilt would fail; make views-update FLOW_VARIANT=$(1), commit, and make signoff again (SIGNOFF_STALE_VIEWS=run runs it anyway)"; \
-	  status=1; \
-	else \
-	  signoff run $(5) -D variant=$(1) -j $(SIGNOFF_CORES) --out $(6) $(SIGNOFF_ARGS) || status=1; \
+	  exit 1; \
 	fi; \
-	exit $$status
+	signoff run $(2) -D variant=$(1) -j $(SIGNOFF_CORES) --out $(3) $(SIGNOFF_ARGS)
 endef
 
-signoff-release: $(RESULTS)/6_final.gds
-	$(call signoff_layout,$(FLOW_VARIANT),$(FINAL_ODB),$(RESULTS)/3_place.odb,design.json,$(SIGNOFF_CONFIG),build/signoff/full)
+signoff-checks-release: $(RESULTS)/6_final.gds
+	$(call signoff_checks,$(FLOW_VARIANT),$(FINAL_ODB),$(RESULTS)/3_place.odb,design.json)
+
+signoff-run-release:
+	$(call signoff_layout,$(FLOW_VARIANT),$(SIGNOFF_CONFIG),build/signoff/full)
 
 # Release 1.3: the ECO on release 1.2's layout, with its patched sources.
 # The ECO has no placed stage and keeps release 1.2's floorplan, which its
 # frozen check holds (pins, pin order, outline, placement), so the floorplan
 # check reads release 1.2's placed database.
-signoff-eco: $(ECO_RESULTS)/6_final.gds
-	$(call signoff_layout,$(ECO_VARIANT),$(ECO_RESULTS)/6_final.odb,$(ECO_START)/3_place.odb,$(patsubst $(ROOT)/%,%,$(ECO_TREE))/design.json,signoff/saker_irc_eco.toml,build/signoff/eco)
+signoff-checks-eco: $(ECO_RESULTS)/6_final.gds
+	$(call signoff_checks,$(ECO_VARIANT),$(ECO_RESULTS)/6_final.odb,$(ECO_START)/3_place.odb,$(patsubst $(ROOT)/%,%,$(ECO_TREE))/design.json)
+
+signoff-run-eco:
+	$(call signoff_layout,$(ECO_VARIANT),signoff/saker_irc_eco.toml,build/signoff/eco)
 
 .PHONY: print-views-commit-dir
 print-views-commit-dir:

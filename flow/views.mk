@@ -26,12 +26,13 @@ views_corner_ff   = fast
 views_mode_func   = functional mode
 views_mode_shift  = scan shift mode
 
+VIEWS_MODELS = saker_irc_ss.lib saker_irc_ff.lib saker_irc_ss_early.lib saker_irc_ff_early.lib \
+               saker_irc_shift_ss.lib saker_irc_shift_ff.lib saker_irc_shift_ss_early.lib saker_irc_shift_ff_early.lib
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,saker_irc.gds saker_irc.lef \
-                saker_irc.v saker_irc_pg.v saker_irc_ss.spef saker_irc_ff.spef \
-                saker_irc_ss.lib saker_irc_ff.lib saker_irc_ss_early.lib saker_irc_ff_early.lib \
+                saker_irc.v saker_irc_pg.v saker_irc_ss.spef saker_irc_ff.spef $(VIEWS_MODELS) \
                 clock_arrival_ss.tcl clock_arrival_ff.tcl \
                 saker_irc_func_ss.sdc saker_irc_func_ff.sdc saker_irc_shift_ss.sdc saker_irc_shift_ff.sdc)
-VIEWS_COMMITTED = saker_irc.lef saker_irc_ss.lib saker_irc_ff.lib saker_irc_ss_early.lib saker_irc_ff_early.lib
+VIEWS_COMMITTED = saker_irc.lef $(VIEWS_MODELS)
 
 # Release 1.2's views are under views/, those of the ECO variant under
 # views/rejection_causes/.
@@ -76,18 +77,62 @@ $(VIEWS_DIR)/saker_irc_ss.spef $(VIEWS_DIR)/saker_irc_ff.spef &: \
     $(VIEWS_DIR)/source.sum $(VIEWS_SCRIPTS)/parasitics.tcl
 	VIEWS_DIR=$(VIEWS_DIR) $(call views_run,parasitics.tcl,parasitics,$(VIEWS_DIR))
 
-# write_timing_model counts the driving cell of the clock port into every
-# arc, so the model is written from a copy without drivers and loads.
-$(VIEWS_DIR)/model/func.sdc: $(ROOT)/constraints/func.sdc
+# The skeleton of write_timing_model is written from a copy of the
+# constraints without drivers and loads, since it counts the clock port's
+# driving cell into every arc. Its values are replaced by arcs.tcl.
+$(VIEWS_DIR)/model/%.sdc: $(ROOT)/constraints/%.sdc
 	@mkdir -p $(@D)
 	sed -E '/^\s*set_(driving_cell|load)\b/d' $< > $@
 
-# The late and early models of a corner come from one session, and each
-# corner has a session of its own.
-$(VIEWS_DIR)/saker_irc_%.lib $(VIEWS_DIR)/saker_irc_%_early.lib $(VIEWS_DIR)/clock_arrival_%.tcl: \
+# arcs.tcl measures with plain clock references in place of the budget
+# helper and an ideal edge at every pin.
+$(VIEWS_DIR)/model/%_arcs.sdc: $(ROOT)/constraints/%.sdc
+	@mkdir -p $(@D)
+	sed -E -e '/^\s*source \/opt\/signoff\/sdc\.tcl/d' -e '/^\s*set_driving_cell\b/d' $< > $@
+
+# One session for each corner and mode, with nothing else loaded. With both
+# corners loaded, the fast model gets the slow clock-to-output arcs and
+# hides hold at the top.
+$(VIEWS_DIR)/model/func_%.raw $(VIEWS_DIR)/clock_arrival_%.tcl &: \
     $(VIEWS_DIR)/saker_irc_%.spef $(VIEWS_DIR)/model/func.sdc $(VIEWS_SCRIPTS)/model.tcl
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_TAG=$* VIEWS_CORNER=$(views_corner_$*) \
-	  VIEWS_SDC=$(VIEWS_DIR)/model/func.sdc $(call views_run,model.tcl,model_$*,$(VIEWS_DIR))
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_TAG=$* VIEWS_CORNER=$(views_corner_$*) VIEWS_SDC=$(VIEWS_DIR)/model/func.sdc VIEWS_MODE=func \
+	  VIEWS_RAW=$(VIEWS_DIR)/model/func_$*.raw VIEWS_ARRIVAL=$(VIEWS_DIR)/clock_arrival_$*.tcl \
+	  $(call views_run,model.tcl,model_func_$*,$(VIEWS_DIR))
+
+$(VIEWS_DIR)/model/shift_%.raw: $(VIEWS_DIR)/saker_irc_%.spef $(VIEWS_DIR)/model/shift.sdc $(VIEWS_SCRIPTS)/model.tcl \
+    $(VIEWS_SCRIPTS)/clock_gates.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_TAG=$* VIEWS_CORNER=$(views_corner_$*) VIEWS_SDC=$(VIEWS_DIR)/model/shift.sdc VIEWS_MODE=shift \
+	  VIEWS_SCRIPTS=$(VIEWS_SCRIPTS) VIEWS_RAW=$@ $(call views_run,model.tcl,model_shift_$*,$(VIEWS_DIR))
+
+# $(call views_arcs,MODE,TAG,LIBRARY,TITLE)
+views_arcs = libs=$$($(ORFS) print-$(views_libs_$(2))_LIB_FILES | sed -n "s/^$(views_libs_$(2))_LIB_FILES: //p"); \
+             VIEWS_LIBS="$$libs" VIEWS_NETLIST=$(VIEWS_DIR)/saker_irc.v VIEWS_SPEF=$(VIEWS_DIR)/saker_irc_$(2).spef \
+             VIEWS_SDC=$(VIEWS_DIR)/model/$(1)_arcs.sdc VIEWS_RAW=$(VIEWS_DIR)/model/$(1)_$(2).raw \
+             VIEWS_LIBRARY=$(3) VIEWS_TITLE="$(4)" VIEWS_MODE=$(1) \
+             VIEWS_LATE=$(VIEWS_DIR)/$(3).lib.new VIEWS_EARLY=$(VIEWS_DIR)/$(3)_early.lib.new \
+             sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(VIEWS_SCRIPTS)/arcs.tcl \
+               > $(VIEWS_DIR)/logs/arcs_$(1)_$(2).log 2>&1; \
+             grep "^arcs:" $(VIEWS_DIR)/logs/arcs_$(1)_$(2).log; \
+             grep -q "^arcs: $(3)_early.lib.new, " $(VIEWS_DIR)/logs/arcs_$(1)_$(2).log && \
+             mv $(VIEWS_DIR)/$(3).lib.new $(VIEWS_DIR)/$(3).lib && \
+             mv $(VIEWS_DIR)/$(3)_early.lib.new $(VIEWS_DIR)/$(3)_early.lib
+views_libs_ss = SLOW
+views_libs_ff = FAST
+
+$(VIEWS_DIR)/saker_irc_shift_%.lib $(VIEWS_DIR)/saker_irc_shift_%_early.lib &: \
+    $(VIEWS_DIR)/model/shift_%.raw $(VIEWS_DIR)/model/shift_arcs.sdc $(VIEWS_DIR)/saker_irc.v $(VIEWS_SCRIPTS)/arcs.tcl \
+    $(VIEWS_SCRIPTS)/clock_gates.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(call views_arcs,shift,$*,saker_irc_shift_$*,$(call uc,$*) and scan shift mode)
+
+$(VIEWS_DIR)/saker_irc_%.lib $(VIEWS_DIR)/saker_irc_%_early.lib &: \
+    $(VIEWS_DIR)/model/func_%.raw $(VIEWS_DIR)/model/func_arcs.sdc $(VIEWS_DIR)/saker_irc.v $(VIEWS_SCRIPTS)/arcs.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(call views_arcs,func,$*,saker_irc_$*,$(call uc,$*) and functional mode)
+
+uc = $(subst ss,SS,$(subst ff,FF,$(1)))
+
+.SECONDARY: $(foreach mode,func shift,$(foreach tag,ss ff,$(VIEWS_DIR)/model/$(mode)_$(tag).raw))
 
 # ----------------------------------------------------------------------------
 # Constraints of both modes
@@ -165,7 +210,7 @@ views-check-fault:
 	$(call views_fault_check,$(VIEWS_FAULT)/lef,the abstract without tone_valid)
 	grep "check_lef: FAIL" $(VIEWS_FAULT)/lef/check.log
 	$(call views_fault,$(VIEWS_FAULT)/sdc,saker_irc_func_ss.sdc)
-	sed '/^set_driving_cell /a source /opt/signoff/sdc.tcl' $(VIEWS_DIR)/saker_irc_func_ss.sdc \
+	sed '/^set_load /a source /opt/signoff/sdc.tcl' $(VIEWS_DIR)/saker_irc_func_ss.sdc \
 	  > $(VIEWS_FAULT)/sdc/saker_irc_func_ss.sdc
 	grep -q "^source /opt/signoff/sdc.tcl$$" $(VIEWS_FAULT)/sdc/saker_irc_func_ss.sdc
 	$(call views_fault_check,$(VIEWS_FAULT)/sdc,the SDC that sources the helper)

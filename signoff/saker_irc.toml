@@ -131,6 +131,22 @@ built     = "build/flow/views/$variant/saker_irc_ss_early.lib"
 committed = "views/saker_irc_ff_early.lib"
 built     = "build/flow/views/$variant/saker_irc_ff_early.lib"
 
+[[rebuilt]]
+committed = "views/saker_irc_shift_ss.lib"
+built     = "build/flow/views/$variant/saker_irc_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/saker_irc_shift_ff.lib"
+built     = "build/flow/views/$variant/saker_irc_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/saker_irc_shift_ss_early.lib"
+built     = "build/flow/views/$variant/saker_irc_shift_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/saker_irc_shift_ff_early.lib"
+built     = "build/flow/views/$variant/saker_irc_shift_ff_early.lib"
+
 # ----------------------------------------------------------------------------
 # Goals of release 1.2
 # ----------------------------------------------------------------------------

@@ -129,6 +129,22 @@ built     = "build/flow/views/$variant/saker_irc_ss_early.lib"
 committed = "views/rejection_causes/saker_irc_ff_early.lib"
 built     = "build/flow/views/$variant/saker_irc_ff_early.lib"
 
+[[rebuilt]]
+committed = "views/rejection_causes/saker_irc_shift_ss.lib"
+built     = "build/flow/views/$variant/saker_irc_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/rejection_causes/saker_irc_shift_ff.lib"
+built     = "build/flow/views/$variant/saker_irc_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/rejection_causes/saker_irc_shift_ss_early.lib"
+built     = "build/flow/views/$variant/saker_irc_shift_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/rejection_causes/saker_irc_shift_ff_early.lib"
+built     = "build/flow/views/$variant/saker_irc_shift_ff_early.lib"
+
 # ----------------------------------------------------------------------------
 # Frozen layout of release 1.2
 # ----------------------------------------------------------------------------

@@ -72,23 +72,25 @@ foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
 
-# The late model serves max analysis and the early one min analysis.
-read_liberty -max $views/saker_irc_$tag.lib
-read_liberty -min $views/saker_irc_${tag}_early.lib
+# The late model serves max analysis and the early one min analysis, and
+# each mode has a pair of its own.
+set model [expr {$mode == "shift" ? "saker_irc_shift_$tag" : "saker_irc_$tag"}]
+read_liberty -max $views/$model.lib
+read_liberty -min $views/${model}_early.lib
 read_verilog $views/check/saker_irc_top.v
 link_design saker_irc_top
 
-foreach library [list saker_irc_$tag saker_irc_${tag}_early] {
+foreach library [list $model ${model}_early] {
   if { ![llength [get_lib_cells $library/saker_irc]] } {
     fail "$library.lib holds no cell saker_irc"
   }
 }
 stop_on_failures
 
-set cell  [get_lib_cells saker_irc_$tag/saker_irc]
+set cell  [get_lib_cells $model/saker_irc]
 set ports [llength [get_ports *]]
 set pins  [llength [get_pins u_irc/*]]
-puts "check_model: $check, models saker_irc_$tag and saker_irc_${tag}_early, area [get_property $cell area], $pins pins, $ports top ports"
+puts "check_model: $check, models $model and ${model}_early, area [get_property $cell area], $pins pins, $ports top ports"
 if { $pins < $ports } {
   fail "the model has $pins pins for $ports ports"
 }

@@ -67,6 +67,14 @@ proc port_delay {command sign args} {
   constraint $command {*}$args
 }
 
+# The models count every arc from an ideal edge at the pin, so the boundary
+# gives no driver. A parent times its own drivers into the pin capacitance.
+proc ideal_drive {args} {
+  lappend ::written "# The pins take an ideal edge, as the models do. The block's own sign-off"
+  lappend ::written "# drives them with [lindex $args [expr {[lsearch $args -lib_cell] + 1}]]."
+  return ""
+}
+
 # ----------------------------------------------------------------------------
 # Stand-ins for the port budget helper
 # ----------------------------------------------------------------------------
@@ -110,11 +118,12 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells
 foreach command {create_clock create_generated_clock set_clock_uncertainty
                  set_clock_latency set_clock_transition set_clock_groups
                  set_propagated_clock set_case_analysis set_timing_derate
-                 set_load set_driving_cell set_input_transition set_max_transition
+                 set_load set_input_transition set_max_transition
                  set_max_fanout set_max_capacitance set_disable_timing
                  set_max_delay set_min_delay set_false_path set_multicycle_path} {
   $reader alias $command constraint $command
 }
+$reader alias set_driving_cell ideal_drive
 $reader alias set_input_delay  port_delay set_input_delay 1
 $reader alias set_output_delay port_delay set_output_delay -1
 
@@ -196,8 +205,12 @@ puts $sdc $section
 puts $sdc "# Timing models"
 puts $sdc $section
 puts $sdc ""
-puts $sdc "# The early library holds the block's early derate in its clock-to-output"
-puts $sdc "# arcs, so the model takes no second one."
-puts $sdc {set_timing_derate -early 1.0 -cell_delay [get_lib_cells */saker_irc]}
+puts $sdc "# Every arc of the models holds the block's own OCV, so the saker_irc cell"
+puts $sdc "# takes no derate of the parent."
+foreach kind {cell_delay cell_check} {
+  foreach side {early late} {
+    puts $sdc "set_timing_derate -$side 1.0 -$kind \[get_lib_cells saker_irc*/saker_irc\]"
+  }
+}
 close $sdc
 file rename -force $output.new $output

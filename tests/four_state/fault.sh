@@ -9,8 +9,13 @@ cd "$(dirname "$0")/../.."
 # of the project, and the four-state run must then fail.
 # The fault goes into the frozen RTL also when the check itself ran on the
 # ECO's patched sources.
+# Each design has its own copy, so that both layouts can be checked at once.
+design=${FOUR_STATE_DESIGN:-design.json}
+copy=build/four_state_fault/frozen
+if [ "$design" != design.json ]; then
+  copy=build/four_state_fault/$(basename "$(dirname "$design")")
+fi
 unset FOUR_STATE_DESIGN
-copy=build/four_state_fault
 rm -rf "$copy"
 mkdir -p "$copy"
 cp -r design.json rtl tb tests "$copy/"
