@@ -27,11 +27,15 @@ register ``REJECT_CAUSE`` added by a functional ECO (design specification,
 section 9). Its outline, pins, pin order, supply and clock trees are release
 1.2's, which its sign-off's ``frozen`` check holds, and its views are
 committed under ``views/rejection_causes``. Against release 1.2's slow
-model, every arc moves by less than 2 ps, since the new sinks move the mean
-clock arrival that the models' port budgets hold, except those of
-``hrdata[0]`` to ``hrdata[3]``, ``hrdata[14]``, ``hrdata[31]``,
-``hreadyout``, ``hresetn``, ``scan_in[10]`` and ``scan_out[1]``, up to
-29.7 ps. The data tables below are still those of release 1.2.
+model, every arc moves by less than 2 ps, except those of ``hrdata[0]`` to
+``hrdata[3]``, ``hrdata[14]``, ``hrdata[31]``, ``hready``, ``hreadyout``,
+``hresetn``, ``hsel``, ``htrans[1]``, ``scan_in[10]`` and ``scan_out[1]``,
+up to 31.1 ps. The data tables below are still those of release 1.2.
+
+Release 1.3.1 changes no layout. It writes the views of both layouts again
+with models that hold the block's OCV in every arc, adds models of the
+shift mode, and checks the models against flat timing of the block inside
+a parent (section 2). Its figures come from run ``release_1_3_1``.
 
 1 Outline
 =========
@@ -49,27 +53,32 @@ The six macros are the kit's fake SRAMs.
 =======
 
 ``make views`` writes every view from the final database of a flow variant
-into ``build/flow/views/VARIANT``. The LEF abstract and the four Liberty
-models are also committed under ``views/``. The following table lists the
+into ``build/flow/views/VARIANT``. The LEF abstract and the eight Liberty
+models are also committed, under ``views/`` for release 1.2 and under
+``views/rejection_causes`` for release 1.3. The following table lists the
 views.
 
 .. table:: Views
 
-   ===============================  =================================  ==============================================
-   View                             Committed file                     Corner, mode and use
-   ===============================  =================================  ==============================================
-   GDS of the final layout          none                               \-
-   LEF abstract                     ``views/saker_irc.lef``            \-
-   Liberty model, slow, late        ``views/saker_irc_ss.lib``         SS, 0.63 V, 100 C, functional mode, max
-   Liberty model, slow, early       ``views/saker_irc_ss_early.lib``   SS, 0.63 V, 100 C, functional mode, min
-   Liberty model, fast, late        ``views/saker_irc_ff.lib``         FF, 0.77 V, 0 C, functional mode, max
-   Liberty model, fast, early       ``views/saker_irc_ff_early.lib``   FF, 0.77 V, 0 C, functional mode, min
-   netlist without physical cells   none                               \-
-   netlist with physical cells      none                               \-
-   SPEF                             none                               SS and FF, one file each
-   SDC                              none                               functional and scan shift at SS and FF,
-                                                                       one file each (``saker_irc_func_ss.sdc``)
-   ===============================  =================================  ==============================================
+   ===============================  =======================================  ==============================================
+   View                             Committed file                           Corner, mode and use
+   ===============================  =======================================  ==============================================
+   GDS of the final layout          none                                     \-
+   LEF abstract                     ``saker_irc.lef``                        \-
+   Liberty model, slow, late        ``saker_irc_ss.lib``                     SS, 0.63 V, 100 C, functional mode, max
+   Liberty model, slow, early       ``saker_irc_ss_early.lib``               SS, 0.63 V, 100 C, functional mode, min
+   Liberty model, fast, late        ``saker_irc_ff.lib``                     FF, 0.77 V, 0 C, functional mode, max
+   Liberty model, fast, early       ``saker_irc_ff_early.lib``               FF, 0.77 V, 0 C, functional mode, min
+   Shift model, slow, late          ``saker_irc_shift_ss.lib``               SS, scan shift mode, max
+   Shift model, slow, early         ``saker_irc_shift_ss_early.lib``         SS, scan shift mode, min
+   Shift model, fast, late          ``saker_irc_shift_ff.lib``               FF, scan shift mode, max
+   Shift model, fast, early         ``saker_irc_shift_ff_early.lib``         FF, scan shift mode, min
+   netlist without physical cells   none                                     \-
+   netlist with physical cells      none                                     \-
+   SPEF                             none                                     SS and FF, one file each
+   SDC                              none                                     functional and scan shift at SS and FF,
+                                                                             one file each (``saker_irc_func_ss.sdc``)
+   ===============================  =======================================  ==============================================
 
 The views are read as follows.
 
@@ -79,25 +88,45 @@ The views are read as follows.
 * The LEF abstract is in the units of the kit's 1x technology LEF, which is
   read before it. It carries the signal pins of section 3, the M9 supply
   pins of section 4 and the blockages of the block's layers.
-* The Liberty models are written in the functional mode, with ``scan_en``
-  held at 0, so they carry no shift-mode timing. Their clock arcs count from
-  the ``clk`` and ``hclk`` ports. Every core-clock port meets a flip-flop
-  directly (interface specification, section 2), and the SRAMs sit in the
-  core domain, so no arc of a model passes through an SRAM macro.
-* Each corner has a late model for max analysis and an early model for min
-  analysis, and both are read together (``read_liberty -max`` and
-  ``-min`` in OpenSTA). The pair is written in a session that loads that
+* The functional models hold ``scan_en`` at 0. The shift models hold it at
+  1, with both clocks at the shift period of 10 ns, so that a parent can
+  time the scan ports (section 8). Every core-clock port meets a flip-flop
+  directly (interface specification, section 2), and no arc of a model
+  passes through an SRAM macro.
+* Each corner and mode has a late model for max analysis and an early
+  model for min analysis, read together (``read_liberty -max`` and
+  ``-min`` in OpenSTA). Each pair is written in a session that loads that
   corner alone, because with both corners loaded the fast model would get
   the slow clock-to-output.
-* The late model is OpenSTA's ``write_timing_model`` output. That command
-  sets the session's ``set_timing_derate`` aside while it writes, and it
-  keeps only the late arrival at each output, so the late model holds no
-  OCV derate and a derate in the SDC changes none of its arcs.
-* The early model is the late one with each clock-to-output arc moved to
-  the early arrival at its output, measured in the same session under the
-  SDC's early derate of 0.95, and with the arc's load slope scaled by the
-  same factor. Its setup, hold and clock tree arcs are those of the late
-  model.
+* Every arc holds the block's own OCV as sign-off times the block, with 5%
+  on cells and nets and 10% on the SRAM macros. A setup arc is the late
+  data path from the pin with the setup time, less the early clock path to
+  the capturing register. A hold arc is the late clock path with the hold
+  time, less the early data path. The clock-to-output arcs of the late
+  model are the late clock and data paths, and those of the early model
+  the early ones. A port path starts or ends in the parent, so no clock
+  path inside the block is common to its launch and capture, and the arcs
+  take no reconvergence credit. Sign-off of the block alone credits the
+  common path up to the register that the budget helper names, which a
+  parent does not have.
+* The ``rst_n`` arc holds the data path and the setup time only, without
+  clock latency, because its bound ignores clock latency (section 7). A
+  parent must keep that bound, or it times ``rst_n`` pessimistic by the
+  clock tree's latency.
+* Every arc counts from an ideal edge at the pin. The parent times its own
+  driver into the pin capacitance, and an edge slower than ideal moves the
+  first cell behind the pin, which the scalar arcs do not follow.
+* Output pins carry no capacitance, because the clock-to-output tables
+  already hold the block's port net. The tables are indexed by the
+  parent's load on the pin.
+* ``write_timing_model`` gives the pins, capacitances and table indices,
+  and ``flow/views/arcs.tcl`` then writes every arc value from timing on the
+  extracted layout. The first command sets the session's derates aside, so
+  the models of earlier releases held no OCV derate.
+* In the shift mode OpenSTA passes no rising edge through a clock gate
+  whose ``SE`` is held at 1, and the registers behind the 20 clock gates
+  would go unclocked. The shift sessions hold ``SE`` at 0 instead, with the
+  enable free, which keeps the gate's unconditional rising arc.
 * The netlist without physical cells serves simulation and timing. The one
   with physical cells adds the tap, end and filler cells and the supply pins
   of every cell, for LVS and layout comparison.
@@ -109,10 +138,57 @@ The views are read as follows.
   command (section 7), which a chip team does not have. In the views that
   arrival is a number from the final layout, added to each input delay and
   taken from each output delay, so every port delay counts from the clock
-  edge at the block's clock pins and the files need no helper.
-* Each SDC file ends by setting the early derate of the ``saker_irc`` cell
-  to 1.0, because the early model already holds it. The late model takes
-  the file's late derate of 1.05 like any other cell.
+  edge at the block's clock pins and the files need no helper. They give
+  no driver on the inputs, as the models assume.
+* A parent applies its own derates to every cell but ``saker_irc``, whose
+  late and early cell and check derates each SDC file sets to 1.0. The
+  models already hold the block's OCV, so a derate on the cell would count
+  it twice.
+
+``make parent-timing`` times the block inside a parent of its own
+(``flow/parent``), in which a port of the same name drives or takes every
+pin of the block and the parent's ``clk`` and ``hclk`` clock the block. The
+parent is timed at SS and FF in both modes under the plain SDC files, once
+with the block flat (its netlist and the SPEF of the layout, every cell
+under sign-off's derates and uncertainty) and once with the block as its
+models. The flat run reads one SPEF for the whole parent, in which the
+block's port nets are the parent's nets, because ``read_spef -path`` leaves
+those nets without parasitics. For every signal pin, corner, mode and
+check, the model slack must lie between 10 ps under and 0.5 ps over the
+flat slack, and a pin timed in only one run fails. ``make
+parent-timing-fault`` moves the hold arcs of the tones at SS 5 ps under
+the generator's and sees the check fail. Section 11 gives the check's
+tables for both release layouts.
+
+On both release layouts, every one of the 2,044 pin, corner, mode and
+check pairs timed in both runs lies within 0.011 ps of the flat slack on
+the models (run ``release_1_3_1``). The pins timed in neither run are
+``haddr[1:0]``, ``hsize``, ``htrans[0]`` and ``hwdata[31:16]``, which reach
+no register, ``hresp``, which is constant, ``scan_en``, which is held by
+case analysis, and the hold check of ``rst_n``, which is a false path.
+
+The models committed before release 1.3.1 fail the same check on both
+release layouts (``make parent-timing-old`` with the functional models of
+0dffc40, under the derate rule that their own SDC stated). The following
+table gives the largest differences on release 1.3's layout, in ps, where
+a positive one is optimistic (run ``release_1_3_1``; release 1.2's differ
+by at most 1.3 ps).
+
+.. table:: Models of 0dffc40 against the flat block, functional mode
+
+   ==========================================  ========  ========  ========  ========
+   Ports                                       SS setup  SS hold   FF setup  FF hold
+   ==========================================  ========  ========  ========  ========
+   Data, AHB and scan inputs, ``hresetn``      +39.5     +28.8     +21.3     +17.8
+   ``rst_n``                                   +330.5    \-        +218.8    \-
+   East, AHB and scan outputs                  +4.1      -29.8     +5.8      -18.6
+   ==========================================  ========  ========  ========  ========
+
+The inputs lacked the OCV of the clock tree and data path inside the
+block. ``rst_n`` held its clock latency against a bound that ignores it.
+At the outputs, write_timing_model gave the port net's capacitance to the
+output pin, so a parent counted it twice, and the early clock-to-output
+arcs were moved from a late table.
 
 ``make views-check`` places the abstract in a larger die and routes to its
 pins, and then reads each SDC file in OpenSTA with no port budget helper in
@@ -123,23 +199,24 @@ late one at the east outputs. ``make views-check-fault`` shows it failing on
 a functional SDC file at SS that still sources the helper and on an early
 model at SS that is the late one renamed. The following table gives the
 clock-to-output arcs of the east outputs (``eq_*``) at the 10 fF load of
-section 7, and the worst hold slack there, from the views of run
-``release_1_2`` (``make views-check``).
+section 7, and the worst hold slack there.
 
-.. table:: East outputs on the models, run ``release_1_2``
+.. table:: East outputs on the models, run ``release_1_3_1``
 
-   ======  ===================  ===================  ===========================
-   Corner  Early arc (ps)       Late arc (ps)        Worst hold slack (ps)
-   ======  ===================  ===================  ===========================
-   SS      402.6 to 460.8       450.6 to 510.2       +96.4 at ``eq_sinr[6]``
-   FF      250.9 to 279.5       278.0 to 308.0       +41.2 at ``eq_sinr[6]``
-   ======  ===================  ===================  ===========================
+   =======  ======  ===================  ===================  ===========================
+   Release  Corner  Early arc (ps)       Late arc (ps)        Worst hold slack (ps)
+   =======  ======  ===================  ===================  ===========================
+   1.2      SS      403.5 to 461.8       474.1 to 536.8       +68.3 at ``eq_sinr[6]``
+   1.2      FF      251.9 to 280.4       292.9 to 324.4       +29.1 at ``eq_sinr[6]``
+   1.3      SS      403.7 to 462.0       474.4 to 537.0       +68.2 at ``eq_sinr[6]``
+   1.3      FF      252.0 to 280.6       293.0 to 324.6       +29.0 at ``eq_sinr[6]``
+   =======  ======  ===================  ===================  ===========================
 
-In the model sessions of ``make views``, the early arrival at each east
-output lies 9 to 11% under the late one. That is about twice the early
-derate, because the early arrival also takes the early clock tree and the
-shortest path to the output. A parent that times hold on the late models
-alone is optimistic by that much.
+Both modes give the same figures. The early arc lies 13.6 to 14.9% under the
+late one, because the early arrival takes the early clock tree and the
+shortest path to the output under the early derate, against the late ones
+under the late derate. The models of release 1.2 gave +96.4 ps of hold at
+SS here, 28.1 ps more than flat timing finds.
 
 3 Signal pins
 =============
@@ -273,8 +350,10 @@ constraints and the sign-off configuration's port entries set them.
    ========================================================  =====  ===========  ===========  =================================
 
 In the shift mode every port has 0 to 3,000 ps of input or output delay
-against its clock's 10 ns period. Every input in both modes is driven by a
-``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. ``rst_n`` has no hold
+against its clock's 10 ns period. In the block's sign-off every input in
+both modes is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+10 fF. The plain SDC files of the views keep the load and give the inputs
+an ideal edge (section 2). ``rst_n`` has no hold
 check, and its path to the first synchronizer stage is bounded to one clock
 period after the mean arrival.
 
@@ -359,17 +438,28 @@ every path that touches a macro.
 10 Open items
 =============
 
-The items below stand against run ``release_1_2``. The status list of the
+The items below stand against run ``release_1_3_1``. The status list of the
 README carries their current state.
 
-* The worst hold slack is +11.5 ps at FF, at
-  ``u_weights/g_lane[5].u_lane/product_sum_q[29]`` (release 1.1: +13.3 ps).
-  No flat timing of the block inside a parent has been run.
-* The setup and hold arcs of the Liberty models hold no OCV derate, so hold
-  at the inputs on the models is optimistic by up to 5% of the clock
-  latency and data delay inside the block. Hold at the inputs should be
-  closed on the flat netlist and SPEF or with that margin. Hold at the
-  outputs is timed on the early models (section 2).
+* The worst hold slack of the block alone is +10.5 ps at FF (release 1.3,
+  run ``release_1_3``). Flat timing inside the parent finds every port path
+  as the models do (section 2), but the parent has no logic of its own, so
+  hold between registers of a real parent and the block is not judged here.
+* The models are scalar in the transition at the pins, because each arc is
+  written from an ideal edge. A parent driver slower than ideal moves the
+  first cell behind the pin, which the models do not follow, and a parent
+  clock edge slower than ideal moves the block's clock tree likewise. Nor
+  does a parent's driver see the extracted port net inside the block, only
+  the pin capacitance.
+* The ``rst_n`` arc holds no clock latency (section 2). A parent that drops
+  the one-period bound on ``rst_n`` and times it as a plain setup check is
+  pessimistic by the clock tree's latency.
+* The models committed before release 1.3.1 held no OCV derate in their
+  setup and hold arcs, the port net in their output pin capacitance, and
+  clock latency in the ``rst_n`` arc. Against the flat block they timed the
+  inputs up to 39.5 ps optimistic at SS, ``rst_n`` 330.5 ps optimistic and
+  hold at the outputs up to 29.8 ps pessimistic (section 2). A parent
+  closed on those models must be timed again.
 * A metal change after release goes through the ECO stage on the routed
   database (``make eco-copy``). Run ``eco_r3`` showed one such route
   converge, in 41 min 52 s at 12 threads, for two new cells. The routes of
@@ -378,3 +468,19 @@ README carries their current state.
   database (run ``eco_extract``); the ECO stage now extracts in a session
   of its own. Any script that edits a routed database for a new route
   must not extract in the same session.
+
+11 Parent timing tables
+=======================
+
+The tables below are those that ``make parent-timing`` wrote for the two
+release layouts in run ``release_1_3_1`` (section 2).
+
+11.1 Release 1.2
+----------------
+
+.. include:: tables/parent_timing_base.rst
+
+11.2 Release 1.3
+----------------
+
+.. include:: tables/parent_timing_rejection_causes.rst

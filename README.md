@@ -21,14 +21,21 @@ bit-ordered slices outlined (`make floorplan-image`). The layout is release
 1.2's with 179 cells added and 67 removed, so the routed metal of
 `runs/release_1_2.png` still shows it.
 
-The figures below come from run `release_1_3`, the release run of release
-1.3: one `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 4a1ab72,
-whose build folder started from run `release_1_2`'s saved stages
-([record](runs/rejection_causes.rst), section 6). It rebuilt no stage of
-release 1.2, signed release 1.2 off again, built the ECO from release
-1.2's final database and signed it off, and every figure equals that of
-run `rejection_causes`, the ECO's first run. The later commits add tests,
-checks and documents, and change no layout script.
+Release 1.3.1 changes no layout. It writes the views of both layouts again
+with Liberty models that hold the block's OCV in every arc, adds models of
+the shift mode, and times the block inside a parent, flat and on its
+models (integration notes, section 2, and the
+[record](runs/release_1_3_1.rst)).
+
+The figures below come from run `release_1_3_1`, the release run of
+release 1.3.1: one `make signoff SIGNOFF_ARGS=--record` in a fresh clone
+of 1b168b2 (`scripts/release_run.sh`). The saved stages of the earlier
+release runs were lost with the machine that held them, so run
+`rebuild_1_3_1` first built release 1.2's layout again from the committed
+files, and the release run started from its stages. The release run
+rebuilt no stage of release 1.2, built release 1.3's ECO again, signed
+both layouts off, and every rebuilt view equals the committed one
+([record](runs/release_1_3_1.rst), sections 3 and 5).
 
 ## 1 Targets and results
 
@@ -88,13 +95,23 @@ The following items are closed:
 - RTL of every unit at `CPT` = 2, bit-exact in its unit test and frozen at
   2c648b8 with one listed change (design specification, section 7.3).
 - Top-level testbench of twelve runs, passing on the RTL and both netlists.
-- Releases 1.0 to 1.3, each signed off with its release bars. Release
-  1.3's release run (run `release_1_3`) is one `make signoff` in a fresh
-  clone of 4a1ab72.
+- Releases 1.0 to 1.3.1, each signed off with its release bars. Release
+  1.3.1's release run (run `release_1_3_1`) is one `make signoff` in a
+  fresh clone of 1b168b2, from the stages of run `rebuild_1_3_1`, which
+  rebuilt release 1.2's layout from the committed files.
 - Own checks on the final database (slices, scan shift, SLVT share, hold
   cells, floorplan, four-state), each seen to fail on a bad input.
-- Hand-off views of run `release_1_2`, committed and equal under `rebuilt`,
-  with plain SDC and early and late Liberty models (design review H1, H2).
+- Hand-off views of both release layouts (design review H1, H2): the LEF
+  abstract and eight Liberty models each (functional and shift mode, SS
+  and FF, late and early), every arc holding the block's OCV, committed
+  and equal under `rebuilt`, and plain SDC files that set the block
+  cell's derates to 1.0 (integration notes, section 2).
+- Flat timing of the block inside a parent of its own (`make
+  parent-timing`, in `make signoff`): on both release layouts every one of
+  the 2,044 pin, corner, mode and check pairs timed lies within 0.011 ps
+  of the flat slack on the models (run `release_1_3_1`). The check fails
+  on a planted fault and on the models of 0dffc40, up to 39.5 ps
+  optimistic at the inputs and 330.5 ps at `rst_n`.
 - Release 1.3 (`REJECT_CAUSE`): RTL, model and testbench patches, the
   functional ECO on release 1.2's database, its own checks and views, and
   SIGNOFF PASS of its configuration (design review E1 to E5).
@@ -130,14 +147,29 @@ The following items are open:
   margin for the HB1 fallback rounds, which put four cells on each of five
   scan input paths (20 cells, about 2 um2).
 - Sign-off's `ir` check cannot run on a placed database, because its power
-  analysis extracts the routed nets (signoff 1.6d). The grid was judged
+  analysis extracts the routed nets (signoff 1.6d; tried again on run
+  `rebuild_1_3_1`'s placement, with the same stop). The grid was judged
   before routing with sign-off's IR script of full pass 2.
 - The `rtl` check rests 78 of its 39,364 compare points on 20,000 random
   cycles, not on a proof.
 - The DRC deck runs only on the sample of windows that signoff draws.
-- The input arcs of the Liberty models carry no OCV derate (integration
-  notes, section 10), and no flat timing of the block inside a parent has
-  been run.
+- The models are scalar in the edge at the pins: each arc is written from
+  an ideal edge, so a parent driver or clock edge slower than ideal moves
+  the first cells behind the pin in a way that the models do not follow
+  (integration notes, section 10). The parent of the flat timing has no
+  logic, drivers or wires of its own, so it does not judge these, nor
+  hold between a real parent's registers and the block.
+- The flat and model runs of the parent both rest on OpenSTA, in which a
+  clock gate with `SE` held at 1 passes no rising edge. The shift-mode
+  sessions hold the gates' `SE` at 0 with the enable free, which only
+  sign-off's own timing of the block alone cross-checks.
+- The layouts of run `release_1_3_1` were rebuilt on a new machine after
+  the earlier build folders were lost. They are judged equal to release
+  1.3's by their views, equal byte for byte, and by sign-off's record;
+  their databases and GDS could not be compared with the lost ones.
+- The ECO layout's make rules compare file dates, so a release run that
+  starts from saved stages dates the copies after its checkout
+  (`scripts/release_run.sh`); the flow's stages compare content.
 - Five drawn mutants survive (7, 13, 99, 106, 107 of release 1.2, drawn
   again as 7, 13, 97, 104, 105 in release 1.3). No allowed input was found
   to make one change an output, and sign-off's prover left all five
@@ -158,17 +190,26 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-Its seven parts (`ci-signoff`, `four-state`, `elaboration`,
-`inverter-block`, `ci-flow`, `ci-early`, `ci-eco`) run side by side on at
-most 15 cores. `ci-eco` applies release 1.3's patches to a copy and runs
-that copy's design and bench checks. The flow in CI
+Its eight parts (`ci-signoff`, `four-state`, `elaboration`,
+`inverter-block`, `ci-flow`, `ci-early`, `ci-eco`, `ci-parent`) run side
+by side on at most 15 cores. `ci-eco` applies release 1.3's patches to a
+copy and runs that copy's design and bench checks. `ci-parent` is the
+self-test of the parent timing comparison, since the parent timing itself
+needs a layout. The flow in CI
 stops at global placement in its own variant `ci`. A replay in a clean
 clone of 1cd634b took 1,471 s ([run `ci_parallel`](runs/ci_parallel.rst)),
 one of f31986e with `ci-eco` 1,475 s, and one of d57c0c6 with the proof of
 `ci-eco` 1,361 s.
 
-`make signoff` signs off release 1.2 (`make signoff-release`) and then
-release 1.3 (`make signoff-eco`). `make signoff-release FLOW_VARIANT=NAME`
+`make signoff` runs the own checks, views and parent timing of release
+1.2 and of release 1.3 side by side (`make -j2 signoff-checks`), and then
+`signoff run` of release 1.2 and of release 1.3, one after the other.
+`scripts/release_run.sh COMMIT CLONE BUILD [SEED]` is a release run: a
+fresh clone of one commit, `make signoff SIGNOFF_ARGS=--record`, both
+configurations' release bars in runs of their own, `make views-check` and
+`make parent-timing-old` of both layouts, with content checksums of the
+build folder before and after (SEED: the build folder of an earlier run
+whose stages it starts from). `make signoff-release FLOW_VARIANT=NAME`
 builds the layout to its GDS, rebuilding
 only the stages whose inputs changed, runs the own checks on the final
 database, builds the views and runs every check of `signoff run` in both
@@ -196,6 +237,11 @@ rounds (design specification, section 9).
 The own checks are also make targets (`check-slices`, `scan-shift`,
 `vt-share`, `hold-cells`, `check-floorplan`, `four-state`).
 `make views-check` reads the views back as integration would.
+`make parent-timing` times the block inside a parent of its own, flat and
+on its models, and compares the two (integration notes, section 2);
+`make parent-timing-fault` shows the comparison failing on a model with
+moved hold arcs, and `make parent-timing-old` runs it on the models of
+0dffc40.
 `make flow-report`, `flow-images`, `floorplan-image`,
 `integration-tables` and `scan-enable-settle` (the setup and hold of
 `scan_en` at its pin) give the reports, pictures and tables of the
