@@ -148,7 +148,12 @@ SIGNOFF_ARGS=--record`` at the flow's 12 threads from 04:35:46 UTC, then
 the release bars of both configurations, each in a run of its own, then
 ``make views-check`` and ``make parent-timing-old`` of both layouts.
 Content checksums of the build folder before and after ``make signoff``
-show what it built: STAGES
+show what it built. None of the 140 files copied from run
+``rebuild_1_3_1`` changed. The 781 new files are the stages of variant
+``rejection_causes`` (36 results, from the patched synthesis to
+``6_final.gds``, with their logs and reports), the patched tree, the views
+and parent timing of both variants, and the outputs of the own checks.
+``make signoff`` ended with exit 0 after 7,271 s (2 h 1 min).
 
 No stage of variant ``base`` was rebuilt: the own checks started at once.
 The ECO of release 1.3 was built again from its committed patches, beside
@@ -186,11 +191,15 @@ that found nothing to repair and every net routed, finish and GDS, from
                                        (``eq_data[14]``, SS, hold)
    parent timing fault, release 1.3    caught: ``tone_data`` hold 5.00 ps
                                        optimistic at SS
-   ``signoff-release``                 SIGNOFF_BASE
-   ``signoff-eco``                     SIGNOFF_ECO
-   ``runs/signoff.csv``                CSV
-   release bars, release 1.2           BARS_BASE
-   release bars, release 1.3           BARS_ECO
+   ``signoff-release``                 SIGNOFF PASS, 29 passed, last check after
+                                       1,701 s
+   ``signoff-eco``                     SIGNOFF PASS, 30 passed, goals 10 of 10,
+                                       last check after 1,613 s
+   ``runs/signoff.csv``                rewritten by both runs, unchanged
+   release bars, release 1.2           SIGNOFF PASS, 30 passed, record 19 of 19
+                                       (``--release``, 1,484 s)
+   release bars, release 1.3           SIGNOFF PASS, 31 passed, record 19 of 19,
+                                       goals 10 of 10 (``--release``)
    ==================================  ============================================
 
 The committed views were written from the layouts of run ``release_1_3``
@@ -263,3 +272,17 @@ The shift models give the same figures at the east outputs.
 - The views of releases 1.2 and 1.3 were written by the generator of this
   release. The older views are replaced in ``views/`` and
   ``views/rejection_causes``, and remain only in the history of 0dffc40.
+- The databases and GDS of the rebuilt layouts were not compared with
+  those of release 1.3, which were lost with the earlier machine
+  (section 4). The equality rests on the views, the logged counts of each
+  route and repair, and sign-off's record.
+- The figures of section 1 on the faults that flat timing found in the
+  earlier models (3.0 fF on ``eq_data[27]``, 15.1 ps at ``haddr[5]``,
+  4.53 fF of the ``clk`` net) come from the development sessions, whose
+  files were lost with the earlier machine; they were not measured again.
+- ``make views-check`` and ``make parent-timing-old`` of both layouts ran
+  by hand in the release clone while its sign-off runs went on, from the
+  views that its ``make signoff`` had written, and their figures are the
+  ones given here. The script's own runs of them, after the release bars,
+  were still going when this record was written, and their results are
+  not part of it.

@@ -45,3 +45,4 @@ release_1_2,5_5_eco_grt,not recorded,not recorded,0.009,not run,ECO route 1: 0 v
 release_1_2,6_final,0.024,0.000,0.011,0,0 router after 4 ECO iterations; every judged deck item passes on signoff's sample,15758,114100
 rejection_causes,6_final,0.024,0.000,0.010,0,0 router after 4 ECO iterations; every judged deck item passes on signoff's sample,15772,114206
 release_1_3,6_final,0.024,0.000,0.010,0,0 router after 4 ECO iterations; every judged deck item passes on signoff's sample,15772,114206
+release_1_3_1,6_final,0.024,0.000,0.010,0,0 router after 4 ECO iterations; every judged deck item passes on signoff's sample,15772,114206

@@ -35,18 +35,19 @@ release runs were lost with the machine that held them, so run
 files, and the release run started from its stages. The release run
 rebuilt no stage of release 1.2, built release 1.3's ECO again, signed
 both layouts off, and every rebuilt view equals the committed one
-([record](runs/release_1_3_1.rst), sections 3 and 5).
+([record](runs/release_1_3_1.rst), sections 3 and 4).
 
 ## 1 Targets and results
 
 The following table gives each target of the design specification and of
-release 1.3 against the figure measured on release 1.3, in run
-`release_1_3` unless a row names another run or bench.
+releases 1.3 and 1.3.1 against the figure measured on release 1.3's
+layout, in run `release_1_3_1` unless a row names another run or bench.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 30 passed, and of `signoff/saker_irc.toml` (release 1.2), 29 passed, `signoff/pending` empty |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, record 19 of 19 (run `release_1_3`, in its clone of 4a1ab72) |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS of release 1.3, 31 passed, and of release 1.2, 30 passed, record 19 of 19 each (run `release_1_3_1`, in its clone of 1b168b2) |
+| Hand-off models against flat timing in a parent | model slack at most 0.5 ps above and 10 ps below the flat slack, every pin, corner, mode and check | 2,044 pairs of each layout within 0.011 ps; 0 pins outside the bars |
 | Setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | +23.5 ps at SS |
 | Hold, extracted, both modes | met at every corner | +10.5 ps at FF |
 | Shift mode at 100 MHz | met | setup +6.030 ns at SS, hold +10.5 ps at FF |
@@ -80,6 +81,7 @@ Every release is listed in the following table. Each release layout passed
 | 1.1 | a178176 | [`eco_r3`](runs/eco_r3.rst), [`repro`](runs/repro.rst) | Two ECO delay cells (`flow/eco_hold.txt`) on the routed layout of release 1.0 | SIGNOFF PASS, bars pass, setup +22.8 ps, hold +13.3 ps |
 | 1.2 | 4740e90, layout from 63fcb43, views 52171ca | [`release_1_2`](runs/release_1_2.rst) | Hold repaired on the extracted routed layout in two ECO rounds | SIGNOFF PASS, goals 9 of 9, bars pass |
 | 1.3 | 4a1ab72, layout from 4aea900, views a9b8fd9 | [`release_1_3`, `rejection_causes`](runs/rejection_causes.rst) | `REJECT_CAUSE` at 0x014 and `ID` 0x49524302, a functional ECO on release 1.2 | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass |
+| 1.3.1 | 1b168b2, views only, layouts of releases 1.2 and 1.3 | [`release_1_3_1`, `rebuild_1_3_1`](runs/release_1_3_1.rst) | Models with the block's OCV in every arc, shift-mode models, flat timing of the block in a parent | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass, every rebuilt view equal to the committed one |
 
 Run `repro`, one `make signoff` in a fresh clone of 9dd92c8, rebuilt the
 layout of release 1.1 checksum for checksum. Release 1.2's hold repair is
@@ -121,6 +123,13 @@ The following items are closed:
   `protocol` run since 0495997. Planted mutant 11 is proved equivalent by
   `make eco-proof` ([record](runs/mutants.rst)).
 - The README is cut to what the requirements ask for (design review H5).
+- CI within its aim of 20 minutes on the machine of 2026-12-28 (design
+  review H3): replays in clean clones with an empty HOME passed their
+  eight parts in 895 s (bb9154b, beside run `rebuild_1_3_1`'s layout run)
+  and 1,165 s (ce26de9, beside a sign-off run of run `release_1_3_1`). On
+  the earlier machine the same parts took 1,361 to 1,475 s, so the
+  aim holds on a machine as fast as this one and not on the earlier one.
+  Synthesis and global placement still lie on the critical path.
 - The ECO route crash after a hold repair (run `eco_extract`).
 
 The following items are open:
@@ -128,12 +137,6 @@ The following items are open:
 - The ECO's repair rounds give databases that are equal in content but not
   in bytes from run to run, because they remove wires in the order of
   OpenROAD's object handles (run record of release 1.3, section 6).
-- CI takes 23 to 25 minutes against the aim of 20 (design review H3). A
-  replay of d57c0c6 in a clean clone with an empty HOME passed its seven
-  parts in 1,361 s on an otherwise idle machine (f31986e: 1,475 s). Synthesis (8 min, of
-  which ABC takes 389 s, one module at a time) and global placement
-  (471 s at 5 threads in CI, 501 s at 12 in run `release_1_2`, so more
-  threads do not shorten it) lie on its critical path.
 - The flow's own timing sessions cannot place the new cells of
   `u_sequencer/u_causes`, a module that release 1.2's database lacks, so
   they read those nets without parasitics. Sign-off reads the layout flat
@@ -196,10 +199,11 @@ by side on at most 15 cores. `ci-eco` applies release 1.3's patches to a
 copy and runs that copy's design and bench checks. `ci-parent` is the
 self-test of the parent timing comparison, since the parent timing itself
 needs a layout. The flow in CI
-stops at global placement in its own variant `ci`. A replay in a clean
-clone of 1cd634b took 1,471 s ([run `ci_parallel`](runs/ci_parallel.rst)),
-one of f31986e with `ci-eco` 1,475 s, and one of d57c0c6 with the proof of
-`ci-eco` 1,361 s.
+stops at global placement in its own variant `ci`. On the machine of 2026-12-28, replays in
+clean clones with an empty HOME took 895 s (bb9154b) and 1,165 s
+(ce26de9), each beside a layout or sign-off run; on the earlier machine,
+replays of 1cd634b, f31986e and d57c0c6 took 1,471, 1,475 and 1,361 s
+([run `ci_parallel`](runs/ci_parallel.rst)).
 
 `make signoff` runs the own checks, views and parent timing of release
 1.2 and of release 1.3 side by side (`make -j2 signoff-checks`), and then
