@@ -283,6 +283,7 @@ The shift models give the same figures at the east outputs.
 - ``make views-check`` and ``make parent-timing-old`` of both layouts ran
   by hand in the release clone while its sign-off runs went on, from the
   views that its ``make signoff`` had written, and their figures are the
-  ones given here. The script's own runs of them, after the release bars,
-  were still going when this record was written, and their results are
-  not part of it.
+  ones given here. The script's own runs of them, after the release bars
+  (07:29 to 07:36 UTC), gave the same figures: ``views-check`` passed on
+  both layouts (exit 0), and ``parent-timing-old`` failed 256 pins on
+  each (exit 2, as it must on the old models).
