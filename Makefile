@@ -297,7 +297,7 @@ include $(ROOT)/flow/views.mk
 include $(ROOT)/flow/parent.mk
 
 # ----------------------------------------------------------------------------
-# Release 1.3, an ECO on release 1.2
+# Release 1.4, an ECO on release 1.2
 # ----------------------------------------------------------------------------
 
 include $(ROOT)/eco/rejection_causes/eco.mk
@@ -367,8 +367,8 @@ ci-signoff:
 ci-parent:
 	python3 flow/parent/test_compare.py
 
-# Release 1.3's patches applied to a copy, the proof of its planted
-# mutant 11, and its design and testbench
+# Release 1.4's patches applied to a copy, the proof of planted mutant 11
+# of release 1.3, and the patched design and testbench
 ci-eco:
 	tests/eco/fault.sh
 	$(MAKE) --no-print-directory eco-tree
@@ -492,7 +492,7 @@ signoff-checks-release: $(RESULTS)/6_final.gds
 signoff-run-release:
 	$(call signoff_layout,$(FLOW_VARIANT),$(SIGNOFF_CONFIG),build/signoff/full)
 
-# Release 1.3: the ECO on release 1.2's layout, with its patched sources.
+# Release 1.4: the ECO on release 1.2's layout, with its patched sources.
 # The ECO has no placed stage and keeps release 1.2's floorplan, which its
 # frozen check holds (pins, pin order, outline, placement), so the floorplan
 # check reads release 1.2's placed database.

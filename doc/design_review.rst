@@ -144,9 +144,10 @@ lists the findings and the finding on the README of release 1.2.
           zero: a tone_sos at T0 + 82, one at T0 + 100 while ENABLE            rejection cycle. The closing beat's own causes go to the next RB-   T0 + 82, early close while disabled at T0 + 100, 73rd
           = 0, or a 73rd first beat at T0 + 144                                slot, and a clear in the same cycle wins                            tone at T0 + 144, each read paired with ERRORS; run
                                                                                                                                                    rejection_causes, bench 16 of 16
-   E2     An RB-slot bound to a dropped estimate set is rejected     medium    NO_SET means "started with no stored ready set"                     protocol run: a set dropped with five entries busy,     passes
-          with no cause                                                                                                                            then SET_DROPPED and NO_SET with ERRORS; run
-                                                                                                                                                   rejection_causes
+   E2     An RB-slot bound to a dropped estimate set is rejected     medium    NO_SET means "started with no stored ready set"                     protocol run of release 1.3: a set dropped with five    passed; no
+          with no cause                                                                                                                            entries busy, then SET_DROPPED and NO_SET with          longer
+                                                                                                                                                   ERRORS. Since F1 no set is dropped, so release 1.4      testable
+                                                                                                                                                   tests NO_SET only from an RB-slot with no ready set
    E3     A new flip-flop on the nearest clock leaf takes the wrong  high      Each new flip-flop joins a leaf of its own clock net in the         run rejection_causes: equiv and crossings pass, scan    passes
           gated clock, so REJECT_CAUSE and ERRORS come from                    patched netlist and is stitched beside a flip-flop of that leaf     shift of 16 chains and 12,741 flops
           different snapshots
@@ -157,4 +158,22 @@ lists the findings and the finding on the README of release 1.2.
    H5     The README of release 1.2 is 26,011 characters long        low       The README keeps the design, the picture, the targets, the          README of 11,276 characters at release 1.3              passes
           against the short README that the requirements ask for               releases, what is open and how to build. Release narratives move
                                                                                into their run records
+   =====  =========================================================  ========  ==================================================================  ======================================================  ==========
+
+6 Findings of release 1.4
+=========================
+
+The following table lists the finding that release 1.4 mends (design
+specification, section 10).
+
+.. table:: Release 1.4 findings
+
+   =====  =========================================================  ========  ==================================================================  ======================================================  ==========
+   ID     Failing case                                               Severity  Fix                                                                 Test or run                                             Status
+   =====  =========================================================  ========  ==================================================================  ======================================================  ==========
+   F1     Three RB-slots 144 cycles apart, then sets A, B and C      high      Estimate beats are written, and a new set takes its entry, three    protocol run of the patched testbench: the sequence     passes
+          back to back from T0 + 1 of RB-slot n, C being RB-slot n             cycles after they arrive, when the entry of a replaced set is       with C at T0 + 49, 50 and 51, RB-slot n + 1 bit for
+          + 1's set: C is not stored and RB-slot n + 1 is rejected,            already free, and an assertion stops the simulation if a set finds  bit, ERRORS and REJECT_CAUSE read as 0, and a random
+          although the sequence keeps the rule of the interface                no free entry                                                       stretch of 60 RB-slots; fails on release 1.3's RTL.
+          specification, section 4.3                                                                                                               Layout: run estimate_entries
    =====  =========================================================  ========  ==================================================================  ======================================================  ==========

@@ -174,9 +174,12 @@ discarded. At each ``tone_sos`` the ready set, if there is one, is bound to
 the new RB-slot and is no longer ready. An RB-slot that starts with no ready
 set is rejected. The set for RB-slot n must therefore end at least four
 cycles before its ``tone_sos``, and begin after the ``tone_sos`` of RB-slot
-n - 1. The block stores up to five sets. A set whose ``chest_sos`` finds all
-five in use is not stored, and the RB-slot that would have used it is
-rejected. Five are enough for every sequence that keeps the rule above.
+n - 1. The block stores up to five sets. A set takes an entry three cycles
+after its ``chest_sos`` and holds it, through any restart, until a newer
+ready set replaces it, the RB-slot bound to it is rejected, or that RB-slot's
+weights have read it (by cycle T0 + 359). A set that finds all five entries
+in use three cycles after its ``chest_sos`` is not stored, and the RB-slot
+that would have used it is rejected. Five are enough for every sequence that keeps the rule above.
 
 4.4 Output
 ----------
@@ -216,8 +219,16 @@ A write completes with no wait state. A read inserts one wait state
    0x034     ``CLAMPS``        RO      0             pivots clamped to the smallest positive value
    ========  ================  ======  ============  ================================================================
 
-Every counter is 32 bits and saturates at 0xFFFFFFFF. ``ENABLE`` = 0 makes
-the core ignore every ``tone_sos``, so no RB-slot starts and nothing leaves.
+Every counter is 32 bits and saturates at 0xFFFFFFFF. Bits not listed read
+as zero and ignore writes. ``TONES`` counts at each first beat that belongs
+to an RB-slot, ``SLOTS`` in the cycle in which the RB-slot is accepted (T0 +
+72 x ``CPT``), ``ERRORS`` in the cycle in which it is rejected,
+``RESID_SAT`` the saturated tones of an accepted RB-slot all at once in
+cycle T0 + 150, ``CLAMPS`` when its inverse is done (T0 + 294), and
+``OUT_SAT`` as each tone leaves. The tones of a rejected RB-slot count only
+in ``TONES``. With ``ENABLE`` = 0 applied, a ``tone_sos`` closes the open
+RB-slot but starts none and binds no estimate set, so a ready set stays
+ready.
 ``IRC_EN`` = 0 zeroes the off-diagonal covariance entries before inversion,
 which turns the equalizer into a noise-weighted combiner.
 
@@ -238,18 +249,24 @@ write, when no other transfer is under way.
 -----------------
 
 A write of 1 to ``CTRL.CLEAR`` requests a clear of all six counters and of
-``REJECT_CAUSE``. The
-request stays pending (``STATUS[1]``) until the core has cleared its counters,
-and a second request while one is pending is merged with it. The clear takes
-effect in the core when it arrives, without waiting for ``tone_sos``.
+``REJECT_CAUSE``. ``STATUS[1]`` reads 1 from the write until the core's
+acknowledge of the clear has returned. A request written while
+``STATUS[1]`` reads 1 is merged with the pending one, whose clear may
+already have taken effect, so a clear after a write is certain only when
+``STATUS[1]`` read 0 before it. The clear takes effect in the core when it
+arrives, without waiting for ``tone_sos``. ``STATUS[0]`` and ``STATUS[1]``
+read 1 in every read that follows the write that starts the transfer or the
+clear.
 
 5.3 Counter snapshots
 ---------------------
 
 The core sends all six counters and ``REJECT_CAUSE`` as one snapshot per
-handshake round trip, about every 6 ``hclk`` cycles. A read returns the latest
-snapshot, so it lags the core by at most two round trips, and the values of
-one snapshot were taken in the same core cycle.
+handshake round trip, every 6 ``hclk`` cycles. A read returns the latest
+snapshot, taken at most 10 ``hclk`` cycles before the read completes, and
+the values of one snapshot were taken in the same core cycle. While the core
+is held in reset, reads return the last snapshot taken before the reset,
+and the first snapshot after it shows the cleared counters.
 
 5.4 Rejection causes
 --------------------
@@ -281,7 +298,8 @@ are:
 * ``NO_SET``, when no estimate set was ready at T0, or when the ready set was
   one that was not stored (section 4.3),
 * ``NO_SOFT``, when ``soft_valid`` is low with the first beat at T0, or with
-  the first beat of a later tone that is in its place,
+  a first beat in a cycle T0 + ``CPT`` x i (i = 1 to 71), whatever arrived
+  before it,
 * ``TIMING``, when a beat is missing from its place or arrives outside it
   before T0 + 72 x ``CPT``, when a ``tone_sos`` closes the RB-slot before
   cycle T0 + 72 x ``CPT`` (whether processing is enabled or not), or when a
@@ -293,9 +311,12 @@ T0 up to and including that cycle, so one RB-slot can set several bits. The
 beat with ``tone_sos`` that closes one RB-slot is the first beat of the next
 one, so its own soft symbol and estimate set count for the next RB-slot only.
 
-``SET_DROPPED`` is set in the cycle of the ``chest_sos`` of a set that finds
-all five entries in use. A ``chest_sos`` that restarts an unfinished set in
-its own entry drops nothing. An RB-slot that is bound to a dropped set is
+``SET_DROPPED`` is set three cycles after the ``chest_sos`` of a set that
+finds all five entries in use. A ``chest_sos`` that restarts an unfinished
+set in its own entry drops nothing. When a new set takes its entry, at most
+three RB-slots and the ready set hold the others, so no input sequence finds
+all five in use, and the bit stays clear (design specification, section
+10). An RB-slot that is bound to a dropped set is
 rejected and sets ``NO_SET`` as well.
 
 ``REJECT_CAUSE`` is cleared with the counters: by ``CTRL.CLEAR``, whose clear
@@ -325,20 +346,26 @@ rises. ``hresetn`` must rise synchronously to ``hclk``, as AHB-Lite requires, an
 stay high for at least 2 ``hclk`` cycles between two resets.
 The slave accepts a transfer in the first cycle after ``hresetn`` rises. The
 minimum low times cover the other domain's pending capture of a transfer, so
-neither reset can tear a word in flight.
+neither reset can tear a word in flight. The minimum low times and every
+bound in cycles of the other clock hold at the rated periods of ``clk`` and
+``hclk``. ``clk`` may stop while no tone is in flight. The bus keeps
+answering, and transfers to the core wait until it runs again.
 
 A core reset alone leaves the AHB registers as they are. After it the core
 asks for the configuration, accepts estimate sets from the first
 ``chest_sos`` after the configuration has arrived, and starts RB-slots from
 the first ``tone_sos`` after an estimate set became ready. Tones that were in
 flight when the reset began are lost, and no error is counted for them.
+During a core reset ``STATUS[0]`` reads 1 from at most 5 ``hclk`` cycles
+after ``rst_n`` falls (about 3 at the rated clocks) until the core, out of
+reset, holds the configuration. From then on it accepts estimate sets.
 
 A write whose data phase is under way when ``hresetn`` falls still
 completes, and its configuration may reach the core before the defaults. A
 counter clear that is pending when ``hresetn`` falls may or may not take place.
-STATUS reads 1 after a fabric reset until the defaults have reached the core,
-which takes about 2 ``hclk`` cycles, or for as long as the core is held in
-reset.
+``STATUS[0]`` reads 1 after a fabric reset until the core has acknowledged
+the defaults, at most 4 ``hclk`` cycles after ``hresetn`` rises, or for as
+long as the core is held in reset.
 
 A fabric reset alone returns the AHB registers to their reset values, which
 disables processing, and sends them to the core once. The core applies them

@@ -678,3 +678,62 @@ following table gives its figures against the goals of release 1.3.
    power, workload           102.12 mW       101.27 mW
    cells added               300             179
    ========================  ==============  ==============
+
+10 Release 1.4: estimate entries
+================================
+
+Release 1.4 mends the allocation of estimate entries (interface
+specification, section 4.3) on release 1.3. Its RTL change is one more
+patch under ``eco/rejection_causes``, and its layout is again release 1.2's
+final database with the changed cones of both releases copied in.
+
+10.1 Entry count
+----------------
+
+An accepted RB-slot holds its entry until its weights have read subcarrier
+11. The reads follow the weight engine, which takes each estimate at a
+fixed cycle, and a tone read of a later RB-slot delays one by a cycle at
+most, so the entry is free by cycle 360 of the schedule of section 4.
+Accepted RB-slots start at least 144 cycles apart, so at most two of them
+hold entries at once, beside the open RB-slot. A rejected RB-slot frees its entry in the cycle after the
+rejection. Three RB-slots, the ready set and the set being received thus
+fill the five entries.
+
+Release 1.3 took the entry in the cycle of the ``chest_sos``, and the entry
+of a replaced set was freed only when its replacement became ready, four
+cycles after the replacement's 24th beat, because a ``tone_sos`` until then
+still binds the older set. A ``chest_sos`` in the three cycles after the
+24th beat of a set that replaced a ready one therefore met six claims: three
+RB-slots, the ready set, the complete set and itself. The set was not
+stored, and the RB-slot after it was rejected, although the sequence kept
+the rule of section 4.3.
+
+10.2 Logic
+----------
+
+Estimate beats are now written three cycles after they arrive
+(``CHEST_WRITE_DELAY``), and a new set takes its entry in the cycle of its
+first write. A set that ended before the ``chest_sos`` is then ready, and
+the entry of any set that it replaced is free, so that only the ready set
+and the new one hold entries besides the three RB-slots. The beat count,
+the ready delay of four cycles and the binding at ``tone_sos`` keep their
+timing. The last beat of a set is written three cycles after it arrives,
+one cycle before the set can be bound, and the ``tone_sos`` reads only
+subcarrier 0, so no read meets an unwritten word. Since no input sequence
+finds all five entries in use, ``SET_DROPPED`` stays clear. Its logic is
+kept, because the register map and the layout of release 1.3 hold it. The
+following table lists the new flip-flops.
+
+.. table:: Flip-flops of release 1.4
+
+   ================================================  =====  =========================
+   Register                                          Bits   Clock
+   ================================================  =====  =========================
+   ``chest_delay_q``                                 144    ``clk``
+   ``u_sequencer/write_{beat,start}_q``              6      ``clk``
+   ``u_sequencer/write_{restart,second}_q``          6      ``clk``
+   ================================================  =====  =========================
+
+The frame of the set (``set_writing_q``, ``set_beat_q``) stays on the
+arriving beats, and the entry, address and stored flag follow the written
+ones, so every flip-flop of release 1.3 is kept.

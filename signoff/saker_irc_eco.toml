@@ -1,5 +1,5 @@
 # ============================================================================
-# saker_irc_eco.toml : sign-off of release 1.3, the rejection-cause ECO
+# saker_irc_eco.toml : sign-off of release 1.4, the ECO on release 1.2
 # ============================================================================
 
 include  = "signoff/saker_irc.limits.toml"
@@ -241,10 +241,11 @@ except = [
 reason = "the new flip-flops are new sinks of existing clock leaves, and the gates of the old read-data cones of hrdata[0] to hrdata[3] drive nothing after the edit and are removed"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.3
+# Goals of release 1.4
 # ----------------------------------------------------------------------------
 
-# Release 1.2's goals, with at most 300 cells added by the ECO
+# Release 1.2's goals, with at most 300 cells added by each of the two
+# changes, the rejection causes and the estimate entries
 [[goal]]
 figure = "cell_area_um2"
 max    = 15900
@@ -263,4 +264,4 @@ max    = 102.12
 
 [[goal]]
 figure = "cells_added"
-max    = 300
+max    = 600

@@ -1,10 +1,11 @@
 # ============================================================================
-# eco.mk : release 1.3, rejection causes, as an ECO on release 1.2
+# eco.mk : release 1.4, an ECO on release 1.2
 # ============================================================================
 # Included by the Makefile. The frozen sources build release 1.2 (variant
 # base). The patches of this folder, applied to a copy under build/, give
-# release 1.3, whose layout is release 1.2's final database with the
-# changed cones copied in (design specification, section 12).
+# release 1.4 (the rejection causes of release 1.3 and the estimate-entry
+# mend), whose layout is release 1.2's final database with the changed
+# cones copied in (design specification, sections 9 and 10).
 
 ECO_NAME    := rejection_causes
 ECO_DIR     := $(ROOT)/eco/$(ECO_NAME)
