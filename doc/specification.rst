@@ -737,3 +737,11 @@ following table lists the new flip-flops.
 The frame of the set (``set_writing_q``, ``set_beat_q``) stays on the
 arriving beats, and the entry, address and stored flag follow the written
 ones, so every flip-flop of release 1.3 is kept.
+
+10.3 Layout
+-----------
+
+The layout of release 1.4 is the ECO of section 9.2 with all four patches,
+on release 1.2's final database. Its goals are those of release 1.3 with at
+most 600 cells added, 300 for each change, since the mend alone adds 156
+flip-flops. No layout of release 1.4 has been run yet.

@@ -13,6 +13,15 @@ were rejected, as a functional ECO on release 1.2's routed database. The
 RTL, testbench and scripts of release 1.2 stay frozen, and the changes of
 release 1.3 are patches under `eco/rejection_causes`.
 
+Releases 1.2 and 1.3 fail to store an estimate set that follows a
+replacement within three cycles while three RB-slots are in flight, and
+then reject an RB-slot of a sequence that keeps the rule of the interface
+specification, section 4.3 (design review F1). They are not for use.
+Release 1.4 mends this with two more patches under `eco/rejection_causes`
+(design specification, section 10): its RTL and testbench pass, but its
+layout has not been built or signed off yet, so no signed-off layout
+holds the mend ([record](runs/estimate_entries.rst)).
+
 ![Floorplan by unit](runs/rejection_causes_floorplan.png)
 
 The picture shows the placed cells of release 1.3 (run `rejection_causes`)
@@ -42,6 +51,8 @@ both layouts off, and every rebuilt view equals the committed one
 The following table gives each target of the design specification and of
 releases 1.3 and 1.3.1 against the figure measured on release 1.3's
 layout, in run `release_1_3_1` unless a row names another run or bench.
+The rows of the testbench, coverage and mutants give release 1.4's
+sources (run `estimate_entries`, at 6a815dc).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -58,8 +69,8 @@ layout, in run `release_1_3_1` unless a row names another run or bench.
 | Clock tree and electrical | clock-pin slew at most 60 ps at TT, Liberty and SDC limits | every item passes |
 | Throughput and latency | at most 3 cycles a tone, at most 250 tones | 2 cycles a tone (`CPT` = 2), 200 tones (bench `workload`) |
 | Both carriers' 400 RB-slots | at most 112,486 cycles | 58,059 cycles (bench `workload`) |
-| Bit-exactness | every output equals the model | 12 of 12 bench runs, gate-level bench passes on both netlists |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.5% of branches |
+| Bit-exactness | every output equals the model | 12 of 12 bench runs of release 1.4's testbench (run `estimate_entries`); gate-level bench passes on both netlists of release 1.3 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.6% of branches |
 | Mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 85.0% in control |
 | Netlist checks | rtl, equiv, structure, crossings, frozen | pass; equiv against the patched synthesized netlist |
 | Size | planned 112,000 cells, bar 1.5 times | 112,783 synthesized, 114,206 cells placed |
@@ -69,11 +80,13 @@ layout, in run `release_1_3_1` unless a row names another run or bench.
 | Bit-ordered slices | no displaced register after routing | 480 of 480 in place |
 | Hold cells | at most 4,000 | 3,022 (6 added by the ECO) |
 | Release 1.3 goals | setup +17.3 ps, hold +10.0 ps, 15,900 um2, 102.12 mW, 300 cells added | +23.5 ps, +10.5 ps, 15,772 um2, 101.27 mW, 179 cells (173 functional, 6 hold) |
+| Release 1.4 goals | as release 1.3, with 600 cells added (300 for each change) | not measured: layout not run |
 
 ## 2 Releases
 
-Every release is listed in the following table. Each release layout passed
-`signoff run --record`, and its release bars passed in a run of their own.
+Every release is listed in the following table. Each release layout up to
+1.3.1 passed `signoff run --record`, and its release bars passed in a run
+of their own. Release 1.4 has no layout yet.
 
 | Release | Commit | Run | What changed | Verdict |
 |---|---|---|---|---|
@@ -82,6 +95,7 @@ Every release is listed in the following table. Each release layout passed
 | 1.2 | 4740e90, layout from 63fcb43, views 52171ca | [`release_1_2`](runs/release_1_2.rst) | Hold repaired on the extracted routed layout in two ECO rounds | SIGNOFF PASS, goals 9 of 9, bars pass |
 | 1.3 | 4a1ab72, layout from 4aea900, views a9b8fd9 | [`release_1_3`, `rejection_causes`](runs/rejection_causes.rst) | `REJECT_CAUSE` at 0x014 and `ID` 0x49524302, a functional ECO on release 1.2 | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass |
 | 1.3.1 | 1b168b2, views only, layouts of releases 1.2 and 1.3 | [`release_1_3_1`, `rebuild_1_3_1`](runs/release_1_3_1.rst) | Models with the block's OCV in every arc, shift-mode models, flat timing of the block in a parent | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass, every rebuilt view equal to the committed one |
+| 1.4 | 6a815dc, RTL and testbench only | [`estimate_entries`](runs/estimate_entries.rst) | A new estimate set takes its entry three cycles after its `chest_sos`, when a replaced set's entry is free | Testbench, coverage and mutants pass; layout and sign-off not run, so not signed off |
 
 Run `repro`, one `make signoff` in a fresh clone of 9dd92c8, rebuilt the
 layout of release 1.1 checksum for checksum. Release 1.2's hold repair is
@@ -122,6 +136,17 @@ The following items are closed:
   snapshot), caught by a sweep over the snapshot handshake in the
   `protocol` run since 0495997. Planted mutant 11 is proved equivalent by
   `make eco-proof` ([record](runs/mutants.rst)).
+- Release 1.4's RTL and testbench (design review F1): patches 3 and 4 of
+  `eco/rejection_causes`, with the failing sequence and a random stretch of
+  60 RB-slots in the `protocol` run. Every bench run passes on the patched
+  sources, the three runs that build the sequence fail on release 1.3's
+  RTL, and sign-off's design, bench, coverage and mutants checks pass (run
+  `estimate_entries`).
+- Interface specification: `STATUS` after both resets, the bounds of the
+  clear and of the snapshots, when each counter counts, reserved bits, the
+  place of `NO_SOFT`, `ENABLE` = 0, the rated clocks and a stopped `clk`,
+  each derived from the RTL and compared with traces of the bench (run
+  `estimate_entries`, section 4).
 - The README is cut to what the requirements ask for (design review H5).
 - CI within its aim of 20 minutes on the machine of 2026-12-28 (design
   review H3): replays in clean clones with an empty HOME passed their
@@ -134,6 +159,21 @@ The following items are closed:
 
 The following items are open:
 
+- Release 1.4 has no layout: its ECO on release 1.2's database, its own
+  checks, views, parent timing, sign-off and release bars were not run,
+  because run `rebuild_1_4` had to build release 1.2's layout again on a
+  machine about half as fast as that of run `rebuild_1_3_1` and did not
+  finish in time. The `frozen` table of `signoff/saker_irc_eco.toml`
+  still lists release 1.3's changed cells and needs the mend's. Until then
+  no signed-off layout holds the mend, and releases 1.2 and 1.3, which
+  drop the set of design review F1, are not for use.
+- Since release 1.4 no input sequence can set `SET_DROPPED` or give
+  `NO_SET` for a dropped set, so that logic is unreachable and untested,
+  and its mutants cannot be caught. The claim rests on the argument of the
+  design specification, section 10, the assertion `entry_found` in every
+  bench run and the generator's check of every case, not on a proof.
+- The sequencer's unit bench covers the frozen RTL only, and was not run on
+  the patched sequencer.
 - The ECO's repair rounds give databases that are equal in content but not
   in bytes from run to run, because they remove wires in the order of
   OpenROAD's object handles (run record of release 1.3, section 6).
