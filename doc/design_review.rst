@@ -121,9 +121,10 @@ views and the records. The following table lists them.
    H2     The Liberty models carry only the late clock-to-output,    An early model for each corner, used for min analysis               ``make views-check`` times hold at the outputs on the   passes
           so hold at the east outputs is optimistic in a parent                                                                          early models; its fault case fails on a late model
                                                                                                                                          renamed as early
-   H3     CI takes 40 minutes against the aim of 20                  The flow in CI stops at global placement, and independent parts     ``.ci/run`` in a clean clone with an empty HOME: 895 s  passes on
-                                                                     run side by side on fixed thread counts                             and 1,165 s beside other runs on the machine of         the later
-                                                                                                                                         2026-12-28; 1,361 to 1,475 s on the earlier machine     machine
+   H3     CI takes 40 minutes against the aim of 20                  The flow in CI stops at global placement, and independent parts     ``.ci/run`` in a clean clone with an empty HOME: 895 s  passes on a
+                                                                     run side by side on fixed thread counts                             and 1,165 s beside other runs on the machine of         fast machine
+                                                                                                                                         2026-12-28 morning; 1,361 to 1,475 s on an earlier      only
+                                                                                                                                         machine, 1,535 s on that of 2026-12-28 evening
    H4     The README lists as open that no single commit went from   Each release layout comes from one make signoff in a fresh clone    run release_1_2: one make signoff in a fresh            passes
           start to end with the committed views                      of one commit, and its record says so                               clone of 63fcb43, SIGNOFF PASS at 52171ca
    =====  =========================================================  ==================================================================  ======================================================  ==========

@@ -148,17 +148,17 @@ The following items are closed:
   each derived from the RTL and compared with traces of the bench (run
   `estimate_entries`, section 4).
 - The README is cut to what the requirements ask for (design review H5).
-- CI within its aim of 20 minutes on the machine of 2026-12-28 (design
-  review H3): replays in clean clones with an empty HOME passed their
-  eight parts in 895 s (bb9154b, beside run `rebuild_1_3_1`'s layout run)
-  and 1,165 s (ce26de9, beside a sign-off run of run `release_1_3_1`). On
-  the earlier machine the same parts took 1,361 to 1,475 s, so the
-  aim holds on a machine as fast as this one and not on the earlier one.
-  Synthesis and global placement still lie on the critical path.
 - The ECO route crash after a hold repair (run `eco_extract`).
 
 The following items are open:
 
+- CI meets its aim of 20 minutes only on a fast machine (design review
+  H3). Replays in clean clones with an empty HOME passed their eight parts
+  in 895 s (bb9154b) and 1,165 s (ce26de9) on the machine of 2026-12-28
+  morning, but took 1,361 to 1,475 s on an earlier machine and 1,535 s
+  (6a815dc, beside run `rebuild_1_4`'s layout run) on the machine of
+  2026-12-28 evening, which runs the flow about half as fast. Synthesis
+  and global placement lie on the critical path.
 - Release 1.4 has no layout: its ECO on release 1.2's database, its own
   checks, views, parent timing, sign-off and release bars were not run,
   because run `rebuild_1_4` had to build release 1.2's layout again on a
@@ -239,11 +239,11 @@ by side on at most 15 cores. `ci-eco` applies release 1.3's patches to a
 copy and runs that copy's design and bench checks. `ci-parent` is the
 self-test of the parent timing comparison, since the parent timing itself
 needs a layout. The flow in CI
-stops at global placement in its own variant `ci`. On the machine of 2026-12-28, replays in
-clean clones with an empty HOME took 895 s (bb9154b) and 1,165 s
-(ce26de9), each beside a layout or sign-off run; on the earlier machine,
-replays of 1cd634b, f31986e and d57c0c6 took 1,471, 1,475 and 1,361 s
-([run `ci_parallel`](runs/ci_parallel.rst)).
+stops at global placement in its own variant `ci`. Replays in clean
+clones with an empty HOME took 895 s (bb9154b) and 1,165 s (ce26de9) on
+the machine of 2026-12-28 morning, 1,535 s (6a815dc) on that of
+2026-12-28 evening, each beside a layout or sign-off run, and 1,361 to
+1,475 s on an earlier machine ([run `ci_parallel`](runs/ci_parallel.rst)).
 
 `make signoff` runs the own checks, views and parent timing of release
 1.2 and of release 1.3 side by side (`make -j2 signoff-checks`), and then
