@@ -100,7 +100,8 @@ dropped a set, and no run stopped on ``entry_found``.
 
 ``signoff run signoff/saker_irc_eco.toml --only
 design,bench,coverage,mutants -j 4`` on the patched sources (folder
-``build/signoff/early_eco``) passed all four checks::
+``build/signoff/early_eco``, excerpt ``runs/estimate_entries_function.txt``)
+passed all four checks::
 
    PASS  design       14 of 14 items passed, 20 s
    PASS  bench        16 of 16 items passed, 66 s
