@@ -39,7 +39,7 @@ a parent (section 2). Its figures come from run ``release_1_3_1``.
 
 Release 1.4 mends the estimate entries of releases 1.2 and 1.3, which are
 not for use (design specification, section 10). Its layout has not been
-built yet, so the views under ``views/rejection_causes`` and every figure
+finished yet, so the views under ``views/rejection_causes`` and every figure
 of these notes are still those of release 1.3. Its ports, pins and clocks
 are release 1.2's, like release 1.3's.
 

@@ -744,4 +744,7 @@ ones, so every flip-flop of release 1.3 is kept.
 The layout of release 1.4 is the ECO of section 9.2 with all four patches,
 on release 1.2's final database. Its goals are those of release 1.3 with at
 most 600 cells added, 300 for each change, since the mend alone adds 156
-flip-flops. No layout of release 1.4 has been run yet.
+flip-flops. The first round of run ``estimate_entries`` added 422 hold
+cells beside the edit's 596, most of them on the new scan links and the
+delay line, so the layout does not meet the cell goal yet, and it has not
+been routed or signed off.

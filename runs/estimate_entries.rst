@@ -5,10 +5,10 @@ Run estimate_entries: release 1.4 RTL and bench
 Run ``estimate_entries`` mends the allocation of estimate entries
 (interface specification, section 4.3) as release 1.4, on release 1.3's
 patched sources, and tests it on the top-level testbench and in sign-off's
-function checks. The layout of release 1.4 did not start in this run: the
-machine of 2026-12-28 evening held no build folder, and its rebuild of
-release 1.2's layout (run ``rebuild_1_4``, section 5) had not finished when
-the work was landed.
+function checks. The layout of release 1.4 was not finished: the machine of
+2026-12-28 evening held no build folder, its rebuild of release 1.2's
+layout (run ``rebuild_1_4``, section 5) took 4 h 34 min, and the ECO of
+release 1.4 was stopped in its first route.
 
 1 Cause
 =======
@@ -143,24 +143,56 @@ interface specification, section 5.1, covers.
 ========
 
 Run ``rebuild_1_4`` is ``make gds`` of variant ``base`` in the main
-checkout at the flow files of 369fa3d, from an empty build folder, at the flow's 12 threads,
-from 19:07 UTC. Its synthesis, placement and the first three iterations of
-the detailed route logged the violation counts of run ``release_1_2``
-(30,361, 3,801 and 2,352), but each stage took about twice as long as on
-the machine of run ``rebuild_1_3_1`` (detailed route iterations of 21, 26
-and 15 min). At that pace release 1.2's layout is done about five hours
-after its start, and the ECO of release 1.4 and its sign-off would have
-needed two to three hours more, so they were not started. The README's
-status list keeps them open.
+checkout at the flow files of 369fa3d, from an empty build folder, at the
+flow's 12 threads. It built release 1.2's layout again from 19:07 to 23:41
+UTC (4 h 34 min), about twice as long as run ``rebuild_1_3_1`` on the
+machine of the morning (detailed route 80 min against 39). Every router
+violation count and every repair count equals run ``release_1_2``'s:
+detailed route 30,361, 3,801, 2,352, 56, 6, 6 and 0; ECO round 1 with
+1,893 endpoints, 1,851 cells and HB1 rounds of 10, 5, 5 and 5, routed
+14,581, 796, 369, 2 and 0; round 2 with 138 cells, routed 2,302, 191, 125
+and 0.
+
+``make eco-layout`` then started the ECO of release 1.4 at 23:41. The edit
+found the change of both releases::
+
+   eco_function: 26628 endpoints, 471 changed or new, 0 gone
+   471 endpoints changed or new, 171 flip-flops added, 143 layout nets reused,
+   596 cells added (171 flip-flop, 425 logic), 212 removed, 914 nets touched
+
+The first round legalized the new cells and repaired hold where they
+reach, with the flow's session on the start's parasitics and the
+placement estimate on the new nets::
+
+   worst slack min -27.5
+   eco: the new cells reach 859 endpoints
+   eco: hold round 1, 320 endpoints take a delay cell
+   eco: hold round 2, 79 endpoints take a delay cell
+   eco: hold round 3, 21 endpoints take a delay cell
+   eco: hold round 4, 2 endpoints take a delay cell
+   eco: worst setup slack 23.6 ps, 422 hold cells
+   worst slack min 10.1
+
+The round thus adds 1,018 cells, against the goal of at most 600. Of the
+222 delay cells named by the fallback rounds, a trace on the round's
+database ends 116 on the scan input of a ``chest_delay_q`` flip-flop, 37 on
+other scan inputs, 66 on the data input of a ``chest_delay_q`` flip-flop
+and 3 on the ``write_*_q`` flip-flops. Most hold cells therefore sit on the
+new scan links, where each new flip-flop was stitched in front of a
+neighbour on another leaf, and on the delay line's flip-flop-to-flip-flop
+paths. The route of the round was stopped 3 min into its first iteration
+when the work was landed, so no extracted or signed-off figure of release
+1.4 exists.
 
 6 Not done or not checked
 =========================
 
-* The layout of release 1.4, its own checks, views and parent timing, and
-  its sign-off were not run. Its goals (``signoff/saker_irc_eco.toml``) allow
-  600 added cells, 300 for each of the two changes. The ``frozen`` table
-  still lists release 1.3's changed cells and must gain the mend's new
-  flip-flops and removed gates from the ECO's report before sign-off.
+* The layout of release 1.4 was stopped in its first route, and its own
+  checks, views, parent timing and sign-off were not run. Its first round
+  adds 1,018 cells against the goal of 600 (section 5), so the goal is
+  missed unless the hold cells on the new scan links and the delay line
+  are cut. The ``frozen`` table of ``signoff/saker_irc_eco.toml`` now
+  lists the edit's 171 flip-flops and 212 removed gates.
 * No sequence can set ``SET_DROPPED`` or give ``NO_SET`` for a dropped set
   any more, so their logic is unreachable and no test exercises it. Its
   mutants cannot be caught. The claim rests on the argument of the design

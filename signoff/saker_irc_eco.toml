@@ -150,11 +150,156 @@ built     = "build/flow/views/$variant/saker_irc_shift_ff_early.lib"
 # ----------------------------------------------------------------------------
 
 # The ECO starts from release 1.2's final database. New cells are placed in
-# free sites only, and the new flip-flops join existing clock leaves.
+# free sites only, and the new flip-flops join existing clock leaves. The
+# list is that of the edit's report (171 flip-flops, 212 removed gates).
 [frozen]
 start  = "build/flow/results/asap7/saker_irc/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
+  "chest_delay_q[0]$_DFF_P_",
+  "chest_delay_q[100]$_DFF_P_",
+  "chest_delay_q[101]$_DFF_P_",
+  "chest_delay_q[102]$_DFF_P_",
+  "chest_delay_q[103]$_DFF_P_",
+  "chest_delay_q[104]$_DFF_P_",
+  "chest_delay_q[105]$_DFF_P_",
+  "chest_delay_q[106]$_DFF_P_",
+  "chest_delay_q[107]$_DFF_P_",
+  "chest_delay_q[108]$_DFF_P_",
+  "chest_delay_q[109]$_DFF_P_",
+  "chest_delay_q[10]$_DFF_P_",
+  "chest_delay_q[110]$_DFF_P_",
+  "chest_delay_q[111]$_DFF_P_",
+  "chest_delay_q[112]$_DFF_P_",
+  "chest_delay_q[113]$_DFF_P_",
+  "chest_delay_q[114]$_DFF_P_",
+  "chest_delay_q[115]$_DFF_P_",
+  "chest_delay_q[116]$_DFF_P_",
+  "chest_delay_q[117]$_DFF_P_",
+  "chest_delay_q[118]$_DFF_P_",
+  "chest_delay_q[119]$_DFF_P_",
+  "chest_delay_q[11]$_DFF_P_",
+  "chest_delay_q[120]$_DFF_P_",
+  "chest_delay_q[121]$_DFF_P_",
+  "chest_delay_q[122]$_DFF_P_",
+  "chest_delay_q[123]$_DFF_P_",
+  "chest_delay_q[124]$_DFF_P_",
+  "chest_delay_q[125]$_DFF_P_",
+  "chest_delay_q[126]$_DFF_P_",
+  "chest_delay_q[127]$_DFF_P_",
+  "chest_delay_q[128]$_DFF_P_",
+  "chest_delay_q[129]$_DFF_P_",
+  "chest_delay_q[12]$_DFF_P_",
+  "chest_delay_q[130]$_DFF_P_",
+  "chest_delay_q[131]$_DFF_P_",
+  "chest_delay_q[132]$_DFF_P_",
+  "chest_delay_q[133]$_DFF_P_",
+  "chest_delay_q[134]$_DFF_P_",
+  "chest_delay_q[135]$_DFF_P_",
+  "chest_delay_q[136]$_DFF_P_",
+  "chest_delay_q[137]$_DFF_P_",
+  "chest_delay_q[138]$_DFF_P_",
+  "chest_delay_q[139]$_DFF_P_",
+  "chest_delay_q[13]$_DFF_P_",
+  "chest_delay_q[140]$_DFF_P_",
+  "chest_delay_q[141]$_DFF_P_",
+  "chest_delay_q[142]$_DFF_P_",
+  "chest_delay_q[143]$_DFF_P_",
+  "chest_delay_q[14]$_DFF_P_",
+  "chest_delay_q[15]$_DFF_P_",
+  "chest_delay_q[16]$_DFF_P_",
+  "chest_delay_q[17]$_DFF_P_",
+  "chest_delay_q[18]$_DFF_P_",
+  "chest_delay_q[19]$_DFF_P_",
+  "chest_delay_q[1]$_DFF_P_",
+  "chest_delay_q[20]$_DFF_P_",
+  "chest_delay_q[21]$_DFF_P_",
+  "chest_delay_q[22]$_DFF_P_",
+  "chest_delay_q[23]$_DFF_P_",
+  "chest_delay_q[24]$_DFF_P_",
+  "chest_delay_q[25]$_DFF_P_",
+  "chest_delay_q[26]$_DFF_P_",
+  "chest_delay_q[27]$_DFF_P_",
+  "chest_delay_q[28]$_DFF_P_",
+  "chest_delay_q[29]$_DFF_P_",
+  "chest_delay_q[2]$_DFF_P_",
+  "chest_delay_q[30]$_DFF_P_",
+  "chest_delay_q[31]$_DFF_P_",
+  "chest_delay_q[32]$_DFF_P_",
+  "chest_delay_q[33]$_DFF_P_",
+  "chest_delay_q[34]$_DFF_P_",
+  "chest_delay_q[35]$_DFF_P_",
+  "chest_delay_q[36]$_DFF_P_",
+  "chest_delay_q[37]$_DFF_P_",
+  "chest_delay_q[38]$_DFF_P_",
+  "chest_delay_q[39]$_DFF_P_",
+  "chest_delay_q[3]$_DFF_P_",
+  "chest_delay_q[40]$_DFF_P_",
+  "chest_delay_q[41]$_DFF_P_",
+  "chest_delay_q[42]$_DFF_P_",
+  "chest_delay_q[43]$_DFF_P_",
+  "chest_delay_q[44]$_DFF_P_",
+  "chest_delay_q[45]$_DFF_P_",
+  "chest_delay_q[46]$_DFF_P_",
+  "chest_delay_q[47]$_DFF_P_",
+  "chest_delay_q[48]$_DFF_P_",
+  "chest_delay_q[49]$_DFF_P_",
+  "chest_delay_q[4]$_DFF_P_",
+  "chest_delay_q[50]$_DFF_P_",
+  "chest_delay_q[51]$_DFF_P_",
+  "chest_delay_q[52]$_DFF_P_",
+  "chest_delay_q[53]$_DFF_P_",
+  "chest_delay_q[54]$_DFF_P_",
+  "chest_delay_q[55]$_DFF_P_",
+  "chest_delay_q[56]$_DFF_P_",
+  "chest_delay_q[57]$_DFF_P_",
+  "chest_delay_q[58]$_DFF_P_",
+  "chest_delay_q[59]$_DFF_P_",
+  "chest_delay_q[5]$_DFF_P_",
+  "chest_delay_q[60]$_DFF_P_",
+  "chest_delay_q[61]$_DFF_P_",
+  "chest_delay_q[62]$_DFF_P_",
+  "chest_delay_q[63]$_DFF_P_",
+  "chest_delay_q[64]$_DFF_P_",
+  "chest_delay_q[65]$_DFF_P_",
+  "chest_delay_q[66]$_DFF_P_",
+  "chest_delay_q[67]$_DFF_P_",
+  "chest_delay_q[68]$_DFF_P_",
+  "chest_delay_q[69]$_DFF_P_",
+  "chest_delay_q[6]$_DFF_P_",
+  "chest_delay_q[70]$_DFF_P_",
+  "chest_delay_q[71]$_DFF_P_",
+  "chest_delay_q[72]$_DFF_P_",
+  "chest_delay_q[73]$_DFF_P_",
+  "chest_delay_q[74]$_DFF_P_",
+  "chest_delay_q[75]$_DFF_P_",
+  "chest_delay_q[76]$_DFF_P_",
+  "chest_delay_q[77]$_DFF_P_",
+  "chest_delay_q[78]$_DFF_P_",
+  "chest_delay_q[79]$_DFF_P_",
+  "chest_delay_q[7]$_DFF_P_",
+  "chest_delay_q[80]$_DFF_P_",
+  "chest_delay_q[81]$_DFF_P_",
+  "chest_delay_q[82]$_DFF_P_",
+  "chest_delay_q[83]$_DFF_P_",
+  "chest_delay_q[84]$_DFF_P_",
+  "chest_delay_q[85]$_DFF_P_",
+  "chest_delay_q[86]$_DFF_P_",
+  "chest_delay_q[87]$_DFF_P_",
+  "chest_delay_q[88]$_DFF_P_",
+  "chest_delay_q[89]$_DFF_P_",
+  "chest_delay_q[8]$_DFF_P_",
+  "chest_delay_q[90]$_DFF_P_",
+  "chest_delay_q[91]$_DFF_P_",
+  "chest_delay_q[92]$_DFF_P_",
+  "chest_delay_q[93]$_DFF_P_",
+  "chest_delay_q[94]$_DFF_P_",
+  "chest_delay_q[95]$_DFF_P_",
+  "chest_delay_q[96]$_DFF_P_",
+  "chest_delay_q[97]$_DFF_P_",
+  "chest_delay_q[98]$_DFF_P_",
+  "chest_delay_q[99]$_DFF_P_",
+  "chest_delay_q[9]$_DFF_P_",
   "u_regs.snapshot_hold_q[192]$_DFFE_PP_",
   "u_regs.snapshot_hold_q[193]$_DFFE_PP_",
   "u_regs.snapshot_hold_q[194]$_DFFE_PP_",
@@ -170,75 +315,232 @@ except = [
   "u_sequencer.u_causes.slot_no_set_q$_DFFE_PP_",
   "u_sequencer.u_causes.slot_no_soft_q$_DFFE_PP_",
   "u_sequencer.u_causes.slot_timing_q$_SDFFE_PP0P_",
-  "u_regs._3077_",
-  "u_regs._3078_",
-  "u_regs._3079_",
-  "u_regs._3080_",
-  "u_regs._3081_",
-  "u_regs._3082_",
-  "u_regs._3083_",
-  "u_regs._3084_",
-  "u_regs._3085_",
-  "u_regs._3086_",
-  "u_regs._3087_",
-  "u_regs._3088_",
-  "u_regs._3089_",
-  "u_regs._3090_",
+  "u_sequencer.write_beat_q[0]$_SDFF_PP0_",
+  "u_sequencer.write_beat_q[1]$_SDFF_PP0_",
+  "u_sequencer.write_beat_q[2]$_SDFF_PP0_",
+  "u_sequencer.write_restart_q[0]$_DFF_P_",
+  "u_sequencer.write_restart_q[1]$_DFF_P_",
+  "u_sequencer.write_restart_q[2]$_DFF_P_",
+  "u_sequencer.write_second_q[0]$_DFF_P_",
+  "u_sequencer.write_second_q[1]$_DFF_P_",
+  "u_sequencer.write_second_q[2]$_DFF_P_",
+  "u_sequencer.write_start_q[0]$_SDFF_PP0_",
+  "u_sequencer.write_start_q[1]$_SDFF_PP0_",
+  "u_sequencer.write_start_q[2]$_SDFF_PP0_",
+  "u_sequencer._3910_",
+  "u_sequencer._3912_",
+  "u_sequencer._3911_",
+  "u_sequencer._3041_",
+  "u_sequencer._3040_",
+  "u_sequencer._3039_",
+  "u_sequencer._3043_",
+  "u_sequencer._3922_",
+  "u_sequencer._3921_",
+  "u_sequencer._3920_",
+  "u_sequencer._3919_",
+  "u_sequencer._3918_",
+  "place10232",
+  "u_sequencer._3883_",
+  "u_sequencer._3882_",
+  "u_sequencer._3881_",
+  "u_sequencer._3880_",
+  "u_sequencer._3879_",
+  "u_sequencer.hold13923",
+  "u_sequencer._3917_",
+  "u_sequencer._3074_",
+  "u_sequencer._3073_",
+  "u_sequencer._3072_",
+  "u_sequencer._3071_",
+  "u_sequencer._3070_",
+  "u_sequencer._3069_",
+  "u_sequencer._3068_",
+  "u_sequencer._3079_",
+  "u_sequencer._3078_",
+  "u_sequencer._3077_",
+  "u_sequencer._2949_",
+  "u_sequencer._2948_",
+  "u_sequencer._2947_",
+  "u_sequencer.hold14115",
+  "u_sequencer._2946_",
+  "u_sequencer._3084_",
+  "u_sequencer._3083_",
+  "u_sequencer._3076_",
+  "u_sequencer._3075_",
+  "u_sequencer._3082_",
+  "u_sequencer._3081_",
+  "u_sequencer._3087_",
+  "u_sequencer._3086_",
+  "u_sequencer._3085_",
+  "u_sequencer._3089_",
+  "u_sequencer._3088_",
+  "u_sequencer._4015_",
+  "u_sequencer._4014_",
+  "u_sequencer._4013_",
+  "u_sequencer._4011_",
+  "u_sequencer._3364_",
+  "u_sequencer._3363_",
+  "u_sequencer._3371_",
+  "u_sequencer._3370_",
+  "u_sequencer._3369_",
+  "u_sequencer._3366_",
+  "u_sequencer._3376_",
+  "u_sequencer._3375_",
+  "u_sequencer._3037_",
+  "u_sequencer._3374_",
+  "u_sequencer._3373_",
+  "u_sequencer._3372_",
+  "u_sequencer._3380_",
+  "u_sequencer._3379_",
+  "u_sequencer._3377_",
+  "u_sequencer._3365_",
+  "u_sequencer._3038_",
   "u_regs._3091_",
-  "u_regs._3094_",
-  "u_regs._3095_",
-  "u_regs._3096_",
-  "u_regs._3097_",
-  "u_regs._3098_",
-  "u_regs._3099_",
-  "u_regs._3100_",
-  "u_regs._3101_",
-  "u_regs._3103_",
-  "u_regs._3104_",
-  "u_regs._3105_",
-  "u_regs._3106_",
-  "u_regs._3107_",
-  "u_regs._3108_",
-  "u_regs._3109_",
-  "u_regs._3110_",
+  "u_regs._3090_",
+  "u_regs._3089_",
+  "u_regs._3088_",
+  "u_regs._3087_",
+  "u_regs._3086_",
+  "u_regs._3085_",
+  "u_regs._3084_",
+  "u_regs._3083_",
+  "u_regs._3082_",
+  "u_regs._3080_",
+  "u_regs._3079_",
+  "u_regs._3078_",
+  "u_regs._3077_",
   "u_regs._3111_",
-  "u_regs._3112_",
-  "u_regs._3113_",
-  "u_regs._3114_",
-  "u_regs._3115_",
-  "u_regs._3116_",
-  "u_regs._3117_",
-  "u_regs._3120_",
-  "u_regs._3121_",
-  "u_regs._3122_",
-  "u_regs._3123_",
-  "u_regs._3124_",
-  "u_regs._3126_",
-  "u_regs._3127_",
-  "u_regs._3128_",
-  "u_regs._3129_",
-  "u_regs._3130_",
+  "u_regs._3110_",
+  "u_regs._3109_",
+  "u_regs._3108_",
+  "u_regs._3107_",
+  "u_regs._3106_",
+  "u_regs._3105_",
+  "u_regs._3104_",
+  "u_regs._3103_",
+  "u_regs._3101_",
+  "u_regs._3100_",
+  "u_regs._3099_",
+  "u_regs._3098_",
+  "u_regs._3097_",
+  "u_regs._3096_",
+  "u_regs._3095_",
+  "u_regs._3094_",
   "u_regs._3131_",
-  "u_regs._3132_",
-  "u_regs._3133_",
-  "u_regs._3134_",
-  "u_regs._3135_",
-  "u_regs._3137_",
-  "u_regs._3138_",
-  "u_regs._3139_",
-  "u_regs._3140_",
-  "u_regs._3141_",
-  "u_regs._3142_",
-  "u_regs._3143_",
-  "u_regs._3144_",
-  "u_regs._3145_",
-  "u_regs._3146_",
-  "u_regs._3147_",
-  "u_regs._3148_",
-  "u_regs._3149_",
+  "u_regs._3130_",
+  "u_regs._3112_",
+  "u_regs._3129_",
+  "u_regs._3128_",
+  "u_regs._3127_",
+  "u_regs._3081_",
+  "u_regs._3126_",
+  "u_regs._3124_",
+  "u_regs._3123_",
+  "u_regs._3122_",
+  "u_regs._3121_",
+  "u_regs._3120_",
+  "u_regs._3117_",
+  "u_regs._3116_",
+  "u_regs._3115_",
+  "u_regs._3114_",
+  "u_regs._3113_",
   "u_regs._3150_",
+  "u_regs._3149_",
+  "u_regs._3148_",
+  "u_regs._3147_",
+  "u_regs._3146_",
+  "u_regs._3145_",
+  "u_regs._3144_",
+  "u_regs._3143_",
+  "u_regs._3142_",
+  "u_regs._3141_",
+  "u_regs._3140_",
+  "u_regs._3139_",
+  "u_regs._3138_",
+  "u_regs._3137_",
+  "u_regs._3135_",
+  "u_regs._3134_",
+  "u_regs._3133_",
+  "u_regs._3132_",
+  "u_chest_buffer.hold14051",
+  "u_chest_buffer._08_",
+  "u_chest_buffer.place13193",
+  "u_chest_buffer.place13192",
+  "u_chest_buffer.place13191",
+  "u_chest_buffer.place13190",
+  "u_chest_buffer.place13189",
+  "u_chest_buffer.place13188",
+  "u_chest_buffer.place13184",
+  "u_chest_buffer.place13230",
+  "u_chest_buffer.place13229",
+  "u_chest_buffer.place13228",
+  "u_chest_buffer.place13227",
+  "u_chest_buffer.place13226",
+  "u_chest_buffer.place13225",
+  "u_chest_buffer.place13224",
+  "u_chest_buffer.place13187",
+  "u_chest_buffer.place13223",
+  "u_chest_buffer.place13222",
+  "u_chest_buffer.place13221",
+  "u_chest_buffer.place13220",
+  "u_chest_buffer.place13219",
+  "u_chest_buffer.place13218",
+  "u_chest_buffer.place13217",
+  "u_chest_buffer.place13216",
+  "u_chest_buffer.place13215",
+  "u_chest_buffer.place13214",
+  "u_chest_buffer.place13186",
+  "u_chest_buffer.place13213",
+  "u_chest_buffer.place13212",
+  "u_chest_buffer.place13211",
+  "u_chest_buffer.place13210",
+  "u_chest_buffer.place13209",
+  "u_chest_buffer.place13208",
+  "u_chest_buffer.place13207",
+  "u_chest_buffer.place13206",
+  "u_chest_buffer.place13205",
+  "u_chest_buffer.place13204",
+  "u_chest_buffer.place13185",
+  "u_chest_buffer.place13203",
+  "u_chest_buffer.place13202",
+  "u_chest_buffer.place13201",
+  "u_chest_buffer.place13200",
+  "u_chest_buffer.place13199",
+  "u_chest_buffer.place13198",
+  "u_chest_buffer.place13197",
+  "u_chest_buffer.place13196",
+  "u_chest_buffer.place13195",
+  "u_chest_buffer.place13194",
+  "u_chest_buffer.place13258",
+  "u_sequencer._2959_",
+  "u_sequencer._2958_",
+  "u_sequencer._2956_",
+  "u_sequencer._2955_",
+  "u_sequencer._2954_",
+  "u_sequencer._2952_",
+  "u_sequencer._2950_",
+  "u_sequencer._2945_",
+  "u_sequencer._2944_",
+  "u_sequencer._2942_",
+  "u_sequencer.hold14598",
+  "u_chest_buffer.place10315",
+  "u_sequencer._2903_",
+  "u_sequencer._2902_",
+  "u_sequencer._2901_",
+  "u_sequencer._2900_",
+  "u_sequencer._2896_",
+  "u_sequencer.hold13888",
+  "u_chest_buffer.place10702",
+  "u_sequencer._2960_",
+  "u_sequencer.hold13955",
+  "u_chest_buffer.place10701",
+  "u_sequencer._2962_",
+  "u_sequencer.hold14163",
+  "u_chest_buffer._07_",
+  "u_sequencer._3902_",
+  "u_sequencer._3067_",
+  "u_chest_buffer._06_",
 ]
-reason = "the new flip-flops are new sinks of existing clock leaves, and the gates of the old read-data cones of hrdata[0] to hrdata[3] drive nothing after the edit and are removed"
+reason = "the new flip-flops of both changes are new sinks of existing clock leaves, and the gates of the old cones that drive nothing after the edit are removed"
 
 # ----------------------------------------------------------------------------
 # Goals of release 1.4

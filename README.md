@@ -19,7 +19,7 @@ then reject an RB-slot of a sequence that keeps the rule of the interface
 specification, section 4.3 (design review F1). They are not for use.
 Release 1.4 mends this with two more patches under `eco/rejection_causes`
 (design specification, section 10): its RTL and testbench pass, but its
-layout has not been built or signed off yet, so no signed-off layout
+layout has not been finished or signed off yet, so no signed-off layout
 holds the mend ([record](runs/estimate_entries.rst)).
 
 ![Floorplan by unit](runs/rejection_causes_floorplan.png)
@@ -80,13 +80,13 @@ sources (run `estimate_entries`, at 6a815dc).
 | Bit-ordered slices | no displaced register after routing | 480 of 480 in place |
 | Hold cells | at most 4,000 | 3,022 (6 added by the ECO) |
 | Release 1.3 goals | setup +17.3 ps, hold +10.0 ps, 15,900 um2, 102.12 mW, 300 cells added | +23.5 ps, +10.5 ps, 15,772 um2, 101.27 mW, 179 cells (173 functional, 6 hold) |
-| Release 1.4 goals | as release 1.3, with 600 cells added (300 for each change) | not measured: layout not run |
+| Release 1.4 goals | as release 1.3, with 600 cells added (300 for each change) | not signed off: the ECO's first round adds 1,018 cells, setup +23.6 ps and hold +10.1 ps in the flow's session (run `estimate_entries`) |
 
 ## 2 Releases
 
 Every release is listed in the following table. Each release layout up to
 1.3.1 passed `signoff run --record`, and its release bars passed in a run
-of their own. Release 1.4 has no layout yet.
+of their own. Release 1.4 has no finished layout yet.
 
 | Release | Commit | Run | What changed | Verdict |
 |---|---|---|---|---|
@@ -95,7 +95,7 @@ of their own. Release 1.4 has no layout yet.
 | 1.2 | 4740e90, layout from 63fcb43, views 52171ca | [`release_1_2`](runs/release_1_2.rst) | Hold repaired on the extracted routed layout in two ECO rounds | SIGNOFF PASS, goals 9 of 9, bars pass |
 | 1.3 | 4a1ab72, layout from 4aea900, views a9b8fd9 | [`release_1_3`, `rejection_causes`](runs/rejection_causes.rst) | `REJECT_CAUSE` at 0x014 and `ID` 0x49524302, a functional ECO on release 1.2 | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass |
 | 1.3.1 | 1b168b2, views only, layouts of releases 1.2 and 1.3 | [`release_1_3_1`, `rebuild_1_3_1`](runs/release_1_3_1.rst) | Models with the block's OCV in every arc, shift-mode models, flat timing of the block in a parent | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass, every rebuilt view equal to the committed one |
-| 1.4 | 6a815dc, RTL and testbench only | [`estimate_entries`](runs/estimate_entries.rst) | A new estimate set takes its entry three cycles after its `chest_sos`, when a replaced set's entry is free | Testbench, coverage and mutants pass; layout and sign-off not run, so not signed off |
+| 1.4 | 6a815dc, RTL and testbench; layout unfinished | [`estimate_entries`](runs/estimate_entries.rst) | A new estimate set takes its entry three cycles after its `chest_sos`, when a replaced set's entry is free | Testbench, coverage and mutants pass; layout stopped in its first route, so not signed off |
 
 Run `repro`, one `make signoff` in a fresh clone of 9dd92c8, rebuilt the
 layout of release 1.1 checksum for checksum. Release 1.2's hold repair is
@@ -159,14 +159,17 @@ The following items are open:
   (6a815dc, beside run `rebuild_1_4`'s layout run) on the machine of
   2026-12-28 evening, which runs the flow about half as fast. Synthesis
   and global placement lie on the critical path.
-- Release 1.4 has no layout: its ECO on release 1.2's database, its own
-  checks, views, parent timing, sign-off and release bars were not run,
-  because run `rebuild_1_4` had to build release 1.2's layout again on a
-  machine about half as fast as that of run `rebuild_1_3_1` and did not
-  finish in time. The `frozen` table of `signoff/saker_irc_eco.toml`
-  still lists release 1.3's changed cells and needs the mend's. Until then
-  no signed-off layout holds the mend, and releases 1.2 and 1.3, which
-  drop the set of design review F1, are not for use.
+- Release 1.4 has no finished layout. Run `rebuild_1_4` built release
+  1.2's layout again in 4 h 34 min, with every router and repair count of
+  run `release_1_2`, on a machine about half as fast as that of run
+  `rebuild_1_3_1`. The ECO of release 1.4 then edited 471 endpoints (596
+  cells, 171 of them flip-flops, 212 removed) and its first round added
+  422 hold cells, mostly on the new scan links and the delay line, so it
+  adds 1,018 cells against the goal of 600. It was stopped in its first
+  route, and its own checks, views, parent timing, sign-off and release
+  bars were not run ([record](runs/estimate_entries.rst), section 5).
+  Until then no signed-off layout holds the mend, and releases 1.2 and
+  1.3, which drop the set of design review F1, are not for use.
 - Since release 1.4 no input sequence can set `SET_DROPPED` or give
   `NO_SET` for a dropped set, so that logic is unreachable and untested,
   and its mutants cannot be caught. The claim rests on the argument of the
