@@ -20,12 +20,15 @@
 # old cone and now drive nothing are removed.
 #
 # New flip-flops are scan flip-flops on a leaf of the clock net whose key is
-# that of their clock in the new netlist, next to a flip-flop of that leaf,
-# and are stitched into that flip-flop's chain in front of it.
+# that of their clock in the new netlist, next to a flip-flop of that leaf.
+# A leaf that would take more than LEAF_SHARE of them gets a copy of its
+# buffer for them. The new flip-flops of a leaf are stitched, as one run,
+# into the chain of one of its flip-flops, in front of it.
 #
 # STEM names the lists that the routing round reads: STEM_cells.txt (new
-# cells), STEM_nets.txt (nets whose pins changed), STEM_removed.txt (start
-# cells removed) and STEM_report.txt.
+# cells), STEM_nets.txt (nets whose pins changed), STEM_signal_nets.txt
+# (those that are not clock or supply nets), STEM_removed.txt (start cells
+# removed) and STEM_report.txt.
 
 import gzip
 import hashlib
@@ -46,6 +49,9 @@ INVERTERS = {"INV", "CKINVDC"}
 STATEFUL = ("DFF", "SDF", "DLL", "DHL", "ICG")
 SCAN_MASTER = "SDFHx1_ASAP7_75t_L"
 NAME_PREFIX = "eco_function_"
+# New flip-flops that a clock leaf takes on its own net; more get a copy of
+# its buffer
+LEAF_SHARE = 4
 
 # 65,536 random patterns a net. A register of the read mux that changes only
 # at one of 1,024 addresses differs in about 30 of them.
@@ -521,7 +527,8 @@ def main():
     info("placing")
     relax(new_insts)
 
-    # Clock leaf, neighbour and scan link of each new flip-flop
+    # Clock leaf and neighbour of each new flip-flop: the nearest start
+    # flip-flop whose clock has the same key, on whose place it is put
     leaves = {}
     for net in layout.getNets():
         sinks = [iterm for iterm in net.getITerms()
@@ -530,6 +537,7 @@ def main():
                  and iterm.getInst().getName() not in new_flop_names]
         if sinks:
             leaves.setdefault(clock_root(net), []).append((net, sinks))
+    groups = {}
     for flop, source in new_flops:
         clock_key = clock_root(source.findITerm("CLK").getNet())
         if clock_key not in leaves:
@@ -546,18 +554,73 @@ def main():
         x, y = neighbour.getLocation()
         flop.setOrient(neighbour.getOrient())
         flop.setLocation(x, y)
-        flop.findITerm("CLK").connect(leaf)
-        scan_enable = neighbour.findITerm("SE").getNet()
-        flop.findITerm("SE").connect(scan_enable)
-        link = neighbour.findITerm("SI").getNet()
-        neighbour.findITerm("SI").disconnect()
-        flop.findITerm("SI").connect(link)
-        neighbour.findITerm("SI").connect(flop.findITerm("QN").getNet())
-        touched.update([link.getName(), leaf.getName(), scan_enable.getName()])
-        report.append(f"flop {flop.getName()}: leaf {leaf.getName()}, in front of {neighbour.getName()}, "
-                      f"{distance / micron:.1f} um from its logic")
+        groups.setdefault(leaf.getName(), (leaf, []))[1].append((flop, neighbour, distance))
 
-    relax([inst for inst in new_insts if inst.getName() not in new_flop_names])
+    # A leaf that would gain more than LEAF_SHARE new flip-flops keeps its
+    # load, and they get a copy of its buffer, driven from the same net and
+    # placed at their centre, so that they share its latency. In the first
+    # attempt, leaves of 14 to 23 sinks took up to 33 new ones, and one
+    # leaf's delay rose from 24 to 42 ps, which put hold misses on every
+    # path into it.
+    clones = 0
+    for leaf_name in sorted(groups):
+        leaf, members = groups[leaf_name]
+        clock_net = leaf
+        driver = Signatures.driver(leaf)
+        if len(members) > LEAF_SHARE and driver is not None \
+                and function_of(driver.getInst().getMaster()) in BUFFERS:
+            buffer = driver.getInst()
+            inputs = [i for i in buffer.getITerms() if i.isInputSignal()]
+            if len(inputs) != 1 or inputs[0].getNet() is None:
+                fail(f"clock buffer {buffer.getName()} has no single driven input")
+            parent = inputs[0].getNet()
+            module = buffer.getName().rsplit("/", 1)[0] + "/" if "/" in buffer.getName() else ""
+            clone = odb.dbInst_create(layout, buffer.getMaster(), f"{module}{NAME_PREFIX}clk_{clones}")
+            clock_net = odb.dbNet_create(layout, f"{module}{NAME_PREFIX}clknet_{clones}")
+            clock_net.setSigType("CLOCK")
+            clones += 1
+            clone.findITerm(inputs[0].getMTerm().getName()).connect(parent)
+            clone.findITerm(driver.getMTerm().getName()).connect(clock_net)
+            x, y = mean([flop.getLocation() for flop, _, _ in members])
+            clone.setOrient(buffer.getOrient())
+            clone.setLocation(x, y)
+            clone.setPlacementStatus("PLACED")
+            new_insts.append(clone)
+            touched.update([parent.getName(), clock_net.getName()])
+            report.append(f"leaf {leaf.getName()}: {len(members)} new flip-flops on its copy {clone.getName()}")
+
+        # The leaf's new flip-flops form one run of the scan chain, in front
+        # of the first one's neighbour, ordered nearest first from it, so
+        # that the chain meets start flip-flops at two links only.
+        members = sorted(members, key=lambda member: member[0].getName())
+        anchor = members[0][1]
+        order = []
+        rest = [member for member in members]
+        at = anchor.getLocation()
+        while rest:
+            nearest = min(rest, key=lambda member: abs(member[0].getLocation()[0] - at[0])
+                          + abs(member[0].getLocation()[1] - at[1]))
+            rest.remove(nearest)
+            order.append(nearest)
+            at = nearest[0].getLocation()
+        scan_enable = anchor.findITerm("SE").getNet()
+        link = anchor.findITerm("SI").getNet()
+        anchor.findITerm("SI").disconnect()
+        touched.update([link.getName(), clock_net.getName(), scan_enable.getName()])
+        # order runs from the anchor backwards: the farthest flip-flop takes
+        # the anchor's old scan input
+        for flop, neighbour, distance in reversed(order):
+            flop.findITerm("CLK").connect(clock_net)
+            flop.findITerm("SE").connect(scan_enable)
+            flop.findITerm("SI").connect(link)
+            link = flop.findITerm("QN").getNet()
+            report.append(f"flop {flop.getName()}: leaf {clock_net.getName()}, near {neighbour.getName()}, "
+                          f"in front of {anchor.getName()}, {distance / micron:.1f} um from its logic")
+        anchor.findITerm("SI").connect(link)
+    info(f"{clones} clock leaves copied for their new flip-flops")
+
+    clone_names = {inst.getName() for inst in new_insts if inst.getName().rsplit("/", 1)[-1].startswith(NAME_PREFIX + "clk_")}
+    relax([inst for inst in new_insts if inst.getName() not in new_flop_names | clone_names])
 
     # Lists
     functional = [inst for inst in new_insts]
@@ -568,12 +631,20 @@ def main():
         for name in sorted(touched):
             if layout.findNet(name) is not None:
                 handle.write(name + "\n")
+    # Signal nets alone take the placement estimate in the first round:
+    # clock leaves keep their extracted wires
+    with open(os.path.join(results, f"{stem}_signal_nets.txt"), "w") as handle:
+        for name in sorted(touched):
+            net = layout.findNet(name)
+            if net is not None and net.getSigType() == "SIGNAL":
+                handle.write(name + "\n")
     with open(os.path.join(results, f"{stem}_removed.txt"), "w") as handle:
         for name, master in removed:
             handle.write(f"{name} {master}\n")
     kinds = {}
     for inst in functional:
-        kind = "flip-flop" if function_of(inst.getMaster()).startswith("SDF") else "logic"
+        kind = "flip-flop" if function_of(inst.getMaster()).startswith("SDF") else \
+            "clock buffer" if inst.getName() in clone_names else "logic"
         kinds[kind] = kinds.get(kind, 0) + 1
     summary = (f"{len(changed)} endpoints changed or new, {len(new_flops)} flip-flops added, {reused[0]} layout nets reused, "
                f"{len(functional)} cells added ({', '.join(f'{v} {k}' for k, v in sorted(kinds.items()))}), "

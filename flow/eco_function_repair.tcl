@@ -5,7 +5,9 @@
 # from its routed wires (SAKER_ECO_SPEF). In the first round, the database
 # is the one that flow/eco_function.py wrote, whose new cells and touched
 # nets SAKER_ECO_FUNCTION names: they are legalized alone, their nets take
-# the placement estimate, and the endpoints that they reach are repaired to
+# the placement estimate (SAKER_ECO_SPEF then leaves them out), new loads
+# more than SAKER_ECO_FAR_LOAD um from a reused net's driver are buffered,
+# and the endpoints that they reach are repaired to
 # SAKER_ECO_HOLD_MARGIN ps of hold. Every other endpoint is repaired only
 # under the goal, SAKER_ECO_HOLD_GOAL ps, and setup where it is under
 # SAKER_ECO_SETUP_MARGIN ps. The round routes globally, for flow/eco_guides.py,
@@ -23,6 +25,17 @@ saker_clear_parasitics
 
 set function [expr {[info exists ::env(SAKER_ECO_FUNCTION)] ? $::env(SAKER_ECO_FUNCTION) : ""}]
 set started 0
+
+# A round that finds work only after timing opens the edit there. The
+# parasitics are then estimated and read again, since insert_buffer stops
+# with EST-0104 on parasitics read before the fillers were removed.
+proc start_edit {} {
+  remove_fillers
+  global_route -start_incremental
+  set ::started 1
+  estimate_parasitics -placement
+  saker_read_spef $::env(RESULTS_DIR)/$::env(SAKER_ECO_SPEF)
+}
 
 # ----------------------------------------------------------------------------
 # Cells and nets of the edit
@@ -53,6 +66,52 @@ if { $function ne "" } {
   remove_fillers
   global_route -start_incremental
   set started 1
+
+  # New loads far from the driver of a net that the edit reuses get a buffer
+  # of their own beside the driver, so that the old loads keep their short
+  # wire. Without it, u_sequencer/reject (INVx1) drove a new gate 195 um
+  # away, and the routed layout read -120.4 ps of setup on its old paths.
+  set new_cells [dict create]
+  foreach inst $::new_insts {
+    dict set new_cells [$inst getName] 1
+  }
+  set far_limit [expr {$::env(SAKER_ECO_FAR_LOAD) * $::micron}]
+  set far_buffers 0
+  foreach net [lsort -unique $::touched_nets] {
+    if { [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [dict exists $new_cells [[$driver getInst] getName]] } {
+      continue
+    }
+    lassign [center $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || ![dict exists $new_cells [[$iterm getInst] getName]] } {
+        continue
+      }
+      lassign [center $iterm] x y
+      if { abs($x - $driver_x) + abs($y - $driver_y) > $far_limit } {
+        lappend far $iterm
+      }
+    }
+    if { ![llength $far] } {
+      continue
+    }
+    set module [regsub {/?[^/]*$} [[$driver getInst] getName] ""]
+    set label [expr {$module eq "" ? "" : "$module/"}]eco_far_$far_buffers
+    set buffer [add_buffer BUFx4f_ASAP7_75t_L $label $driver_x $driver_y]
+    set far_net [add_net ${label}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    incr far_buffers
+    utl::info FLW 194 "eco: [llength $far] new loads of [$net getName] behind $label"
+  }
   saker_legalize_new
 }
 
@@ -123,8 +182,11 @@ utl::info FLW 184 "eco: the new cells reach [dict size $reached] endpoints"
 # ----------------------------------------------------------------------------
 
 # Each reached endpoint under the ECO's margin and any other under the goal
-# gets an HB1 delay cell in front of its pin, one more a round, unless its
-# setup slack could not absorb it.
+# gets an HB1 delay cell in front of its pin, unless its setup slack could
+# not absorb it. A pin still short in a later round has its delay cell
+# upsized along the ladder HB1, HB2, HB3, HB4 (LVT) and HB4 (RVT, the flow's
+# own hold cell), and only then takes a second one. One HB1 a round had given the macros' write pins, which need
+# 50 ps of hold, three or four cells each in the first attempt.
 set touched_margin $::env(SAKER_ECO_HOLD_MARGIN)
 set goal_margin $::env(SAKER_ECO_HOLD_GOAL)
 set setup_floor [expr {$::env(SAKER_ECO_SETUP_MARGIN) + 40}]
@@ -134,8 +196,11 @@ foreach inst [$::block getInsts] {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+set ladder {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}
+set delay_cells [dict create]
 set hold_cells 0
-for {set round 1} {$round <= 4} {incr round} {
+set upsized 0
+for {set round 1} {$round <= 10} {incr round} {
   # A pin's setup slack query ends the paths' lifetime, so the endpoints are
   # read first.
   set short {}
@@ -161,24 +226,35 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     lappend pins $pin
   }
-  utl::info FLW 187 "eco: hold round $round, [llength $pins] endpoints take a delay cell"
+  utl::info FLW 187 "eco: hold round $round, [llength $pins] endpoints short"
   if { ![llength $pins] } {
     break
   }
   if { !$started } {
-    remove_fillers
-    global_route -start_incremental
-    set started 1
+    start_edit
   }
   foreach pin $pins {
-    lassign [center [pin_iterm [get_full_name $pin]]] x y
+    set name [get_full_name $pin]
+    if { [dict exists $delay_cells $name] } {
+      set inst [$::block findInst [dict get $delay_cells $name]]
+      set step [lsearch $ladder [[$inst getMaster] getName]]
+      if { $step >= 0 && $step < [llength $ladder] - 1 } {
+        $inst swapMaster [$::db findMaster [lindex $ladder [expr {$step + 1}]]]
+        incr upsized
+        continue
+      }
+    }
+    lassign [center [pin_iterm $name]] x y
     set label ${::eco_prefix}${round}_
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
+    insert_buffer -buffer_cell [lindex $ladder 0] -load_pins $pin \
       -location [list [expr {double($x) / $::micron}] [expr {double($y) / $::micron}]] \
       -buffer_name $label -net_name ${label}net
+    set driver [[[pin_iterm $name] getNet] getFirstOutput]
+    dict set delay_cells $name [[$driver getInst] getName]
     incr hold_cells
   }
 }
+utl::info FLW 193 "eco: $hold_cells delay cells added, $upsized steps up the ladder"
 
 # ----------------------------------------------------------------------------
 # Setup
@@ -190,9 +266,7 @@ set setup_worst [sta::worst_slack -max]
 utl::info FLW 188 "eco: worst setup slack [format %.1f $setup_worst] ps, $hold_cells hold cells"
 if { $setup_worst < $::env(SAKER_ECO_SETUP_MARGIN) } {
   if { !$started } {
-    remove_fillers
-    global_route -start_incremental
-    set started 1
+    start_edit
   }
   set start_cells {}
   foreach inst [$::block getInsts] {

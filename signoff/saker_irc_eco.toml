@@ -150,8 +150,9 @@ built     = "build/flow/views/$variant/saker_irc_shift_ff_early.lib"
 # ----------------------------------------------------------------------------
 
 # The ECO starts from release 1.2's final database. New cells are placed in
-# free sites only, and the new flip-flops join existing clock leaves. The
-# list is that of the edit's report (171 flip-flops, 212 removed gates).
+# free sites only. The new flip-flops join existing clock leaves, or copies
+# of leaf buffers that hang on the same nets. The list is that of the edit's
+# report (171 flip-flops, 11 leaf buffer copies, 212 removed gates).
 [frozen]
 start  = "build/flow/results/asap7/saker_irc/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -327,6 +328,17 @@ except = [
   "u_sequencer.write_start_q[0]$_SDFF_PP0_",
   "u_sequencer.write_start_q[1]$_SDFF_PP0_",
   "u_sequencer.write_start_q[2]$_SDFF_PP0_",
+  "eco_function_clk_0",
+  "eco_function_clk_1",
+  "eco_function_clk_2",
+  "eco_function_clk_3",
+  "eco_function_clk_4",
+  "eco_function_clk_5",
+  "eco_function_clk_6",
+  "eco_function_clk_7",
+  "eco_function_clk_8",
+  "eco_function_clk_9",
+  "eco_function_clk_10",
   "u_sequencer._3910_",
   "u_sequencer._3912_",
   "u_sequencer._3911_",
@@ -540,7 +552,7 @@ except = [
   "u_sequencer._3067_",
   "u_chest_buffer._06_",
 ]
-reason = "the new flip-flops of both changes are new sinks of existing clock leaves, and the gates of the old cones that drive nothing after the edit are removed"
+reason = "the new flip-flops of both changes are new sinks of existing clock leaves or of copies of their buffers, and the gates of the old cones that drive nothing after the edit are removed"
 
 # ----------------------------------------------------------------------------
 # Goals of release 1.4

@@ -103,13 +103,24 @@ $(ECO_RESULTS)/5_6_function.odb: $(ECO_RESULTS)/5_6_start.odb $(ECO_RESULTS)/1_s
 	  SAKER_ECO_OLD_SYNTH=$(ECO_START)/1_synth.odb SAKER_ECO_NEW_SYNTH=$(ECO_RESULTS)/1_synth.odb \
 	  $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_6_function RUN_SCRIPT=$(ROOT)/flow/eco_function.py
 
-# Round 1: the new cells legalized, hold repaired where they reach
-# (15 ps there, the goal's 10 ps elsewhere), setup under 20 ps, routed
-ECO_FUNCTION_ENV = $(call eco_round_env,5_6_function.odb,5_6_eco,5_6_eco_route.odb,eco_hold_f) \
-                   SAKER_ECO_FUNCTION=5_6_function SAKER_ECO_SPEF=5_6_start.spef \
-                   SAKER_ECO_HOLD_MARGIN=15 SAKER_ECO_HOLD_GOAL=10
+# The start's parasitics without the signal nets that the edit changed,
+# which take the placement estimate in round 1. Clock leaves keep their
+# extracted wires, since their estimate put 33 delay cells on paths that
+# the edit does not reach.
+$(ECO_RESULTS)/5_6_start_kept.spef: $(ECO_RESULTS)/5_6_start.spef $(ECO_RESULTS)/5_6_function.odb $(ROOT)/flow/spef_drop.py
+	python3 $(ROOT)/flow/spef_drop.py $< $(ECO_RESULTS)/5_6_function_signal_nets.txt $@
 
-$(ECO_RESULTS)/5_6_eco_grt.odb: $(ECO_RESULTS)/5_6_function.odb $(ECO_RESULTS)/5_6_start.spef \
+# Round 1: the new cells legalized, new loads more than 40 um from a reused
+# net's driver buffered, hold repaired where the new cells reach to 13 ps,
+# the margin of the layout's own ECO (the goal's 10 ps and 3 ps for nets
+# routed again), and to the goal's 10 ps elsewhere, setup under 20 ps,
+# routed. With 15 ps, 110 scan links between new flip-flops of one leaf,
+# at 14.6 to 14.9 ps, took a delay cell each.
+ECO_FUNCTION_ENV = $(call eco_round_env,5_6_function.odb,5_6_eco,5_6_eco_route.odb,eco_hold_f) \
+                   SAKER_ECO_FUNCTION=5_6_function SAKER_ECO_SPEF=5_6_start_kept.spef \
+                   SAKER_ECO_HOLD_MARGIN=13 SAKER_ECO_HOLD_GOAL=10 SAKER_ECO_FAR_LOAD=40
+
+$(ECO_RESULTS)/5_6_eco_grt.odb: $(ECO_RESULTS)/5_6_function.odb $(ECO_RESULTS)/5_6_start_kept.spef \
     $(ROOT)/flow/eco_function_repair.tcl $(ROOT)/flow/eco_guides.py
 	$(ECO_FUNCTION_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_6_eco RUN_SCRIPT=$(ROOT)/flow/eco_function_repair.tcl
 	$(ECO_FUNCTION_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_6_eco_guides RUN_SCRIPT=$(ROOT)/flow/eco_guides.py
