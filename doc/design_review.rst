@@ -165,7 +165,7 @@ lists the findings and the finding on the README of release 1.2.
 =========================
 
 The following table lists the finding that release 1.4 mends (design
-specification, section 10).
+specification, section 10) and those of its layout.
 
 .. table:: Release 1.4 findings
 
@@ -176,5 +176,15 @@ specification, section 10).
           back to back from T0 + 1 of RB-slot n, C being RB-slot n             cycles after they arrive, when the entry of a replaced set is       with C at T0 + 49, 50 and 51, RB-slot n + 1 bit for
           + 1's set: C is not stored and RB-slot n + 1 is rejected,            already free, and an assertion stops the simulation if a set finds  bit, ERRORS and REJECT_CAUSE read as 0, and a random
           although the sequence keeps the rule of the interface                no free entry                                                       stretch of 60 RB-slots; fails on release 1.3's RTL.
-          specification, section 4.3                                                                                                               Layout: run estimate_entries
+          specification, section 4.3                                                                                                               Layout: run entries_layout
+   F2     The edit of release 1.4 puts up to 33 new flip-flops on    medium    A leaf takes at most four new flip-flops, more get a copy of its    run entries_layout: round 1 adds 209 delay cells (422   passes
+          one clock leaf and stitches them one by one: its first               buffer; the new flip-flops of a leaf form one scan run; round 1     before), none on a delay-line link or a same-leaf scan
+          round adds 422 delay cells, 1,018 cells against 600                  repairs to 13 ps and upsizes a delay cell before adding one         link; round 2 adds 33 on delay-line links after the
+                                                                                                                                                   route
+   F3     A reused net keeps its old extraction in round 1 while a   high      Round 1 reads the start's extraction without the touched signal     run entries_layout: setup +23.5 ps after the routed     passes
+          new load 195 um away hangs on it: +23.6 ps read before               nets, and a new load more than 40 um from a reused net's driver     round 2 (12 such buffers); -120.4 ps on the route
+          the route, -120.4 ps after it (u_sequencer/reject)                   gets a buffer beside the driver                                     before the change
+   F4     The goal of 600 cells added cannot hold: the edit alone    medium    None found within three attempts; the miss stands in the pending    run entries_layout: 868 cells added (607 edit, 12       open
+          is 607 cells, and the macros' write data need 50 ps of               list with its cause                                                 buffers, 249 delay cells), goal missed
+          hold behind the new delay line
    =====  =========================================================  ========  ==================================================================  ======================================================  ==========

@@ -38,10 +38,12 @@ shift mode, and checks the models against flat timing of the block inside
 a parent (section 2). Its figures come from run ``release_1_3_1``.
 
 Release 1.4 mends the estimate entries of releases 1.2 and 1.3, which are
-not for use (design specification, section 10). Its layout has not been
-finished yet, so the views under ``views/rejection_causes`` and every figure
-of these notes are still those of release 1.3. Its ports, pins and clocks
-are release 1.2's, like release 1.3's.
+not for use (design specification, section 10). Its layout (run
+``entries_layout``) is routed, but its sign-off fails on the slew of 93
+scan-enable pins, so it is not signed off. The models under
+``views/rejection_causes`` and the parent timing of that variant
+(section 2) are release 1.4's. Its ports, pins and clocks are release
+1.2's, like release 1.3's, and its LEF abstract equals release 1.3's.
 
 1 Outline
 =========
@@ -61,7 +63,7 @@ The six macros are the kit's fake SRAMs.
 ``make views`` writes every view from the final database of a flow variant
 into ``build/flow/views/VARIANT``. The LEF abstract and the eight Liberty
 models are also committed, under ``views/`` for release 1.2 and under
-``views/rejection_causes`` for release 1.3. The following table lists the
+``views/rejection_causes`` for the ECO variant. The following table lists the
 views.
 
 .. table:: Views

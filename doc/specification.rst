@@ -640,25 +640,40 @@ nothing are removed.
 
 Each new flip-flop is a scan flip-flop on a leaf of the clock net that
 drives it in the patched netlist, found through the tree's buffers to the
-same port or clock gate, next to the nearest flip-flop of that leaf, and it
-is stitched into that flip-flop's chain in front of it. Chain 15 is the
-``hclk`` chain, so the snapshot bits go there, and the others join chains
-of ``clk``.
+same port or clock gate, and is placed at the nearest flip-flop of that
+leaf. A leaf keeps its own buffer for up to four new flip-flops. More get
+a copy of the leaf's buffer, driven from the same net and placed at their
+centre, so that the leaf's load and latency stay as the tree left them.
+The new flip-flops of one leaf form one run of the scan chain in front of
+one of its flip-flops. Chain 15 is the ``hclk`` chain, so the snapshot
+bits go there, and the others join chains of ``clk``.
 
 The first round (``flow/eco_function_repair.tcl``) legalizes only the new
-cells, reads the parasitics extracted from the start database with the
-placement estimate on the new nets, and puts HB1 delay cells in front of
-every endpoint that the new cells reach and that is under 15 ps of hold,
-and of any other endpoint under the goal of 10 ps. Setup repair runs only
-where the change leaves less than 20 ps, with the start cells held to their
-masters, so that no start cell changes its footprint. The round then routes
-as release 1.2's rounds do. The incremental global route writes no guide
-for a net whose pins lie in one global-route cell, so
-``flow/eco_guides.py`` writes the guides that a full global route gives
-such a net before the detailed route. The second round extracts the routed
-result and, with the same script, repairs any endpoint under 10 ps of hold
-or 20 ps of setup, and routes again only if it changed anything. The 140 or
-so endpoints of release 1.2 that lie between 10 and 13 ps get no cell.
+cells. It reads the parasitics extracted from the start database, except
+on the signal nets that the edit changed, which take the placement
+estimate, and a reused net with a new load more than 40 um from its driver
+gets a buffer beside the driver for that load. Every endpoint that the new
+cells reach and that is under 13 ps of hold, the margin of release 1.2's
+own rounds, and any other endpoint under the goal of 10 ps, gets an HB1
+delay cell in front of its pin. A pin still short in the next pass has its
+cell upsized through HB2, HB3 and HB4 to the RVT HB4 before a second cell
+is added. Setup repair runs only where the change leaves less than 20 ps,
+with the start cells held to their masters, so that no start cell changes
+its footprint. The round then routes as release 1.2's rounds do. The
+incremental global route writes no guide for a net whose pins lie in one
+global-route cell, so ``flow/eco_guides.py`` writes the guides that a full
+global route gives such a net before the detailed route. The second round
+extracts the routed result and, with the same script, repairs any endpoint
+under 10 ps of hold or 20 ps of setup, and routes again only if it changed
+anything. The 140 or so endpoints of release 1.2 that lie between 10 and
+13 ps get no cell.
+
+Release 1.3's layout was built by the scripts of 4aea900, in which each new
+flip-flop joined its neighbour's leaf and chain alone, and the first round
+added one HB1 cell a pass at 15 ps on the reached endpoints, with the
+start's extraction on every net. Its edit of 173 cells, 15 of them
+flip-flops, took 6 delay cells. The later changes came from release 1.4's
+larger edit (section 10.3).
 
 9.3 Result
 ----------
@@ -743,8 +758,14 @@ ones, so every flip-flop of release 1.3 is kept.
 
 The layout of release 1.4 is the ECO of section 9.2 with all four patches,
 on release 1.2's final database. Its goals are those of release 1.3 with at
-most 600 cells added, 300 for each change, since the mend alone adds 156
-flip-flops. The first round of run ``estimate_entries`` added 422 hold
-cells beside the edit's 596, most of them on the new scan links and the
-delay line, so the layout does not meet the cell goal yet, and it has not
-been routed or signed off.
+most 600 cells added, 300 for each change. The edit of both changes is 607
+cells: 171 flip-flops, the 182 inverters behind the scan flip-flop's QN
+output, 11 copies of leaf buffers and 243 other gates. The write data of
+the chest buffer's macros need 50 ps of hold, which release 1.2 gave them
+on the path from ``chest_data_q``. That path now feeds the delay line, and
+its last stage drives the pins through one inverter, so 176 delay cells
+stand there. Run ``entries_layout`` added 868 cells in all (12 buffers for
+far loads, 209 delay cells in round 1 and 40 in round 2), so the cell goal
+is missed. It met setup by +21.5 ps, hold by +10.6 ps, 15,859 um2 and
+101.82 mW. Its sign-off failed on the slew of 93 scan-enable pins of new
+flip-flops (design review F2 to F4).

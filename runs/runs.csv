@@ -48,3 +48,7 @@ release_1_3,6_final,0.024,0.000,0.010,0,0 router after 4 ECO iterations; every j
 release_1_3_1,6_final,0.024,0.000,0.010,0,0 router after 4 ECO iterations; every judged deck item passes on signoff's sample,15772,114206
 rebuild_1_4,6_final,not measured,not measured,not measured,not measured,0 router after 4 ECO iterations as in run release_1_2,not measured,not measured
 estimate_entries,5_6_eco_grt,0.024 (flow session),not recorded,0.010 (flow session),not run,not routed (route stopped in its first iteration),not measured,not measured
+entries_layout,5_6_eco_route (second attempt),-0.120 (flow session on its extraction),not recorded,0.005 (flow session),not run,0 router after 5 ECO iterations,not measured,not measured
+entries_layout,5_6_eco_grt,0.024 (flow session),not recorded,0.010 (flow session),not run,not routed,not measured,not measured
+entries_layout,5_6_eco_route,0.024 (flow session on its extraction),not recorded,0.005 (flow session),not run,0 router after 5 ECO iterations,not measured,not measured
+entries_layout,6_final,0.022,0.000,0.011,0,0 router after 6 ECO iterations; every judged deck item passes on signoff's sample,15859,114750

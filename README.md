@@ -18,16 +18,22 @@ replacement within three cycles while three RB-slots are in flight, and
 then reject an RB-slot of a sequence that keeps the rule of the interface
 specification, section 4.3 (design review F1). They are not for use.
 Release 1.4 mends this with two more patches under `eco/rejection_causes`
-(design specification, section 10): its RTL and testbench pass, but its
-layout has not been finished or signed off yet, so no signed-off layout
-holds the mend ([record](runs/estimate_entries.rst)).
+(design specification, section 10). Its layout is the ECO of all four
+patches on release 1.2's routed database (run `entries_layout`, at
+d091cbc). Its sign-off run passed 28 checks but failed `electrical`: 93
+scan-enable pins of the new flip-flops reach a slew of 361.6 ps against
+320 ps at SS, because the edit hung each leaf's new flip-flops on one
+neighbour's scan-enable net. It also adds 868 cells against its goal of
+600. Both misses stand in `signoff/pending`, so release 1.4 is not signed
+off, and no signed-off layout holds the mend yet
+([record](runs/entries_layout.rst)).
 
-![Floorplan by unit](runs/rejection_causes_floorplan.png)
+![Floorplan by unit](runs/entries_layout_floorplan.png)
 
-The picture shows the placed cells of release 1.3 (run `rejection_causes`)
+The picture shows the placed cells of release 1.4 (run `entries_layout`)
 coloured by unit, with the SRAM macros along the north edge and the three
 bit-ordered slices outlined (`make floorplan-image`). The layout is release
-1.2's with 179 cells added and 67 removed, so the routed metal of
+1.2's with 868 cells added and 212 removed, so the routed metal of
 `runs/release_1_2.png` still shows it.
 
 Release 1.3.1 changes no layout. It writes the views of both layouts again
@@ -56,7 +62,7 @@ sources (run `estimate_entries`, at 6a815dc).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 30 passed, and of `signoff/saker_irc.toml` (release 1.2), 29 passed, `signoff/pending` empty |
+| Sign-off | SIGNOFF PASS | release 1.3: SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 30 passed, and of `signoff/saker_irc.toml` (release 1.2), 29 passed; release 1.4 (run `entries_layout`): SIGNOFF FAIL of `signoff/saker_irc_eco.toml`, 28 passed, `electrical` failed and `goals` open, both listed in `signoff/pending`; release 1.2 not yet signed off again on this machine's rebuilt layout |
 | Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS of release 1.3, 31 passed, and of release 1.2, 30 passed, record 19 of 19 each (run `release_1_3_1`, in its clone of 1b168b2) |
 | Hand-off models against flat timing in a parent | model slack at most 0.5 ps above and 10 ps below the flat slack, every pin, corner, mode and check | 2,044 pairs of each layout within 0.011 ps; 0 pins outside the bars |
 | Setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | +23.5 ps at SS |
@@ -78,15 +84,15 @@ sources (run `estimate_entries`, at 6a815dc).
 | SLVT share | at most 35% of cells | 0.49% |
 | Scan | full scan, 16 chains | 16 chains, 12,741 flops, shift passes on the final netlist |
 | Bit-ordered slices | no displaced register after routing | 480 of 480 in place |
-| Hold cells | at most 4,000 | 3,022 (6 added by the ECO) |
+| Hold cells | at most 4,000 | 3,022 (6 added by the ECO); release 1.4: 3,258 (run `entries_layout`) |
 | Release 1.3 goals | setup +17.3 ps, hold +10.0 ps, 15,900 um2, 102.12 mW, 300 cells added | +23.5 ps, +10.5 ps, 15,772 um2, 101.27 mW, 179 cells (173 functional, 6 hold) |
-| Release 1.4 goals | as release 1.3, with 600 cells added (300 for each change) | not signed off: the ECO's first round adds 1,018 cells, setup +23.6 ps and hold +10.1 ps in the flow's session (run `estimate_entries`) |
+| Release 1.4 goals | as release 1.3, with 600 cells added (300 for each change) | +21.5 ps, +10.6 ps, 15,859 um2, 101.82 mW, 868 cells added (607 edit, 12 buffers, 249 delay cells): cells added missed, in `signoff/pending` (run `entries_layout`) |
 
 ## 2 Releases
 
 Every release is listed in the following table. Each release layout up to
 1.3.1 passed `signoff run --record`, and its release bars passed in a run
-of their own. Release 1.4 has no finished layout yet.
+of their own. Release 1.4's layout misses its goal of cells added.
 
 | Release | Commit | Run | What changed | Verdict |
 |---|---|---|---|---|
@@ -95,7 +101,7 @@ of their own. Release 1.4 has no finished layout yet.
 | 1.2 | 4740e90, layout from 63fcb43, views 52171ca | [`release_1_2`](runs/release_1_2.rst) | Hold repaired on the extracted routed layout in two ECO rounds | SIGNOFF PASS, goals 9 of 9, bars pass |
 | 1.3 | 4a1ab72, layout from 4aea900, views a9b8fd9 | [`release_1_3`, `rejection_causes`](runs/rejection_causes.rst) | `REJECT_CAUSE` at 0x014 and `ID` 0x49524302, a functional ECO on release 1.2 | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass |
 | 1.3.1 | 1b168b2, views only, layouts of releases 1.2 and 1.3 | [`release_1_3_1`, `rebuild_1_3_1`](runs/release_1_3_1.rst) | Models with the block's OCV in every arc, shift-mode models, flat timing of the block in a parent | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass, every rebuilt view equal to the committed one |
-| 1.4 | 6a815dc, RTL and testbench; layout unfinished | [`estimate_entries`](runs/estimate_entries.rst) | A new estimate set takes its entry three cycles after its `chest_sos`, when a replaced set's entry is free | Testbench, coverage and mutants pass; layout stopped in its first route, so not signed off |
+| 1.4 | 6a815dc, RTL and testbench; layout from d091cbc, views d00a1a4 | [`estimate_entries`](runs/estimate_entries.rst), [`entries_layout`](runs/entries_layout.rst) | A new estimate set takes its entry three cycles after its `chest_sos`, when a replaced set's entry is free | SIGNOFF FAIL: 28 passed, `electrical` fails on 93 scan-enable pins, goal of cells added missed (868 against 600), both in `signoff/pending`; setup +21.5 ps, hold +10.6 ps; not signed off |
 
 Run `repro`, one `make signoff` in a fresh clone of 9dd92c8, rebuilt the
 layout of release 1.1 checksum for checksum. Release 1.2's hold repair is
@@ -159,17 +165,23 @@ The following items are open:
   (6a815dc, beside run `rebuild_1_4`'s layout run) on the machine of
   2026-12-28 evening, which runs the flow about half as fast. Synthesis
   and global placement lie on the critical path.
-- Release 1.4 has no finished layout. Run `rebuild_1_4` built release
-  1.2's layout again in 4 h 34 min, with every router and repair count of
-  run `release_1_2`, on a machine about half as fast as that of run
-  `rebuild_1_3_1`. The ECO of release 1.4 then edited 471 endpoints (596
-  cells, 171 of them flip-flops, 212 removed) and its first round added
-  422 hold cells, mostly on the new scan links and the delay line, so it
-  adds 1,018 cells against the goal of 600. It was stopped in its first
-  route, and its own checks, views, parent timing, sign-off and release
-  bars were not run ([record](runs/estimate_entries.rst), section 5).
-  Until then no signed-off layout holds the mend, and releases 1.2 and
-  1.3, which drop the set of design review F1, are not for use.
+- Release 1.4's layout (run `entries_layout`) adds 868 cells against its
+  goal of 600, which stands in `signoff/pending`. The edit of both changes
+  alone is 607 cells (171 flip-flops, 182 inverters behind the scan
+  flip-flop's QN output, 11 leaf buffer copies), and 176 delay cells give
+  the chest buffer macros' write data the 50 ps of hold that they need
+  behind the new delay line (design review F4). Three attempts gave 1,018,
+  809 (stopped in its second round) and 868 cells.
+- Release 1.4's sign-off fails `electrical` on the slew of 93 scan-enable
+  pins of new flip-flops, up to 361.6 ps against 320 ps at SS (run
+  `entries_layout`). The edit puts all new flip-flops of a leaf on the
+  scan-enable net of the neighbour in front of which their scan run
+  sits. The next layout should hang each on its own neighbour's net, as
+  release 1.3's edit did, and be built and signed off again. Its release
+  bars were not run.
+- The ECO adds its new flip-flops to the chains of their neighbours, so
+  chain 0 holds 972 flip-flops and chain 1 852, against 828 or 829 in the
+  other chains of `clk`, which lengthens the shift by 17%.
 - Since release 1.4 no input sequence can set `SET_DROPPED` or give
   `NO_SET` for a dropped set, so that logic is unreachable and untested,
   and its mutants cannot be caught. The claim rests on the argument of the
