@@ -23,7 +23,9 @@
 # that of their clock in the new netlist, next to a flip-flop of that leaf.
 # A leaf that would take more than LEAF_SHARE of them gets a copy of its
 # buffer for them. The new flip-flops of a leaf are stitched, as one run,
-# into the chain of one of its flip-flops, in front of it.
+# into the chain of one of its flip-flops, in front of it. Each takes the
+# scan-enable net of the nearest start flip-flop whose net has gained fewer
+# than SE_SHARE of them.
 #
 # STEM names the lists that the routing round reads: STEM_cells.txt (new
 # cells), STEM_nets.txt (nets whose pins changed), STEM_signal_nets.txt
@@ -52,6 +54,11 @@ NAME_PREFIX = "eco_function_"
 # New flip-flops that a clock leaf takes on its own net; more get a copy of
 # its buffer
 LEAF_SHARE = 4
+# New flip-flops that one scan-enable net takes. The scan-enable tree ends
+# in BUFx4f leaves of 21 to 25 flip-flops; in run entries_layout one leaf
+# took 67 new ones and its slew rose to 361.6 ps against 320 ps at SS,
+# while one of 58 pins stayed under the limit.
+SE_SHARE = 6
 
 # 65,536 random patterns a net. A register of the read mux that changes only
 # at one of 1,024 addresses differs in about 30 of them.
@@ -562,6 +569,27 @@ def main():
     # attempt, leaves of 14 to 23 sinks took up to 33 new ones, and one
     # leaf's delay rose from 24 to 42 ps, which put hold misses on every
     # path into it.
+    # Scan-enable nets of the start flip-flops, and the new flip-flops that
+    # each has taken
+    enable_sinks = []
+    for inst in layout.getInsts():
+        if inst.getName() in new_flop_names or not function_of(inst.getMaster()).startswith("SDF"):
+            continue
+        iterm = inst.findITerm("SE")
+        if iterm is not None and iterm.getNet() is not None:
+            enable_sinks.append((inst.getLocation(), iterm.getNet()))
+    if not enable_sinks:
+        fail("no start flip-flop has a scan-enable net")
+    enable_taken = {}
+
+    def scan_enable_net(flop):
+        wx, wy = flop.getLocation()
+        for (x, y), net in sorted(enable_sinks, key=lambda sink: abs(sink[0][0] - wx) + abs(sink[0][1] - wy)):
+            if enable_taken.get(net.getName(), 0) < SE_SHARE:
+                enable_taken[net.getName()] = enable_taken.get(net.getName(), 0) + 1
+                return net
+        fail(f"no scan-enable net left for {flop.getName()}")
+
     clones = 0
     for leaf_name in sorted(groups):
         leaf, members = groups[leaf_name]
@@ -603,21 +631,23 @@ def main():
             rest.remove(nearest)
             order.append(nearest)
             at = nearest[0].getLocation()
-        scan_enable = anchor.findITerm("SE").getNet()
         link = anchor.findITerm("SI").getNet()
         anchor.findITerm("SI").disconnect()
-        touched.update([link.getName(), clock_net.getName(), scan_enable.getName()])
+        touched.update([link.getName(), clock_net.getName()])
         # order runs from the anchor backwards: the farthest flip-flop takes
         # the anchor's old scan input
         for flop, neighbour, distance in reversed(order):
             flop.findITerm("CLK").connect(clock_net)
+            scan_enable = scan_enable_net(flop)
             flop.findITerm("SE").connect(scan_enable)
+            touched.add(scan_enable.getName())
             flop.findITerm("SI").connect(link)
             link = flop.findITerm("QN").getNet()
-            report.append(f"flop {flop.getName()}: leaf {clock_net.getName()}, near {neighbour.getName()}, "
+            report.append(f"flop {flop.getName()}: leaf {clock_net.getName()}, scan enable {scan_enable.getName()}, near {neighbour.getName()}, "
                           f"in front of {anchor.getName()}, {distance / micron:.1f} um from its logic")
         anchor.findITerm("SI").connect(link)
     info(f"{clones} clock leaves copied for their new flip-flops")
+    info(f"{len(enable_taken)} scan-enable nets take new flip-flops, at most {max(enable_taken.values(), default=0)} each")
 
     clone_names = {inst.getName() for inst in new_insts if inst.getName().rsplit("/", 1)[-1].startswith(NAME_PREFIX + "clk_")}
     relax([inst for inst in new_insts if inst.getName() not in new_flop_names | clone_names])
