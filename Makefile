@@ -368,11 +368,13 @@ ci-parent:
 	python3 flow/parent/test_compare.py
 
 # Release 1.4's patches applied to a copy, the proof of planted mutant 11
-# of release 1.3, and the patched design and testbench
+# of release 1.3, the sequencer's unit bench on the patched sources, and
+# the patched design and testbench
 ci-eco:
 	tests/eco/fault.sh
 	$(MAKE) --no-print-directory eco-tree
 	$(MAKE) --no-print-directory eco-proof
+	$(MAKE) --no-print-directory -C $(ECO_TREE)/tests/unit/irc_sequencer all
 	signoff run signoff/saker_irc_eco.toml --only design,bench -j $(CI_ECO_CORES) --out build/signoff/ci_eco
 
 # Synthesis, floorplan and global placement, each stage only where its

@@ -148,6 +148,14 @@ The following items are closed:
   sources, the three runs that build the sequence fail on release 1.3's
   RTL, and sign-off's design, bench, coverage and mutants checks pass (run
   `estimate_entries`).
+- The sequencer's unit bench on release 1.4's sources: patch 5 of
+  `eco/rejection_causes` adds the block `irc_sequencer_causes`, the
+  delay line ahead of the chest buffer, checks of every estimate write and
+  of each change of `REJECT_CAUSE`, and a directed run (`entries`) of the
+  sequence of design review F1 and two variants of it. Every target of its
+  `make all` passes on the patched sources in `ci-eco` (40 s on this
+  machine), and the `entries` run fails on release 1.3's RTL, where set C
+  is dropped and `REJECT_CAUSE` reads 9.
 - Interface specification: `STATUS` after both resets, the bounds of the
   clear and of the snapshots, when each counter counts, reserved bits, the
   place of `NO_SOFT`, `ENABLE` = 0, the rated clocks and a stopped `clk`,
@@ -187,8 +195,13 @@ The following items are open:
   and its mutants cannot be caught. The claim rests on the argument of the
   design specification, section 10, the assertion `entry_found` in every
   bench run and the generator's check of every case, not on a proof.
-- The sequencer's unit bench covers the frozen RTL only, and was not run on
-  the patched sequencer.
+- The sequencer's unit bench of release 1.2 (`tests/unit/irc_sequencer`)
+  fails on release 1.2's own RTL (`make test SEEDS=2`: inverter and weights
+  starts one cycle late). Its residual latency of 4 cycles predates
+  acf6c90, which made that latency `CPT` + 3, and no make target ran the
+  bench since. The frozen bench is left as it stands; patch 5 corrects it
+  for release 1.4's sources. Its `entries` run exists only at `CPT` = 2,
+  and its weights stub frees an entry later than the weight generator.
 - The ECO's repair rounds give databases that are equal in content but not
   in bytes from run to run, because they remove wires in the order of
   OpenROAD's object handles (run record of release 1.3, section 6).
