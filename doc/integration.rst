@@ -39,8 +39,8 @@ a parent (section 2). Its figures come from run ``release_1_3_1``.
 
 Release 1.4 mends the estimate entries of releases 1.2 and 1.3, which are
 not for use (design specification, section 10). Its layout (run
-``entries_layout``) is routed, but its sign-off fails on the slew of 93
-scan-enable pins, so it is not signed off. The models under
+``enable_spread``) passes every check of its sign-off but misses the goal
+of cells added (872 against 600), so it is not signed off. The models under
 ``views/rejection_causes`` and the parent timing of that variant
 (section 2) are release 1.4's. Its ports, pins and clocks are release
 1.2's, like release 1.3's, and its LEF abstract equals release 1.3's.

@@ -756,16 +756,19 @@ ones, so every flip-flop of release 1.3 is kept.
 10.3 Layout
 -----------
 
-The layout of release 1.4 is the ECO of section 9.2 with all four patches,
-on release 1.2's final database. Its goals are those of release 1.3 with at
+The layout of release 1.4 is the ECO of section 9.2 on release 1.2's
+final database, from the sources of patches 1 to 4 (patch 5 changes only
+the sequencer's unit bench). Its goals are those of release 1.3 with at
 most 600 cells added, 300 for each change. The edit of both changes is 607
 cells: 171 flip-flops, the 182 inverters behind the scan flip-flop's QN
 output, 11 copies of leaf buffers and 243 other gates. The write data of
 the chest buffer's macros need 50 ps of hold, which release 1.2 gave them
 on the path from ``chest_data_q``. That path now feeds the delay line, and
 its last stage drives the pins through one inverter, so 176 delay cells
-stand there. Run ``entries_layout`` added 868 cells in all (12 buffers for
-far loads, 209 delay cells in round 1 and 40 in round 2), so the cell goal
-is missed. It met setup by +21.5 ps, hold by +10.6 ps, 15,859 um2 and
-101.82 mW. Its sign-off failed on the slew of 93 scan-enable pins of new
-flip-flops (design review F2 to F4).
+stand there. Each new flip-flop takes the scan-enable net of the nearest
+start flip-flop whose net has gained fewer than six, so that no leaf of
+the scan-enable tree (21 to 25 pins) gains more than six. Run
+``enable_spread`` added 872 cells in all (16 buffers for far loads, 209
+delay cells in round 1 and 40 in round 2), so the cell goal is missed. It
+met setup by +23.5 ps, hold by +10.1 ps, 15,860 um2 and 101.82 mW, and
+every other check of its sign-off passed (design review F2 to F5).

@@ -52,3 +52,6 @@ entries_layout,5_6_eco_route (second attempt),-0.120 (flow session on its extrac
 entries_layout,5_6_eco_grt,0.024 (flow session),not recorded,0.010 (flow session),not run,not routed,not measured,not measured
 entries_layout,5_6_eco_route,0.024 (flow session on its extraction),not recorded,0.005 (flow session),not run,0 router after 5 ECO iterations,not measured,not measured
 entries_layout,6_final,0.022,0.000,0.011,0,0 router after 6 ECO iterations; every judged deck item passes on signoff's sample,15859,114750
+enable_spread,5_6_eco_grt,0.024 (flow session),not recorded,0.010 (flow session),not run,not routed,not measured,not measured
+enable_spread,5_6_eco_route,0.024 (flow session on its extraction),not recorded,0.004 (flow session),not run,0 router after 5 ECO iterations,not measured,not measured
+enable_spread (release 1.2 of run rebuild_1_4),6_final,0.024,0.000,0.011,0,0 router after 4 ECO iterations; every judged deck item passes on signoff's sample,15758,not recorded

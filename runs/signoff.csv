@@ -19,17 +19,17 @@ saker_irc,wire_length_um,528758
 saker_irc_eco,bench_cycles,58059
 saker_irc_eco,bench_cycles_per_tone,2
 saker_irc_eco,bench_latency_cycles,400
-saker_irc_eco,cell_area_um2,15859.1
+saker_irc_eco,cell_area_um2,15859.6
 saker_irc_eco,core_area_um2,33592.3
 saker_irc_eco,die_area_um2,35290.6
 saker_irc_eco,excepted_endpoints,904
 saker_irc_eco,exceptions,14
-saker_irc_eco,hold_slack_ns,0.010635
+saker_irc_eco,hold_slack_ns,0.010146
 saker_irc_eco,latency_tones,200
 saker_irc_eco,max_delays_ns,22.5093
 saker_irc_eco,period_ns,0.889
-saker_irc_eco,power_mw,101.816
-saker_irc_eco,setup_slack_ns,0.021513
+saker_irc_eco,power_mw,101.819
+saker_irc_eco,setup_slack_ns,0.023476
 saker_irc_eco,synth_cells,112433
 saker_irc_eco,timed_endpoints,52512
-saker_irc_eco,wire_length_um,536100
+saker_irc_eco,wire_length_um,536746

@@ -17,23 +17,22 @@ Releases 1.2 and 1.3 fail to store an estimate set that follows a
 replacement within three cycles while three RB-slots are in flight, and
 then reject an RB-slot of a sequence that keeps the rule of the interface
 specification, section 4.3 (design review F1). They are not for use.
-Release 1.4 mends this with two more patches under `eco/rejection_causes`
-(design specification, section 10). Its layout is the ECO of all four
-patches on release 1.2's routed database (run `entries_layout`, at
-d091cbc). Its sign-off run passed 28 checks but failed `electrical`: 93
-scan-enable pins of the new flip-flops reach a slew of 361.6 ps against
-320 ps at SS, because the edit hung each leaf's new flip-flops on one
-neighbour's scan-enable net. It also adds 868 cells against its goal of
-600. Both misses stand in `signoff/pending`, so release 1.4 is not signed
-off, and no signed-off layout holds the mend yet
-([record](runs/entries_layout.rst)).
+Release 1.4 mends this with patches 3 and 4 under `eco/rejection_causes`
+(design specification, section 10), and patch 5 brings the sequencer's
+unit bench to the patched sources. Its layout is the ECO of the patched
+sources on release 1.2's routed database (run `enable_spread`, layout from
+b6c6820). Its sign-off run passed all 29 checks that apply, with setup
++23.5 ps and hold +10.1 ps, and is SIGNOFF OPEN only because it adds 872
+cells against its goal of 600. That miss stands in `signoff/pending`, so
+release 1.4 is not signed off, and no signed-off layout holds the mend
+yet ([record](runs/enable_spread.rst)).
 
-![Floorplan by unit](runs/entries_layout_floorplan.png)
+![Floorplan by unit](runs/enable_spread_floorplan.png)
 
-The picture shows the placed cells of release 1.4 (run `entries_layout`)
+The picture shows the placed cells of release 1.4 (run `enable_spread`)
 coloured by unit, with the SRAM macros along the north edge and the three
 bit-ordered slices outlined (`make floorplan-image`). The layout is release
-1.2's with 868 cells added and 212 removed, so the routed metal of
+1.2's with 872 cells added and 212 removed, so the routed metal of
 `runs/release_1_2.png` still shows it.
 
 Release 1.3.1 changes no layout. It writes the views of both layouts again
@@ -62,7 +61,7 @@ sources (run `estimate_entries`, at 6a815dc).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | release 1.3: SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 30 passed, and of `signoff/saker_irc.toml` (release 1.2), 29 passed; release 1.4 (run `entries_layout`): SIGNOFF FAIL of `signoff/saker_irc_eco.toml`, 28 passed, `electrical` failed and `goals` open, both listed in `signoff/pending`; release 1.2 not yet signed off again on this machine's rebuilt layout |
+| Sign-off | SIGNOFF PASS | release 1.3: SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 30 passed, and of `signoff/saker_irc.toml` (release 1.2), 29 passed; release 1.4 (run `enable_spread`): SIGNOFF OPEN of `signoff/saker_irc_eco.toml`, 29 passed, `goals` open (cells added, in `signoff/pending`); release 1.2's rebuilt layout of run `rebuild_1_4`: SIGNOFF PASS, 29 passed, every recorded figure unchanged (run `enable_spread`) |
 | Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS of release 1.3, 31 passed, and of release 1.2, 30 passed, record 19 of 19 each (run `release_1_3_1`, in its clone of 1b168b2) |
 | Hand-off models against flat timing in a parent | model slack at most 0.5 ps above and 10 ps below the flat slack, every pin, corner, mode and check | 2,044 pairs of each layout within 0.011 ps; 0 pins outside the bars |
 | Setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | +23.5 ps at SS |
@@ -84,15 +83,16 @@ sources (run `estimate_entries`, at 6a815dc).
 | SLVT share | at most 35% of cells | 0.49% |
 | Scan | full scan, 16 chains | 16 chains, 12,741 flops, shift passes on the final netlist |
 | Bit-ordered slices | no displaced register after routing | 480 of 480 in place |
-| Hold cells | at most 4,000 | 3,022 (6 added by the ECO); release 1.4: 3,258 (run `entries_layout`) |
+| Hold cells | at most 4,000 | 3,022 (6 added by the ECO); release 1.4: 3,258 (run `enable_spread`) |
 | Release 1.3 goals | setup +17.3 ps, hold +10.0 ps, 15,900 um2, 102.12 mW, 300 cells added | +23.5 ps, +10.5 ps, 15,772 um2, 101.27 mW, 179 cells (173 functional, 6 hold) |
-| Release 1.4 goals | as release 1.3, with 600 cells added (300 for each change) | +21.5 ps, +10.6 ps, 15,859 um2, 101.82 mW, 868 cells added (607 edit, 12 buffers, 249 delay cells): cells added missed, in `signoff/pending` (run `entries_layout`) |
+| Release 1.4 goals | as release 1.3, with 600 cells added (300 for each change) | +23.5 ps, +10.1 ps, 15,860 um2, 101.82 mW, 872 cells added (607 edit, 16 buffers, 249 delay cells): cells added missed, in `signoff/pending` (run `enable_spread`) |
 
 ## 2 Releases
 
 Every release is listed in the following table. Each release layout up to
 1.3.1 passed `signoff run --record`, and its release bars passed in a run
-of their own. Release 1.4's layout misses its goal of cells added.
+of their own. Release 1.4's layout misses its goal of cells added, and
+its first layout (run `entries_layout`) also failed `electrical`.
 
 | Release | Commit | Run | What changed | Verdict |
 |---|---|---|---|---|
@@ -101,7 +101,7 @@ of their own. Release 1.4's layout misses its goal of cells added.
 | 1.2 | 4740e90, layout from 63fcb43, views 52171ca | [`release_1_2`](runs/release_1_2.rst) | Hold repaired on the extracted routed layout in two ECO rounds | SIGNOFF PASS, goals 9 of 9, bars pass |
 | 1.3 | 4a1ab72, layout from 4aea900, views a9b8fd9 | [`release_1_3`, `rejection_causes`](runs/rejection_causes.rst) | `REJECT_CAUSE` at 0x014 and `ID` 0x49524302, a functional ECO on release 1.2 | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass |
 | 1.3.1 | 1b168b2, views only, layouts of releases 1.2 and 1.3 | [`release_1_3_1`, `rebuild_1_3_1`](runs/release_1_3_1.rst) | Models with the block's OCV in every arc, shift-mode models, flat timing of the block in a parent | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass, every rebuilt view equal to the committed one |
-| 1.4 | 6a815dc, RTL and testbench; layout from d091cbc, views d00a1a4 | [`estimate_entries`](runs/estimate_entries.rst), [`entries_layout`](runs/entries_layout.rst) | A new estimate set takes its entry three cycles after its `chest_sos`, when a replaced set's entry is free | SIGNOFF FAIL: 28 passed, `electrical` fails on 93 scan-enable pins, goal of cells added missed (868 against 600), both in `signoff/pending`; setup +21.5 ps, hold +10.6 ps; not signed off |
+| 1.4 | 6a815dc, RTL and testbench; layout from b6c6820, views 8475d2a | [`estimate_entries`](runs/estimate_entries.rst), [`entries_layout`](runs/entries_layout.rst), [`enable_spread`](runs/enable_spread.rst) | A new estimate set takes its entry three cycles after its `chest_sos`, when a replaced set's entry is free | SIGNOFF OPEN: 29 passed, goal of cells added missed (872 against 600), in `signoff/pending`; setup +23.5 ps, hold +10.1 ps; not signed off, release bars not run |
 
 Run `repro`, one `make signoff` in a fresh clone of 9dd92c8, rebuilt the
 layout of release 1.1 checksum for checksum. Release 1.2's hold repair is
@@ -173,20 +173,16 @@ The following items are open:
   (6a815dc, beside run `rebuild_1_4`'s layout run) on the machine of
   2026-12-28 evening, which runs the flow about half as fast. Synthesis
   and global placement lie on the critical path.
-- Release 1.4's layout (run `entries_layout`) adds 868 cells against its
-  goal of 600, which stands in `signoff/pending`. The edit of both changes
-  alone is 607 cells (171 flip-flops, 182 inverters behind the scan
-  flip-flop's QN output, 11 leaf buffer copies), and 176 delay cells give
-  the chest buffer macros' write data the 50 ps of hold that they need
-  behind the new delay line (design review F4). Three attempts gave 1,018,
-  809 (stopped in its second round) and 868 cells.
-- Release 1.4's sign-off fails `electrical` on the slew of 93 scan-enable
-  pins of new flip-flops, up to 361.6 ps against 320 ps at SS (run
-  `entries_layout`). The edit puts all new flip-flops of a leaf on the
-  scan-enable net of the neighbour in front of which their scan run
-  sits. The next layout should hang each on its own neighbour's net, as
-  release 1.3's edit did, and be built and signed off again. Its release
-  bars were not run.
+- Release 1.4's layout (run `enable_spread`) adds 872 cells against its
+  goal of 600, which stands in `signoff/pending`, and is the only miss of
+  its sign-off. The edit of both changes alone is 607 cells (171
+  flip-flops, 182 inverters behind the scan flip-flop's QN output, 11 leaf
+  buffer copies), and 176 delay cells give the chest buffer macros' write
+  data the 50 ps of hold that they need behind the new delay line (design
+  review F4). Three attempts gave 1,018, 809 (stopped in its second round)
+  and 868 cells, the last with 93 scan-enable pins over the slew limit
+  (design review F5); the layout that mends that adds 872.
+- Release 1.4's release bars (`signoff run --release`) were not run.
 - The ECO adds its new flip-flops to the chains of their neighbours, so
   chain 0 holds 972 flip-flops and chain 1 852, against 828 or 829 in the
   other chains of `clk`, which lengthens the shift by 17%.
@@ -194,7 +190,9 @@ The following items are open:
   `NO_SET` for a dropped set, so that logic is unreachable and untested,
   and its mutants cannot be caught. The claim rests on the argument of the
   design specification, section 10, the assertion `entry_found` in every
-  bench run and the generator's check of every case, not on a proof.
+  bench run and the generator's check of every case, not on a proof. Only
+  the sequencer's unit bench reaches that logic, in its `exhaust` run,
+  whose weights stub never releases an entry and so breaks the protocol.
 - The sequencer's unit bench of release 1.2 (`tests/unit/irc_sequencer`)
   fails on release 1.2's own RTL (`make test SEEDS=2`: inverter and weights
   starts one cycle late). Its residual latency of 4 cycles predates
