@@ -147,10 +147,21 @@ excerpt ``runs/enable_spread_release_1_2.txt``)::
 Its 17 recorded figures equal those of ``runs/signoff.csv`` before the run,
 among them setup +23.65 ps, hold +11.47 ps, 15,758 um2 and 101.24 mW.
 
+The release bars ran on their own at cf4dc81 (``signoff run
+signoff/saker_irc_eco.toml -D variant=rejection_causes --release -j 8``,
+39 min, excerpt ``runs/enable_spread_bars.txt``)::
+
+   FAIL  goals        9 of 10 items passed, 0 s
+           fail cells_added: 872 (at most 600) [open: ...]
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL saker_irc_eco (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+
+A release run counts a pending goal as failed, so the bars fail on the
+same miss, and every other check and all 19 record items pass.
+
 5 Not done or not checked
 =========================
 
-* The release bars of release 1.4 were not run in this run.
 * The goal of cells added stays missed. The four new far-load buffers on
   scan-enable leaves added four cells against run ``entries_layout``.
   Storing the delay line's middle stage inverted and a later clock for its

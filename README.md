@@ -62,7 +62,7 @@ sources (run `estimate_entries`, at 6a815dc).
 | Target | Specification | Measured |
 |---|---|---|
 | Sign-off | SIGNOFF PASS | release 1.3: SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 30 passed, and of `signoff/saker_irc.toml` (release 1.2), 29 passed; release 1.4 (run `enable_spread`): SIGNOFF OPEN of `signoff/saker_irc_eco.toml`, 29 passed, `goals` open (cells added, in `signoff/pending`); release 1.2's rebuilt layout of run `rebuild_1_4`: SIGNOFF PASS, 29 passed, every recorded figure unchanged (run `enable_spread`) |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS of release 1.3, 31 passed, and of release 1.2, 30 passed, record 19 of 19 each (run `release_1_3_1`, in its clone of 1b168b2) |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS of release 1.3, 31 passed, and of release 1.2, 30 passed, record 19 of 19 each (run `release_1_3_1`, in its clone of 1b168b2); release 1.4: SIGNOFF FAIL, 30 passed, `goals` failed on cells added, record 19 of 19 (run `enable_spread`) |
 | Hand-off models against flat timing in a parent | model slack at most 0.5 ps above and 10 ps below the flat slack, every pin, corner, mode and check | 2,044 pairs of each layout within 0.011 ps; 0 pins outside the bars |
 | Setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | +23.5 ps at SS |
 | Hold, extracted, both modes | met at every corner | +10.5 ps at FF |
@@ -101,7 +101,7 @@ its first layout (run `entries_layout`) also failed `electrical`.
 | 1.2 | 4740e90, layout from 63fcb43, views 52171ca | [`release_1_2`](runs/release_1_2.rst) | Hold repaired on the extracted routed layout in two ECO rounds | SIGNOFF PASS, goals 9 of 9, bars pass |
 | 1.3 | 4a1ab72, layout from 4aea900, views a9b8fd9 | [`release_1_3`, `rejection_causes`](runs/rejection_causes.rst) | `REJECT_CAUSE` at 0x014 and `ID` 0x49524302, a functional ECO on release 1.2 | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass |
 | 1.3.1 | 1b168b2, views only, layouts of releases 1.2 and 1.3 | [`release_1_3_1`, `rebuild_1_3_1`](runs/release_1_3_1.rst) | Models with the block's OCV in every arc, shift-mode models, flat timing of the block in a parent | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass, every rebuilt view equal to the committed one |
-| 1.4 | 6a815dc, RTL and testbench; layout from b6c6820, views 8475d2a | [`estimate_entries`](runs/estimate_entries.rst), [`entries_layout`](runs/entries_layout.rst), [`enable_spread`](runs/enable_spread.rst) | A new estimate set takes its entry three cycles after its `chest_sos`, when a replaced set's entry is free | SIGNOFF OPEN: 29 passed, goal of cells added missed (872 against 600), in `signoff/pending`; setup +23.5 ps, hold +10.1 ps; not signed off, release bars not run |
+| 1.4 | 6a815dc, RTL and testbench; layout from b6c6820, views 8475d2a | [`estimate_entries`](runs/estimate_entries.rst), [`entries_layout`](runs/entries_layout.rst), [`enable_spread`](runs/enable_spread.rst) | A new estimate set takes its entry three cycles after its `chest_sos`, when a replaced set's entry is free | SIGNOFF OPEN: 29 passed, goal of cells added missed (872 against 600), in `signoff/pending`; setup +23.5 ps, hold +10.1 ps; not signed off; release bars: SIGNOFF FAIL on the same goal, 30 passed, record 19 of 19 |
 
 Run `repro`, one `make signoff` in a fresh clone of 9dd92c8, rebuilt the
 layout of release 1.1 checksum for checksum. Release 1.2's hold repair is
@@ -171,7 +171,9 @@ The following items are open:
   in 895 s (bb9154b) and 1,165 s (ce26de9) on the machine of 2026-12-28
   morning, but took 1,361 to 1,475 s on an earlier machine and 1,535 s
   (6a815dc, beside run `rebuild_1_4`'s layout run) on the machine of
-  2026-12-28 evening, which runs the flow about half as fast. Synthesis
+  2026-12-28 evening, which runs the flow about half as fast, and 1,447 s
+  (cf4dc81, beside a sign-off run for its last 13 minutes) on the machine
+  of 2026-12-29. Synthesis
   and global placement lie on the critical path.
 - Release 1.4's layout (run `enable_spread`) adds 872 cells against its
   goal of 600, which stands in `signoff/pending`, and is the only miss of
@@ -182,7 +184,8 @@ The following items are open:
   review F4). Three attempts gave 1,018, 809 (stopped in its second round)
   and 868 cells, the last with 93 scan-enable pins over the slew limit
   (design review F5); the layout that mends that adds 872.
-- Release 1.4's release bars (`signoff run --release`) were not run.
+- Release 1.4's release bars (run `enable_spread`) fail on the same goal
+  of cells added, with 30 checks and all 19 record items passing.
 - The ECO adds its new flip-flops to the chains of their neighbours, so
   chain 0 holds 972 flip-flops and chain 1 852, against 828 or 829 in the
   other chains of `clk`, which lengthens the shift by 17%.
@@ -268,7 +271,8 @@ needs a layout. The flow in CI
 stops at global placement in its own variant `ci`. Replays in clean
 clones with an empty HOME took 895 s (bb9154b) and 1,165 s (ce26de9) on
 the machine of 2026-12-28 morning, 1,535 s (6a815dc) on that of
-2026-12-28 evening, each beside a layout or sign-off run, and 1,361 to
+2026-12-28 evening, 1,447 s (cf4dc81, with the sequencer's unit bench in
+`ci-eco`) on that of 2026-12-29, each beside a layout or sign-off run, and 1,361 to
 1,475 s on an earlier machine ([run `ci_parallel`](runs/ci_parallel.rst)).
 
 `make signoff` runs the own checks, views and parent timing of release
