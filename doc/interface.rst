@@ -6,11 +6,10 @@ Saker-IRC re-equalizes the uplink tones of one small cell with four receive
 antennas. It takes channel estimates, received tones and regenerated soft
 symbols on its west edge and returns one equalized tone and its SINR on its
 east edge, exactly L core cycles after each tone entered. This document gives
-everything that is visible at the ports and registers of release 1.3.
-Release 1.2 differs only in the register ``REJECT_CAUSE``, which it does not
-have (the address reads zero there), and in its ``ID``. Cycle numbers count
-rising edges of ``clk``. A signal is "sampled in cycle n" when it is captured
-by the rising edge that ends cycle n.
+everything that is visible at the ports and registers of release 1.4.
+Releases 1.2 and 1.3 are not for use. Cycle numbers count rising edges of
+``clk``. A signal is "sampled in cycle n" when it is captured by the rising
+edge that ends cycle n.
 
 1 Parameters
 ============
@@ -255,8 +254,8 @@ acknowledge of the clear has returned. A request written while
 already have taken effect, so a clear after a write is certain only when
 ``STATUS[1]`` read 0 before it. The clear takes effect in the core when it
 arrives, without waiting for ``tone_sos``. ``STATUS[0]`` and ``STATUS[1]``
-read 1 in every read that follows the write that starts the transfer or the
-clear.
+read 1 in the read that directly follows the write that starts the transfer
+or the clear.
 
 5.3 Counter snapshots
 ---------------------
