@@ -41,7 +41,22 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 PYTHON_EXE  ?= /opt/eda/bin/python3
 OPENROAD_PY = openroad -no_splash -exit -python -threads $(NUM_CORES)
 
-RTL_SOURCES  = $(wildcard $(ROOT)/rtl/*.sv)
+# ----------------------------------------------------------------------------
+# Sources of release 1.4
+# ----------------------------------------------------------------------------
+# The RTL, testbench and cases under rtl/, tb/, model/ and tests/ are those
+# of release 1.2, and the testbench and cases are locked. Release 1.4 is
+# those sources with the patches of eco/rejection_causes applied, in a copy
+# under build/eco/rejection_causes (make eco-tree, eco/rejection_causes/eco.mk).
+# The flow synthesizes that copy's RTL, and sign-off judges its design
+# description.
+
+ECO_NAME := rejection_causes
+ECO_DIR  := $(ROOT)/eco/$(ECO_NAME)
+ECO_TREE := $(ROOT)/build/eco/$(ECO_NAME)
+
+# The package goes first, the rest by name, as flow/config.mk orders rtl/.
+TREE_RTL = $(ECO_TREE)/rtl/irc_pkg.sv $$(cd $(ECO_TREE) && LC_ALL=C ls rtl/*.sv | grep -v '^rtl/irc_pkg.sv$$' | sed 's|^|$(ECO_TREE)/|' | tr '\n' ' ')
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -66,7 +81,11 @@ endef
 
 # A change of the synthesis settings in flow/config.mk needs clean-synth,
 # so that the other stages' settings don't rerun synthesis.
-$(eval $(call stamp,synth,$(RTL_SOURCES) $(ROOT)/flow/synth.tcl))
+# Synthesis follows the content of the patched RTL, named as in the tree.
+$(STAMPS)/synth.sum: $(ECO_TREE)/design.json FORCE
+	@mkdir -p $(STAMPS)
+	@{ cd $(ECO_TREE) && LC_ALL=C sha256sum rtl/*.sv && cd $(ROOT) && sha256sum flow/synth.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: synth inputs changed"; fi
 $(eval $(call stamp,plan,$(ROOT)/scripts/floorplan.py $(ROOT)/scripts/slices.py))
 $(eval $(call stamp,floorplan,$(ROOT)/flow/config.mk $(ROOT)/constraints/func.sdc \
         $(ROOT)/flow/post_floorplan.tcl $(ROOT)/flow/pdn.tcl $(ROOT)/scripts/fold_constants.tcl \
@@ -88,7 +107,7 @@ $(eval $(call stamp,finish,$(ROOT)/flow/pre_final_report.tcl))
 synth: $(RESULTS)/1_synth.odb
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) SAKER_RTL="$(TREE_RTL)" do-yosys-canonicalize do-yosys do-1_synth
 	$(ORFS) do-synth-report
 
 # ----------------------------------------------------------------------------
@@ -295,12 +314,8 @@ clean-flow:
 
 include $(ROOT)/flow/views.mk
 include $(ROOT)/flow/parent.mk
+include $(ECO_DIR)/eco.mk
 
-# ----------------------------------------------------------------------------
-# Release 1.4, an ECO on release 1.2
-# ----------------------------------------------------------------------------
-
-include $(ROOT)/eco/rejection_causes/eco.mk
 
 # ============================================================================
 # Verification and continuous integration
@@ -312,9 +327,12 @@ SIGNOFF_CONFIG := signoff/saker_irc.toml
 SIGNOFF_CORES  := 8
 
 .PHONY: four-state elaboration
-four-state:
-	tests/four_state/run.sh
-	tests/four_state/fault.sh
+# Four-state run of release 1.4's patched sources
+FOUR_STATE_DESIGN ?= $(patsubst $(ROOT)/%,%,$(ECO_TREE))/design.json
+
+four-state: $(ECO_TREE)/design.json
+	FOUR_STATE_DESIGN=$(FOUR_STATE_DESIGN) tests/four_state/run.sh
+	FOUR_STATE_DESIGN=$(FOUR_STATE_DESIGN) tests/four_state/fault.sh
 
 elaboration:
 	tests/elaboration/run.sh
@@ -347,19 +365,21 @@ CI_FLOW_THREADS   := 5
 CI_EARLY_CORES    := 6
 CI_STA_THREADS    := 2
 CI_SCRIPT_THREADS := 1
-CI_ECO_CORES      := 2
 
 CI_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(CI_VARIANT)
 
 .PHONY: ci ci-signoff ci-eco ci-parent ci-place ci-legal ci-legalize ci-flow ci-early \
         ci-check-flow ci-check-floorplan ci-floorplan-fault ci-check-slices ci-slices-fault ci-scan-enable-slew
 
+# The patched sources are written first, so that the parts and their own
+# makes find them current and none writes them again under another.
 ci:
+	$(MAKE) --no-print-directory eco-tree
 	$(MAKE) --no-print-directory --keep-going --output-sync=target -j $(CI_JOBS) \
 	  ci-signoff four-state elaboration inverter-block ci-flow ci-early ci-eco ci-parent
 	@echo "ci: 8 passed, 0 failed"
 
-ci-signoff:
+ci-signoff: $(ECO_TREE)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out build/signoff/ci
 
 # The parent timing needs a layout, so CI runs only the self-test of its
@@ -367,15 +387,14 @@ ci-signoff:
 ci-parent:
 	python3 flow/parent/test_compare.py
 
-# Release 1.4's patches applied to a copy, the proof of planted mutant 11
-# of release 1.3, the sequencer's unit bench on the patched sources, and
-# the patched design and testbench
+# Release 1.4's patches applied to a copy (and refused when one does not
+# apply), the proof of planted mutant 11 of release 1.3, and the
+# sequencer's unit bench on the patched sources
 ci-eco:
 	tests/eco/fault.sh
 	$(MAKE) --no-print-directory eco-tree
 	$(MAKE) --no-print-directory eco-proof
 	$(MAKE) --no-print-directory -C $(ECO_TREE)/tests/unit/irc_sequencer all
-	signoff run signoff/saker_irc_eco.toml --only design,bench -j $(CI_ECO_CORES) --out build/signoff/ci_eco
 
 # Synthesis, floorplan and global placement, each stage only where its
 # inputs changed. The flow's steps are independent phony goals of one make,
@@ -437,23 +456,19 @@ ci-early: ci-place
 
 FINAL_ODB := $(RESULTS)/6_final.odb
 
-.PHONY: signoff signoff-release signoff-eco signoff-checks signoff-checks-release signoff-checks-eco
+.PHONY: signoff signoff-release signoff-checks signoff-checks-release
 
-# The own checks, views and parent timing of both layouts run side by side.
-# The two sign-off runs follow one at a time, since each holds up to about
-# 28 GB at its peak.
+# The own checks, views and parent timing, then the sign-off run, which
+# holds up to about 28 GB at its peak
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-run-release || status=1; \
-	$(MAKE) --no-print-directory signoff-run-eco || status=1; \
 	exit $$status
 
-signoff-checks: signoff-checks-release signoff-checks-eco
+signoff-checks: signoff-checks-release
 signoff-release: signoff-checks-release
 	$(MAKE) --no-print-directory signoff-run-release
-signoff-eco: signoff-checks-eco
-	$(MAKE) --no-print-directory signoff-run-eco
 
 # Own checks, views and parent timing of one layout
 # $(call signoff_checks,VARIANT,FINAL_ODB,PLACED_ODB,FOUR_STATE_DESIGN)
@@ -489,20 +504,10 @@ define signoff_layout
 endef
 
 signoff-checks-release: $(RESULTS)/6_final.gds
-	$(call signoff_checks,$(FLOW_VARIANT),$(FINAL_ODB),$(RESULTS)/3_place.odb,design.json)
+	$(call signoff_checks,$(FLOW_VARIANT),$(FINAL_ODB),$(RESULTS)/3_place.odb,$(FOUR_STATE_DESIGN))
 
 signoff-run-release:
 	$(call signoff_layout,$(FLOW_VARIANT),$(SIGNOFF_CONFIG),build/signoff/full)
-
-# Release 1.4: the ECO on release 1.2's layout, with its patched sources.
-# The ECO has no placed stage and keeps release 1.2's floorplan, which its
-# frozen check holds (pins, pin order, outline, placement), so the floorplan
-# check reads release 1.2's placed database.
-signoff-checks-eco: $(ECO_RESULTS)/6_final.gds
-	$(call signoff_checks,$(ECO_VARIANT),$(ECO_RESULTS)/6_final.odb,$(ECO_START)/3_place.odb,$(patsubst $(ROOT)/%,%,$(ECO_TREE))/design.json)
-
-signoff-run-eco:
-	$(call signoff_layout,$(ECO_VARIANT),signoff/saker_irc_eco.toml,build/signoff/eco)
 
 .PHONY: print-views-commit-dir
 print-views-commit-dir:

@@ -582,15 +582,17 @@ The worst point stays at the second channel estimate macro. At sign-off
 of runs ``closure`` and ``release`` the drop was 1.89% on VSS and 2.22% on
 VDD, at a clock leaf buffer, as the README gives it.
 
-9 Release 1.3: rejection causes
-===============================
+9 Rejection causes
+==================
 
-Release 1.3 adds the register ``REJECT_CAUSE`` (interface specification,
-section 5.4) as a functional change on release 1.2's routed database. The
-frozen RTL, testbench and scripts still build release 1.2, and the changes
-of release 1.3 are patches under ``eco/rejection_causes``, which ``make
-eco-tree`` applies to a copy under ``build/eco`` and refuses when one does
-not apply exactly (``tests/eco/fault.sh``).
+The register ``REJECT_CAUSE`` (interface specification, section 5.4) tells
+why RB-slots were rejected. It came with release 1.3. The RTL, testbench
+and cases under ``rtl``, ``tb``, ``model`` and ``tests`` are release 1.2's,
+and the testbench and cases are locked. The changes of releases 1.3 and
+1.4 are patches under ``eco/rejection_causes``, which ``make eco-tree``
+applies to a copy under ``build/eco`` and refuses when one does not apply
+exactly (``tests/eco/fault.sh``). The flow synthesizes that copy's RTL, and
+sign-off judges its design, testbench and cases.
 
 9.1 Logic
 ---------
@@ -618,89 +620,13 @@ each. The read multiplexer decodes address 0x014 and ``ID`` reads
    ``u_regs/snapshot_q[195:192]``                    4      ``hclk``, behind ``u_snapshot_gate``
    ================================================  =====  =========================
 
-9.2 Layout
-----------
-
-No tool computes a functional patch, so ``flow/eco_function.py`` finds and
-copies it. Every net of release 1.2's synthesized netlist, of the patched
-one (synthesized with the flow's own settings) and of the routed database
-gets a signature of 65,536 random patterns, driven by the flip-flops,
-clock gates, macro outputs and ports, which carry the same names in all
-three. An endpoint whose signature differs between the two netlists, or
-that only the patched one has, has changed. Synthesis maps the changed
-modules afresh, so structure alone would have marked 2,291 endpoints,
-nearly all behind the sequencer's outputs. The signatures mark the four
-read-data bits ``hrdata[3:0]`` and the fifteen new flip-flops. Their new
-cones are copied into the database. A net is reused where the layout has
-one with the same signature and the same support, computed in the module of
-the new gate or in one that contains it, so that no new gate loads a far
-unit's wire. A constant signature is never reused, because a counter's
-carry out has one too. The gates that drove the old cones and now drive
-nothing are removed.
-
-Each new flip-flop is a scan flip-flop on a leaf of the clock net that
-drives it in the patched netlist, found through the tree's buffers to the
-same port or clock gate, and is placed at the nearest flip-flop of that
-leaf. A leaf keeps its own buffer for up to four new flip-flops. More get
-a copy of the leaf's buffer, driven from the same net and placed at their
-centre, so that the leaf's load and latency stay as the tree left them.
-The new flip-flops of one leaf form one run of the scan chain in front of
-one of its flip-flops. Chain 15 is the ``hclk`` chain, so the snapshot
-bits go there, and the others join chains of ``clk``.
-
-The first round (``flow/eco_function_repair.tcl``) legalizes only the new
-cells. It reads the parasitics extracted from the start database, except
-on the signal nets that the edit changed, which take the placement
-estimate, and a reused net with a new load more than 40 um from its driver
-gets a buffer beside the driver for that load. Every endpoint that the new
-cells reach and that is under 13 ps of hold, the margin of release 1.2's
-own rounds, and any other endpoint under the goal of 10 ps, gets an HB1
-delay cell in front of its pin. A pin still short in the next pass has its
-cell upsized through HB2, HB3 and HB4 to the RVT HB4 before a second cell
-is added. Setup repair runs only where the change leaves less than 20 ps,
-with the start cells held to their masters, so that no start cell changes
-its footprint. The round then routes as release 1.2's rounds do. The
-incremental global route writes no guide for a net whose pins lie in one
-global-route cell, so ``flow/eco_guides.py`` writes the guides that a full
-global route gives such a net before the detailed route. The second round
-extracts the routed result and, with the same script, repairs any endpoint
-under 10 ps of hold or 20 ps of setup, and routes again only if it changed
-anything. The 140 or so endpoints of release 1.2 that lie between 10 and
-13 ps get no cell.
-
-Release 1.3's layout was built by the scripts of 4aea900, in which each new
-flip-flop joined its neighbour's leaf and chain alone, and the first round
-added one HB1 cell a pass at 15 ps on the reached endpoints, with the
-start's extraction on every net. Its edit of 173 cells, 15 of them
-flip-flops, took 6 delay cells. The later changes came from release 1.4's
-larger edit (section 10.3).
-
-9.3 Result
-----------
-
-Run ``rejection_causes`` added 179 cells (173 of the function, 15 of them
-flip-flops, and 6 HB1 hold cells on the new scan links) and removed 67. The
-following table gives its figures against the goals of release 1.3.
-
-.. table:: Goals of release 1.3
-
-   ========================  ==============  ==============
-   Figure                    Goal            Run
-   ========================  ==============  ==============
-   setup, SS                 +17.3 ps        +23.5 ps
-   hold, every corner        +10.0 ps        +10.5 ps (FF)
-   cell area                 15,900 um2      15,772 um2
-   power, workload           102.12 mW       101.27 mW
-   cells added               300             179
-   ========================  ==============  ==============
-
-10 Release 1.4: estimate entries
-================================
+10 Estimate entries
+===================
 
 Release 1.4 mends the allocation of estimate entries (interface
-specification, section 4.3) on release 1.3. Its RTL change is one more
-patch under ``eco/rejection_causes``, and its layout is again release 1.2's
-final database with the changed cones of both releases copied in.
+specification, section 4.3) of releases 1.2 and 1.3. Its RTL change is one
+more patch under ``eco/rejection_causes``, and its layout is a layout run
+of the patched sources (section 10.3).
 
 10.1 Entry count
 ----------------
@@ -736,7 +662,7 @@ timing. The last beat of a set is written three cycles after it arrives,
 one cycle before the set can be bound, and the ``tone_sos`` reads only
 subcarrier 0, so no read meets an unwritten word. Since no input sequence
 finds all five entries in use, ``SET_DROPPED`` stays clear. Its logic is
-kept, because the register map and the layout of release 1.3 hold it. The
+kept, because the register map holds it. The
 following table lists the new flip-flops.
 
 .. table:: Flip-flops of release 1.4

@@ -34,9 +34,7 @@ VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,saker_irc.gds saker_irc.lef \
                 saker_irc_func_ss.sdc saker_irc_func_ff.sdc saker_irc_shift_ss.sdc saker_irc_shift_ff.sdc)
 VIEWS_COMMITTED = saker_irc.lef $(VIEWS_MODELS)
 
-# Release 1.2's views are under views/, those of the ECO variant under
-# views/rejection_causes/.
-VIEWS_COMMIT_DIR ?= $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),$(ROOT)/views/$(ECO_VARIANT),$(ROOT)/views)
+VIEWS_COMMIT_DIR ?= $(ROOT)/views
 
 .PHONY: views views-check views-check-fault views-update
 .NOTPARALLEL: views views-check views-check-fault

@@ -7,16 +7,14 @@
 # Clones this repository at COMMIT into CLONE (which must not exist), links
 # CLONE/build to BUILD (which must be empty or absent) and runs
 #   make signoff SIGNOFF_ARGS=--record
-# there, then the release bars of both configurations, each in a run of its
-# own, then make views-check and make parent-timing-old for both layouts.
+# there, then the release bars in a run of their own, then make views-check.
 #
-# SEED, when given, is the build folder of an earlier run. Its flow and ECO
-# stages (results, logs, reports, objects, plan, stamps; never the views) are
+# SEED, when given, is the build folder of an earlier run. Its flow stages
+# (results, logs, reports, objects, plan, stamps; never the views) are
 # copied into BUILD first. The flow's stages are redone when the content of
-# their inputs changes, but the ECO layout's rules compare file dates, and the
-# clone's files are newer than any copy. Every copied file therefore gets the
-# date of the copy, after the checkout, so that make takes a stage as current
-# when its inputs are unchanged. Content checksums of BUILD before and after
+# their inputs changes; results of earlier stages are inputs by date, and
+# every copied file gets the date of the copy, after the checkout, so that
+# make takes a stage as current when its inputs are unchanged. Content checksums of BUILD before and after
 # the run (before.sum, after.sum beside the log) show what the run rebuilt.
 #
 # Everything goes to CLONE/release/ : release.log, the checksums, and the
@@ -52,9 +50,6 @@ checksums() {
 if [ -n "$seed" ]; then
   mkdir -p "$build/flow"
   rsync -a --exclude views "$seed/flow/" "$build/flow/" || exit 2
-  if [ -d "$seed/eco" ]; then
-    rsync -a "$seed/eco" "$build/" || exit 2
-  fi
   stamp=$(date +%s)
   find "$build" -exec touch -h -d "@$stamp" {} + || exit 2
 fi
@@ -73,11 +68,7 @@ step() {
 
 step signoff make signoff SIGNOFF_ARGS=--record
 checksums "$out/after.sum"
-step bars_base signoff run signoff/saker_irc.toml -D variant=base --release -j 8 --out build/signoff/release
-step bars_eco signoff run signoff/saker_irc_eco.toml -D variant=rejection_causes --release -j 8 --out build/signoff/release_eco
-step views_check_base make views-check FLOW_VARIANT=base
-step views_check_eco make views-check FLOW_VARIANT=rejection_causes
-step parent_old_base make parent-timing-old FLOW_VARIANT=base
-step parent_old_eco make parent-timing-old FLOW_VARIANT=rejection_causes
+step bars signoff run signoff/saker_irc.toml -D variant=base --release -j 8 --out build/signoff/release
+step views_check make views-check FLOW_VARIANT=base
 echo "release_run: done $(date -u)"
 cat "$out/status.txt"

@@ -1,9 +1,11 @@
 # ============================================================================
-# saker_irc.toml : sign-off configuration of the saker_irc level
+# saker_irc.toml : sign-off configuration of the saker_irc level, release 1.4
 # ============================================================================
 
+# The design is release 1.4: the frozen sources with the patches of
+# eco/rejection_causes, in the copy that make eco-tree writes.
 include = "signoff/saker_irc.limits.toml"
-design  = "design.json"
+design  = "build/eco/rejection_causes/design.json"
 patience = 4
 
 # ----------------------------------------------------------------------------
@@ -148,11 +150,12 @@ committed = "views/saker_irc_shift_ff_early.lib"
 built     = "build/flow/views/$variant/saker_irc_shift_ff_early.lib"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.2
+# Goals of release 1.4
 # ----------------------------------------------------------------------------
 
-# Area recovered from the hold repair, with release 1.1's setup and power
-# held (release 1.1: 16,631 um2, +22.8 ps, 102.1 mW, hold +13.3 ps)
+# Release 1.2's area, setup, hold and power, held for the layout that adds
+# the rejection causes and the estimate entries (release 1.1: 16,631 um2,
+# +22.8 ps, 102.1 mW, hold +13.3 ps)
 [[goal]]
 figure = "cell_area_um2"
 max    = 15900
@@ -167,4 +170,4 @@ min    = 0.010
 
 [[goal]]
 figure = "power_mw"
-max    = 102.125                     # release 1.1's 102.12 mW
+max    = 102.12
