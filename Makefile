@@ -97,6 +97,7 @@ $(eval $(call stamp,grt,$(ROOT)/flow/pre_global_route.tcl))
 $(eval $(call stamp,route,$(ROOT)/flow/post_detail_route.tcl))
 $(eval $(call stamp,eco,$(ROOT)/flow/eco_round.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_clear.py $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/edits.tcl \
         $(ROOT)/flow/hold_repair.tcl $(ROOT)/flow/pre_global_route.tcl))
+$(eval $(call stamp,eco_final,$(ROOT)/flow/eco_final.tcl))
 $(eval $(call stamp,finish,$(ROOT)/flow/pre_final_report.tcl))
 
 # ----------------------------------------------------------------------------
@@ -165,21 +166,23 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 
 # The ECO runs in two rounds (design specification, section 5). Each round
 # extracts its routed input in a session of its own (flow/extract.tcl),
-# repairs hold on those parasitics and makes the flow's edits
-# (flow/eco.tcl), clears the wires over its new cells (flow/eco_clear.py)
-# and routes incrementally (flow/eco_route.tcl). The second round repairs
-# what the first round's route moved, mostly clock nets rerouted over its
-# new cells; with nothing under the margin it leaves the database as it is.
-# A round is a list of four words: its routed input, the stem of its files
-# and logs, its routed output and the name prefix of its fallback hold cells.
+# repairs on those parasitics and makes the flow's edits, clears the wires
+# over its new cells (flow/eco_clear.py) and routes incrementally
+# (flow/eco_route.tcl). The first round repairs hold (flow/eco.tcl). The
+# second repairs what the first round's route moved, mostly clock nets
+# rerouted over its new cells, and repairs setup on the extracted layout
+# before hold (flow/eco_final.tcl); with nothing under either margin it
+# leaves the database as it is. A round is a list of five words: its routed
+# input, the stem of its files and logs, its routed output, the name prefix
+# of its fallback hold cells and its repair script.
 # $(call eco_prepare,ROUND) and $(call eco_route,ROUND)
-ECO_ROUND1 := 5_3_fillcell.odb 5_4_eco 5_4_eco_route.odb eco_hold_
-ECO_ROUND2 := 5_4_eco_route.odb 5_5_eco 5_route.odb eco_hold_r2_
+ECO_ROUND1 := 5_3_fillcell.odb 5_4_eco 5_4_eco_route.odb eco_hold_ eco.tcl
+ECO_ROUND2 := 5_4_eco_route.odb 5_5_eco 5_route.odb eco_hold_r2_ eco_final.tcl
 eco_env = SAKER_ECO_IN=$(word 1,$(1)) SAKER_ECO_STEM=$(word 2,$(1)) \
           SAKER_ECO_OUT=$(word 3,$(1)) SAKER_ECO_PREFIX=$(word 4,$(1))
 eco_prepare = \
 	$(call eco_env,$(1)) $(ORFS) run RUN_LOG_NAME_STEM=$(word 2,$(1))_extract RUN_SCRIPT=$(ROOT)/flow/extract.tcl && \
-	$(call eco_env,$(1)) $(ORFS) run RUN_LOG_NAME_STEM=$(word 2,$(1)) RUN_SCRIPT=$(ROOT)/flow/eco.tcl && \
+	$(call eco_env,$(1)) $(ORFS) run RUN_LOG_NAME_STEM=$(word 2,$(1)) RUN_SCRIPT=$(ROOT)/flow/$(word 5,$(1)) && \
 	$(call eco_env,$(1)) $(ORFS) run RUN_LOG_NAME_STEM=$(word 2,$(1))_clear RUN_SCRIPT=$(ROOT)/flow/eco_clear.py
 eco_route = $(call eco_env,$(1)) $(ORFS) run RUN_LOG_NAME_STEM=$(word 2,$(1))_route RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl
 
@@ -189,7 +192,7 @@ $(RESULTS)/5_4_eco_grt.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
 $(RESULTS)/5_4_eco_route.odb: $(RESULTS)/5_4_eco_grt.odb
 	$(call eco_route,$(ECO_ROUND1))
 
-$(RESULTS)/5_5_eco_grt.odb: $(RESULTS)/5_4_eco_route.odb
+$(RESULTS)/5_5_eco_grt.odb: $(RESULTS)/5_4_eco_route.odb $(STAMPS)/eco_final.sum
 	$(call eco_prepare,$(ECO_ROUND2))
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_5_eco_grt.odb
