@@ -248,7 +248,9 @@ stage extracts in a session of its own, since a database written after
    setup before routing              5 ps    ``SETUP_SLACK_MARGIN``
    hold before routing               0 ps    ``HOLD_SLACK_MARGIN``
    hold on the routed layout         13 ps   ``SAKER_ECO_HOLD_MARGIN``
-   setup kept by that repair         20 ps   ``SAKER_ECO_SETUP_MARGIN``
+   setup kept by that repair, and    20 ps   ``SAKER_ECO_SETUP_MARGIN``
+   setup on the routed layout in
+   the second round
    ================================  ======  =================================
 
 The 13 ps are sign-off's 10 ps target and 3 ps for the changed and
@@ -276,9 +278,16 @@ route, repairs to the same margin what that route moved, and routes
 again. In variant ``r12_round2b`` the second round needed 143 cells,
 rerouted 66 clock nets, and left every register endpoint above 11.3 ps
 at sign-off; the one endpoint under 10 ps was the macro pin above, which
-the fallback rounds now see. The release 1.2 run is the first layout
-with both changes (``runs/release_1_2.rst``). With nothing under the
-margin, a round leaves the database as it is.
+the fallback rounds now see. With nothing under the margin, a round
+leaves the database as it is.
+
+The second round also repairs setup on the extracted layout, to the same
+20 ps, before its hold repair (``flow/eco_final.tcl``), by sizing and
+buffering without gate cloning or buffer removal. Setup before routing is
+repaired on estimated parasitics, and in run ``full_1_4`` one path of the
+residual unit read +8.7 ps extracted after the first route, where the
+estimate had kept the 5 ps margin; the next endpoints read 18.3 ps and
+more (section 10.3).
 
 6 Memories
 ==========
@@ -459,7 +468,9 @@ its own.
 --------------------------------
 
 Each RTL change made after the freeze is listed below with its reason and,
-where it moves the synthesized count, its new count.
+where it moves the synthesized count, its new count. The patches of
+releases 1.3 and 1.4 leave the frozen RTL as it is and are given in
+sections 9 and 10.
 
 The following table gives the changes.
 
@@ -625,8 +636,10 @@ each. The read multiplexer decodes address 0x014 and ``ID`` reads
 
 Release 1.4 mends the allocation of estimate entries (interface
 specification, section 4.3) of releases 1.2 and 1.3. Its RTL change is one
-more patch under ``eco/rejection_causes``, and its layout is a layout run
-of the patched sources (section 10.3).
+more patch under ``eco/rejection_causes``. The flow builds its layout by a
+layout run of the patched sources, which has not yet given a finished
+layout, and its one finished layout is a functional ECO on release 1.2's
+final database (section 10.3).
 
 10.1 Entry count
 ----------------
@@ -682,8 +695,11 @@ ones, so every flip-flop of release 1.3 is kept.
 10.3 Layout
 -----------
 
-The layout of release 1.4 is the ECO of section 9.2 on release 1.2's
-final database, from the sources of patches 1 to 4 (patch 5 changes only
+The finished layout of release 1.4 is the functional ECO on release
+1.2's final database, by the method that the records of runs
+``rejection_causes`` and ``enable_spread`` give and the scripts that
+``eco/rejection_causes/layout.mk`` names, which run at 637c768, from the
+sources of patches 1 to 4 (patch 5 changes only
 the sequencer's unit bench). Its goals are those of release 1.3 with at
 most 600 cells added, 300 for each change. The edit of both changes is 607
 cells: 171 flip-flops, the 182 inverters behind the scan flip-flop's QN
@@ -698,3 +714,18 @@ the scan-enable tree (21 to 25 pins) gains more than six. Run
 delay cells in round 1 and 40 in round 2), so the cell goal is missed. It
 met setup by +23.5 ps, hold by +10.1 ps, 15,860 um2 and 101.82 mW, and
 every other check of its sign-off passed (design review F2 to F5).
+
+The ECO cannot meet the goal of cells added, so the flow now builds
+release 1.4's layout by a layout run of the patched sources with release
+1.2's flow, judged by ``signoff/saker_irc.toml`` with release 1.4's goals
+of area, setup, hold and power, which add no cell to a frozen database.
+Run ``full_1_4`` routed with no violation and came through the first ECO
+round's route; at global route it read 15,564 um2 of cells against
+15,557 um2 in release 1.2, and its scan chains are 839 or 840 flip-flops
+long on ``clk``. Its first extraction read +8.7 ps of setup at one path
+of the residual unit, which the second round's setup repair (section 5)
+took to +23.7 ps on the estimate with three cells swapped to SLVT. The
+second round's detailed route then stopped once on a pin without an
+access point (DRT-1231), routed again after its net's wires were removed,
+and stayed at 1,380 violations through 64 iterations, so the run has no
+finished layout yet.

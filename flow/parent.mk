@@ -15,8 +15,8 @@ PARENT_JOBS      := 2
 parent_models_func  = $(PARENT_MODELS_DIR)/saker_irc_$(1).lib $(PARENT_MODELS_DIR)/saker_irc_$(1)_early.lib
 parent_models_shift = $(PARENT_MODELS_DIR)/saker_irc_shift_$(1).lib $(PARENT_MODELS_DIR)/saker_irc_shift_$(1)_early.lib
 
-.PHONY: parent-timing parent-timing-fault parent-runs
-.NOTPARALLEL: parent-timing parent-timing-fault
+.PHONY: parent-timing parent-timing-fault parent-timing-old parent-runs
+.NOTPARALLEL: parent-timing parent-timing-fault parent-timing-old
 
 # ----------------------------------------------------------------------------
 # Parent netlist and parasitics
@@ -72,6 +72,30 @@ parent-timing:
 
 space := $(subst ,, )
 comma := ,
+
+# ----------------------------------------------------------------------------
+# Models of an earlier commit
+# ----------------------------------------------------------------------------
+
+# The functional models committed at PARENT_OLD_COMMIT, under today's parent
+# constraints with the derate rule that their own SDC stated (the early
+# derate of the cell at 1.0, the late one left to the parent).
+PARENT_OLD_COMMIT ?= 0dffc40
+PARENT_OLD         = $(VIEWS_DIR)/parent_old
+PARENT_OLD_VIEWS   = $(patsubst $(ROOT)/%,%,$(VIEWS_COMMIT_DIR))
+
+parent-timing-old: $(foreach tag,ss ff,$(VIEWS_DIR)/saker_irc_func_$(tag).sdc)
+	rm -rf $(PARENT_OLD)
+	mkdir -p $(PARENT_OLD)/models $(PARENT_OLD)/sdc
+	for file in saker_irc_ss.lib saker_irc_ss_early.lib saker_irc_ff.lib saker_irc_ff_early.lib; do \
+	  git -C $(ROOT) show $(PARENT_OLD_COMMIT):$(PARENT_OLD_VIEWS)/$$file > $(PARENT_OLD)/models/$$file || exit 1; \
+	done
+	for tag in ss ff; do \
+	  sed -e '/^set_timing_derate .*saker_irc\*\/saker_irc\]$$/d' -e '$$a set_timing_derate -early 1.0 -cell_delay [get_lib_cells */saker_irc]' \
+	    $(VIEWS_DIR)/saker_irc_func_$$tag.sdc > $(PARENT_OLD)/sdc/saker_irc_func_$$tag.sdc; \
+	done
+	$(MAKE) --no-print-directory parent-timing PARENT_DIR=$(PARENT_OLD) PARENT_MODELS_DIR=$(PARENT_OLD)/models \
+	  PARENT_SDC_DIR=$(PARENT_OLD)/sdc PARENT_MODES=func
 
 # ----------------------------------------------------------------------------
 # Fault case

@@ -19,13 +19,22 @@ then reject an RB-slot of a sequence that keeps the rule of the interface
 specification, section 4.3 (design review F1). They are not for use.
 Release 1.4 mends this with patches 3 and 4 under `eco/rejection_causes`
 (design specification, section 10), and patch 5 brings the sequencer's
-unit bench to the patched sources. Its layout is the ECO of the patched
-sources on release 1.2's routed database (run `enable_spread`, layout from
-b6c6820). Its sign-off run passed all 29 checks that apply, with setup
-+23.5 ps and hold +10.1 ps, and is SIGNOFF OPEN only because it adds 872
-cells against its goal of 600. That miss stands in `signoff/pending`, so
-release 1.4 is not signed off, and no signed-off layout holds the mend
-yet ([record](runs/enable_spread.rst)).
+unit bench to the patched sources. Release 1.4 is not signed off.
+
+Its one finished layout is the ECO of the patched sources on release
+1.2's routed database (run `enable_spread`, layout from b6c6820, views
+under `views/rejection_causes`). Its sign-off passed all 29 checks that
+apply, with setup +23.5 ps and hold +10.1 ps, and was SIGNOFF OPEN only
+because it adds 872 cells against its goal of 600
+([record](runs/enable_spread.rst)). Since c8bbb93 the flow builds
+release 1.4's layout instead by a layout run of the patched sources,
+judged by `signoff/saker_irc.toml` with release 1.4's goals of area,
+setup, hold and power, and since 7482a21 its second ECO round also
+repairs setup. The first such run, `full_1_4`, routed with no violation
+and came through the first ECO round, but the second round's detailed
+route stayed at 1,380 violations, so it has no finished layout and was
+not signed off ([record](runs/full_1_4.rst)). The functional ECO's
+scripts stay in the tree outside the build and CI and run at 637c768.
 
 ![Floorplan by unit](runs/enable_spread_floorplan.png)
 
@@ -56,12 +65,14 @@ both layouts off, and every rebuilt view equals the committed one
 The following table gives each target of the design specification and of
 releases 1.3 and 1.3.1 against the figure measured on release 1.3's
 layout, in run `release_1_3_1` unless a row names another run or bench.
+The configurations are named as at 637c768, where `signoff/saker_irc.toml`
+judged release 1.2 and `signoff/saker_irc_eco.toml` the ECO layouts.
 The rows of the testbench, coverage and mutants give release 1.4's
 sources (run `estimate_entries`, at 6a815dc).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | release 1.3: SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 30 passed, and of `signoff/saker_irc.toml` (release 1.2), 29 passed; release 1.4 (run `enable_spread`): SIGNOFF OPEN of `signoff/saker_irc_eco.toml`, 29 passed, `goals` open (cells added, in `signoff/pending`); release 1.2's rebuilt layout of run `rebuild_1_4`: SIGNOFF PASS, 29 passed, every recorded figure unchanged (run `enable_spread`) |
+| Sign-off | SIGNOFF PASS | release 1.3: SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 30 passed, and of `signoff/saker_irc.toml` (release 1.2), 29 passed; release 1.4 (run `enable_spread`): SIGNOFF OPEN of `signoff/saker_irc_eco.toml`, 29 passed, `goals` open (cells added, a pending row at 637c768); release 1.2's rebuilt layout of run `rebuild_1_4`: SIGNOFF PASS, 29 passed, every recorded figure unchanged (run `enable_spread`) |
 | Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS of release 1.3, 31 passed, and of release 1.2, 30 passed, record 19 of 19 each (run `release_1_3_1`, in its clone of 1b168b2); release 1.4: SIGNOFF FAIL, 30 passed, `goals` failed on cells added, record 19 of 19 (run `enable_spread`) |
 | Hand-off models against flat timing in a parent | model slack at most 0.5 ps above and 10 ps below the flat slack, every pin, corner, mode and check | 2,044 pairs of each layout within 0.011 ps; 0 pins outside the bars |
 | Setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | +23.5 ps at SS |
@@ -85,7 +96,7 @@ sources (run `estimate_entries`, at 6a815dc).
 | Bit-ordered slices | no displaced register after routing | 480 of 480 in place |
 | Hold cells | at most 4,000 | 3,022 (6 added by the ECO); release 1.4: 3,258 (run `enable_spread`) |
 | Release 1.3 goals | setup +17.3 ps, hold +10.0 ps, 15,900 um2, 102.12 mW, 300 cells added | +23.5 ps, +10.5 ps, 15,772 um2, 101.27 mW, 179 cells (173 functional, 6 hold) |
-| Release 1.4 goals | as release 1.3, with 600 cells added (300 for each change) | +23.5 ps, +10.1 ps, 15,860 um2, 101.82 mW, 872 cells added (607 edit, 16 buffers, 249 delay cells): cells added missed, in `signoff/pending` (run `enable_spread`) |
+| Release 1.4 goals | ECO layout: as release 1.3, with 600 cells added (300 for each change); layout run: area, setup, hold and power as release 1.3 | ECO layout: +23.5 ps, +10.1 ps, 15,860 um2, 101.82 mW, 872 cells added (607 edit, 16 buffers, 249 delay cells): cells added missed (run `enable_spread`); layout run: no finished layout (run `full_1_4`) |
 
 ## 2 Releases
 
@@ -101,7 +112,7 @@ its first layout (run `entries_layout`) also failed `electrical`.
 | 1.2 | 4740e90, layout from 63fcb43, views 52171ca | [`release_1_2`](runs/release_1_2.rst) | Hold repaired on the extracted routed layout in two ECO rounds | SIGNOFF PASS, goals 9 of 9, bars pass |
 | 1.3 | 4a1ab72, layout from 4aea900, views a9b8fd9 | [`release_1_3`, `rejection_causes`](runs/rejection_causes.rst) | `REJECT_CAUSE` at 0x014 and `ID` 0x49524302, a functional ECO on release 1.2 | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass |
 | 1.3.1 | 1b168b2, views only, layouts of releases 1.2 and 1.3 | [`release_1_3_1`, `rebuild_1_3_1`](runs/release_1_3_1.rst) | Models with the block's OCV in every arc, shift-mode models, flat timing of the block in a parent | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass, every rebuilt view equal to the committed one |
-| 1.4 | 6a815dc, RTL and testbench; layout from b6c6820, views 8475d2a | [`estimate_entries`](runs/estimate_entries.rst), [`entries_layout`](runs/entries_layout.rst), [`enable_spread`](runs/enable_spread.rst) | A new estimate set takes its entry three cycles after its `chest_sos`, when a replaced set's entry is free | SIGNOFF OPEN: 29 passed, goal of cells added missed (872 against 600), in `signoff/pending`; setup +23.5 ps, hold +10.1 ps; not signed off; release bars: SIGNOFF FAIL on the same goal, 30 passed, record 19 of 19 |
+| 1.4 | 6a815dc, RTL and testbench; ECO layout from b6c6820, views 8475d2a; layout run from 7482a21 | [`estimate_entries`](runs/estimate_entries.rst), [`entries_layout`](runs/entries_layout.rst), [`enable_spread`](runs/enable_spread.rst) | A new estimate set takes its entry three cycles after its `chest_sos`, when a replaced set's entry is free | ECO layout: SIGNOFF OPEN: 29 passed, goal of cells added missed (872 against 600); setup +23.5 ps, hold +10.1 ps; release bars: SIGNOFF FAIL on the same goal, 30 passed, record 19 of 19. Layout run [`full_1_4`](runs/full_1_4.rst): second ECO round's route left 1,380 violations; not signed off |
 
 Run `repro`, one `make signoff` in a fresh clone of 9dd92c8, rebuilt the
 layout of release 1.1 checksum for checksum. Release 1.2's hold repair is
@@ -167,7 +178,8 @@ The following items are closed:
 The following items are open:
 
 - CI meets its aim of 20 minutes only on a fast machine (design review
-  H3). Replays in clean clones with an empty HOME passed their eight parts
+  H3). A replay of c8bbb93 passed its eight parts in 1,881 s on the
+  machine of 2026-12-30, beside run `full_1_4`'s detailed route. Earlier replays in clean clones with an empty HOME passed their eight parts
   in 895 s (bb9154b) and 1,165 s (ce26de9) on the machine of 2026-12-28
   morning, but took 1,361 to 1,475 s on an earlier machine and 1,535 s
   (6a815dc, beside run `rebuild_1_4`'s layout run) on the machine of
@@ -175,17 +187,17 @@ The following items are open:
   (cf4dc81, beside a sign-off run for its last 13 minutes) on the machine
   of 2026-12-29. Synthesis
   and global placement lie on the critical path.
-- Release 1.4's layout (run `enable_spread`) adds 872 cells against its
-  goal of 600, which stands in `signoff/pending`, and is the only miss of
-  its sign-off. The edit of both changes alone is 607 cells (171
-  flip-flops, 182 inverters behind the scan flip-flop's QN output, 11 leaf
-  buffer copies), and 176 delay cells give the chest buffer macros' write
+- Release 1.4 is not signed off. Its ECO layout (run `enable_spread`)
+  adds 872 cells against its goal of 600: the edit of both changes alone
+  is 607 cells, and 176 delay cells give the chest buffer macros' write
   data the 50 ps of hold that they need behind the new delay line (design
-  review F4). Three attempts gave 1,018, 809 (stopped in its second round)
-  and 868 cells, the last with 93 scan-enable pins over the slew limit
-  (design review F5); the layout that mends that adds 872.
-- Release 1.4's release bars (run `enable_spread`) fail on the same goal
-  of cells added, with 30 checks and all 19 record items passing.
+  review F4); its release bars failed on the same goal. The flow now
+  builds release 1.4 by a layout run of the patched sources, and the
+  first such run (`full_1_4`) stopped in the second ECO round's detailed
+  route at 1,380 violations after a DRT-1231 restart, for a cause not
+  found; it has no finished layout, views or sign-off
+  ([record](runs/full_1_4.rst)). The pending row of the cells-added goal
+  went with the ECO configuration, which the build no longer runs.
 - The ECO adds its new flip-flops to the chains of their neighbours, so
   chain 0 holds 972 flip-flops and chain 1 852, against 828 or 829 in the
   other chains of `clk`, which lengthens the shift by 17%.
@@ -206,10 +218,6 @@ The following items are open:
 - The ECO's repair rounds give databases that are equal in content but not
   in bytes from run to run, because they remove wires in the order of
   OpenROAD's object handles (run record of release 1.3, section 6).
-- The flow's own timing sessions cannot place the new cells of
-  `u_sequencer/u_causes`, a module that release 1.2's database lacks, so
-  they read those nets without parasitics. Sign-off reads the layout flat
-  and finds every net annotated.
 - The record of release 1.2 was written at 52171ca, one commit after the
   layout's 63fcb43. The flow's global-route database differs from run
   `hold_eco`'s in 60 KB for a reason not found, though the detailed routes
@@ -239,9 +247,6 @@ The following items are open:
   the earlier build folders were lost. They are judged equal to release
   1.3's by their views, equal byte for byte, and by sign-off's record;
   their databases and GDS could not be compared with the lost ones.
-- The ECO layout's make rules compare file dates, so a release run that
-  starts from saved stages dates the copies after its checkout
-  (`scripts/release_run.sh`); the flow's stages compare content.
 - Five drawn mutants survive (7, 13, 99, 106, 107 of release 1.2, drawn
   again as 7, 13, 97, 104, 105 in release 1.3). No allowed input was found
   to make one change an output, and sign-off's prover left all five
@@ -262,10 +267,13 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-Its eight parts (`ci-signoff`, `four-state`, `elaboration`,
-`inverter-block`, `ci-flow`, `ci-early`, `ci-eco`, `ci-parent`) run side
-by side on at most 15 cores. `ci-eco` applies release 1.3's patches to a
-copy and runs that copy's design and bench checks. `ci-parent` is the
+It writes release 1.4's patched sources first (`make eco-tree`), and its
+eight parts (`ci-signoff`, `four-state`, `elaboration`, `inverter-block`,
+`ci-flow`, `ci-early`, `ci-eco`, `ci-parent`) then run side by side on at
+most 15 cores. `ci-signoff` runs sign-off's lock, design, bench, coverage
+and mutants checks on release 1.4's sources, and `four-state` runs on
+them. `ci-eco` shows a damaged patch refused, proves planted mutant 11
+equivalent and runs the sequencer's unit bench on the patched sources. `ci-parent` is the
 self-test of the parent timing comparison, since the parent timing itself
 needs a layout. The flow in CI
 stops at global placement in its own variant `ci`. Replays in clean
@@ -275,38 +283,42 @@ the machine of 2026-12-28 morning, 1,535 s (6a815dc) on that of
 `ci-eco`) on that of 2026-12-29, each beside a layout or sign-off run, and 1,361 to
 1,475 s on an earlier machine ([run `ci_parallel`](runs/ci_parallel.rst)).
 
-`make signoff` runs the own checks, views and parent timing of release
-1.2 and of release 1.3 side by side (`make -j2 signoff-checks`), and then
-`signoff run` of release 1.2 and of release 1.3, one after the other.
-`scripts/release_run.sh COMMIT CLONE BUILD [SEED]` is a release run: a
-fresh clone of one commit, `make signoff SIGNOFF_ARGS=--record`, both
-configurations' release bars in runs of their own, `make views-check` and
-`make parent-timing-old` of both layouts, with content checksums of the
-build folder before and after (SEED: the build folder of an earlier run
-whose stages it starts from). `make signoff-release FLOW_VARIANT=NAME`
-builds the layout to its GDS, rebuilding
-only the stages whose inputs changed, runs the own checks on the final
-database, builds the views and runs every check of `signoff run` in both
-modes at every corner. It stops before `signoff run` when a rebuilt view
-differs from the committed one. `SIGNOFF_ARGS=--record` renews
+`make signoff` runs the own checks, views and parent timing of the
+layout (`make signoff-checks`) and then `signoff run` of
+`signoff/saker_irc.toml`, which judges release 1.4's patched sources and
+the layout of variant `base`. `scripts/release_run.sh COMMIT CLONE BUILD
+[SEED]` is a release run: a fresh clone of one commit, `make signoff
+SIGNOFF_ARGS=--record`, the release bars in a run of their own and `make
+views-check`, with content checksums of the build folder before and after
+(SEED: the build folder of an earlier run whose stages it starts from).
+`make signoff-release FLOW_VARIANT=NAME` builds the layout to its GDS,
+rebuilding only the stages whose inputs changed, runs the own checks on
+the final database, builds the views and runs every check of `signoff
+run` in both modes at every corner. It stops before `signoff run` when a
+rebuilt view differs from the committed one under `views/`, which still
+holds release 1.2's views. `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`. The release bars need a run of their own:
 
     signoff run signoff/saker_irc.toml -D variant=NAME --release --out build/signoff/release
 
 The stages are `make synth floorplan place cts grt route eco finish gds`.
-The ECO stage extracts the routed layout in a session of its own, repairs
-hold on it and routes the changed nets again.
-`make eco-copy ECO_FROM=NAME FLOW_VARIANT=NEW` runs it on a copy of a
-routed variant, and `SAKER_ECO_HOLD=LIST` adds a delay cell in front of
-each register pin of a list written by `scripts/eco_hold_list.py`.
+Synthesis reads the RTL of the patched copy that `make eco-tree` writes.
+The ECO stage extracts the routed layout in a session of its own,
+repairs hold on it (and setup, in its second round) and routes the
+changed nets again. `make eco-copy ECO_FROM=NAME FLOW_VARIANT=NEW` runs
+it on a copy of a routed variant, and `SAKER_ECO_HOLD=LIST` adds a delay
+cell in front of each register pin of a list written by
+`scripts/eco_hold_list.py`.
 
-Release 1.3 has its own targets: `make eco-tree` applies the patches of
-`eco/rejection_causes` to a copy under `build/eco` and fails on one that
-does not apply exactly, `make eco-bench` runs the patched testbench,
-`make eco-proof` proves planted mutant 11 equivalent, and
-`make eco-layout` synthesizes the patched RTL, copies the changed cones
-into release 1.2's final database and repairs and routes them in two
-rounds (design specification, section 9).
+`make eco-tree` applies the patches of `eco/rejection_causes` to a copy
+under `build/eco` and fails on one that does not apply exactly, `make
+eco-bench` runs the patched testbench, and `make eco-proof` proves planted
+mutant 11 equivalent. The functional ECO that built the layouts of
+releases 1.3 and 1.4 on release 1.2's database
+(`eco/rejection_causes/layout.mk`, `flow/eco_function.py`,
+`flow/eco_function_repair.tcl`, `flow/eco_guides.py`, `flow/spef_drop.py`
+and `signoff/saker_irc_eco.toml`) stays in the tree outside the build and
+CI; it runs at 637c768, where `make eco-layout` built it.
 
 The own checks are also make targets (`check-slices`, `scan-shift`,
 `vt-share`, `hold-cells`, `check-floorplan`, `four-state`).
