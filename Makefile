@@ -184,7 +184,16 @@ eco_prepare = \
 	$(call eco_env,$(1)) $(ORFS) run RUN_LOG_NAME_STEM=$(word 2,$(1))_extract RUN_SCRIPT=$(ROOT)/flow/extract.tcl && \
 	$(call eco_env,$(1)) $(ORFS) run RUN_LOG_NAME_STEM=$(word 2,$(1)) RUN_SCRIPT=$(ROOT)/flow/$(word 5,$(1)) && \
 	$(call eco_env,$(1)) $(ORFS) run RUN_LOG_NAME_STEM=$(word 2,$(1))_clear RUN_SCRIPT=$(ROOT)/flow/eco_clear.py
-eco_route = $(call eco_env,$(1)) $(ORFS) run RUN_LOG_NAME_STEM=$(word 2,$(1))_route RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl
+# The route runs in up to four sessions, each from the database that the
+# one before wrote after a stop on a pin without access point
+# (flow/eco_route.tcl); the loop ends at the first that writes no restart.
+eco_route = \
+	rm -f $(RESULTS)/$(word 2,$(1))_restart_*.odb $(RESULTS)/$(word 3,$(1)) && \
+	for attempt in 1 2 3 4; do \
+	  $(call eco_env,$(1)) SAKER_ECO_ATTEMPT=$$attempt $(ORFS) run RUN_LOG_NAME_STEM=$(word 2,$(1))_route_$$attempt \
+	    RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl || exit 1; \
+	  test -f $(RESULTS)/$(word 2,$(1))_restart_$$attempt.odb || break; \
+	done && test -f $(RESULTS)/$(word 3,$(1))
 
 $(RESULTS)/5_4_eco_grt.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
 	$(call eco_prepare,$(ECO_ROUND1))

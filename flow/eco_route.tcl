@@ -4,7 +4,29 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SAKER_ROOT)/flow/eco_round.tcl
-load_design ${::eco_stem}_grt.odb 5_1_grt.sdc
+
+# A detailed route on a routed database can stop with DRT-1231 on a pin
+# whose net it did not touch. The router keeps its own copy of the design
+# between two detailed_route calls of one session and takes from the
+# database only the changes it was told of, so a second call after a
+# stopped one starts from the stopped call's half-done copy, without the
+# removed wires: in run full_1_4 it stayed at 1,380 violations from its
+# fourth iteration on. Each attempt is therefore a session of its own
+# (SAKER_ECO_ATTEMPT, 1 to 4, from the Makefile's eco_route): attempt 1
+# reads the round's repaired database, a stopped attempt N removes the
+# wires of the nets of the pins that its log names, writes
+# <stem>_restart_N.odb and ends, and attempt N + 1 reads that database.
+set attempt [saker_eco_name SAKER_ECO_ATTEMPT 1]
+set max_attempts 4
+if { $attempt == 1 } {
+  set input ${::eco_stem}_grt.odb
+} else {
+  set input ${::eco_stem}_restart_[expr {$attempt - 1}].odb
+}
+set restart $::env(RESULTS_DIR)/${::eco_stem}_restart_${attempt}.odb
+file delete -force $restart
+utl::info FLW 131 "eco: route attempt $attempt of $max_attempts reads $input"
+load_design $input 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source $::env(SAKER_ROOT)/flow/edits.tcl
@@ -23,28 +45,35 @@ if { !$edited } {
   report_tns -digits 1
 }
 
-# A detailed route on a routed database can stop with DRT-1231 on a pin
-# whose net it did not touch. The pins are read back from the log, their
-# nets' wires removed, and the route run again, three times at most.
-set log $::env(LOG_DIR)/${::eco_stem}_route.log
+# The pins without access point are read back from this attempt's log
+# (RUN_LOG_NAME_STEM <stem>_route_N); a pin whose net an earlier attempt
+# already cleared is not cleared again.
+set log $::env(LOG_DIR)/${::eco_stem}_route_${attempt}.log
+set cleared_file $::env(RESULTS_DIR)/${::eco_stem}_restart_pins.txt
+if { $attempt == 1 } {
+  file delete -force $cleared_file
+}
 set seen {}
-for {set attempt 1} {$edited} {incr attempt} {
-  if { ![catch {detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_stem}_drc.rpt -drc_report_iter_step 1 -verbose 1} message] } {
-    break
-  }
+if { [file exists $cleared_file] } {
+  set channel [open $cleared_file]
+  set seen [split [string trim [read $channel]] "\n"]
+  close $channel
+}
+if { $edited && [catch {detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_stem}_drc.rpt -drc_report_iter_step 1 -verbose 1} message] } {
   set channel [open $log]
   set text [read $channel]
   close $channel
   set pins {}
   foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    if { $pin ni $seen } {
+    if { $pin ni $seen && $pin ni $pins } {
       lappend pins $pin
-      lappend seen $pin
     }
   }
-  if { $attempt >= 3 || ![llength $pins] } {
+  if { $attempt >= $max_attempts || ![llength $pins] } {
     utl::error FLW 128 "eco: detailed route failed on attempt $attempt: $message"
   }
+  # The stopped call wrote nothing back, so the database holds the wires
+  # that this attempt read.
   foreach pin $pins {
     set iterm [pin_iterm $pin]
     if { $iterm == "" || [$iterm getNet] == "NULL" } {
@@ -55,7 +84,12 @@ for {set attempt 1} {$edited} {incr attempt} {
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 130 "eco: route attempt $attempt stopped on [llength $pins] pins without access point; their nets are rerouted"
+  set channel [open $cleared_file a]
+  puts $channel [join $pins "\n"]
+  close $channel
+  orfs_write_db $restart
+  utl::info FLW 130 "eco: route attempt $attempt stopped on [llength $pins] pins without access point ([join $pins {, }]); their nets' wires are removed and attempt [expr {$attempt + 1}] routes [file tail $restart]"
+  exit
 }
 
 if { ![design_is_routed] } {
