@@ -6,7 +6,10 @@
 # flow/eco_function_repair.tcl, flow/eco_guides.py, flow/spef_drop.py and
 # signoff/saker_irc_eco.toml, built and judged the ECO layouts of runs
 # rejection_causes and enable_spread. They run at commit 637c768, where
-# eco.mk held them and the Makefile included it.
+# eco.mk held them and the Makefile included it. Since 1eee993 the ECO
+# route runs each attempt after a stop on a pin without access point in a
+# session of its own (flow/eco_route.tcl), and the two route rules below
+# call it as the Makefile's eco_route does; at 637c768 they make one call.
 
 ECO_VARIANT := $(ECO_NAME)
 ECO_START   := $(FLOW_BUILD)/results/asap7/saker_irc/base
@@ -91,8 +94,17 @@ $(ECO_RESULTS)/5_6_eco_grt.odb: $(ECO_RESULTS)/5_6_function.odb $(ECO_RESULTS)/5
 	$(ECO_FUNCTION_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_6_eco_guides RUN_SCRIPT=$(ROOT)/flow/eco_guides.py
 	$(ECO_FUNCTION_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_6_eco_clear RUN_SCRIPT=$(ROOT)/flow/eco_clear.py
 
+# $(call eco_layout_route,ENV,STEM,OUT): up to four route attempts
+eco_layout_route = \
+	rm -f $(ECO_RESULTS)/$(2)_restart_*.odb $(ECO_RESULTS)/$(3) && \
+	for attempt in 1 2 3 4; do \
+	  $(1) SAKER_ECO_ATTEMPT=$$attempt $(ECO_ORFS) run RUN_LOG_NAME_STEM=$(2)_route_$$attempt \
+	    RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl || exit 1; \
+	  test -f $(ECO_RESULTS)/$(2)_restart_$$attempt.odb || break; \
+	done && test -f $(ECO_RESULTS)/$(3)
+
 $(ECO_RESULTS)/5_6_eco_route.odb: $(ECO_RESULTS)/5_6_eco_grt.odb
-	$(ECO_FUNCTION_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_6_eco_route RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl
+	$(call eco_layout_route,$(ECO_FUNCTION_ENV),5_6_eco,5_6_eco_route.odb)
 
 # Round 2: the routed edit extracted, and any endpoint under the goal's
 # 10 ps of hold or 20 ps of setup repaired and routed; with none, the
@@ -107,7 +119,7 @@ $(ECO_RESULTS)/5_7_eco_grt.odb: $(ECO_RESULTS)/5_6_eco_route.odb
 	$(ECO_HOLD_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_7_eco_clear RUN_SCRIPT=$(ROOT)/flow/eco_clear.py
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_7_eco_grt.odb
-	$(ECO_HOLD_ENV) $(ECO_ORFS) run RUN_LOG_NAME_STEM=5_7_eco_route RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl
+	$(call eco_layout_route,$(ECO_HOLD_ENV),5_7_eco,5_route.odb)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
 	$(ECO_ORFS) do-finish
