@@ -281,6 +281,15 @@ at sign-off; the one endpoint under 10 ps was the macro pin above, which
 the fallback rounds now see. With nothing under the margin, a round
 leaves the database as it is.
 
+The ECO route can stop on a pin without an access point (DRT-1231) of a
+net that the round did not touch. The router keeps its own copy of the
+design from one detailed route to the next in a session and reads back
+only the database changes that it is told of, so a second route in the
+same session starts from the stopped route's copy. Each attempt therefore
+runs in a session of its own. A stopped attempt removes the wires of the
+named pins' nets and writes its database, and the next attempt routes
+that database, up to four attempts (``flow/eco_route.tcl``).
+
 The second round also repairs setup on the extracted layout, to the same
 20 ps, before its hold repair (``flow/eco_final.tcl``), by sizing and
 buffering without gate cloning or buffer removal. Setup before routing is

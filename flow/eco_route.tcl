@@ -25,7 +25,7 @@ if { $attempt == 1 } {
 }
 set restart $::env(RESULTS_DIR)/${::eco_stem}_restart_${attempt}.odb
 file delete -force $restart
-utl::info FLW 131 "eco: route attempt $attempt of $max_attempts reads $input"
+utl::info FLW 134 "eco: route attempt $attempt of $max_attempts reads $input"
 load_design $input 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -45,10 +45,9 @@ if { !$edited } {
   report_tns -digits 1
 }
 
-# The pins without access point are read back from this attempt's log
-# (RUN_LOG_NAME_STEM <stem>_route_N); a pin whose net an earlier attempt
-# already cleared is not cleared again.
-set log $::env(LOG_DIR)/${::eco_stem}_route_${attempt}.log
+# The pins without access point are read back from this attempt's log; a
+# pin whose net an earlier attempt already cleared is not cleared again.
+set log $::env(LOG_DIR)/[saker_eco_name RUN_LOG_NAME_STEM ${::eco_stem}_route_${attempt}].log
 set cleared_file $::env(RESULTS_DIR)/${::eco_stem}_restart_pins.txt
 if { $attempt == 1 } {
   file delete -force $cleared_file
@@ -60,17 +59,27 @@ if { [file exists $cleared_file] } {
   close $channel
 }
 if { $edited && [catch {detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_stem}_drc.rpt -drc_report_iter_step 1 -verbose 1} message] } {
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
+  # tee writes the log behind the session, and on a loaded machine the
+  # error line can arrive late, so the log is read again for up to 10 s.
+  set found {}
+  for {set wait 0} {$wait < 20 && ![llength $found]} {incr wait} {
+    if { $wait } {
+      after 500
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  }
   set pins {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+  foreach {line pin} $found {
     if { $pin ni $seen && $pin ni $pins } {
       lappend pins $pin
     }
   }
   if { $attempt >= $max_attempts || ![llength $pins] } {
-    utl::error FLW 128 "eco: detailed route failed on attempt $attempt: $message"
+    set named [lsort -unique [lmap {line pin} $found {set pin}]]
+    utl::error FLW 128 "eco: detailed route failed on attempt $attempt: $message ([join $named {, }])"
   }
   # The stopped call wrote nothing back, so the database holds the wires
   # that this attempt read.
@@ -87,7 +96,7 @@ if { $edited && [catch {detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_s
   set channel [open $cleared_file a]
   puts $channel [join $pins "\n"]
   close $channel
-  orfs_write_db $restart
+  write_db $restart
   utl::info FLW 130 "eco: route attempt $attempt stopped on [llength $pins] pins without access point ([join $pins {, }]); their nets' wires are removed and attempt [expr {$attempt + 1}] routes [file tail $restart]"
   exit
 }
