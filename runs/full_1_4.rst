@@ -103,8 +103,9 @@ spacing, 21 cut spacing and 13 cut shorts, mostly on M2 and M3); 24 name
 ``port_buffer_scan_in_10__net``. From iteration 4 on each iteration took
 no time and changed nothing. Run ``r12_clk`` of release 1.2 stopped in the
 same way after a DRT-1231 restart. The cause was not found in this
-session: neither the failed database (``5_5_eco_failed.odb``) nor the
-restart in ``flow/eco_route.tcl`` was read further.
+run. Run ``full_1_4b`` found it in the restart, which routed again in the
+same session, and routed the same repair to zero violations with each
+attempt in a session of its own.
 
 The figures before the stop were: global route 15,564 um2 of cells
 (15,557 um2 in release 1.2 at the same stage) and no overflow; after the

@@ -2,20 +2,20 @@ name,figure,value
 saker_irc,bench_cycles,58059
 saker_irc,bench_cycles_per_tone,2
 saker_irc,bench_latency_cycles,400
-saker_irc,cell_area_um2,15758.4
+saker_irc,cell_area_um2,15780.5
 saker_irc,core_area_um2,33592.3
 saker_irc,die_area_um2,35290.6
-saker_irc,excepted_endpoints,888
+saker_irc,excepted_endpoints,904
 saker_irc,exceptions,14
-saker_irc,hold_slack_ns,0.011474
+saker_irc,hold_slack_ns,0.012053
 saker_irc,latency_tones,200
-saker_irc,max_delays_ns,22.5077
+saker_irc,max_delays_ns,22.5224
 saker_irc,period_ns,0.889
-saker_irc,power_mw,101.238
-saker_irc,setup_slack_ns,0.02365
-saker_irc,synth_cells,112727
-saker_irc,timed_endpoints,51828
-saker_irc,wire_length_um,528758
+saker_irc,power_mw,101.654
+saker_irc,setup_slack_ns,0.023683
+saker_irc,synth_cells,112433
+saker_irc,timed_endpoints,52512
+saker_irc,wire_length_um,527893
 saker_irc_eco,bench_cycles,58059
 saker_irc_eco,bench_cycles_per_tone,2
 saker_irc_eco,bench_latency_cycles,400
