@@ -176,7 +176,7 @@ specification, section 10) and those of its layout.
           back to back from T0 + 1 of RB-slot n, C being RB-slot n             cycles after they arrive, when the entry of a replaced set is       with C at T0 + 49, 50 and 51, RB-slot n + 1 bit for
           + 1's set: C is not stored and RB-slot n + 1 is rejected,            already free, and an assertion stops the simulation if a set finds  bit, ERRORS and REJECT_CAUSE read as 0, and a random
           although the sequence keeps the rule of the interface                no free entry                                                       stretch of 60 RB-slots; fails on release 1.3's RTL.
-          specification, section 4.3                                                                                                               Layout: run enable_spread
+          specification, section 4.3                                                                                                               Layout: run full_1_4b
    F2     The edit of release 1.4 puts up to 33 new flip-flops on    medium    A leaf takes at most four new flip-flops, more get a copy of its    run entries_layout: round 1 adds 209 delay cells (422   passes
           one clock leaf and stitches them one by one: its first               buffer; the new flip-flops of a leaf form one scan run; round 1     before), none on a delay-line link or a same-leaf scan
           round adds 422 delay cells, 1,018 cells against 600                  repairs to 13 ps and upsizes a delay cell before adding one         link; round 2 adds 33 on delay-line links after the
@@ -184,11 +184,15 @@ specification, section 10) and those of its layout.
    F3     A reused net keeps its old extraction in round 1 while a   high      Round 1 reads the start's extraction without the touched signal     run entries_layout: setup +23.5 ps after the routed     passes
           new load 195 um away hangs on it: +23.6 ps read before               nets, and a new load more than 40 um from a reused net's driver     round 2 (12 such buffers); -120.4 ps on the route
           the route, -120.4 ps after it (u_sequencer/reject)                   gets a buffer beside the driver                                     before the change
-   F4     The goal of 600 cells added cannot hold: the edit alone    medium    None found within three attempts; the miss stands in the pending    runs entries_layout and enable_spread: 868 and 872      open
-          is 607 cells, and the macros' write data need 50 ps of               list with its cause                                                 cells added (607 edit, 12 and 16 buffers, 249 delay
-          hold behind the new delay line                                                                                                           cells), goal missed
+   F4     The goal of 600 cells added cannot hold: the edit alone    medium    Release 1.4's layout is a layout run of the patched                 run full_1_4b: SIGNOFF PASS, goals 9 of 9, release      closed
+          is 607 cells, and the macros' write data need 50 ps of               sources, which adds no cell to a frozen database; the               bars pass; runs entries_layout and enable_spread: 868
+          hold behind the new delay line                                       ECO layout stays outside the build                                  and 872 cells added (607 edit), goal missed
    F5     The edit of release 1.4 hangs every new flip-flop of a     medium    Each new flip-flop takes the scan-enable net of the nearest start   run enable_spread: 34 nets take new flip-flops, at      passes
           clock leaf on the scan-enable net of one start flip-flop:            flip-flop whose net has gained fewer than six                       most 6 each, worst slew 309.6 ps; electrical passes
           one leaf of the scan-enable tree goes from 25 to 92 pins,
           slew 361.6 ps against 320 ps at SS
+   F6     After a stop on a pin without access point (DRT-1231),     high      Each route attempt runs in a session of its own: a stopped attempt  run full_1_4b: round 2 stopped once on the same pin,    passes
+          the second ECO round's route of run full_1_4 stayed at               removes the named pins' nets' wires and writes a database, which    and its second attempt routed 2,219, 210, 139 and 0
+          1,380 violations: the second route of the session                    the next attempt routes (up to four)                                violations
+          started from the stopped route's copy of the design
    =====  =========================================================  ========  ==================================================================  ======================================================  ==========

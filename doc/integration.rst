@@ -12,38 +12,23 @@ needs to place, feed, time and test the block. Behaviour at the ports is
 given in the interface specification, the arithmetic and the physical plan
 in the design specification.
 
-Release 1.2 is the layout of run ``release_1_2``, ``make signoff`` in a
-fresh clone of one commit, which passed sign-off with its own checks
-(README, section 2, and its run record). The committed views and the data tables of
-these notes are those of run ``release_1_2``. Its outline, pins, supply and
-clocks are those of releases 1.0 and 1.1 (runs ``release`` and
-``eco_r3``); its hold repair, and so its cells, wiring, Liberty arcs and
-slack figures, differ. The tables are generated from its final database,
-its sign-off and its scan shift report by ``scripts/integration_tables.py``
-(``make integration-tables``).
+Release 1.4 is the layout of run ``full_1_4b``, a layout run of the
+patched sources of design specification, section 10, which passed
+sign-off with its own checks and its release bars (README, section 2, and
+its run record). The committed views under ``views/`` and the data tables
+of these notes are those of run ``full_1_4b``. They are generated from its
+final database, its sign-off and its scan shift report by
+``scripts/integration_tables.py`` (``make integration-tables``). Its
+outline, pins, pin order, supply and clock plan are those of releases 1.0
+to 1.3, while its cells, wiring, Liberty arcs and slack figures differ.
 
-Release 1.3 (run ``rejection_causes``) is release 1.2's layout with the
-register ``REJECT_CAUSE`` added by a functional ECO (design specification,
-section 9). Its outline, pins, pin order, supply and clock trees are release
-1.2's, which its sign-off's ``frozen`` check holds, and its views are
-committed under ``views/rejection_causes``. Against release 1.2's slow
-model, every arc moves by less than 2 ps, except those of ``hrdata[0]`` to
-``hrdata[3]``, ``hrdata[14]``, ``hrdata[31]``, ``hready``, ``hreadyout``,
-``hresetn``, ``hsel``, ``htrans[1]``, ``scan_in[10]`` and ``scan_out[1]``,
-up to 31.1 ps. The data tables below are still those of release 1.2.
-
-Release 1.3.1 changes no layout. It writes the views of both layouts again
-with models that hold the block's OCV in every arc, adds models of the
-shift mode, and checks the models against flat timing of the block inside
-a parent (section 2). Its figures come from run ``release_1_3_1``.
-
-Release 1.4 mends the estimate entries of releases 1.2 and 1.3, which are
-not for use (design specification, section 10). Its layout (run
-``enable_spread``) passes every check of its sign-off but misses the goal
-of cells added (872 against 600), so it is not signed off. The models under
-``views/rejection_causes`` and the parent timing of that variant
-(section 2) are release 1.4's. Its ports, pins and clocks are release
-1.2's, like release 1.3's, and its LEF abstract equals release 1.3's.
+Releases 1.2 and 1.3 break the rule of the interface specification,
+section 4.3, and are not for use. Release 1.3 (run ``rejection_causes``)
+is release 1.2's layout with the register ``REJECT_CAUSE`` added by a
+functional ECO (design specification, section 9). The ECO of release 1.4
+on release 1.2's database (run ``enable_spread``) missed its goal of cells
+added and was not signed off; its models stay under
+``views/rejection_causes``.
 
 1 Outline
 =========
@@ -62,9 +47,9 @@ The six macros are the kit's fake SRAMs.
 
 ``make views`` writes every view from the final database of a flow variant
 into ``build/flow/views/VARIANT``. The LEF abstract and the eight Liberty
-models are also committed, under ``views/`` for release 1.2 and under
-``views/rejection_causes`` for the ECO variant. The following table lists the
-views.
+models are also committed, under ``views/`` for release 1.4 and under
+``views/rejection_causes`` for the ECO layout of run ``enable_spread``. The
+following table lists the views.
 
 .. table:: Views
 
@@ -174,6 +159,10 @@ the models (run ``release_1_3_1``). The pins timed in neither run are
 ``haddr[1:0]``, ``hsize``, ``htrans[0]`` and ``hwdata[31:16]``, which reach
 no register, ``hresp``, which is constant, ``scan_en``, which is held by
 case analysis, and the hold check of ``rst_n``, which is a false path.
+
+On release 1.4's layout (run ``full_1_4b``), every one of the 256 pins
+timed in the eight runs lies within the bars (section 11.1). The table of
+east-output arcs below was not written again for release 1.4.
 
 The models committed before release 1.3.1 fail the same check on both
 release layouts (``make parent-timing-old`` with the functional models of
@@ -480,10 +469,11 @@ README carries their current state.
 11 Parent timing tables
 =======================
 
-The tables below are those that ``make parent-timing`` wrote for the two
-release layouts in run ``release_1_3_1`` (section 2).
+The tables below are those that ``make parent-timing`` wrote for release
+1.4's layout in run ``full_1_4b`` and for release 1.3's in run
+``release_1_3_1`` (section 2).
 
-11.1 Release 1.2
+11.1 Release 1.4
 ----------------
 
 .. include:: tables/parent_timing_base.rst

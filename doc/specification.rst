@@ -646,9 +646,7 @@ each. The read multiplexer decodes address 0x014 and ``ID`` reads
 Release 1.4 mends the allocation of estimate entries (interface
 specification, section 4.3) of releases 1.2 and 1.3. Its RTL change is one
 more patch under ``eco/rejection_causes``. The flow builds its layout by a
-layout run of the patched sources, which has not yet given a finished
-layout, and its one finished layout is a functional ECO on release 1.2's
-final database (section 10.3).
+layout run of the patched sources (section 10.3).
 
 10.1 Entry count
 ----------------
@@ -704,37 +702,25 @@ ones, so every flip-flop of release 1.3 is kept.
 10.3 Layout
 -----------
 
-The finished layout of release 1.4 is the functional ECO on release
-1.2's final database, by the method that the records of runs
-``rejection_causes`` and ``enable_spread`` give and the scripts that
-``eco/rejection_causes/layout.mk`` names, which run at 637c768, from the
-sources of patches 1 to 4 (patch 5 changes only
-the sequencer's unit bench). Its goals are those of release 1.3 with at
-most 600 cells added, 300 for each change. The edit of both changes is 607
-cells: 171 flip-flops, the 182 inverters behind the scan flip-flop's QN
-output, 11 copies of leaf buffers and 243 other gates. The write data of
-the chest buffer's macros need 50 ps of hold, which release 1.2 gave them
-on the path from ``chest_data_q``. That path now feeds the delay line, and
-its last stage drives the pins through one inverter, so 176 delay cells
-stand there. Each new flip-flop takes the scan-enable net of the nearest
-start flip-flop whose net has gained fewer than six, so that no leaf of
-the scan-enable tree (21 to 25 pins) gains more than six. Run
-``enable_spread`` added 872 cells in all (16 buffers for far loads, 209
-delay cells in round 1 and 40 in round 2), so the cell goal is missed. It
-met setup by +23.5 ps, hold by +10.1 ps, 15,860 um2 and 101.82 mW, and
-every other check of its sign-off passed (design review F2 to F5).
+Release 1.4's layout is a layout run of the patched sources with release
+1.2's flow (run ``full_1_4b``), judged by ``signoff/saker_irc.toml`` with
+release 1.4's goals of area, setup, hold and power. It passed sign-off
+with setup +23.7 ps, hold +12.1 ps, 15,780 um2 of cells and 101.65 mW.
+Its scan chains are 839 or 840 flip-flops long on ``clk`` and 299 on
+``hclk``. The first extraction read +8.7 ps of setup at one path of the
+residual unit, which the second ECO round's setup repair (section 5)
+corrected with three cells swapped to SLVT. The second round's route
+stopped once on a pin without an access point and routed clean in its
+second attempt.
 
-The ECO cannot meet the goal of cells added, so the flow now builds
-release 1.4's layout by a layout run of the patched sources with release
-1.2's flow, judged by ``signoff/saker_irc.toml`` with release 1.4's goals
-of area, setup, hold and power, which add no cell to a frozen database.
-Run ``full_1_4`` routed with no violation and came through the first ECO
-round's route; at global route it read 15,564 um2 of cells against
-15,557 um2 in release 1.2, and its scan chains are 839 or 840 flip-flops
-long on ``clk``. Its first extraction read +8.7 ps of setup at one path
-of the residual unit, which the second round's setup repair (section 5)
-took to +23.7 ps on the estimate with three cells swapped to SLVT. The
-second round's detailed route then stopped once on a pin without an
-access point (DRT-1231), routed again after its net's wires were removed,
-and stayed at 1,380 violations through 64 iterations, so the run has no
-finished layout yet.
+The functional ECO on release 1.2's final database (runs
+``rejection_causes`` and ``enable_spread``, ``eco/rejection_causes/layout.mk``,
+which runs at 637c768) cannot meet that layout's goal of 600 cells added,
+300 for each change. The edit of both changes is 607 cells: 171
+flip-flops, the 182 inverters behind the scan flip-flop's QN output, 11
+copies of leaf buffers and 243 other gates. The write data of the chest
+buffer's macros need 50 ps of hold, which release 1.2 gave them on the
+path from ``chest_data_q``. That path now feeds the delay line, and its
+last stage drives the pins through one inverter, so 176 delay cells stand
+there. Run ``enable_spread`` added 872 cells in all and passed every other
+check of its sign-off (design review F2 to F5).

@@ -102,7 +102,9 @@ figures beside those of the ECO layout of run ``enable_spread``.
    wire length          \-            527,890 um      536,750 um
    ===================  ============  ==============  ===============
 
-The release bars run in a run of their own after this record.
+The release bars, ``signoff run signoff/saker_irc.toml -D variant=base
+--release`` in a run of their own, read SIGNOFF PASS, 30 passed, goals 9
+of 9 and record 19 of 19 (``runs/full_1_4b_bars.txt``).
 
 5 Open
 ======

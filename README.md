@@ -19,91 +19,79 @@ then reject an RB-slot of a sequence that keeps the rule of the interface
 specification, section 4.3 (design review F1). They are not for use.
 Release 1.4 mends this with patches 3 and 4 under `eco/rejection_causes`
 (design specification, section 10), and patch 5 brings the sequencer's
-unit bench to the patched sources. Release 1.4 is not signed off.
+unit bench to the patched sources.
 
-Its one finished layout is the ECO of the patched sources on release
-1.2's routed database (run `enable_spread`, layout from b6c6820, views
-under `views/rejection_causes`). Its sign-off passed all 29 checks that
-apply, with setup +23.5 ps and hold +10.1 ps, and was SIGNOFF OPEN only
-because it adds 872 cells against its goal of 600
-([record](runs/enable_spread.rst)). Since c8bbb93 the flow builds
-release 1.4's layout instead by a layout run of the patched sources,
-judged by `signoff/saker_irc.toml` with release 1.4's goals of area,
-setup, hold and power, and since 7482a21 its second ECO round also
-repairs setup. The first such run, `full_1_4`, routed with no violation
-and came through the first ECO round, but the second round's detailed
-route stayed at 1,380 violations, so it has no finished layout and was
-not signed off ([record](runs/full_1_4.rst)). The functional ECO's
-scripts stay in the tree outside the build and CI and run at 637c768.
+Release 1.4 is signed off. Its layout is a layout run of the patched
+sources (run `full_1_4b`, layout from 68c6c00, views 09a9eab), judged by
+`signoff/saker_irc.toml` with release 1.4's goals of area, setup, hold
+and power. `signoff run --record` read SIGNOFF PASS, 29 passed, with
+setup +23.7 ps and hold +12.1 ps, and the release bars read SIGNOFF PASS, 30 passed, record 19 of 19
+([record](runs/full_1_4b.rst)). The ECO route runs each attempt after a
+stop on a pin without access point in a session of its own (design
+review F6).
 
-![Floorplan by unit](runs/enable_spread_floorplan.png)
+The ECO of the patched sources on release 1.2's routed database (run
+`enable_spread`, layout from b6c6820, views under `views/rejection_causes`)
+passed every check of its sign-off but missed its goal of 600 cells added
+with 872 ([record](runs/enable_spread.rst)). Its scripts stay in the tree
+outside the build and CI and run at 637c768.
 
-The picture shows the placed cells of release 1.4 (run `enable_spread`)
+![Floorplan by unit](runs/full_1_4b_floorplan.png)
+
+The picture shows the placed cells of release 1.4 (run `full_1_4b`)
 coloured by unit, with the SRAM macros along the north edge and the three
-bit-ordered slices outlined (`make floorplan-image`). The layout is release
-1.2's with 872 cells added and 212 removed, so the routed metal of
-`runs/release_1_2.png` still shows it.
+bit-ordered slices outlined (`make floorplan-image`).
 
-Release 1.3.1 changes no layout. It writes the views of both layouts again
-with Liberty models that hold the block's OCV in every arc, adds models of
-the shift mode, and times the block inside a parent, flat and on its
-models (integration notes, section 2, and the
+Release 1.3.1 changes no layout. It writes the views of releases 1.2
+and 1.3 again with Liberty models that hold the block's OCV in every arc,
+adds models of the shift mode, and times the block inside a parent, flat
+and on its models (integration notes, section 2, and the
 [record](runs/release_1_3_1.rst)).
-
-The figures below come from run `release_1_3_1`, the release run of
-release 1.3.1: one `make signoff SIGNOFF_ARGS=--record` in a fresh clone
-of 1b168b2 (`scripts/release_run.sh`). The saved stages of the earlier
-release runs were lost with the machine that held them, so run
-`rebuild_1_3_1` first built release 1.2's layout again from the committed
-files, and the release run started from its stages. The release run
-rebuilt no stage of release 1.2, built release 1.3's ECO again, signed
-both layouts off, and every rebuilt view equals the committed one
-([record](runs/release_1_3_1.rst), sections 3 and 4).
 
 ## 1 Targets and results
 
 The following table gives each target of the design specification and of
-releases 1.3 and 1.3.1 against the figure measured on release 1.3's
-layout, in run `release_1_3_1` unless a row names another run or bench.
-The configurations are named as at 637c768, where `signoff/saker_irc.toml`
-judged release 1.2 and `signoff/saker_irc_eco.toml` the ECO layouts.
-The rows of the testbench, coverage and mutants give release 1.4's
-sources (run `estimate_entries`, at 6a815dc).
+the releases against the figure measured on release 1.4's layout, in run
+`full_1_4b` (sign-off with `--record` at 09a9eab, own checks on the same
+final database), unless a row names another run or bench. The rows of
+the testbench, coverage and mutants are sign-off's on release 1.4's
+patched sources in the same run.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | release 1.3: SIGNOFF PASS of `signoff/saker_irc_eco.toml`, 30 passed, and of `signoff/saker_irc.toml` (release 1.2), 29 passed; release 1.4 (run `enable_spread`): SIGNOFF OPEN of `signoff/saker_irc_eco.toml`, 29 passed, `goals` open (cells added, a pending row at 637c768); release 1.2's rebuilt layout of run `rebuild_1_4`: SIGNOFF PASS, 29 passed, every recorded figure unchanged (run `enable_spread`) |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS of release 1.3, 31 passed, and of release 1.2, 30 passed, record 19 of 19 each (run `release_1_3_1`, in its clone of 1b168b2); release 1.4: SIGNOFF FAIL, 30 passed, `goals` failed on cells added, record 19 of 19 (run `enable_spread`) |
-| Hand-off models against flat timing in a parent | model slack at most 0.5 ps above and 10 ps below the flat slack, every pin, corner, mode and check | 2,044 pairs of each layout within 0.011 ps; 0 pins outside the bars |
-| Setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | +23.5 ps at SS |
-| Hold, extracted, both modes | met at every corner | +10.5 ps at FF |
-| Shift mode at 100 MHz | met | setup +6.030 ns at SS, hold +10.5 ps at FF |
-| Routing | no overflow, no DRC | 0 violations after the ECO route, 532,482 um of wire |
-| Power | reported | 101.27 mW (workload) |
+| Sign-off | SIGNOFF PASS | release 1.4: SIGNOFF PASS of `signoff/saker_irc.toml`, 29 passed, goals 9 of 9; releases 1.2 and 1.3 (not for use): SIGNOFF PASS in run `release_1_3_1` |
+| Release bars | SIGNOFF PASS with `--release` | release 1.4: SIGNOFF PASS, 30 passed, record 19 of 19; releases 1.2 and 1.3: SIGNOFF PASS, record 19 of 19 each (run `release_1_3_1`) |
+| Hand-off models against flat timing in a parent | model slack at most 0.5 ps above and 10 ps below the flat slack, every pin, corner, mode and check | 256 pins in 8 runs, every one within the bars; the planted fault is caught |
+| Setup, extracted | 889 ps at SS, 5% OCV, 27 ps uncertainty | +23.7 ps |
+| Hold, extracted, both modes | met at every corner | +12.1 ps at FF |
+| Shift mode at 100 MHz | met | setup +6.072 ns at SS, hold +12.1 ps at FF |
+| Routing | no overflow, no DRC | 0 overflow, 0 violations after the second ECO round, 527,893 um of wire |
+| Power | reported | 101.65 mW (workload) |
 | DRC and LVS | clean | DRC passes on signoff's sample of windows, LVS (connectivity) passes |
-| Static IR drop | 3% per rail | VSS 1.89%, VDD 2.22% |
+| Static IR drop | 3% per rail | VSS 1.88%, VDD 2.00% |
 | Clock tree and electrical | clock-pin slew at most 60 ps at TT, Liberty and SDC limits | every item passes |
 | Throughput and latency | at most 3 cycles a tone, at most 250 tones | 2 cycles a tone (`CPT` = 2), 200 tones (bench `workload`) |
 | Both carriers' 400 RB-slots | at most 112,486 cycles | 58,059 cycles (bench `workload`) |
-| Bit-exactness | every output equals the model | 12 of 12 bench runs of release 1.4's testbench (run `estimate_entries`); gate-level bench passes on both netlists of release 1.3 |
+| Bit-exactness | every output equals the model | bench 16 of 16 and gatesim 24 of 24 items of sign-off on release 1.4; 12 of 12 bench runs of release 1.4's testbench (run `estimate_entries`) |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.6% of branches |
-| Mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 85.0% in control |
-| Netlist checks | rtl, equiv, structure, crossings, frozen | pass; equiv against the patched synthesized netlist |
-| Size | planned 112,000 cells, bar 1.5 times | 112,783 synthesized, 114,206 cells placed |
+| Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 17 of 20 in control (85.0%) |
+| Netlist checks | rtl, equiv, structure, crossings, frozen | rtl, equiv, structure and crossings pass, equiv against the patched synthesized netlist; frozen not applicable, since the configuration of a layout run freezes nothing |
+| Size | planned 112,000 cells, bar 1.5 times | 112,430 synthesized, 113,787 cells placed |
 | Outline | die 263.52 x 133.92 um, 2:1, 54% starting utilization | as frozen |
-| SLVT share | at most 35% of cells | 0.49% |
-| Scan | full scan, 16 chains | 16 chains, 12,741 flops, shift passes on the final netlist |
+| SLVT share | at most 35% of cells | 0.45% |
+| Scan | full scan, 16 chains | 16 chains, 12,897 flops (839 or 840 on `clk`, 299 on `hclk`), shift passes on the final netlist |
 | Bit-ordered slices | no displaced register after routing | 480 of 480 in place |
-| Hold cells | at most 4,000 | 3,022 (6 added by the ECO); release 1.4: 3,258 (run `enable_spread`) |
-| Release 1.3 goals | setup +17.3 ps, hold +10.0 ps, 15,900 um2, 102.12 mW, 300 cells added | +23.5 ps, +10.5 ps, 15,772 um2, 101.27 mW, 179 cells (173 functional, 6 hold) |
-| Release 1.4 goals | ECO layout: as release 1.3, with 600 cells added (300 for each change); layout run: area, setup, hold and power as release 1.3 | ECO layout: +23.5 ps, +10.1 ps, 15,860 um2, 101.82 mW, 872 cells added (607 edit, 16 buffers, 249 delay cells): cells added missed (run `enable_spread`); layout run: no finished layout (run `full_1_4`) |
+| Hold cells | at most 4,000 | 3,153 |
+| Release 1.4 goals | setup +17.3 ps, hold +10.0 ps, 15,900 um2, 102.12 mW (layout run); the ECO layout also at most 600 cells added | layout run: +23.7 ps, +12.1 ps, 15,780 um2, 101.65 mW; ECO layout of run `enable_spread`: 872 cells added, missed |
 
 ## 2 Releases
 
 Every release is listed in the following table. Each release layout up to
 1.3.1 passed `signoff run --record`, and its release bars passed in a run
-of their own. Release 1.4's layout misses its goal of cells added, and
-its first layout (run `entries_layout`) also failed `electrical`.
+of their own, and so did release 1.4's layout run. Releases 1.2 and 1.3
+are not for use (design review F1). Release 1.4's ECO layouts on release
+1.2's database missed their goal of cells added, and the first (run
+`entries_layout`) also failed `electrical`.
 
 | Release | Commit | Run | What changed | Verdict |
 |---|---|---|---|---|
@@ -112,7 +100,7 @@ its first layout (run `entries_layout`) also failed `electrical`.
 | 1.2 | 4740e90, layout from 63fcb43, views 52171ca | [`release_1_2`](runs/release_1_2.rst) | Hold repaired on the extracted routed layout in two ECO rounds | SIGNOFF PASS, goals 9 of 9, bars pass |
 | 1.3 | 4a1ab72, layout from 4aea900, views a9b8fd9 | [`release_1_3`, `rejection_causes`](runs/rejection_causes.rst) | `REJECT_CAUSE` at 0x014 and `ID` 0x49524302, a functional ECO on release 1.2 | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass |
 | 1.3.1 | 1b168b2, views only, layouts of releases 1.2 and 1.3 | [`release_1_3_1`, `rebuild_1_3_1`](runs/release_1_3_1.rst) | Models with the block's OCV in every arc, shift-mode models, flat timing of the block in a parent | SIGNOFF PASS of both configurations in one `make signoff`, goals 10 of 10, bars pass, every rebuilt view equal to the committed one |
-| 1.4 | 6a815dc, RTL and testbench; ECO layout from b6c6820, views 8475d2a; layout run from 7482a21 | [`estimate_entries`](runs/estimate_entries.rst), [`entries_layout`](runs/entries_layout.rst), [`enable_spread`](runs/enable_spread.rst) | A new estimate set takes its entry three cycles after its `chest_sos`, when a replaced set's entry is free | ECO layout: SIGNOFF OPEN: 29 passed, goal of cells added missed (872 against 600); setup +23.5 ps, hold +10.1 ps; release bars: SIGNOFF FAIL on the same goal, 30 passed, record 19 of 19. Layout run [`full_1_4`](runs/full_1_4.rst): second ECO round's route left 1,380 violations; not signed off |
+| 1.4 | 6a815dc, RTL and testbench; layout from 68c6c00, views 09a9eab | [`full_1_4b`](runs/full_1_4b.rst); [`estimate_entries`](runs/estimate_entries.rst), [`full_1_4`](runs/full_1_4.rst), ECO layouts [`entries_layout`](runs/entries_layout.rst) and [`enable_spread`](runs/enable_spread.rst) | A new estimate set takes its entry three cycles after its `chest_sos`, when a replaced set's entry is free; layout run of the patched sources | SIGNOFF PASS, goals 9 of 9, setup +23.7 ps, hold +12.1 ps, bars pass (30 passed, record 19 of 19). ECO layout (run `enable_spread`): SIGNOFF OPEN, 872 cells added against 600 |
 
 Run `repro`, one `make signoff` in a fresh clone of 9dd92c8, rebuilt the
 layout of release 1.1 checksum for checksum. Release 1.2's hold repair is
@@ -128,21 +116,30 @@ The following items are closed:
 - RTL of every unit at `CPT` = 2, bit-exact in its unit test and frozen at
   2c648b8 with one listed change (design specification, section 7.3).
 - Top-level testbench of twelve runs, passing on the RTL and both netlists.
+- Release 1.4, signed off (run `full_1_4b`): a layout run of the patched
+  sources, every own check passing on its final database, SIGNOFF PASS of
+  `signoff/saker_irc.toml` with `--record` (29 passed, goals 9 of 9) and
+  SIGNOFF PASS of its release bars (30 passed, record 19 of 19). The
+  second ECO round's route, which stopped on a pin without access point,
+  routed clean in a second session (design review F6).
 - Releases 1.0 to 1.3.1, each signed off with its release bars. Release
   1.3.1's release run (run `release_1_3_1`) is one `make signoff` in a
   fresh clone of 1b168b2, from the stages of run `rebuild_1_3_1`, which
   rebuilt release 1.2's layout from the committed files.
 - Own checks on the final database (slices, scan shift, SLVT share, hold
   cells, floorplan, four-state), each seen to fail on a bad input.
-- Hand-off views of both release layouts (design review H1, H2): the LEF
+- Hand-off views of release 1.4 under `views/` and of releases 1.2 and
+  1.3 at 1b168b2 (design review H1, H2): the LEF
   abstract and eight Liberty models each (functional and shift mode, SS
   and FF, late and early), every arc holding the block's OCV, committed
   and equal under `rebuilt`, and plain SDC files that set the block
   cell's derates to 1.0 (integration notes, section 2).
 - Flat timing of the block inside a parent of its own (`make
-  parent-timing`, in `make signoff`): on both release layouts every one of
-  the 2,044 pin, corner, mode and check pairs timed lies within 0.011 ps
-  of the flat slack on the models (run `release_1_3_1`). The check fails
+  parent-timing`, in `make signoff`): on release 1.4's layout all 256
+  pins of the eight runs lie within the bars (run `full_1_4b`), and on
+  releases 1.2 and 1.3 every one of the 2,044 pin, corner, mode and check
+  pairs lies within 0.011 ps of the flat slack on the models (run
+  `release_1_3_1`). The check fails
   on a planted fault and on the models of 0dffc40, up to 39.5 ps
   optimistic at the inputs and 330.5 ps at `rst_n`.
 - Release 1.3 (`REJECT_CAUSE`): RTL, model and testbench patches, the
@@ -187,20 +184,12 @@ The following items are open:
   (cf4dc81, beside a sign-off run for its last 13 minutes) on the machine
   of 2026-12-29. Synthesis
   and global placement lie on the critical path.
-- Release 1.4 is not signed off. Its ECO layout (run `enable_spread`)
-  adds 872 cells against its goal of 600: the edit of both changes alone
-  is 607 cells, and 176 delay cells give the chest buffer macros' write
-  data the 50 ps of hold that they need behind the new delay line (design
-  review F4); its release bars failed on the same goal. The flow now
-  builds release 1.4 by a layout run of the patched sources, and the
-  first such run (`full_1_4`) stopped in the second ECO round's detailed
-  route at 1,380 violations after a DRT-1231 restart, for a cause not
-  found; it has no finished layout, views or sign-off
-  ([record](runs/full_1_4.rst)). The pending row of the cells-added goal
-  went with the ECO configuration, which the build no longer runs.
-- The ECO adds its new flip-flops to the chains of their neighbours, so
-  chain 0 holds 972 flip-flops and chain 1 852, against 828 or 829 in the
-  other chains of `clk`, which lengthens the shift by 17%.
+- The functional ECO on release 1.2's database adds its new flip-flops to
+  the chains of their neighbours, so in its layouts (releases 1.3 and
+  run `enable_spread`) chain 0 holds 972 flip-flops and chain 1 852,
+  against 828 or 829 in the other chains of `clk`, which lengthens the
+  shift by 17%. Release 1.4's layout run balances its chains at 839 or
+  840.
 - Since release 1.4 no input sequence can set `SET_DROPPED` or give
   `NO_SET` for a dropped set, so that logic is unreachable and untested,
   and its mutants cannot be caught. The claim rests on the argument of the
@@ -295,8 +284,8 @@ views-check`, with content checksums of the build folder before and after
 rebuilding only the stages whose inputs changed, runs the own checks on
 the final database, builds the views and runs every check of `signoff
 run` in both modes at every corner. It stops before `signoff run` when a
-rebuilt view differs from the committed one under `views/`, which still
-holds release 1.2's views. `SIGNOFF_ARGS=--record` renews
+rebuilt view differs from the committed one under `views/`, which holds
+release 1.4's views. `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`. The release bars need a run of their own:
 
     signoff run signoff/saker_irc.toml -D variant=NAME --release --out build/signoff/release
@@ -305,7 +294,8 @@ The stages are `make synth floorplan place cts grt route eco finish gds`.
 Synthesis reads the RTL of the patched copy that `make eco-tree` writes.
 The ECO stage extracts the routed layout in a session of its own,
 repairs hold on it (and setup, in its second round) and routes the
-changed nets again. `make eco-copy ECO_FROM=NAME FLOW_VARIANT=NEW` runs
+changed nets again, each route attempt after a stop on a pin without
+access point in a session of its own. `make eco-copy ECO_FROM=NAME FLOW_VARIANT=NEW` runs
 it on a copy of a routed variant, and `SAKER_ECO_HOLD=LIST` adds a delay
 cell in front of each register pin of a list written by
 `scripts/eco_hold_list.py`.
@@ -318,7 +308,8 @@ releases 1.3 and 1.4 on release 1.2's database
 (`eco/rejection_causes/layout.mk`, `flow/eco_function.py`,
 `flow/eco_function_repair.tcl`, `flow/eco_guides.py`, `flow/spef_drop.py`
 and `signoff/saker_irc_eco.toml`) stays in the tree outside the build and
-CI; it runs at 637c768, where `make eco-layout` built it.
+CI; it runs at 637c768, where `make eco-layout` built it, and its route
+rules follow the route attempts of 1eee993.
 
 The own checks are also make targets (`check-slices`, `scan-shift`,
 `vt-share`, `hold-cells`, `check-floorplan`, `four-state`).
@@ -327,7 +318,8 @@ The own checks are also make targets (`check-slices`, `scan-shift`,
 on its models, and compares the two (integration notes, section 2);
 `make parent-timing-fault` shows the comparison failing on a model with
 moved hold arcs, and `make parent-timing-old` runs it on the models of
-0dffc40.
+0dffc40, which belong to release 1.2's layout and so give meaningful
+figures at 1b168b2.
 `make flow-report`, `flow-images`, `floorplan-image`,
 `integration-tables` and `scan-enable-settle` (the setup and hold of
 `scan_en` at its pin) give the reports, pictures and tables of the
