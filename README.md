@@ -175,8 +175,10 @@ The following items are closed:
 The following items are open:
 
 - CI meets its aim of 20 minutes only on a fast machine (design review
-  H3). A replay of c8bbb93 passed its eight parts in 1,881 s on the
-  machine of 2026-12-30, beside run `full_1_4`'s detailed route. Earlier replays in clean clones with an empty HOME passed their eight parts
+  H3). A replay of 001aabd, the sign-off of release 1.4, passed its eight
+  parts in 1,542 s on the machine of 2026-12-30 (afternoon), with nothing
+  else running, and one of c8bbb93 in 1,881 s on the machine of
+  2026-12-30, beside run `full_1_4`'s detailed route. Earlier replays in clean clones with an empty HOME passed their eight parts
   in 895 s (bb9154b) and 1,165 s (ce26de9) on the machine of 2026-12-28
   morning, but took 1,361 to 1,475 s on an earlier machine and 1,535 s
   (6a815dc, beside run `rebuild_1_4`'s layout run) on the machine of
